@@ -1,0 +1,372 @@
+Interface and behaviour
+=======================
+
+The XPIC block takes eight dual-polarized subarray channels from the converter bank, weights each channel with a 2x2 complex matrix read from its own SRAM, sums the channels into a co-polar and a cross-polar beam, and removes the remaining cross-polar interference with an adaptive 2x2 complex canceller. The canceller coefficients adapt by LMS against a QPSK pilot reference from the demodulator. A request/acknowledge register port on its own clock loads the SRAMs and sets and reads the controls.
+
+This page is the specification that the testbench and the reference model are written from. Every number that verification needs is given here once.
+
+Ports
+-----
+
+``CHANNELS`` is the channel count (8 in this implementation). Every port is synchronous to the clock in the clock column. The direction is seen from the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_smp``
+     - in
+     -
+     - Sample clock, 160 MHz
+   * - ``rst_smp_n``
+     - in
+     -
+     - Sample domain reset, active low, asynchronous assertion
+   * - ``clk_cfg``
+     - in
+     -
+     - Configuration clock, 50 MHz, asynchronous to ``clk_smp``
+   * - ``rst_cfg_n``
+     - in
+     -
+     - Configuration domain reset, active low, asynchronous assertion
+   * - ``adc_data[32*CHANNELS-1:0]``
+     - in
+     - clk_smp
+     - Converter samples. Channel c occupies bits ``32c+31:32c`` as {V_Q, V_I, H_Q, H_I}, 8 bits each, H_I lowest
+   * - ``adc_valid``
+     - in
+     - clk_smp
+     - All channels carry a sample in this cycle
+   * - ``pilot_data[3:0]``
+     - in
+     - clk_smp
+     - Pilot signs {X_Q, X_I, C_Q, C_I}; 1 means -1, 0 means +1
+   * - ``pilot_valid``
+     - in
+     - clk_smp
+     - ``pilot_data`` belongs to a pilot symbol in this cycle
+   * - ``dem_data[47:0]``
+     - out
+     - clk_smp
+     - Output sample {X_Q, X_I, C_Q, C_I}, 12 bits each
+   * - ``dem_valid``
+     - out
+     - clk_smp
+     - ``dem_data`` carries a new sample in this cycle
+   * - ``dem_early_valid``
+     - out
+     - clk_smp
+     - The valid of the sample that appears on ``dem_data`` exactly ``EARLY_LEAD`` cycles later
+   * - ``cfg_req``
+     - in
+     - clk_cfg
+     - Transfer request
+   * - ``cfg_write``
+     - in
+     - clk_cfg
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr[11:0]``
+     - in
+     - clk_cfg
+     - Register address, in 32-bit words
+   * - ``cfg_wdata[31:0]``
+     - in
+     - clk_cfg
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - clk_cfg
+     - Transfer acknowledge
+   * - ``cfg_rdata[31:0]``
+     - out
+     - clk_cfg
+     - Read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - both
+     - Test mode: reset synchronizers bypassed, clock gates open under ``scan_en``
+   * - ``scan_in[7:0]``
+     - in
+     - both
+     - Scan chain inputs; chain 7 is the configuration domain's
+   * - ``scan_out[7:0]``
+     - out
+     - both
+     - Scan chain outputs, low in functional mode
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low. The scan chains are inserted after synthesis, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+Arithmetic
+----------
+
+Every quantity is two's complement. A format Qm.n has m integer bits, the sign included, and n fraction bits, so an integer value v stands for v·2^-n. Every narrowing rounds half up (adds half of the dropped LSB, then truncates toward minus infinity) and then saturates to the narrower range. All other steps are exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 50
+
+   * - Quantity
+     - Bits
+     - Format
+     - Formed as
+   * - Sample component (H_I, H_Q, V_I, V_Q)
+     - 8
+     - Q1.7
+     - Port
+   * - Weight component
+     - 8
+     - Q1.7
+     - SRAM word
+   * - Channel contribution (co, cross), each of I and Q
+     - 18
+     - Q4.14
+     - Exact sum of four products
+   * - Exact beam sum b
+     - 18 + ceil(log2 CHANNELS)
+     - Q.14
+     - Exact sum over the channels (21 bits for 8)
+   * - Beam sum s, each of I and Q
+     - 16
+     - Q5.11
+     - s = sat16((b + 4) >> 3), for every CHANNELS
+   * - Coefficient C_ij
+     - 12
+     - Q2.10
+     - C = sat12((acc + 2^11) >> 12)
+   * - Accumulator acc
+     - 24
+     - Q2.22
+     - See the update below
+   * - Canceller output y, each of I and Q
+     - 12
+     - Q5.7
+     - y = sat12((P + 2^13) >> 14), P the exact sum of C·s in units of 2^-21
+   * - Amplitude A
+     - 12
+     - Q5.7
+     - Register AMPLITUDE, same units as y
+   * - Error e
+     - 13
+     - Q6.7
+     - e = y - A·p, exact, from the saturated y
+   * - Gradient g_ij, each of real and imaginary
+     - 30
+     - Q12.18
+     - g = e_i·conj(s_j), exact
+   * - Step k
+     - 4
+     -
+     - Register STEP, 4 to 15; values 0 to 3 act as 4
+
+The channel weights of channel c are w_ch, w_cv, w_xh and w_xv, each a complex Q1.7 number. With H = H_I + jH_Q and V = V_I + jV_Q, the channel contributes co = w_ch·H + w_cv·V and cross = w_xh·H + w_xv·V. The beam sums are s_1 = Σ co and s_2 = Σ cross over all channels.
+
+The canceller forms y_1 = C_11·s_1 + C_12·s_2 and y_2 = C_21·s_1 + C_22·s_2. ``dem_data`` carries y_1 as C_I and C_Q, and y_2 as X_I and X_Q.
+
+The pilot of stream i is p_i = (±1) + j(±1), with the signs from ``pilot_data`` (C_I and C_Q for stream 1, X_I and X_Q for stream 2). A·p_i therefore has components ±A.
+
+LMS update
+~~~~~~~~~~
+
+Each coefficient descends on |e|^2. The gradient of coefficient C_ij is g_ij = e_i·conj(s_j), whose real part is e_I·s_I + e_Q·s_Q and whose imaginary part is e_Q·s_I - e_I·s_Q (components of e_i and s_j). In accumulator units (2^-22) the scaled gradient 2^-k·g is g·2^(4-k), since g is in units of 2^-18. It is rounded half up first and then subtracted:
+
+- d = g for k = 4
+- d = (g + 2^(k-5)) >> (k-4) for k = 5 to 15
+- acc = sat24(acc - d)
+
+The real and imaginary parts are separate accumulators, each handled as above.
+
+As an example of the tie, take k = 15 and a gradient of exactly 2^-8 (g = 1024). Then 2^-k·g is half an accumulator LSB, d = (1024 + 1024) >> 11 = 1, and the accumulator falls by 1. For g = -1024, d = (-1024 + 1024) >> 11 = 0 and the accumulator does not change. Negating before rounding would give the opposite result in both cases.
+
+All four coefficients update together, on the cycle whose sample was valid at the port, whose pilot was valid, and while freeze is clear. After reset the accumulators hold the identity: the real parts of C_11 and C_22 hold 2^22 (coefficient 1024), all other parts hold 0.
+
+Pipeline and latencies
+----------------------
+
+The pipeline advances every cycle and never stalls. Cycle n below is the cycle in which a sample is presented at ``adc_data`` with ``adc_valid``. The reference model keeps each of these numbers as a named constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Constant
+     - Cycles
+     - Meaning
+   * - ``SAMPLE_LATENCY``
+     - 10
+     - The sample presented in cycle n appears on ``dem_data`` with ``dem_valid`` in cycle n + 10
+   * - ``PILOT_LEAD``
+     - 4
+     - Its pilot must be presented on ``pilot_data`` and ``pilot_valid`` in cycle n + 6, four cycles before the sample appears on ``dem_data``
+   * - ``EARLY_LEAD``
+     - 6
+     - ``dem_early_valid`` in cycle n + 4 equals the ``dem_valid`` of cycle n + 10
+   * - ``LMS_LOOP``
+     - 7
+     - Registers in the adaptation loop. The update from the sample of cycle n is first used by the sample of cycle n + 7
+   * - ``WEIGHT_DELAY``
+     - 3
+     - Cycles from a change of the sample domain's pointing or SRAM state to the weight registers (see below)
+
+The register stages of a sample are the input register, the product register and the contribution register in each channel, three stages of the beam-sum tree (the last holds s), then L1 to L3 of the canceller (L3 holds y and e) and the output register. The pilot register is loaded in the cycle the sample enters L1. The update then passes L4 and L5 (gradient), L6 (accumulator) and L7 (coefficient register). A sample that enters L1 in cycle t is multiplied by the coefficients held in cycle t, which include the updates from every sample that entered L1 in cycle t - 7 or earlier, valid and pilot permitting.
+
+``dem_data`` and ``dem_valid`` are registered. ``dem_data`` changes only in a cycle with ``dem_valid`` high, and otherwise holds the last sample. ``dem_valid`` is high exactly once for each cycle in which ``adc_valid`` was high, ``SAMPLE_LATENCY`` cycles later. The throughput is one sample in every cycle.
+
+The demodulator should place each pilot by ``dem_early_valid``. It is high in cycle n + 4 for a valid sample presented in cycle n, two cycles before the pilot is due, so a gap in the converters' samples is seen before the pilot for the sample after it is launched. A pilot presented with ``pilot_valid`` high in a cycle whose sample is invalid causes no update.
+
+Register port
+-------------
+
+Transfer
+~~~~~~~~
+
+The port runs a four-phase handshake on ``clk_cfg``:
+
+1. The master drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds all four until ``cfg_ack`` is high.
+2. The block performs the access in the sample domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the same cycle until ``cfg_ack`` falls.
+3. The master lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
+
+A transfer takes about 8 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses count 32-bit words. A read of an unmapped address returns 0, and a write to it or to a read-only field is acknowledged and has no effect. Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5850_0801
+     - [31:16] 0x5850, [15:8] CHANNELS, [7:0] revision 0x01
+   * - 0x001
+     - POINTING
+     - RW
+     - 0
+     - [7:0] pointing index, the SRAM entry read by every channel
+   * - 0x002
+     - STEP
+     - RW
+     - 15
+     - [3:0] k, the step 2^-k
+   * - 0x003
+     - CONTROL
+     - RW
+     - 0x1
+     - [0] freeze, [1] restart (writes of 1 reload the identity, reads 0)
+   * - 0x004
+     - AMPLITUDE
+     - RW
+     - 0
+     - [11:0] A, Q5.7
+   * - 0x008
+     - LOAD_LOW
+     - RW
+     - none
+     - [31:0] bits 31:0 of the staged weight word
+   * - 0x009
+     - LOAD_HIGH
+     - RW
+     - none
+     - [31:0] bits 63:32 of the staged weight word
+   * - 0x00A
+     - LOAD_COMMIT
+     - WO
+     -
+     - [7:0] entry, [11:8] channel. A write stores the staged word in that channel's SRAM at that entry
+   * - 0x010 + 2i + j
+     - COEF_ij
+     - RO
+     - identity
+     - Coefficient C_(i+1)(j+1) for i, j in 0 to 1: [15:0] real, [31:16] imaginary, each sign-extended from 12 bits
+   * - 0x018 + 4i + 2j
+     - ACC_ij_RE
+     - RO
+     - identity
+     - Real accumulator of C_(i+1)(j+1), sign-extended from 24 bits
+   * - 0x019 + 4i + 2j
+     - ACC_ij_IM
+     - RO
+     - 0
+     - Imaginary accumulator of C_(i+1)(j+1), sign-extended from 24 bits
+
+The reset value of LOAD_LOW and LOAD_HIGH is undefined: the staging register has no reset (see Resets). A LOAD_COMMIT to a channel of CHANNELS or above writes nothing. The SRAM word layout is {w_xv, w_xh, w_cv, w_ch}, each component {imaginary, real}, so bits 7:0 hold the real part of w_ch and bits 63:56 the imaginary part of w_xv. The SRAM contents are undefined after power-up and are kept through both resets.
+
+Where accesses meet
+~~~~~~~~~~~~~~~~~~~
+
+Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
+
+- **Pointing change during traffic.** The weight registers of every channel change together at edge W + 3. The sample presented in the cycle before W + 3 is the last with the old weights, and the next is the first with the new ones. No sample is ever weighted with a mix of old and new weights, in one channel or across channels. Every sample presented after ``cfg_ack`` rises uses the new weights, and every sample presented before ``cfg_req`` rose uses the old ones.
+- **Load of the entry in use.** The SRAM write happens at edge W + 2, and during that cycle the channel's weight register holds. A commit to the entry that the pointing index selects changes that channel's weights at edge W + 4, with the same guarantees as a pointing change. A commit to any other entry leaves the weights unchanged.
+- **Coefficient read during updates.** COEF_ij captures the real and imaginary parts of one coefficient at the same edge, so both come from the same update. Two reads, or an accumulator read and a coefficient read, see different edges.
+- **Freeze set or cleared with updates in flight.** Freeze is applied at the accumulator stage (L6). An update that reaches L6 at or after edge W + 1 of a freeze write obeys the new value; updates already in L4 and L5 are dropped when freeze is set and applied when it is cleared. Samples keep flowing either way.
+- **Restart.** The accumulators take the identity at edge W + 1. An update that reaches L6 at that edge is lost; later updates apply on top of the identity unless freeze is set. To restart cleanly, set freeze, write restart, then clear freeze.
+- **STEP and AMPLITUDE.** A write takes effect for the updates (STEP) and errors (AMPLITUDE) formed after edge W + 1. Set them with freeze set if no update may use a mix.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flip-flops of its own domain. A reset of one domain alone clears that domain and leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_smp_n``
+     - 4 ``clk_smp`` cycles
+     - The valid pipeline (so ``dem_valid`` and ``dem_early_valid`` are low from the assertion until new samples pass), the output register, POINTING, STEP, CONTROL, AMPLITUDE, the accumulators and coefficients (to the identity), the SRAM control, and the sample side of the handshake. Not the staging register, the read-back word, the SRAM contents or the data pipeline, whose values are not used until a valid sample passes
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - The configuration side of the handshake and ``cfg_ack``. Not the held address, write flag and write data, nor ``cfg_rdata``'s register
+
+The registers that drive the SRAM inputs and every register in front of them (the load control, the write strobe, the address select and POINTING) are cleared by a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never changes an SRAM input between clock edges, and an SRAM write either completes with the committed word at the committed entry or does not happen.
+
+No transfer is acknowledged while the sample domain is in reset. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The outcome of a transfer cut by a reset depends on its phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Phase when the reset asserts
+     - ``rst_smp_n`` alone
+     - ``rst_cfg_n`` alone
+   * - ``cfg_req`` high, access not yet performed
+     - ``cfg_ack`` stays low. When the sample domain is ready again, the request is issued again from the held registers and completes
+     - The request is withdrawn and ``cfg_ack`` stays low. The access may still take effect once in the sample domain. The master issues the transfer again after the reset
+   * - Access performed, acknowledge not yet seen
+     - The access took effect before the reset. Either ``cfg_ack`` rises and the transfer ends, and the reset then clears its effect like that of any completed write, or the request is issued again after the reset and takes effect again. Every access of the map is idempotent, so a second performance gives the same state
+     - ``cfg_ack`` stays low. The master issues the transfer again after the reset
+   * - ``cfg_ack`` high
+     - The transfer completes normally when ``cfg_req`` falls
+     - ``cfg_ack`` falls with the reset, and the transfer is complete
+   * - Both resets together
+     - Both domains clear. No access happens after the resets end until a new request is made
+     -
+
+A reset of the sample domain also clears what completed writes set in POINTING, STEP, CONTROL and AMPLITUDE, so the master restores them after ``rst_smp_n``. The staged weight word survives, so a commit cut by ``rst_smp_n`` and issued again writes the word the master staged.
+
+Scan and test
+-------------
+
+``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
