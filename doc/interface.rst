@@ -319,7 +319,7 @@ Each register access takes effect at one ``clk_smp`` edge W, between the rise of
 - **Coefficient read during updates.** COEF_ij captures the real and imaginary parts of one coefficient at the same edge, so both come from the same update. Two reads, or an accumulator read and a coefficient read, see different edges.
 - **Freeze set or cleared with updates in flight.** Freeze is applied at the accumulator stage (L6). An update that reaches L6 at or after edge W + 1 of a freeze write obeys the new value; updates already in L4 and L5 are dropped when freeze is set and applied when it is cleared. Samples keep flowing either way.
 - **Restart.** The accumulators take the identity at edge W + 1. An update that reaches L6 at that edge is lost; later updates apply on top of the identity unless freeze is set. To restart cleanly, set freeze, write restart, then clear freeze.
-- **STEP and AMPLITUDE.** A write takes effect for the updates (STEP) and errors (AMPLITUDE) formed after edge W + 1. Set them with freeze set if no update may use a mix.
+- **STEP and AMPLITUDE.** A STEP write applies to every update that reaches L6 at or after edge W + 1, and an AMPLITUDE write to every error whose L2 stage is loaded at or after edge W + 1. Set them with freeze set if no update may use a mix.
 
 Resets
 ------

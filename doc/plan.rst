@@ -1,0 +1,201 @@
+Design plan
+===========
+
+The XPIC block sits between the converter bank and the demodulator of the Ka-band terminal ASIC. It weights eight dual-polarized subarray channels, sums them into a co-polar and a cross-polar beam, and cancels the cross-polar interference that rain depolarization leaves between the two beams. It is one flat level, ``xpic``, in IHP SG13G2, clocked at 160 MHz. The behaviour at the ports and registers is in the Interface and behaviour page. This page describes the units, the memories, the clocks and the layout.
+
+The block is kept flat because the slice placement, the beam-sum tree and the LMS loop all cross the whole die. A partition boundary would only add budgets to the paths that are hardest to close.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Module
+     - Function
+     - Registers on the sample path
+   * - ``xpic_channel``
+     - Input register, weight register, the 16 products of 8 x 8 bits and the two complex contributions of one channel
+     - 3
+   * - ``xpic_weight_ram``
+     - The channel's SRAM (RM_IHPSG13_1P_256x64_c2_bm_bist) and its input registers
+     - read in one cycle
+   * - ``xpic_beam_tree``
+     - Two complex adder trees over the channels, then the narrowing of the sums to 16 bits
+     - 3
+   * - ``xpic_canceller``
+     - The 2x2 complex canceller y = C·s and the error e = y - A·p
+     - 3 (L1 to L3)
+   * - ``xpic_lms``
+     - Gradient, accumulators and coefficient registers
+     - 4 (L4 to L7)
+   * - ``xpic_output``
+     - Output registers at the east edge
+     - 1
+   * - ``xpic_regs``
+     - Register map, SRAM load and coefficient read-back
+     -
+   * - ``xpic_cdc_handshake``, ``xpic_sync``, ``xpic_reset_sync``, ``xpic_clock_gate``
+     - The register port's crossing, synchronizers, reset synchronizers and clock gates (sg13g2_slgcp_1)
+     -
+
+The channel count is the parameter ``CHANNELS``. It is 8 in this implementation, and the design builds for 4 to 10.
+
+LMS loop
+~~~~~~~~
+
+The adaptation loop runs from the coefficient register through the canceller, the error and the update back to that register. It holds seven registers, one fewer than the requirement allows, and no stage may be added to it later because the delayed-LMS recursion and the model's bit-exactness depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Stage
+     - Register
+     - Logic in front of it
+   * - L1
+     - canceller partial products
+     - Booth recoding of the coefficients and compression of the four products of each output component
+   * - L2
+     - canceller carry-save sum
+     - Compression to two rows, with the rounding constant and -A·p as extra rows. The pilot register feeds this stage
+   * - L3
+     - y and e
+     - Carry-propagate add, y rounded and saturated to 12 bits, e from the same sum
+   * - L4
+     - gradient carry-save rows
+     - Booth recoding of e, e·conj(s) for the four coefficients, the first three compression levels
+   * - L5
+     - gradient g
+     - The remaining compression and the carry-propagate add
+   * - L6
+     - accumulators
+     - Scaling by 2^-k with rounding half up, 24-bit saturating subtract, freeze and restart
+   * - L7
+     - coefficients
+     - Rounding half up and saturation to Q2.10
+
+The kit has no full-adder cell, so each 3:2 level costs two xor2 delays (about 0.57 ns at the slow corner). The staging above was settled by a trial synthesis and placement of the canceller and the update alone, recorded under runs/.
+
+Memories
+--------
+
+Each channel has one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um). A word holds the channel's four complex weights. The SRAM is read every cycle at the pointing index, and a load takes one of its cycles, during which the channel's weight register holds through its clock gate.
+
+At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clock may be taken early from the tree to give the read path margin.
+
+A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. The registers that drive A_MEN, A_WEN, A_REN, A_ADDR and A_DIN, and every register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
+
+The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, so each input gets about two sg13g2_dlygate4sd3_1, and each strip keeps room for them.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_smp``
+     - 6.25 ns
+     - Every register of the sample path, the register map and the SRAMs
+   * - ``clk_cfg``
+     - 20 ns
+     - The configuration side of the register port
+
+The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. Every crossing path is bounded by a maximum delay of one sample period.
+
+Each reset is asserted asynchronously and released through two flip-flops of its own domain. The SRAM input path uses the copy that is synchronized on both edges.
+
+Test
+----
+
+Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the functional ones after the floorplan, and eight chains are stitched by location after a first global placement. Chains 0 to 6 hold the sample domain and chain 7 the configuration domain. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset pins and every clock gate opens under ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Mode
+     - clk_smp
+     - clk_cfg
+     - scan_en
+     - test_mode
+   * - func
+     - 6.25 ns
+     - 20 ns
+     - 0
+     - 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - capture
+     - 40 ns
+     - 40 ns
+     - 0
+     - 1
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.15 times as wide as it is tall, with a notch at its southwest corner a fifth of the width wide and a third of the height tall for the chip's sampling clock synthesizer. The core is sized for a starting utilization of 63%, counting the synthesized cells and the SRAMs over the notched core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - Channel field
+     - The west three quarters above the notch's height, one column per channel with channel 0 at the west edge
+   * - SRAM row
+     - Along the north edge of the field. Each SRAM is turned so that its 784-um pin edge is vertical at the east side of its own column, pins facing west into that column
+   * - Metal5 over the SRAM row
+     - The load buses from the register block, each bit at the height of its SRAM pin
+   * - Band below the SRAM row
+     - The converter inputs going east to their columns and the contributions going east to the tree
+   * - Tree column
+     - East of the last channel column, its registers in the same bit rows as the contributions
+   * - Canceller and LMS
+     - East of the tree, beside the east edge, with the output and pilot registers at the pins
+   * - Register block
+     - Northeast corner, under the register port pins
+   * - South band, east of the notch
+     - The rest of the LMS toward the east, and the reset, test and clock root logic near the clock pin
+
+Pins follow the data flow. The converter inputs enter on the west edge above the notch, the sample clock and reset on the notch's north face, the demodulator outputs and the pilot on the east edge, the register port on the north edge, and the test ports on the south edge east of the notch.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and its TopMetal1 stripes are the block's supply pins. TopMetal2 belongs to the chip and stays empty. Metal1 to Metal4 are blocked over the SRAMs, and the SRAM supply bars run east to west once the macro is turned, so each SRAM gets its own grid of vertical TopMetal1 straps joined to its Metal4 bars by via stacks.
+
+Inside each column, the registers of each pipeline stage stand in bit-ordered slices in the converters' bit order, and the weight register stands against the SRAM pin edge in A_DOUT order. A layout stage places all of them from a slice map and fixes them before the placer puts the logic around them, and a check after routing confirms that each still lies within its slice.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Budget
+     - What holds it
+   * - SRAM read
+     - 5.45 ns of 6.25 ns, about 0.2 ns left after derate, setup and uncertainty
+     - Weight register at the pin, no logic on A_DOUT, early SRAM clock
+   * - Converter inputs
+     - 6.25 - 2.2 - 0.19 = 3.86 ns from pin to register, up to 1.4 mm of wire
+     - Input registers in their columns, wires in the band below the SRAMs
+   * - Demodulator outputs
+     - 6.25 - 3.1 - 0.19 = 2.96 ns from clock to pin
+     - Output registers at the east pins
+   * - Port registers
+     - Within 500 ps of the mean clock arrival
+     - One balanced tree from the notch
+   * - IR drop
+     - 3% per rail
+     - Metal5 and TopMetal1 grid

@@ -1,0 +1,537 @@
+# XPIC reference model tests
+
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import xpic_model as xm
+
+UNIT = (64, 0)
+ZERO = (0, 0)
+ONE_CHANNEL = xm.pack_weights(UNIT, ZERO, ZERO, UNIT)
+NO_WEIGHTS = xm.pack_weights(ZERO, ZERO, ZERO, ZERO)
+
+
+def load_entry(model, channel, entry, word):
+    model.write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+    model.idle(4)
+    model.write(xm.ADDR_LOAD_HIGH, word >> 32)
+    model.idle(4)
+    model.write(xm.ADDR_LOAD_COMMIT, (channel << 8) | entry)
+    model.idle(8)
+
+
+def setup(model, words, entry=0, step=None, amplitude=None, freeze=None):
+    for channel, word in enumerate(words):
+        load_entry(model, channel, entry, word)
+    model.write(xm.ADDR_POINTING, entry)
+    model.idle(8)
+    if step is not None:
+        model.write(xm.ADDR_STEP, step)
+        model.idle(4)
+    if amplitude is not None:
+        model.write(xm.ADDR_AMPLITUDE, amplitude & 0xFFF)
+        model.idle(4)
+    if freeze is not None:
+        model.write(xm.ADDR_CONTROL, int(freeze))
+        model.idle(4)
+
+
+def channel_zero_only(model, word):
+    return [word] + [NO_WEIGHTS] * (model.channels - 1)
+
+
+def replicate(model, h, v):
+    word = xm.pack_sample(h, v)
+    return sum(word << (32 * c) for c in range(model.channels))
+
+
+def run(model, records):
+    return [model.cycle(*record) for record in records]
+
+
+def acc_read(model, index, part):
+    value = model.read(xm.ADDR_ACC + 2 * index + part)
+    return xm.signed(value, 32)
+
+
+# Tie at k = 15
+def test_tie_arithmetic():
+    assert xm.lms_decrement(1024, 15) == 1
+    assert xm.lms_decrement(-1024, 15) == 0
+    assert xm.acc_update(1000, 1024, 15) == 999
+    assert xm.acc_update(1000, -1024, 15) == 1000
+    assert xm.lms_decrement(1023, 15) == 0
+    assert xm.lms_decrement(-1025, 15) == -1
+    assert xm.lms_decrement(12345, 4) == 12345
+    assert xm.lms_decrement(5, 5) == 3
+    for step in range(4):
+        assert xm.lms_decrement(777, step) == 777
+
+
+def test_tie_pipeline():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=15, amplitude=0, freeze=False)
+    sample = xm.pack_sample((16, 0), (16, 16))
+    records = [(sample, True, 0, False)] + [(0, False, 0, False)] * 5
+    records += [(0, False, 0, True)] + [(0, False, 0, False)] * 20
+    run(model, records)
+    # g11 = (1024, 0), g12 = (1024, -1024), g21 = (1024, 1024), g22 = (2048, 0)
+    assert acc_read(model, 0, 0) == xm.ACC_ONE - 1
+    assert acc_read(model, 0, 1) == 0
+    assert acc_read(model, 1, 0) == -1
+    assert acc_read(model, 1, 1) == 0
+    assert acc_read(model, 2, 0) == -1
+    assert acc_read(model, 2, 1) == -1
+    assert acc_read(model, 3, 0) == xm.ACC_ONE - 1
+    assert acc_read(model, 3, 1) == 0
+    assert model.read(xm.ADDR_ACC + 2) == 0xFFFFFFFF
+    assert model.read(xm.ADDR_COEF) == 1024
+
+
+# Narrowing and saturation
+def test_saturation_functions():
+    assert xm.beam_narrow(8 * 65280) == 32767
+    assert xm.beam_narrow(-8 * 65536) == -32768
+    assert xm.beam_narrow(4) == 1
+    assert xm.beam_narrow(3) == 0
+    assert xm.beam_narrow(-4) == 0
+    assert xm.beam_narrow(-5) == -1
+    assert xm.output_narrow(2047 * (1 << 14) + (1 << 13)) == 2047
+    assert xm.output_narrow(-2049 * (1 << 14)) == -2048
+    assert xm.coef_narrow((1 << 23) - 1) == 2047
+    assert xm.coef_narrow(-(1 << 23)) == -2048
+    assert xm.coef_narrow(2047) == 0
+    assert xm.coef_narrow(2048) == 1
+    assert xm.acc_update((1 << 23) - 10, -(1 << 28), 4) == (1 << 23) - 1
+    assert xm.acc_update(-(1 << 23) + 10, 1 << 28, 4) == -(1 << 23)
+
+
+def test_beam_and_output_saturation():
+    model = xm.XpicModel(8)
+    full = xm.pack_weights((127, 127), (127, 127), (-128, -128), (-128, -128))
+    setup(model, [full] * 8, freeze=True)
+    sample = replicate(model, (127, -128), (127, -128))
+    records = [(sample, True, 0, False)] + [(0, False, 0, False)] * 12
+    outputs = []
+    for cycle, record in enumerate(records):
+        outputs.append(model.cycle(*record))
+        if cycle == xm.CHANNEL_STAGES + xm.TREE_STAGES - 1:
+            # b = 8 * (64770, -254) and 8 * (-65280, 256) before the narrowing
+            assert model.tree_stages[-1].data == ((32767, -254), (-32768, 256))
+    assert outputs[xm.SAMPLE_LATENCY][1]
+    y = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
+    assert y == ((2047, -16), (-2048, 16)), y
+
+
+def test_acc_and_coef_saturation():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=2047, freeze=False)
+    # y1 small, A p large positive: e1 negative, so C11 climbs
+    sample = xm.pack_sample((100, 0), (0, 0))
+    records = []
+    for i in range(60):
+        records.append((sample, True, 0, True))
+    records += [(0, False, 0, False)] * 20
+    run(model, records)
+    assert acc_read(model, 0, 0) == (1 << 23) - 1
+    assert model.read(xm.ADDR_COEF) & 0xFFFF == 0x07FF
+    # y = 2047/1024 * 800 / 16 exceeds the Q5.7 range only for a large s, so push one
+    big = xm.pack_sample((127, 0), (0, 0))
+    outputs = run(model, [(sum(big << (32 * c) for c in range(8)), True, 0, False)] + [(0, False, 0, False)] * 12)
+    # channel 0 alone carries weight, s1 = 8 * 127 = 1016, y1 = 2047 * 1016 / 2^14
+    y1, _ = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
+    assert y1[0] == xm.output_narrow(2047 * 1016)
+
+    # Drive C11 to the negative rail with a negative amplitude
+    model.write(xm.ADDR_AMPLITUDE, (-2048) & 0xFFF)
+    model.idle(4)
+    run(model, [(sample, True, 0, True)] * 80 + [(0, False, 0, False)] * 20)
+    assert acc_read(model, 0, 0) == -(1 << 23)
+    assert model.read(xm.ADDR_COEF) & 0xFFFF == 0xF800
+    # The saturated coefficient with a full-scale beam sum saturates y
+    weights_full = [xm.pack_weights((127, 0), (127, 0), ZERO, ZERO)] * 8
+    for channel, word in enumerate(weights_full):
+        load_entry(model, channel, 5, word)
+    model.write(xm.ADDR_CONTROL, 1)
+    model.write(xm.ADDR_POINTING, 5)
+    model.idle(8)
+    outputs = run(model, [(replicate(model, (127, 0), (127, 0)), True, 0, False)] + [(0, False, 0, False)] * 12)
+    y1, _ = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
+    s1 = xm.beam_narrow(8 * 2 * 127 * 127)
+    assert s1 == 32258
+    assert xm.output_narrow(-2048 * s1) == -2048
+    assert y1[0] == -2048
+
+
+# Latencies
+def test_sample_latency_and_early_valid():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL))
+    sample = xm.pack_sample((20, -30), (40, 50))
+    records = [(0, False, 0, False)] * 3 + [(sample, True, 0, False)] + [(0, False, 0, False)] * 20
+    outputs = run(model, records)
+    valid_cycles = [i for i, out in enumerate(outputs) if out[1]]
+    early_cycles = [i for i, out in enumerate(outputs) if out[2]]
+    assert valid_cycles == [3 + xm.SAMPLE_LATENCY]
+    assert early_cycles == [3 + xm.SAMPLE_LATENCY - xm.EARLY_LEAD]
+    for i, out in enumerate(outputs):
+        expected = 0 if i <= 3 + xm.SAMPLE_LATENCY - 1 else xm.pack_output(((10, -15), (20, 25)))
+        assert out[0] == expected, (i, hex(out[0]))
+
+
+def test_output_holds_between_samples():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL))
+    first = xm.pack_sample((20, 0), (0, 0))
+    second = xm.pack_sample((40, 0), (0, 0))
+    records = [(first, True, 0, False), (0, False, 0, False), (0, False, 0, False),
+               (second, True, 0, False)] + [(0, False, 0, False)] * 14
+    outputs = run(model, records)
+    data = [out[0] for out in outputs]
+    latency = xm.SAMPLE_LATENCY
+    assert data[latency] == data[latency + 1] == data[latency + 2] == xm.pack_output(((10, 0), (0, 0)))
+    assert data[latency + 3] == data[-1] == xm.pack_output(((20, 0), (0, 0)))
+    assert [out[1] for out in outputs].count(True) == 2
+
+
+def stream_with_one_pilot(pilot_sample):
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=600, freeze=False)
+    samples = [xm.pack_sample((60 + (i % 5), -20), (30, 10 - i % 3)) for i in range(30)]
+    records = []
+    for cycle in range(30 + 20):
+        valid = cycle < 30
+        pilot_valid = pilot_sample is not None and cycle == pilot_sample + xm.SAMPLE_LATENCY - xm.PILOT_LEAD
+        records.append((samples[cycle] if valid else 0, valid, 0b0101, pilot_valid))
+    outputs = run(model, records)
+    return [out[0] for out in outputs if out[1]]
+
+
+def test_lms_loop():
+    plain = stream_with_one_pilot(None)
+    adapted = stream_with_one_pilot(5)
+    assert plain[:5 + xm.LMS_LOOP] == adapted[:5 + xm.LMS_LOOP]
+    assert plain[5 + xm.LMS_LOOP] != adapted[5 + xm.LMS_LOOP]
+
+
+def test_pilot_without_sample_and_freeze():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=600, freeze=False)
+    sample = xm.pack_sample((60, 0), (0, 0))
+    lead = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
+    records = [(sample, True, 0, False)] + [(0, False, 0, False)] * lead + [(0, False, 0, True)] * 10
+    records += [(0, False, 0, False)] * 20
+    run(model, records)
+    assert acc_read(model, 0, 0) == xm.ACC_ONE
+    model.write(xm.ADDR_CONTROL, 1)
+    records = [(sample, True, 0, False)] + [(0, False, 0, False)] * (lead - 1) + [(0, False, 0, True)]
+    run(model, records + [(0, False, 0, False)] * 20)
+    assert acc_read(model, 0, 0) == xm.ACC_ONE
+    model.write(xm.ADDR_CONTROL, 0)
+    run(model, records + [(0, False, 0, False)] * 20)
+    assert acc_read(model, 0, 0) != xm.ACC_ONE
+
+
+def test_freeze_edge():
+    # Freeze written at the edge before a valid update reaches L6 stops it, one edge later does not
+    outcomes = []
+    for offset in range(-3, 3):
+        model = xm.XpicModel(8)
+        setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=600, freeze=False)
+        sample = xm.pack_sample((60, 0), (0, 0))
+        lead = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
+        records = [(sample, True, 0, False)] + [(0, False, 0, False)] * (lead - 1) + [(0, False, 0, True)]
+        records += [(0, False, 0, False)] * 20
+        # The update reaches L6 at the edge at the end of cycle 11
+        write_after = 11 - xm.FREEZE_DELAY + offset
+        for cycle, record in enumerate(records):
+            model.cycle(*record)
+            if cycle == write_after:
+                model.write(xm.ADDR_CONTROL, 1)
+        outcomes.append(acc_read(model, 0, 0) == xm.ACC_ONE)
+    assert outcomes == [True, True, True, True, False, False], outcomes
+
+
+def test_restart_edge():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=600, freeze=False)
+    sample = xm.pack_sample((60, 0), (0, 0))
+    run(model, [(sample, True, 0, True)] * 20 + [(0, False, 0, False)] * 20)
+    assert acc_read(model, 0, 0) != xm.ACC_ONE
+    model.write(xm.ADDR_CONTROL, 0x3)
+    assert model.read(xm.ADDR_CONTROL) == 1
+    model.cycle(0, False, 0, False)
+    assert model.acc == xm.IDENTITY
+    assert model.coef != tuple((xm.coef_narrow(a), xm.coef_narrow(b)) for a, b in xm.IDENTITY)
+    model.idle(2)
+    assert model.read(xm.ADDR_COEF) == 1024
+    assert model.read(xm.ADDR_COEF + 3) == 1024
+    assert model.read(xm.ADDR_ACC) == xm.ACC_ONE
+
+
+def first_edge_using(address, value):
+    # Return the first edge after W whose captured result changes with the new value
+    results = []
+    for offset in range(0, 5):
+        model = xm.XpicModel(8)
+        setup(model, channel_zero_only(model, ONE_CHANNEL), step=15, amplitude=0, freeze=False)
+        sample = xm.pack_sample((60, 0), (0, 0))
+        lead = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
+        records = [(sample, True, 0, False)] + [(0, False, 0, False)] * (lead - 1) + [(0, False, 0, True)]
+        records += [(0, False, 0, False)] * 20
+        # e is captured at the end of cycle 8 and the accumulators at the end of cycle 11
+        capture = 8 if address == xm.ADDR_AMPLITUDE else 11
+        for cycle, record in enumerate(records):
+            model.cycle(*record)
+            if cycle == capture - offset:
+                model.write(address, value)
+        results.append(acc_read(model, 0, 0))
+    changed = [offset for offset in range(5) if results[offset] != results[0]]
+    return min(changed)
+
+
+def test_step_and_amplitude_edges():
+    assert first_edge_using(xm.ADDR_STEP, 4) == xm.STEP_DELAY
+    assert first_edge_using(xm.ADDR_AMPLITUDE, 1000) == xm.AMPLITUDE_DELAY
+
+
+def test_sample_reset():
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=5, amplitude=300, freeze=False)
+    sample = xm.pack_sample((60, 0), (0, 0))
+    outputs = run(model, [(sample, True, 0, True)] * 30)
+    assert outputs[-1][1] and outputs[-1][0] != 0
+    staged = model.read(xm.ADDR_LOAD_LOW)
+    model.reset_sample()
+    outputs = run(model, [(0, False, 0, False)] * 12)
+    assert all(out == (0, False, False) for out in outputs)
+    assert model.read(xm.ADDR_STEP) == 15
+    assert model.read(xm.ADDR_CONTROL) == 1
+    assert model.read(xm.ADDR_AMPLITUDE) == 0
+    assert model.read(xm.ADDR_ACC) == xm.ACC_ONE
+    assert model.read(xm.ADDR_LOAD_LOW) == staged
+    outputs = run(model, [(sample, True, 0, False)] + [(0, False, 0, False)] * 12)
+    assert xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0]) == ((30, 0), (0, 0))
+
+
+# Weight registers
+def pointing_switch(write_after, commit):
+    model = xm.XpicModel(8)
+    first = channel_zero_only(model, xm.pack_weights((64, 0), ZERO, ZERO, (64, 0)))
+    second = channel_zero_only(model, xm.pack_weights((32, 0), ZERO, ZERO, (32, 0)))
+    for channel in range(8):
+        load_entry(model, channel, 1, first[channel])
+        load_entry(model, channel, 2, second[channel])
+    model.write(xm.ADDR_POINTING, 1)
+    model.idle(8)
+    if commit is not None:
+        model.write(xm.ADDR_LOAD_LOW, second[0] & 0xFFFFFFFF)
+        model.write(xm.ADDR_LOAD_HIGH, second[0] >> 32)
+        model.idle(4)
+    sample = xm.pack_sample((64, 0), (0, 0))
+    outputs = []
+    for cycle in range(40):
+        outputs.append(model.cycle(sample, cycle < 20, 0, False))
+        if cycle == write_after:
+            if commit is None:
+                model.write(xm.ADDR_POINTING, 2)
+            else:
+                model.write(xm.ADDR_LOAD_COMMIT, commit)
+    return [xm.unpack_output(out[0])[0][0] for out in outputs if out[1]]
+
+
+def test_pointing_change():
+    values = pointing_switch(5, None)
+    # Edge W is at the end of cycle 5, the sample of the cycle ending at W + 3 is the first new one
+    first_new = 5 + xm.WEIGHT_DELAY
+    assert values[:first_new] == [32] * first_new
+    assert values[first_new:] == [16] * (20 - first_new)
+
+
+def test_commit_to_entry_in_use():
+    values = pointing_switch(5, 1)
+    first_new = 5 + xm.COMMIT_DELAY
+    assert values[:first_new] == [32] * first_new
+    assert values[first_new:] == [16] * (20 - first_new)
+    assert pointing_switch(5, 3) == [32] * 20
+    assert pointing_switch(5, (9 << 8) | 1) == [32] * 20
+
+
+def test_undefined_weights():
+    model = xm.XpicModel(8)
+    try:
+        model.cycle(0, True, 0, False)
+        model.idle(2)
+    except xm.ModelError:
+        return
+    raise AssertionError("undefined weights were used silently")
+
+
+# Register map
+def test_register_map():
+    for channels in (4, 8, 10):
+        model = xm.XpicModel(channels)
+        assert model.read(xm.ADDR_ID) == 0x58500001 | (channels << 8)
+    model = xm.XpicModel(8)
+    assert model.read(xm.ADDR_ID) == 0x58500801
+    assert model.read(xm.ADDR_POINTING) == 0
+    assert model.read(xm.ADDR_STEP) == 15
+    assert model.read(xm.ADDR_CONTROL) == 1
+    assert model.read(xm.ADDR_AMPLITUDE) == 0
+    assert model.read(xm.ADDR_LOAD_COMMIT) == 0
+    assert [model.read(xm.ADDR_COEF + i) for i in range(4)] == [1024, 0, 0, 1024]
+    assert [model.read(xm.ADDR_ACC + i) for i in range(8)] == [1 << 22, 0, 0, 0, 0, 0, 1 << 22, 0]
+    for address in (0x5, 0x6, 0x7, 0xB, 0xF, 0x14, 0x17, 0x20, 0x100, 0xFFF):
+        assert model.read(address) == 0, hex(address)
+    model.write(xm.ADDR_ID, 0)
+    assert model.read(xm.ADDR_ID) == 0x58500801
+    model.write(xm.ADDR_POINTING, 0x1AB)
+    model.write(xm.ADDR_STEP, 0x37)
+    model.write(xm.ADDR_CONTROL, 0xFE)
+    model.write(xm.ADDR_AMPLITUDE, 0xF800)
+    model.write(xm.ADDR_LOAD_LOW, 0x89ABCDEF)
+    model.write(xm.ADDR_LOAD_HIGH, 0x01234567)
+    assert model.read(xm.ADDR_POINTING) == 0xAB
+    assert model.read(xm.ADDR_STEP) == 0x7
+    assert model.read(xm.ADDR_CONTROL) == 0
+    assert model.read(xm.ADDR_AMPLITUDE) == 0x800
+    assert model.read(xm.ADDR_LOAD_LOW) == 0x89ABCDEF
+    assert model.read(xm.ADDR_LOAD_HIGH) == 0x01234567
+    model.write(xm.ADDR_COEF, 0x12345678)
+    assert model.read(xm.ADDR_COEF) == 1024
+    # A commit to a missing channel writes nothing
+    small = xm.XpicModel(4)
+    small.write(xm.ADDR_LOAD_LOW, 1)
+    small.write(xm.ADDR_LOAD_HIGH, 2)
+    small.write(xm.ADDR_LOAD_COMMIT, (4 << 8) | 7)
+    small.idle(6)
+    assert all(path.sram[7] is None for path in small.paths)
+    small.write(xm.ADDR_LOAD_COMMIT, (3 << 8) | 7)
+    small.idle(6)
+    assert small.paths[3].sram[7] == 0x0000000200000001
+
+
+def test_sign_extension():
+    model = xm.XpicModel(8)
+    model.acc = ((-5, 3), ((1 << 23) - 1, -(1 << 23)), (0, 0), (xm.ACC_ONE, 0))
+    model.coef = ((-1, 5), (2047, -2048), (0, 0), (1024, 0))
+    model.idle(1)
+    assert model.read(xm.ADDR_ACC) == 0xFFFFFFFB
+    assert model.read(xm.ADDR_ACC + 1) == 3
+    assert model.read(xm.ADDR_ACC + 2) == 0x007FFFFF
+    assert model.read(xm.ADDR_ACC + 3) == 0xFF800000
+    assert model.read(xm.ADDR_COEF) == 0x0005FFFF
+    assert model.read(xm.ADDR_COEF + 1) == 0xF80007FF
+
+
+def test_channel_count():
+    for channels in (4, 10):
+        model = xm.XpicModel(channels)
+        words = [xm.pack_weights((127, 0), ZERO, ZERO, (127, 0))] * channels
+        setup(model, words, freeze=True)
+        sample = replicate(model, (127, 0), (0, 0))
+        outputs = run(model, [(sample, True, 0, False)] + [(0, False, 0, False)] * 12)
+        y1, _ = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
+        s1 = xm.beam_narrow(channels * 127 * 127)
+        assert y1[0] == xm.output_narrow(1024 * s1)
+    for channels in (3, 11):
+        try:
+            xm.XpicModel(channels)
+        except ValueError:
+            continue
+        raise AssertionError("CHANNELS %d accepted" % channels)
+
+
+# Convergence from identity
+def quantize(value):
+    return max(-128, min(127, int(math.floor(value * 128 + 0.5))))
+
+
+def test_convergence():
+    rng = random.Random(7)
+    depolarization = [[1.0, 0.3 * cmath.exp(0.7j)], [0.25 * cmath.exp(-1.1j), 0.9 * cmath.exp(0.2j)]]
+    gain, level, amplitude = 0.35, 0.35, 96
+    model = xm.XpicModel(8)
+    phases = [rng.uniform(-math.pi, math.pi) for _ in range(8)]
+    words = []
+    effective = [[0j, 0j], [0j, 0j]]
+    for phase in phases:
+        w = [[gain * cmath.exp(-1j * phase) * depolarization[i][j] for j in range(2)] for i in range(2)]
+        q = [[complex(quantize(w[i][j].real), quantize(w[i][j].imag)) for j in range(2)] for i in range(2)]
+        for i in range(2):
+            for j in range(2):
+                effective[i][j] += q[i][j] / 128 * cmath.exp(1j * phase)
+        words.append(xm.pack_weights(*[(int(q[i][j].real), int(q[i][j].imag)) for i in range(2) for j in range(2)]))
+    setup(model, words, step=7, amplitude=amplitude, freeze=False)
+
+    count = 3000
+    lead = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
+    symbols = [rng.randrange(16) for _ in range(count)]
+    records = []
+    for cycle in range(count + 20):
+        word = 0
+        if cycle < count:
+            bits = symbols[cycle]
+            x = [complex(1 - 2 * (bits & 1), 1 - 2 * ((bits >> 1) & 1)),
+                 complex(1 - 2 * ((bits >> 2) & 1), 1 - 2 * ((bits >> 3) & 1))]
+            for channel, phase in enumerate(phases):
+                h = level * cmath.exp(1j * phase) * x[0] + complex(rng.gauss(0, 0.01), rng.gauss(0, 0.01))
+                v = level * cmath.exp(1j * phase) * x[1] + complex(rng.gauss(0, 0.01), rng.gauss(0, 0.01))
+                word |= xm.pack_sample((quantize(h.real), quantize(h.imag)),
+                                       (quantize(v.real), quantize(v.imag))) << (32 * channel)
+        pilot_index = cycle - lead
+        pilot_valid = 0 <= pilot_index < count
+        records.append((word, cycle < count, symbols[pilot_index] if pilot_valid else 0, pilot_valid))
+    outputs = run(model, records)
+    received = [xm.unpack_output(out[0]) for out in outputs if out[1]]
+    assert len(received) == count
+
+    def residual(indices):
+        error = power = 0
+        for n in indices:
+            reference = xm.pilot_symbols(symbols[n], amplitude)
+            for i in range(2):
+                for part in range(2):
+                    error += (received[n][i][part] - reference[i][part]) ** 2
+                    power += reference[i][part] ** 2
+        return 10 * math.log10(error / power)
+
+    start = residual(range(0, 50))
+    end = residual(range(count - 1000, count))
+    print("    residual %.1f dB at the start, %.1f dB over the last 1000 samples" % (start, end))
+    assert start > -15
+    assert end < -28
+
+    # Compare with C = (A / scale) M^-1, M the quantized weights' effective matrix
+    scale = level
+    a, b, c, d = effective[0][0], effective[0][1], effective[1][0], effective[1][1]
+    det = a * d - b * c
+    inverse = [[d / det, -b / det], [-c / det, a / det]]
+    target = [[amplitude / 128 / scale * inverse[i][j] for j in range(2)] for i in range(2)]
+    for index in range(4):
+        value = xm.signed(model.read(xm.ADDR_COEF + index), 32)
+        coef = complex(xm.signed(value, 16), xm.signed(value >> 16, 16)) / 1024
+        assert abs(coef - target[index // 2][index % 2]) < 0.03, (index, coef, target[index // 2][index % 2])
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = []
+    for name, function in tests:
+        print("running %s" % name, flush=True)
+        try:
+            function()
+        except Exception as error:
+            failed.append(name)
+            print("FAIL %s: %r" % (name, error), flush=True)
+    print("%d of %d tests passed" % (len(tests) - len(failed), len(tests)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
