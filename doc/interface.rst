@@ -235,7 +235,7 @@ The port runs a four-phase handshake on ``clk_cfg``:
 3. The master lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
 
-A transfer takes about 8 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
+A transfer takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
 
 Register map
 ~~~~~~~~~~~~
@@ -314,7 +314,7 @@ Where accesses meet
 
 Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
-- **Pointing change during traffic.** The weight registers of every channel change together at edge W + 3. The sample presented in the cycle before W + 3 is the last with the old weights, and the next is the first with the new ones. No sample is ever weighted with a mix of old and new weights, in one channel or across channels. Every sample presented after ``cfg_ack`` rises uses the new weights, and every sample presented before ``cfg_req`` rose uses the old ones.
+- **Pointing change during traffic.** The weight registers of every channel change together at edge W + 3. The sample presented in the cycle that ends at edge W + 3 is the first with the new weights, and the one before it is the last with the old ones. No sample is ever weighted with a mix of old and new weights, in one channel or across channels. Every sample presented after ``cfg_ack`` rises uses the new weights, and every sample presented before ``cfg_req`` rose uses the old ones.
 - **Load of the entry in use.** The SRAM write happens at edge W + 2, and during that cycle the channel's weight register holds. A commit to the entry that the pointing index selects changes that channel's weights at edge W + 4, with the same guarantees as a pointing change. A commit to any other entry leaves the weights unchanged.
 - **Coefficient read during updates.** COEF_ij captures the real and imaginary parts of one coefficient at the same edge, so both come from the same update. Two reads, or an accumulator read and a coefficient read, see different edges.
 - **Freeze set or cleared with updates in flight.** Freeze is applied at the accumulator stage (L6). An update that reaches L6 at or after edge W + 1 of a freeze write obeys the new value; updates already in L4 and L5 are dropped when freeze is set and applied when it is cleared. Samples keep flowing either way.
@@ -342,7 +342,7 @@ Each reset is asserted asynchronously and released through two flip-flops of its
 
 The registers that drive the SRAM inputs and every register in front of them (the load control, the write strobe, the address select and POINTING) are cleared by a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never changes an SRAM input between clock edges, and an SRAM write either completes with the committed word at the committed entry or does not happen.
 
-No transfer is acknowledged while the sample domain is in reset. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The outcome of a transfer cut by a reset depends on its phase:
+No request is taken while the sample domain is in reset, and the only acknowledge that can reach ``cfg_ack`` after ``rst_smp_n`` asserts is that of an access performed before it. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The outcome of a transfer cut by a reset depends on its phase:
 
 .. list-table::
    :header-rows: 1

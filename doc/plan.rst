@@ -85,7 +85,7 @@ Each channel has one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um). A wor
 
 At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clock may be taken early from the tree to give the read path margin.
 
-A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. The registers that drive A_MEN, A_WEN, A_REN, A_ADDR and A_DIN, and every register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
+A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
 
 The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, so each input gets about two sg13g2_dlygate4sd3_1, and each strip keeps room for them.
 

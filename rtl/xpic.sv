@@ -1,0 +1,192 @@
+// XPIC block
+
+module xpic #(
+  parameter int CHANNELS = 8
+) (
+  input  logic                   clk_smp,
+  input  logic                   rst_smp_n,
+  input  logic                   clk_cfg,
+  input  logic                   rst_cfg_n,
+  input  logic [32*CHANNELS-1:0] adc_data,
+  input  logic                   adc_valid,
+  input  logic [3:0]             pilot_data,
+  input  logic                   pilot_valid,
+  output logic [47:0]            dem_data,
+  output logic                   dem_valid,
+  output logic                   dem_early_valid,
+  input  logic                   cfg_req,
+  input  logic                   cfg_write,
+  input  logic [11:0]            cfg_addr,
+  input  logic [31:0]            cfg_wdata,
+  output logic                   cfg_ack,
+  output logic [31:0]            cfg_rdata,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [7:0]             scan_in,
+  output logic [7:0]             scan_out
+);
+
+  logic                   rst_smp_sync_n;
+  logic                   rst_smp_hold_n;
+  logic                   rst_cfg_sync_n;
+  logic [7:0]             pointing;
+  logic [3:0]             step;
+  logic                   freeze;
+  logic                   restart;
+  logic [11:0]            amplitude;
+  logic [CHANNELS-1:0]    load_strobe;
+  logic [7:0]             load_entry;
+  logic [63:0]            load_data;
+  logic [72*CHANNELS-1:0] contrib;
+  logic [63:0]            s;
+  logic                   s_valid;
+  logic                   early_valid;
+  logic [47:0]            y;
+  logic                   y_valid;
+  logic [51:0]            e;
+  logic [63:0]            s_error;
+  logic                   update;
+  logic [95:0]            coef;
+  logic [191:0]           acc;
+
+  // Reset synchronizers
+  xpic_reset_sync u_reset_smp (
+    .clk        (clk_smp),
+    .rst_n      (rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_smp_sync_n)
+  );
+
+  xpic_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reset_hold (
+    .clk        (clk_smp),
+    .rst_n      (rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_smp_hold_n)
+  );
+
+  xpic_reset_sync u_reset_cfg (
+    .clk        (clk_cfg),
+    .rst_n      (rst_cfg_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_cfg_sync_n)
+  );
+
+  // Channels and their weight memories
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    logic [63:0] weight;
+    logic        weight_hold;
+
+    xpic_weight_ram u_weight_ram (
+      .clk         (clk_smp),
+      .rst_hold_n  (rst_smp_hold_n),
+      .pointing    (pointing),
+      .load_strobe (load_strobe[c]),
+      .load_entry  (load_entry),
+      .load_data   (load_data),
+      .weight_out  (weight),
+      .weight_hold (weight_hold)
+    );
+
+    xpic_channel #(
+      .CHANNEL (c)
+    ) u_channel (
+      .clk         (clk_smp),
+      .scan_en     (scan_en),
+      .sample      (adc_data[32*c +: 32]),
+      .weight_in   (weight),
+      .weight_hold (weight_hold),
+      .contrib     (contrib[72*c +: 72])
+    );
+  end
+
+  // Beam sums
+  xpic_beam_tree #(
+    .CHANNELS (CHANNELS)
+  ) u_tree (
+    .clk         (clk_smp),
+    .rst_n       (rst_smp_sync_n),
+    .adc_valid   (adc_valid),
+    .contrib     (contrib),
+    .s           (s),
+    .s_valid     (s_valid),
+    .early_valid (early_valid)
+  );
+
+  // Canceller and adaptation
+  xpic_canceller u_canceller (
+    .clk         (clk_smp),
+    .rst_n       (rst_smp_sync_n),
+    .s           (s),
+    .s_valid     (s_valid),
+    .pilot_data  (pilot_data),
+    .pilot_valid (pilot_valid),
+    .amplitude   (amplitude),
+    .coef        (coef),
+    .y           (y),
+    .y_valid     (y_valid),
+    .e           (e),
+    .s_error     (s_error),
+    .update      (update)
+  );
+
+  xpic_lms u_lms (
+    .clk     (clk_smp),
+    .rst_n   (rst_smp_sync_n),
+    .e       (e),
+    .s_error (s_error),
+    .update  (update),
+    .step    (step),
+    .freeze  (freeze),
+    .restart (restart),
+    .coef    (coef),
+    .acc     (acc)
+  );
+
+  // Demodulator outputs
+  xpic_output u_output (
+    .clk             (clk_smp),
+    .rst_n           (rst_smp_sync_n),
+    .y               (y),
+    .y_valid         (y_valid),
+    .early_valid     (early_valid),
+    .dem_data        (dem_data),
+    .dem_valid       (dem_valid),
+    .dem_early_valid (dem_early_valid)
+  );
+
+  // Register port and map
+  xpic_regs #(
+    .CHANNELS (CHANNELS)
+  ) u_regs (
+    .clk_smp        (clk_smp),
+    .rst_smp_n      (rst_smp_n),
+    .rst_smp_sync_n (rst_smp_sync_n),
+    .rst_smp_hold_n (rst_smp_hold_n),
+    .clk_cfg        (clk_cfg),
+    .rst_cfg_n      (rst_cfg_n),
+    .rst_cfg_sync_n (rst_cfg_sync_n),
+    .test_mode      (test_mode),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .coef           (coef),
+    .acc            (acc),
+    .pointing       (pointing),
+    .step           (step),
+    .freeze         (freeze),
+    .restart        (restart),
+    .amplitude      (amplitude),
+    .load_strobe    (load_strobe),
+    .load_entry     (load_entry),
+    .load_data      (load_data)
+  );
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,38 @@
+// Reset synchronizer
+
+module xpic_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic first;
+  logic second;
+
+  // Assert at once or at the clock edge
+  // The second form has no asynchronous clear, so the reset it gives reaches its
+  // flops only at a clock edge, in assertion as in release.
+  if (ASYNC_ASSERT) begin : gen_async
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first <= 1'b0;
+        second <= 1'b0;
+      end else begin
+        first <= 1'b1;
+        second <= first;
+      end
+    end
+  end else begin : gen_sync
+    always_ff @(posedge clk) begin
+      first <= rst_n;
+      second <= first;
+    end
+  end
+
+  // Bypass in test mode
+  assign rst_sync_n = test_mode ? rst_n : second;
+
+endmodule
