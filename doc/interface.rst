@@ -1,14 +1,14 @@
 Interface and behaviour
 =======================
 
-The XPIC block takes eight dual-polarized subarray channels from the converter bank, weights each channel with a 2x2 complex matrix read from its own SRAM, sums the channels into a co-polar and a cross-polar beam, and removes the remaining cross-polar interference with an adaptive 2x2 complex canceller. The canceller coefficients adapt by LMS against a QPSK pilot reference from the demodulator. A request/acknowledge register port on its own clock loads the SRAMs and sets and reads the controls.
+The XPIC block takes ten dual-polarized subarray channels from the converter bank, weights each channel with a 2x2 complex matrix read from its own SRAM, sums the channels into a co-polar and a cross-polar beam, and removes the remaining cross-polar interference with an adaptive 2x2 complex canceller. The canceller coefficients adapt by LMS against a QPSK pilot reference from the demodulator. A request/acknowledge register port on its own clock loads the SRAMs and sets and reads the controls.
 
 This page is the specification that the testbench and the reference model are written from. Every number that verification needs is given here once.
 
 Ports
 -----
 
-``CHANNELS`` is the channel count (8 in this implementation). Every port is synchronous to the clock in the clock column. The direction is seen from the block.
+``CHANNELS`` is the channel count, 10 in this implementation. The design builds for 4 to 10 channels, and the figures below hold for every count unless they name one. Every port is synchronous to the clock in the clock column. The direction is seen from the block.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ Every quantity is two's complement. A format Qm.n has m integer bits, the sign i
    * - Exact beam sum b
      - 18 + ceil(log2 CHANNELS)
      - Q.14
-     - Exact sum over the channels (21 bits for 8)
+     - Exact sum over the channels (22 bits for 10)
    * - Beam sum s, each of I and Q
      - 16
      - Q5.11
@@ -254,7 +254,7 @@ Addresses count 32-bit words. A read of an unmapped address returns 0, and a wri
    * - 0x000
      - ID
      - RO
-     - 0x5850_0801
+     - 0x5850_0A01
      - [31:16] 0x5850, [15:8] CHANNELS, [7:0] revision 0x01
    * - 0x001
      - POINTING

@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-The XPIC block sits between the converter bank and the demodulator of the Ka-band terminal ASIC. It weights eight dual-polarized subarray channels, sums them into a co-polar and a cross-polar beam, and cancels the cross-polar interference that rain depolarization leaves between the two beams. It is one flat level, ``xpic``, in IHP SG13G2, clocked at 160 MHz. The behaviour at the ports and registers is in the Interface and behaviour page. This page describes the units, the memories, the clocks and the layout.
+The XPIC block sits between the converter bank and the demodulator of the Ka-band terminal ASIC. It weights ten dual-polarized subarray channels, sums them into a co-polar and a cross-polar beam, and cancels the cross-polar interference that rain depolarization leaves between the two beams. It is one flat level, ``xpic``, in IHP SG13G2, clocked at 160 MHz. The behaviour at the ports and registers is in the Interface and behaviour page. This page describes the units, the memories, the clocks and the layout.
 
 The block is kept flat because the slice placement, the beam-sum tree and the LMS loop all cross the whole die. A partition boundary would only add budgets to the paths that are hardest to close.
 
@@ -40,7 +40,7 @@ Units
      - The register port's crossing, synchronizers, reset synchronizers and clock gates (sg13g2_slgcp_1)
      -
 
-The channel count is the parameter ``CHANNELS``. It is 8 in this implementation, and the design builds for 4 to 10.
+The channel count is the parameter ``CHANNELS``. The plan counted on 8 channels and 105,000 cells, and accepted 4 to 10 after a trial synthesis. That synthesis gave 83,721 cells at 8 channels and 95,267 at 10 (about 5,700 a channel), so ``CHANNELS`` is set to 10, the count nearest the plan, and the planned size is corrected to the measured one. The run record of the first synthesis has the figures.
 
 LMS loop
 ~~~~~~~~

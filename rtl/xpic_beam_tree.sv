@@ -1,7 +1,7 @@
 // Beam-sum tree
 
 module xpic_beam_tree #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 10
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

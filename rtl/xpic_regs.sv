@@ -1,7 +1,7 @@
 // Register map
 
 module xpic_regs #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 10
 ) (
   input  logic                clk_smp,
   input  logic                rst_smp_n,

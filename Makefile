@@ -1,0 +1,146 @@
+# XPIC block build
+
+include tools/tools.mk
+
+BUILD := build/xpic
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+VIEWS_DIR := $(BUILD)/views
+BENCH_DIR := $(BUILD)/bench
+STAMPS := $(BUILD)/stamps
+CONFIG := signoff/xpic.toml
+
+# Sources from the design description
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*$1)')
+RTL := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+PERIOD := $(call design,[d["clocks"][0]["period_ns"]])
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Kit models for simulation
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Layout scripts
+# Each stage runs its scripts in flow/, one layout session a script, and they
+# all read flow/settings.tcl. The scripts find the netlist, the constraints and
+# the layout folder in the variables below, and write their databases there.
+STAGES := floorplan place cts route finish
+FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/slices.tcl flow/place.tcl
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+FINISH_SCRIPTS := flow/finish.tcl
+FLOORPLAN_DB := $(LAYOUT_DIR)/3_pdn.odb
+PLACE_DEF := $(LAYOUT_DIR)/5_place.def
+CTS_DB := $(LAYOUT_DIR)/6_cts.odb
+ROUTE_DB := $(LAYOUT_DIR)/7_route.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+export XPIC_BUILD := $(BUILD)
+export XPIC_LAYOUT := $(LAYOUT_DIR)
+export XPIC_NETLIST := $(SYNTH_DIR)/xpic.v
+export XPIC_SDC := $(SYNTH_DIR)/xpic.sdc
+layout = $(foreach script,$1,$(LAYOUT) $(script) &&) true
+
+# Stage digests
+# A stage runs again only when the contents of its inputs or its command change,
+# whatever their dates, or when its output is missing.
+# $(call stage,NAME,INPUTS,COMMAND,OUTPUT)
+$(shell mkdir -p $(STAMPS))
+define stage
+	$(file >$(STAMPS)/$1.command,$3)
+	@digest=$$(sha256sum $2 $(STAMPS)/$1.command | sha256sum | cut -c1-64); \
+	if [ "$$digest" = "$$(cat $(STAMPS)/$1.digest 2>/dev/null)" ] && [ -e $4 ]; then \
+	  echo "$1: inputs unchanged"; \
+	else \
+	  echo "$1: running"; \
+	  rm -f $(STAMPS)/$1.digest; \
+	  $3 && echo $$digest > $(STAMPS)/$1.digest; \
+	fi
+endef
+
+.PHONY: all rtl-lint bench synth $(STAGES) views signoff early equiv ci clean
+
+all: finish
+
+# RTL checks
+rtl-lint:
+	$(LINT) $(LINT_FLAGS) $(RTL)
+
+# Testbench, one run for each entry of plusargs
+# A run passes when it exits cleanly and its last line, the simulator's own
+# closing lines aside, is BENCH PASS.
+bench:
+	$(call stage,bench-build,$(RTL) $(BENCH_FILES) $(KIT_MODELS),$(SIM) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) $(KIT_MODELS) $(RTL) $(BENCH_FILES),$(BENCH_DIR)/V$(BENCH_TOP))
+	@$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' | \
+	while read -r arguments; do \
+	  echo "bench: $$arguments"; \
+	  $(BENCH_DIR)/V$(BENCH_TOP) $$arguments +period_ns=$(PERIOD) > $(BENCH_DIR)/run.log 2>&1; \
+	  status=$$?; \
+	  cat $(BENCH_DIR)/run.log; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/run.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "bench: $$arguments failed"; exit 1; fi; \
+	done
+
+# Synthesis
+# CHANNELS overrides the RTL's channel count for a trial size.
+CHANNELS ?=
+synth:
+	$(call stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,XPIC_CHANNELS=$(CHANNELS) $(SYNTH) $(SYNTH_DIR) $(RTL),$(SYNTH_DIR)/xpic.v)
+
+# Layout stages
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth.digest $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FLOORPLAN_SCRIPTS)),$(FLOORPLAN_DB))
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place.digest $(CTS_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(CTS_SCRIPTS)),$(CTS_DB))
+
+route: cts
+	$(call stage,route,$(STAMPS)/cts.digest $(ROUTE_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(ROUTE_SCRIPTS)),$(ROUTE_DB))
+
+finish: route
+	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_DEF))
+
+# Hand-off views
+# flow/views.tcl writes the LEF, the netlist, the SPEF and the Liberty of the
+# corner in XPIC_CORNER into XPIC_VIEWS. Each corner has a session of its
+# own, because a session with several corners loaded writes the slow
+# clock-to-output into the fast view.
+export XPIC_VIEWS := $(VIEWS_DIR)
+views: finish
+	$(call stage,views-slow,$(STAMPS)/finish.digest flow/views.tcl,XPIC_CORNER=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
+	$(call stage,views-fast,$(STAMPS)/finish.digest flow/views.tcl,XPIC_CORNER=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
+	cp constraints/xpic_func.sdc $(VIEWS_DIR)/xpic.sdc
+
+# Sign-off
+signoff: views
+	$(SIGNOFF) run $(CONFIG)
+
+# Constraints and taps before routing, on the placed design once there is one
+EARLY_INPUT ?= $(firstword $(wildcard $(PLACE_DEF)) $(SYNTH_DIR)/xpic.v)
+early: synth
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT)
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: synth
+	cd $$(realpath $(BUILD)) && $(EQUIV) synth/equiv.yaml
+
+# Continuous integration
+ci: rtl-lint
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/ci
+	$(MAKE) route
+	$(MAKE) early equiv
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run that reached the stage named. Slacks are in ns at the slow corner (setup) and fast corner (hold), with 5% derate and the specification's uncertainty. Area is the cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - Loop trial (runs/loop_trial.rst)
+     - placement of the loop alone
+     - 0.007
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.467
+   * - First synthesis, CHANNELS 10 (runs/first_synthesis.rst)
+     - synthesis
+     - -1.169 (ideal clock, no repair)
+     - -446.7
+     - not run
+     - not run
+     - not run
+     - 1.192

@@ -1,0 +1,62 @@
+# XPIC block sign-off
+include = "signoff/xpic.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/xpic/layout"
+
+[files]
+synth = "build/xpic/synth/xpic.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[timing]
+max_fanout = 8
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/xpic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpic_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xpic_capture.sdc"]
+
+# Weight memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and are stitched after global placement, so the RTL leaves scan_in unread and ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_cfg_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset pins bypass every reset synchronizer and ready-flag chain and drive the clears from the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through two-flop reset synchronizers in their own domain and through the ready-flag chain in the far domain"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_handshake.request", "u_regs.u_handshake.acknowledge"]
+reason = "four-phase request and acknowledge, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_handshake.held_write", "u_regs.u_handshake.held_addr", "u_regs.u_handshake.held_wdata", "u_regs.u_handshake.readback"]
+reason = "address, write flag, write data and read-back word are held from the request until the acknowledge falls, and read only under the synchronized request or acknowledge"
