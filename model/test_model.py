@@ -112,20 +112,25 @@ def test_saturation_functions():
 
 
 def test_beam_and_output_saturation():
-    model = xm.XpicModel(8)
-    full = xm.pack_weights((127, 127), (127, 127), (-128, -128), (-128, -128))
-    setup(model, [full] * 8, freeze=True)
-    sample = replicate(model, (127, -128), (127, -128))
-    records = [(sample, True, 0, False)] + [(0, False, 0, False)] * 12
-    outputs = []
-    for cycle, record in enumerate(records):
-        outputs.append(model.cycle(*record))
-        if cycle == xm.CHANNEL_STAGES + xm.TREE_STAGES - 1:
-            # b = 8 * (64770, -254) and 8 * (-65280, 256) before the narrowing
-            assert model.tree_stages[-1].data == ((32767, -254), (-32768, 256))
-    assert outputs[xm.SAMPLE_LATENCY][1]
-    y = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
-    assert y == ((2047, -16), (-2048, 16)), y
+    # b = CHANNELS * (64770, -254) and CHANNELS * (-65280, 256) before the narrowing
+    expected = {
+        8: (((32767, -254), (-32768, 256)), ((2047, -16), (-2048, 16))),
+        10: (((32767, -317), (-32768, 320)), ((2047, -20), (-2048, 20))),
+    }
+    for channels, (beams, y_expected) in expected.items():
+        model = xm.XpicModel(channels)
+        full = xm.pack_weights((127, 127), (127, 127), (-128, -128), (-128, -128))
+        setup(model, [full] * channels, freeze=True)
+        sample = replicate(model, (127, -128), (127, -128))
+        records = [(sample, True, 0, False)] + [(0, False, 0, False)] * 12
+        outputs = []
+        for cycle, record in enumerate(records):
+            outputs.append(model.cycle(*record))
+            if cycle == xm.CHANNEL_STAGES + xm.TREE_STAGES - 1:
+                assert model.tree_stages[-1].data == beams, (channels, model.tree_stages[-1].data)
+        assert outputs[xm.SAMPLE_LATENCY][1]
+        y = xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0])
+        assert y == y_expected, (channels, y)
 
 
 def test_acc_and_coef_saturation():
@@ -277,27 +282,30 @@ def test_restart_edge():
 def first_edge_using(address, value):
     # Return the first edge after W whose captured result changes with the new value
     results = []
-    for offset in range(0, 5):
+    for offset in (None, 0, 1, 2, 3, 4):
         model = xm.XpicModel(8)
         setup(model, channel_zero_only(model, ONE_CHANNEL), step=15, amplitude=0, freeze=False)
         sample = xm.pack_sample((60, 0), (0, 0))
         lead = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
         records = [(sample, True, 0, False)] + [(0, False, 0, False)] * (lead - 1) + [(0, False, 0, True)]
         records += [(0, False, 0, False)] * 20
-        # e is captured at the end of cycle 8 and the accumulators at the end of cycle 11
-        capture = 8 if address == xm.ADDR_AMPLITUDE else 11
+        # The sample's L2 stage loads at the end of cycle 7 and its update reaches L6 at the end of cycle 11
+        capture = 7 if address == xm.ADDR_AMPLITUDE else 11
         for cycle, record in enumerate(records):
             model.cycle(*record)
-            if cycle == capture - offset:
+            if offset is not None and cycle == capture - offset:
                 model.write(address, value)
         results.append(acc_read(model, 0, 0))
-    changed = [offset for offset in range(5) if results[offset] != results[0]]
-    return min(changed)
+    unwritten = results.pop(0)
+    changed = [offset for offset in range(5) if results[offset] != unwritten]
+    return min(changed) if changed else None
 
 
 def test_step_and_amplitude_edges():
-    assert first_edge_using(xm.ADDR_STEP, 4) == xm.STEP_DELAY
-    assert first_edge_using(xm.ADDR_AMPLITUDE, 1000) == xm.AMPLITUDE_DELAY
+    step_edge = first_edge_using(xm.ADDR_STEP, 4)
+    amplitude_edge = first_edge_using(xm.ADDR_AMPLITUDE, 1000)
+    assert step_edge == xm.STEP_DELAY == 1, step_edge
+    assert amplitude_edge == xm.AMPLITUDE_DELAY == 1, amplitude_edge
 
 
 def test_sample_reset():
@@ -320,11 +328,11 @@ def test_sample_reset():
 
 
 # Weight registers
-def pointing_switch(write_after, commit):
-    model = xm.XpicModel(8)
+def pointing_switch(write_after, commit, channels=8):
+    model = xm.XpicModel(channels)
     first = channel_zero_only(model, xm.pack_weights((64, 0), ZERO, ZERO, (64, 0)))
     second = channel_zero_only(model, xm.pack_weights((32, 0), ZERO, ZERO, (32, 0)))
-    for channel in range(8):
+    for channel in range(channels):
         load_entry(model, channel, 1, first[channel])
         load_entry(model, channel, 2, second[channel])
     model.write(xm.ADDR_POINTING, 1)
@@ -354,11 +362,14 @@ def test_pointing_change():
 
 
 def test_commit_to_entry_in_use():
-    values = pointing_switch(5, 1)
     first_new = 5 + xm.COMMIT_DELAY
-    assert values[:first_new] == [32] * first_new
-    assert values[first_new:] == [16] * (20 - first_new)
-    assert pointing_switch(5, 3) == [32] * 20
+    for channels in (8, 10):
+        values = pointing_switch(5, 1, channels)
+        assert values[:first_new] == [32] * first_new
+        assert values[first_new:] == [16] * (20 - first_new)
+        assert pointing_switch(5, 3, channels) == [32] * 20
+        for missing in (channels, 15):
+            assert pointing_switch(5, (missing << 8) | 1, channels) == [32] * 20
     assert pointing_switch(5, (9 << 8) | 1) == [32] * 20
 
 
@@ -368,8 +379,22 @@ def test_undefined_weights():
         model.cycle(0, True, 0, False)
         model.idle(2)
     except xm.ModelError:
+        pass
+    else:
+        raise AssertionError("undefined weights were used silently")
+
+    # Leave only the last of ten channels unloaded
+    model = xm.XpicModel(10)
+    for channel in range(9):
+        load_entry(model, channel, 0, ONE_CHANNEL)
+    model.idle(8)
+    try:
+        model.cycle(0, True, 0, False)
+        model.idle(2)
+    except xm.ModelError as error:
+        assert "channel 9" in str(error), error
         return
-    raise AssertionError("undefined weights were used silently")
+    raise AssertionError("undefined weights of channel 9 were used silently")
 
 
 # Register map
@@ -414,6 +439,19 @@ def test_register_map():
     small.write(xm.ADDR_LOAD_COMMIT, (3 << 8) | 7)
     small.idle(6)
     assert small.paths[3].sram[7] == 0x0000000200000001
+    large = xm.XpicModel(10)
+    assert large.read(xm.ADDR_ID) == 0x58500A01
+    large.write(xm.ADDR_LOAD_LOW, 3)
+    large.write(xm.ADDR_LOAD_HIGH, 4)
+    for channel in (10, 15):
+        large.write(xm.ADDR_LOAD_COMMIT, (channel << 8) | 9)
+        large.idle(6)
+    assert all(path.sram[9] is None for path in large.paths)
+    large.write(xm.ADDR_LOAD_COMMIT, (9 << 8) | 9)
+    large.idle(6)
+    assert large.paths[9].sram[9] == 0x0000000400000003
+    assert all(path.sram[9] is None for path in large.paths[:9])
+    assert xm.XpicModel().channels == 10
 
 
 def test_sign_extension():
@@ -453,11 +491,16 @@ def quantize(value):
 
 
 def test_convergence():
+    for channels in (8, 10):
+        converge(channels)
+
+
+def converge(channels):
     rng = random.Random(7)
     depolarization = [[1.0, 0.3 * cmath.exp(0.7j)], [0.25 * cmath.exp(-1.1j), 0.9 * cmath.exp(0.2j)]]
     gain, level, amplitude = 0.35, 0.35, 96
-    model = xm.XpicModel(8)
-    phases = [rng.uniform(-math.pi, math.pi) for _ in range(8)]
+    model = xm.XpicModel(channels)
+    phases = [rng.uniform(-math.pi, math.pi) for _ in range(channels)]
     words = []
     effective = [[0j, 0j], [0j, 0j]]
     for phase in phases:
@@ -503,7 +546,8 @@ def test_convergence():
 
     start = residual(range(0, 50))
     end = residual(range(count - 1000, count))
-    print("    residual %.1f dB at the start, %.1f dB over the last 1000 samples" % (start, end))
+    print("    %d channels: residual %.1f dB at the start, %.1f dB over the last 1000 samples"
+          % (channels, start, end))
     assert start > -15
     assert end < -28
 

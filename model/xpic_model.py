@@ -17,11 +17,14 @@ GRADIENT_STAGES = 2
 ACCUMULATOR_STAGES = 1
 COEFFICIENT_STAGES = 1
 
-# First edge after a register write at edge W that uses the new value, as W + delay
+# First edge after a register write at edge W that uses the new value, as W + delay.
+# Freeze, restart and STEP act on the update loaded into L6 at that edge, and
+# AMPLITUDE on the error whose L2 stage is loaded at that edge.
 FREEZE_DELAY = 1
 RESTART_DELAY = 1
 STEP_DELAY = 1
 AMPLITUDE_DELAY = 1
+AMPLITUDE_STAGE = 2
 
 assert SAMPLE_LATENCY == CHANNEL_STAGES + TREE_STAGES + CANCELLER_STAGES + OUTPUT_STAGES
 assert PILOT_LEAD == CANCELLER_STAGES + OUTPUT_STAGES
@@ -29,6 +32,7 @@ assert EARLY_LEAD == SAMPLE_LATENCY - (CHANNEL_STAGES + 1)
 assert LMS_LOOP == CANCELLER_STAGES + GRADIENT_STAGES + ACCUMULATOR_STAGES + COEFFICIENT_STAGES
 assert COMMIT_DELAY == WEIGHT_DELAY + 1
 assert RESTART_DELAY == 1
+assert 1 <= AMPLITUDE_STAGE < CANCELLER_STAGES
 
 # Register map
 ADDR_ID = 0x000
@@ -229,7 +233,7 @@ class WeightPath:
 
 class XpicModel:
 
-    def __init__(self, channels=8):
+    def __init__(self, channels=10):
         if not 4 <= channels <= 10:
             raise ValueError("CHANNELS must be 4 to 10")
         self.channels = channels
@@ -313,7 +317,7 @@ class XpicModel:
             next_dem_data = pack_output(last_canceller.data["y"])
         next_early_valid = self.channel_stages[-1].valid
 
-        # Shift the canceller, y formed entering L1 and e entering the last stage
+        # Shift the canceller, y formed entering L1, A taken entering L2 and e entering the last stage
         tree_out = self.tree_stages[-1]
         canceller_input = Stage(tree_out.valid)
         if tree_out.valid:
@@ -325,10 +329,15 @@ class XpicModel:
                 "update": bool(pilot_valid),
             }
         next_canceller = [canceller_input] + self.canceller_stages[:-1]
+        entering_amplitude = next_canceller[AMPLITUDE_STAGE - 1]
+        if entering_amplitude.valid:
+            data = dict(entering_amplitude.data)
+            data["amplitude"] = signed(amplitude_used, 12)
+            next_canceller[AMPLITUDE_STAGE - 1] = Stage(True, data)
         entering_last = next_canceller[-1]
         if entering_last.valid:
             data = dict(entering_last.data)
-            data["e"] = error_terms(data["y"], data["pilot"], signed(amplitude_used, 12))
+            data["e"] = error_terms(data["y"], data["pilot"], data["amplitude"])
             next_canceller[-1] = Stage(True, data)
 
         # Shift the tree, b summed entering the first and s narrowed entering the last
