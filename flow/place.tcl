@@ -1,0 +1,233 @@
+# Placement and scan stitching
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] slice_map.tcl]
+set_thread_count $threads
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $layout_dir/4_slices.odb
+read_figures $layout_dir/floorplan.figures
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# keep room in each strip for the SRAM input hold cells
+set strip_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip_right [expr {double([$box xMin]) / $dbu - $sram_halo}]
+  set strip_left [expr {double([$box xMax]) / $dbu - $column_pitch}]
+  lappend strip_blockages [create_blockage -region [list $strip_left [expr {double([$box yMin]) / $dbu}] \
+    $strip_right [expr {double([$box yMax]) / $dbu}]] -max_density $strip_max_density]
+}
+
+# place around the fixed slices
+global_placement -density $place_density -timing_driven -routability_driven
+puts "place: first global placement done"
+
+# drop the strip limits, which legalization would read as blockages over the weight registers
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# trace each flop's clock back to its port through buffers and clock gates
+proc clock_port_of {net} {
+  global clock_root
+  if {[dict exists $clock_root [$net getName]]} {
+    return [dict get $clock_root [$net getName]]
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port [$bterm getName]
+    }
+  }
+  if {$port eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set port [clock_port_of [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  dict set clock_root [$net getName] $port
+  return $port
+}
+set clock_root {}
+
+# sort the scan flops by domain
+set domain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  set port [clock_port_of [[$inst findITerm CLK] getNet]]
+  if {$port ni {clk_smp clk_cfg}} {
+    error "place: [$inst getName] is clocked from '$port'"
+  }
+  dict lappend domain_flops $port $inst
+}
+
+# find synchronizer first stages: flops fed straight from the other domain
+proc first_stage {inst domain} {
+  global clock_root sync_first_stage_pattern
+  if {[regexp $sync_first_stage_pattern [register_name [$inst getName]]]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set source_clock [[[$iterm getInst] findITerm CLK] getNet]
+      if {$source_clock ne "NULL" && [clock_port_of $source_clock] ne $domain} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# order a group of flops up its west half and back down its east half
+proc location_order {flops} {
+  set placed {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set up [lsort -integer -index 2 [lrange $placed 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $placed $half end]]
+  set order {}
+  foreach entry [concat $up $down] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+# split each domain into chains by location, west to east
+set chains {}
+set smp_flops [dict get $domain_flops clk_smp]
+set chain_count [llength [get_ports {scan_in[*]}]]
+set smp_chains [expr {$chain_count - 1}]
+set by_x {}
+foreach inst $smp_flops {
+  lappend by_x [list $inst [[$inst getBBox] xMin]]
+}
+set by_x [lsort -integer -index 1 $by_x]
+set total [llength $by_x]
+for {set chain 0} {$chain < $smp_chains} {incr chain} {
+  set first [expr {$chain * $total / $smp_chains}]
+  set last [expr {($chain + 1) * $total / $smp_chains - 1}]
+  set group {}
+  foreach entry [lrange $by_x $first $last] {
+    lappend group [lindex $entry 0]
+  }
+  dict set chains $chain [list clk_smp [location_order $group]]
+}
+dict set chains $cfg_chain [list clk_cfg [location_order [dict get $domain_flops clk_cfg]]]
+
+# stitch: scan_in to SCD, Q to the next SCD, the last Q to scan_out
+proc net_of_output {inst} {
+  global block
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "[register_name [$inst getName]]_scan"]
+  }
+  return [$output getNet]
+}
+dict for {chain entry} $chains {
+  lassign $entry domain flops
+
+  # move a synchronizer's first stage away from the end of the chain
+  set turns 0
+  while {[first_stage [lindex $flops end] $domain]} {
+    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    if {[incr turns] >= [llength $flops]} {
+      error "place: chain $chain holds only synchronizer first stages"
+    }
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  }
+  set previous [$scan_in getNet]
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set previous [net_of_output $inst]
+  }
+
+  # take scan_out off the tie cell that the netlist gives it
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+
+  # drive scan_out through its own buffer, so the long wire to the pin loads no functional path
+  set last [lindex $flops end]
+  set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$output_net eq "NULL"} {
+    error "place: scan_out\[$chain\] shares its net with other loads"
+  }
+  $scan_out connect $output_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $output_net
+  set origin [$last getLocation]
+  $buffer setLocation [lindex $origin 0] [lindex $origin 1]
+  $buffer setPlacementStatus PLACED
+  puts "place: chain $chain ($domain) [llength $flops] flops, ends at [$last getName]"
+}
+
+# buffer scan_en, held by case analysis in the functional constraints, and the long nets
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+# report placed timing at the slow corner, derates and uncertainty from the constraints
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout}
+
+write_db $layout_dir/5_place.odb
+write_def $layout_dir/5_place.def
+write_verilog $layout_dir/5_place.v
+puts "place: done"

@@ -1,0 +1,114 @@
+# Layout settings
+
+# paths
+set repo [file dirname [file dirname [file normalize [info script]]]]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Take the technology and cell views of the flow platform, which sign-off reads the layout with.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_cell RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+
+if {[info exists ::env(XPIC_NETLIST)]} {
+  set netlist $::env(XPIC_NETLIST)
+} else {
+  set netlist $repo/build/xpic/synth/xpic.v
+}
+if {[info exists ::env(XPIC_SDC)]} {
+  set sdc_file $::env(XPIC_SDC)
+} else {
+  set sdc_file [lindex [lsort [glob -nocomplain $repo/constraints/*func*.sdc]] 0]
+}
+if {[info exists ::env(XPIC_LAYOUT)]} {
+  set layout_dir $::env(XPIC_LAYOUT)
+} else {
+  set layout_dir $repo/build/xpic/layout
+}
+file mkdir $layout_dir
+set threads 8
+
+# floorplan
+set aspect_ratio 1.15
+set notch_width_share 0.2
+set notch_height_share [expr {1.0 / 3.0}]
+set utilization 0.63
+set core_margin 12.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_pitch 0.42
+
+# channel columns and the SRAM row
+# The columns share the west field_share of the core, one per SRAM. At three
+# quarters, ten columns left strips of 38 um whose openings overflowed in the trial
+# global route, so the field is widened.
+set field_share 0.85
+set min_strip_width 30.0
+set sram_halo 2.0
+set sram_orientation R270
+set sram_pin_west_limit 1.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_spacing 1.68
+set pin_corner_keepout 20.0
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.15}
+set opening_depth 30.0
+
+# power grid
+set supply_layer TopMetal1
+set core_strap_width 4.0
+set metal5_strap_width 1.6
+set metal5_strap_pitch 52.92
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 8
+set cfg_chain 7
+set scan_out_buffer sg13g2_buf_2
+set sync_first_stage_pattern {(^|\.)first$}
+
+# placement
+set place_density 0.70
+set strip_max_density 40
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# slice placement
+# Each stage finds its registers by a pattern on the register name: in a channel
+# stage the first capture is the channel, and the captures after it are i0, i1 and
+# so on. A stage stands at x microns from its column's west edge (from the SRAM
+# row's east end for the tree), in slices of slice_pitch, with its bit rows spread
+# over the band below the SRAM row from the top down. The weight register instead
+# sits against the SRAM pin named by its row. Contributions, products and tree share
+# the bit rows 21 * field + bit, fields in the order co_i, co_q, cross_i, cross_q.
+set slice_stages {
+  input   {^gen_channel\[(\d+)\]\.u_channel\.sample_q\[(\d+)\]$}
+          band 2 {0} {$i0} 32
+  product {^gen_channel\[(\d+)\]\.u_channel\.(co|cross)_(h|v)_(i|q)\[(\d+)\]$}
+          band 40 {"$i1" eq "v"} {21 * (2 * ("$i0" eq "cross") + ("$i2" eq "q")) + $i3} 84
+  contrib {^gen_channel\[(\d+)\]\.u_channel\.(co|cross)_(i|q)\[(\d+)\]$}
+          band 100 {0} {21 * (2 * ("$i0" eq "cross") + ("$i1" eq "q")) + $i2} 84
+  weight  {^gen_channel\[(\d+)\]\.u_channel\.weight_q\[(\d+)\]$}
+          pins 0 {0} {A_DOUT[%d]} 64
+}
+set tree_stages {
+  t1 {^u_tree\.g_part\[(\d+)\]\.(low|high)_q\[(\d+)\]$} 10 {"$i1" eq "high"} {21 * $i0 + $i2} 84
+  t2 {^u_tree\.g_part\[(\d+)\]\.sum_q\[(\d+)\]$}         60 {0} {21 * $i0 + $i1} 84
+  t3 {^u_tree\.s\[(\d+)\]$}                                 90 {0} {21 * ($i0 / 16) + $i0 % 16 + 3} 84
+}
+set slice_pitch 20.0
+set slice_tolerance 1.0
