@@ -19,25 +19,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "clk_cfg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "xpic_tb",
-    "files": ["tb/xpic_bench_pkg.sv", "tb/xpic_tb.sv"],
+    "files": [
+      "tb/xpic_bench_pkg.sv",
+      "tb/xpic_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=converge",
+      "+test=tie",
+      "+test=saturate",
+      "+test=gaps",
+      "+test=regs",
+      "+test=pointing +seed=1",
+      "+test=pointing +seed=2",
+      "+test=reset_smp +seed=1",
+      "+test=reset_smp +seed=4",
+      "+test=reset_cfg +seed=2",
+      "+test=reset_both +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xpic_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/xpic_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xpic_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -235,7 +235,7 @@ The port runs a four-phase handshake on ``clk_cfg``:
 3. The master lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
 
-A transfer takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
+A transfer takes 4 to 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, depending on the phase of the two clocks. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
 
 Register map
 ~~~~~~~~~~~~
