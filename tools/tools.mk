@@ -7,10 +7,19 @@ LINT = gatesyn lint --rules chip --top xpic --blackbox sg13g2_slgcp_1 --blackbox
 LINT_FLAGS = $(addprefix --ours ,$(KIT_MODELS))
 
 # Layout, one session a script
-LAYOUT = laypnr -exit -no_splash -threads 4
+# The flow scripts keep the thread count given here, and placement depends on
+# it. CI pins 4; a local run may raise LAYOUT_THREADS, and repeats only at the
+# same count.
+LAYOUT_THREADS ?= 4
+LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # Simulation
 SIM = poppy verilate --binary --timing -Wno-fatal --build-jobs 4
+
+# Four-state simulation, the kit's models without timing
+# $(call SIM_FOUR_STATE,FILE_LIST,TOP[,INCLUDE_DIR]) compiles and runs at once, and
+# exits 1 on $error.
+SIM_FOUR_STATE = poppy sim --threads 4 -DFUNCTIONAL -nospecify -f $1 --top $2 --seed 1 $(if $3,+incdir+$3)
 
 # Equivalence, run from the folder above its inputs
 EQUIV = eqcheck --config
