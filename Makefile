@@ -37,7 +37,10 @@ CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 FINISH_SCRIPTS := flow/finish.tcl
 FLOORPLAN_DB := $(LAYOUT_DIR)/3_pdn.odb
+PLACE_DB := $(LAYOUT_DIR)/5_place.odb
 PLACE_DEF := $(LAYOUT_DIR)/5_place.def
+PLACE_NETLIST := $(LAYOUT_DIR)/5_place.v
+SCAN_CHAINS := $(LAYOUT_DIR)/5_place.chains
 CTS_DB := $(LAYOUT_DIR)/6_cts.odb
 ROUTE_DB := $(LAYOUT_DIR)/7_route.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
@@ -65,9 +68,23 @@ define stage
 	fi
 endef
 
-.PHONY: all rtl-lint bench synth $(STAGES) views signoff early equiv ci clean
+.PHONY: all model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
+
+# Reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Generated testbench vectors
+# The generator has no output option, so its output folder is set on import.
+CASES_DIR := $(BUILD)/cases
+cases-check:
+	rm -rf $(CASES_DIR)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "tests"); import gen_cases; gen_cases.CASES = sys.argv[1]; sys.exit(gen_cases.main())' $(CASES_DIR)
+	diff -r tests/cases $(CASES_DIR)
+	@echo "cases-check: tests/cases equals a fresh generation"
 
 # RTL checks
 rtl-lint:
@@ -87,6 +104,11 @@ bench:
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/run.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "bench: $$arguments failed"; exit 1; fi; \
 	done
+
+# Sign-off checks of the sources and the testbench
+FUNCTION_CHECKS := lock,design,bench,mutants
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci_function
 
 # Synthesis
 # CHANNELS overrides the RTL's channel count for a trial size.
@@ -130,17 +152,93 @@ signoff: views
 # Constraints and taps before routing, on the placed design once there is one
 EARLY_INPUT ?= $(firstword $(wildcard $(PLACE_DEF)) $(SYNTH_DIR)/xpic.v)
 early: synth
-	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/early
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: synth
 	cd $$(realpath $(BUILD)) && $(EQUIV) synth/equiv.yaml
 
+# Reset check in four states
+# The design starts unknown and both resets are asserted for their minimum
+# lengths. A run passes when it exits cleanly and prints XSTATE PASS.
+XSTATE_DIR := $(BUILD)/xstate
+XSTATE_NETLIST ?= $(SYNTH_DIR)/xpic.v
+
+# $(call xstate_run,NAME,SOURCES)
+define xstate_run
+	mkdir -p $(XSTATE_DIR)
+	printf '%s\n' $(KIT_MODELS) $2 tests/xstate_tb.sv > $(XSTATE_DIR)/$1.f
+	@$(call SIM_FOUR_STATE,$(XSTATE_DIR)/$1.f,xstate_tb) > $(XSTATE_DIR)/$1.log 2>&1; \
+	status=$$?; \
+	cat $(XSTATE_DIR)/$1.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'XSTATE PASS' $(XSTATE_DIR)/$1.log; then echo "xstate: $1 failed"; exit 1; fi
+endef
+
+xstate:
+	$(call xstate_run,rtl,$(RTL))
+
+xstate-netlist: synth
+	$(call xstate_run,netlist,$(XSTATE_NETLIST))
+
+# Scan shift through every chain
+# The chains are traced in the stitched netlist and must follow the order of the
+# chain list that the stitching step writes.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_REFERENCE ?= $(SCAN_CHAINS)
+
+scan-shift: place
+	mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/trace_scan_chains.py $(SCAN_NETLIST) $(addprefix --cells ,$(KIT_MODELS)) \
+	  $(if $(SCAN_REFERENCE),--reference $(SCAN_REFERENCE)) \
+	  --chains $(SCAN_DIR)/scan_chains.txt --include $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(call SIM_FOUR_STATE,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)) > $(SCAN_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(SCAN_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(SCAN_DIR)/run.log; then echo "scan-shift: failed"; exit 1; fi
+
+# Floorplan, scan and slice checks on a layout database
+CHECK_DB ?= $(PLACE_DB)
+check-floorplan: place
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_floorplan.tcl
+
+check-slices: place
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl
+
+# TopMetal2 wide-line spacing in the final layout
+tm2-spacing: finish
+	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_GDS)
+
 # Continuous integration
-ci: rtl-lint
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/ci
-	$(MAKE) route
-	$(MAKE) early equiv
+# CI takes the layout as far as CI_LAYOUT_STAGE and checks the database, DEF and
+# netlist of that stage. Each step is a make call of its own, in order, and the
+# first that fails stops the run. Layout runs at a fixed thread count, because
+# placement changes with it.
+CI_LAYOUT_STAGE := place
+CI_THREADS := 4
+stage_files.place := $(LAYOUT_DIR)/5_place
+stage_files.cts := $(LAYOUT_DIR)/6_cts
+stage_files.route := $(LAYOUT_DIR)/7_route
+CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
+CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
+	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(CI_FILES).def
+CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
+	xstate xstate-netlist scan-shift check-floorplan check-slices early
+CI_TIMES := $(BUILD)/ci_times.txt
+
+ci:
+	@mkdir -p $(BUILD)
+	@: > $(CI_TIMES)
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step $(CI_SETTINGS); \
+	  status=$$?; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES); \
+	  if [ $$status -ne 0 ]; then echo "ci: $$step failed"; exit 1; fi; \
+	done
+	@echo "ci: pass"
 
 clean:
 	rm -rf $(BUILD)

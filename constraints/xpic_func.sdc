@@ -51,6 +51,15 @@ set_input_delay {*}$config_edge -min 0.0 $register_inputs
 set_output_delay {*}$config_edge -max 8.0 $register_outputs
 set_output_delay {*}$config_edge -min 0.0 $register_outputs
 
+# Scan ports
+# scan_en is held low here, so the flops never select scan_in, yet the timer
+# still checks setup and hold at their scan inputs. scan_in is therefore taken as
+# asynchronous, with the crossing bound and no hold check. scan_out needs no
+# delay, because test_mode gates it low.
+set scan_inputs [get_ports {scan_in[*]}]
+set_max_delay 6.25 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+
 # Clock crossings
 # The two clocks are asynchronous. Every path between them enters a two-flop
 # synchronizer or a word that is held stable while it crosses, so hold is

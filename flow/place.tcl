@@ -148,7 +148,7 @@ for {set chain 0} {$chain < $smp_chains} {incr chain} {
 }
 dict set chains $cfg_chain [list clk_cfg [location_order [dict get $domain_flops clk_cfg]]]
 
-# stitch: scan_in to SCD, Q to the next SCD, the last Q to scan_out
+# stitch: scan_in to SCD, Q to the next SCD, the last Q to scan_out through a buffer and the test_mode gate
 proc net_of_output {inst} {
   global block
   set output [$inst findITerm Q]
@@ -157,6 +157,10 @@ proc net_of_output {inst} {
   }
   return [$output getNet]
 }
+set scan_out_gate sg13g2_and2_2
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set chain_list [open $layout_dir/5_place.chains w]
+puts $chain_list "# chain position instance, positions counted from scan_in"
 dict for {chain entry} $chains {
   lassign $entry domain flops
 
@@ -204,14 +208,34 @@ dict for {chain entry} $chains {
     error "place: scan_out\[$chain\] shares its net with other loads"
   }
   $scan_out connect $output_net
+  set buffered_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $output_net
+  [$buffer findITerm X] connect $buffered_net
   set origin [$last getLocation]
   $buffer setLocation [lindex $origin 0] [lindex $origin 1]
   $buffer setPlacementStatus PLACED
+
+  # gate scan_out with test_mode at the pin, so it stays low in functional mode
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $buffered_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $output_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set gate_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  set gate_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
   puts "place: chain $chain ($domain) [llength $flops] flops, ends at [$last getName]"
+
+  # list the chain for the shift test
+  set position 0
+  foreach inst $flops {
+    puts $chain_list "$chain [incr position] [string map {\\ {}} [$inst getName]]"
+  }
 }
+close $chain_list
 
 # buffer scan_en, held by case analysis in the functional constraints, and the long nets
 repair_design -case_ports

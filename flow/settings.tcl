@@ -28,7 +28,10 @@ if {[info exists ::env(XPIC_LAYOUT)]} {
   set layout_dir $repo/build/xpic/layout
 }
 file mkdir $layout_dir
-set threads 8
+
+# Keep the thread count of the command line. Placement depends on it, so a
+# layout repeats exactly only at the same count.
+set threads [thread_count]
 
 # floorplan
 set aspect_ratio 1.15
@@ -112,3 +115,39 @@ set tree_stages {
 }
 set slice_pitch 20.0
 set slice_tolerance 1.0
+
+# timing corners from the clock tree on
+# Hold is repaired and reported at both corners, so the later stages read the
+# fast corner beside the slow one.
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 1000.0
+set setup_margin 0.3
+set hold_margin 0.1
+set sram_hold_margin 0.2
+set sram_hold_rounds 4
+set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
+
+# global and detailed routing
+# The placer reads the layer adjustments above. Routing keeps half of Metal2 and
+# a third of Metal3 back for pin access, and all of Metal4 and Metal5 open for
+# the vertical traffic past the notch's inner corner. With 0.15 on both, that
+# corner overflowed by over 140 tracks, and with 0.05 by a few.
+set route_layer_adjustment {Metal2 0.5 Metal3 0.35 Metal4 0.0 Metal5 0.0}
+set route_setup_margin 0.0
+set route_setup_floor -0.05
+set route_iterations 64
+set route_congestion_iterations 100
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set rcx_rules $platform/rcx_patterns.rules
+
+# fill, parasitics and GDS
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set capacitance_scale {slow 1.12 fast 0.88}
+set gds_files [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit/sg13g2_sram/gds/$sram_cell.gds]
+# The SRAM's GDS holds empty placeholder cells of its bit cell kit.
+set sram_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

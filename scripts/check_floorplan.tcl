@@ -343,7 +343,29 @@ proc clock_port_of {net} {
 }
 set clock_root {}
 
-# loads of a net behind buffers and inverters, each with its count of inversions
+# whether a port drives a net through buffers only
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# loads of a net behind buffers, inverters and test_mode gates, each with its count of inversions
 proc loads_behind {net} {
   set loads {}
   set pending [list $net 0]
@@ -359,6 +381,9 @@ proc loads_behind {net} {
         lappend pending [[$inst findITerm X] getNet] $inversions
       } elseif {[string match *_inv_* $master]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
+      } elseif {[string match *_and2_* $master]
+                && [from_port [[$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet] test_mode]} {
+        lappend pending [[$inst findITerm X] getNet] $inversions
       } else {
         lappend loads [list $iterm $inversions]
       }

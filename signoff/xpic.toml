@@ -35,7 +35,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops after the floorplan and are stitched after global placement, so the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops replace the functional flops after the floorplan and are stitched after global placement, with each scan_out gated by test_mode at its pin, so the RTL leaves scan_in unread and ties scan_out low"
 
 # Resets
 [[crossing]]
