@@ -30,3 +30,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - 1.192
+   * - First placement, field share 0.85 (runs/first_placement.rst)
+     - trial global route
+     - -0.03 (ideal clocks)
+     - -0.04
+     - not run
+     - 55 tracks
+     - not run
+     - 1.361
