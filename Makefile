@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: all model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+.PHONY: all own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -130,7 +130,7 @@ route: cts
 	$(call stage,route,$(STAMPS)/cts.digest $(ROUTE_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(ROUTE_SCRIPTS)),$(ROUTE_DB))
 
 finish: route
-	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_DEF))
+	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
 
 # Hand-off views
 # flow/views.tcl writes the LEF, the netlist, the SPEF and the Liberty of the
@@ -139,14 +139,24 @@ finish: route
 # clock-to-output into the fast view.
 export XPIC_VIEWS := $(VIEWS_DIR)
 views: finish
-	$(call stage,views-slow,$(STAMPS)/finish.digest flow/views.tcl,XPIC_CORNER=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
-	$(call stage,views-fast,$(STAMPS)/finish.digest flow/views.tcl,XPIC_CORNER=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
+	$(call stage,views-slow,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
+	$(call stage,views-fast,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	cp constraints/xpic_func.sdc $(VIEWS_DIR)/xpic.sdc
 
 # Sign-off
-signoff: views
+# The project's own checks run on the final layout first, then the sign-off
+# command judges the whole block.
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_DB := $(LAYOUT_DIR)/final.odb
+own-checks: views
+	$(MAKE) --no-print-directory route-check tm2-spacing xstate
+	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-floorplan check-slices CHECK_DB=$(FINAL_DB)
+
+signoff: own-checks
 	$(SIGNOFF) run $(CONFIG)
 
 # Constraints and taps before routing, on the placed design once there is one
@@ -206,6 +216,12 @@ check-floorplan: place
 check-slices: place
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl
 
+# Routed figures against signoff/pending
+# Router markers, unrouted nets, antennas and negative slack fail unless an open
+# item lists them.
+route-check: route
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)/7_route.figures signoff/pending
+
 # TopMetal2 wide-line spacing in the final layout
 tm2-spacing: finish
 	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_GDS)
@@ -215,16 +231,17 @@ tm2-spacing: finish
 # netlist of that stage. Each step is a make call of its own, in order, and the
 # first that fails stops the run. Layout runs at a fixed thread count, because
 # placement changes with it.
-CI_LAYOUT_STAGE := place
+CI_LAYOUT_STAGE := route
 CI_THREADS := 4
 stage_files.place := $(LAYOUT_DIR)/5_place
 stage_files.cts := $(LAYOUT_DIR)/6_cts
 stage_files.route := $(LAYOUT_DIR)/7_route
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
-	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(CI_FILES).def
+	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF)
 CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
-	xstate xstate-netlist scan-shift check-floorplan check-slices early
+	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) xstate xstate-netlist scan-shift check-floorplan check-slices early
+CI_CHECKS.route := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 
 ci:

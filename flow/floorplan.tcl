@@ -196,8 +196,11 @@ if {$band_step < 2 * $track_pitch} {
 place_pin_row $other_bits $pin_layer_horizontal 0 $band_top 0 [expr {-$band_step}]
 
 # sample clock and reset on the notch's north face
+# The pins stand one Metal2 spacing (0.22 um) above the face. The router counts
+# the notch as an obstruction and marks a zero-width short at a pin that touches
+# it, which no wire can mend.
 set notch_pins [ports_matching {clk_smp rst_smp_n}]
-place_pin_row $notch_pins $pin_layer_vertical [expr {$notch_width / 2}] [expr {$notch_height + $pin_length}] 20 0
+place_pin_row $notch_pins $pin_layer_vertical [expr {$notch_width / 2}] [expr {$notch_height + $pin_length + 0.22}] 20 0
 
 # demodulator and pilot on the east edge
 set east_pins [concat [bit_sorted [ports_matching {dem_data[*]}]] [ports_matching {dem_valid dem_early_valid}] \

@@ -123,20 +123,25 @@ set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
 # clock tree
+# A buffer distance of 160 um made a tree 34 levels and 3 ns deep, so the bound
+# is set far enough out that the tree builder keeps its own levels (9 to 10).
 set cts_cluster_size 8
 set cts_buffer_distance 1000.0
+# The margins are spent by routing. On extracted wires at the slow corner the long
+# nets into the beam-sum tree lost 0.3 ns of setup, and at the fast corner the
+# converter inputs lost 0.13 ns of hold at global route and the SRAM inputs 0.1 ns.
 set setup_margin 0.3
-set hold_margin 0.1
+set hold_margin 0.15
 set sram_hold_margin 0.2
 set sram_hold_rounds 4
 set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
 
 # global and detailed routing
-# The placer reads the layer adjustments above. Routing keeps half of Metal2 and
-# a third of Metal3 back for pin access, and all of Metal4 and Metal5 open for
-# the vertical traffic past the notch's inner corner. With 0.15 on both, that
-# corner overflowed by over 140 tracks, and with 0.05 by a few.
-set route_layer_adjustment {Metal2 0.5 Metal3 0.35 Metal4 0.0 Metal5 0.0}
+# The placer reads the layer adjustments above. Routing keeps part of Metal2 and
+# Metal3 back for pin access and leaves Metal4 and Metal5 open for the vertical
+# traffic past the notch's inner corner. With 0.65, 0.5 and 0.15 above, that
+# corner overflowed by over 140 tracks, and with half of Metal2 held back by a few.
+set route_layer_adjustment {Metal2 0.4 Metal3 0.35 Metal4 0.0 Metal5 0.0}
 set route_setup_margin 0.0
 set route_setup_floor -0.05
 set route_iterations 64
