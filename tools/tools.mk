@@ -29,3 +29,5 @@ SIGNOFF = signoff
 
 # Reader of the design description
 PYTHON = python3
+# Equivalence job for a layout netlist, written from the synthesis job
+EQUIV_LAYOUT_JOB = TMPDIR=/tmp tclsh tools/equiv_layout.tcl
