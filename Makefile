@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: all own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+.PHONY: all equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -150,8 +150,24 @@ views: finish
 # command judges the whole block.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_DB := $(LAYOUT_DIR)/final.odb
+# Equivalence of a layout netlist with the RTL
+# EQUIV_STAGE names the layout stage whose netlist is proven, the final one
+# unless set. The scan outputs are left out of the comparison and scan_en is held
+# low, so the proof covers the functional mode with test_mode free.
+EQUIV_STAGE ?= finish
+equiv_netlist.place = $(PLACE_NETLIST)
+equiv_netlist.route = $(LAYOUT_DIR)/7_route.v
+equiv_netlist.finish = $(FINAL_NETLIST)
+EQUIV_NETLIST ?= $(equiv_netlist.$(EQUIV_STAGE))
+EQUIV_LAYOUT_DIR = $(BUILD)/equiv_$(EQUIV_STAGE)
+
+equiv-final: $(EQUIV_STAGE)
+	$(if $(EQUIV_NETLIST),,$(error stage $(EQUIV_STAGE) writes no netlist))
+	$(EQUIV_LAYOUT_JOB) $(SYNTH_DIR) $(EQUIV_NETLIST) $(EQUIV_LAYOUT_DIR) $(RTL)
+	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
+
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing xstate
+	$(MAKE) --no-print-directory route-check tm2-spacing xstate equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices CHECK_DB=$(FINAL_DB)
@@ -238,9 +254,9 @@ stage_files.cts := $(LAYOUT_DIR)/6_cts
 stage_files.route := $(LAYOUT_DIR)/7_route
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
-	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF)
+	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
 CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
-	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) xstate xstate-netlist scan-shift check-floorplan check-slices early
+	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices early
 CI_CHECKS.route := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 
