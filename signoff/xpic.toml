@@ -1,6 +1,8 @@
 # XPIC block sign-off
 include = "signoff/xpic.limits.toml"
 design = "design.json"
+# The flat block is large for one level, so every tool gets twice its time.
+patience = 2
 
 [vars]
 layout = "build/xpic/layout"
@@ -60,3 +62,12 @@ reason = "four-phase request and acknowledge, each level through a two-flop sync
 scheme = "qualified"
 from = ["u_regs.u_handshake.held_write", "u_regs.u_handshake.held_addr", "u_regs.u_handshake.held_wdata", "u_regs.u_handshake.readback"]
 reason = "address, write flag, write data and read-back word are held from the request until the acknowledge falls, and read only under the synchronized request or acknowledge"
+
+# Power on the workload's steady traffic
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The kit's extra rules run on one core and are left out at a release of this size too
+[decks]
+extra_rules = false

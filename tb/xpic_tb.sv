@@ -32,6 +32,7 @@ module xpic_tb;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   xpic dut (
     .clk_smp        (clk_smp),
@@ -52,7 +53,7 @@ module xpic_tb;
     .cfg_ack        (cfg_ack),
     .cfg_rdata      (cfg_rdata),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -384,7 +385,8 @@ module xpic_tb;
         last_output = '0;
         output_known = 1'b1;
       end
-      check(scan_out === 8'h00, $sformatf("cycle %0d: scan_out %h in functional mode", smp_cycle, scan_out));
+      if (!test_mode)
+        check(scan_out === 8'h00, $sformatf("cycle %0d: scan_out %h in functional mode", smp_cycle, scan_out));
       if (stimulus_mode == MODE_VECTOR)
         check_vector_outputs();
       else if (check_model)
@@ -425,6 +427,9 @@ module xpic_tb;
   realtime acknowledge_time = 0;
   bit acknowledge_seen = 1'b0;
   event request_raised;
+
+  // clk_cfg cycles that the master keeps cfg_req high after cfg_ack, 0 for one or two at random
+  int request_hold = 0;
 
   // a transfer: completed is 0 when rst_cfg_n cut it before cfg_ack was seen
   task automatic cfg_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -476,7 +481,7 @@ module xpic_tb;
     completed = 1'b1;
 
     // lower the request one or two cycles later, then wait for cfg_ack to fall
-    repeat (1 + random_range(0, 1)) begin
+    repeat ((request_hold > 0) ? request_hold : 1 + random_range(0, 1)) begin
       @(negedge clk_cfg or negedge rst_cfg_n);
       if (!rst_cfg_n) begin
         cfg_req = 1'b0;
@@ -510,6 +515,33 @@ module xpic_tb;
   always @(negedge rst_smp_n)
     smp_reset_assert_time = $realtime;
 
+  // clk_cfg edges since each reset ended
+  // An edge in the same time step as the release counts, so the bound errs towards
+  // passing whichever way the simulator orders the two.
+  localparam int RELEASE_ACK_EDGES = 8;
+
+  realtime cfg_reset_assert_time = 0;
+  realtime last_cfg_edge_time = -1.0;
+  int edges_after_cfg_release = 1000;
+  int edges_after_smp_release = 1000;
+
+  always @(negedge rst_cfg_n)
+    cfg_reset_assert_time = $realtime;
+
+  always @(posedge rst_cfg_n)
+    edges_after_cfg_release = (clk_cfg && last_cfg_edge_time == $realtime) ? 1 : 0;
+
+  always @(posedge rst_smp_n)
+    edges_after_smp_release = (clk_cfg && last_cfg_edge_time == $realtime) ? 1 : 0;
+
+  always @(posedge clk_cfg) begin
+    last_cfg_edge_time = $realtime;
+    if (edges_after_cfg_release < 1000)
+      edges_after_cfg_release++;
+    if (edges_after_smp_release < 1000)
+      edges_after_smp_release++;
+  end
+
   // cfg_ack may still rise for an access that the sample side acknowledged just before its reset
   always @(posedge clk_cfg) begin
     smp_reset_at_cfg_edge = !rst_smp_n && ($realtime - smp_reset_assert_time > 3.0 * cfg_period);
@@ -522,6 +554,18 @@ module xpic_tb;
     end else if (cfg_ack === 1'b1 && previous_ack !== 1'b1) begin
       check(cfg_request_at_edge === 1'b1, "register port: cfg_ack rose without a request");
       check(!smp_reset_at_cfg_edge, "register port: cfg_ack rose while rst_smp_n was asserted");
+      // check the release delay for a request raised after a reset asserted
+      // Each reset ends two edges after its pin rises, and the ready flag passes two more
+      // flops, so the request is taken at the fifth clk_cfg edge at the earliest. The
+      // four cycles of a transfer, that one included, then end at the eighth.
+      if (!test_mode && rst_cfg_n && request_time > cfg_reset_assert_time && cfg_reset_assert_time > 0)
+        check(edges_after_cfg_release >= RELEASE_ACK_EDGES,
+              $sformatf("register port: cfg_ack rose at clk_cfg edge %0d after rst_cfg_n ended, not before edge %0d",
+                        edges_after_cfg_release, RELEASE_ACK_EDGES));
+      if (!test_mode && rst_smp_n && request_time > smp_reset_assert_time && smp_reset_assert_time > 0)
+        check(edges_after_smp_release >= RELEASE_ACK_EDGES,
+              $sformatf("register port: cfg_ack rose at clk_cfg edge %0d after rst_smp_n ended, not before edge %0d",
+                        edges_after_smp_release, RELEASE_ACK_EDGES));
     end else if (cfg_ack === 1'b1 && previous_ack === 1'b1) begin
       check(cfg_rdata === previous_rdata, "register port: cfg_rdata changed while cfg_ack was high");
     end
@@ -1568,6 +1612,152 @@ module xpic_tb;
     probe_exact(8'd0, name);
     probe_exact(8'd2, name);
     $display("xpic_tb: [%0t] %s: %0d commits checked by read-back", $realtime, name, commits.size());
+
+    if (which == RESET_SMP) begin
+      sweep_commit_resets();
+      hold_request_through_reset();
+    end
+    if (which == RESET_BOTH)
+      test_mode_resets();
+  endtask
+
+  // commits cut by rst_smp_n in each clk_smp cycle of the transfer, in every channel
+  // A commit to an entry out of use must never reach the weights, also when the reset
+  // meets the SRAM write. Entries 0 and 1 hold the same words, so the samples just
+  // after the reset are checked whichever pointing they use. The reset is placed by
+  // counting clk_smp edges from the clk_cfg edge that takes the request, since the
+  // phase of the two clocks drifts from one transfer to the next.
+  localparam int COMMIT_RESET_POINTS = 12;
+
+  task automatic sweep_commit_resets();
+    logic [63:0] word;
+    logic [7:0] entry;
+    logic [31:0] rdata;
+    bit completed;
+    int errors_before;
+    errors_before = errors;
+    $display("xpic_tb: [%0t] rst_smp_n: commits to entries out of use, cut at %0d points, every channel",
+             $realtime, COMMIT_RESET_POINTS);
+    reg_write(ADDR_POINTING, 32'd0);
+    stimulus_mode = MODE_RANDOM;
+    valid_percent = 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      word = random_word(60);
+      reg_write(ADDR_LOAD_LOW, word[31:0]);
+      reg_write(ADDR_LOAD_HIGH, word[63:32]);
+      for (int k = 0; k < COMMIT_RESET_POINTS; k++) begin
+        entry = 8'(64 + k);
+        sram_shadow[c][entry] = word;
+        fork
+          cfg_transfer(1'b1, ADDR_LOAD_COMMIT, {20'h0, 4'(c), entry}, rdata, completed);
+          begin
+            @(request_raised);
+            @(posedge clk_cfg);
+            repeat (k) @(posedge clk_smp);
+            reset_pulse(RESET_SMP, smp_period * 0.05 * random_range(5, 14), 4.0 * smp_period);
+          end
+        join
+        check(completed, $sformatf("rst_smp_n: commit to channel %0d entry %0d did not complete", c, entry));
+        wait_smp(SAMPLE_LATENCY + 6);
+      end
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] rst_smp_n: weights in use unchanged by %0d cut commits", $realtime,
+               CHANNELS * COMMIT_RESET_POINTS);
+  endtask
+
+  // writes whose cfg_req stays high through rst_smp_n after cfg_ack
+  // The transfer is complete at cfg_ack, so the reset clears what it wrote, and the held
+  // request must not be taken again when the sample domain is ready.
+  task automatic hold_request_through_reset();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [31:0] rdata;
+    bit completed;
+    int errors_before;
+    errors_before = errors;
+    $display("xpic_tb: [%0t] rst_smp_n: cfg_req held high through the reset after cfg_ack", $realtime);
+    stimulus_mode = MODE_RANDOM;
+    for (int point = 0; point < 6; point++) begin
+      case (point % 3)
+        0: begin address = ADDR_STEP; value = 32'(random_range(4, 14)); reset_value = 32'd15; end
+        1: begin address = ADDR_AMPLITUDE; value = 32'(random_range(1, 4095)); reset_value = 32'd0; end
+        default: begin address = ADDR_POINTING; value = 32'd1; reset_value = 32'd0; end
+      endcase
+      request_hold = 16 + random_range(0, 4);
+      fork
+        cfg_transfer(1'b1, address, value, rdata, completed);
+        begin
+          @(posedge cfg_ack);
+          reset_pulse(RESET_SMP, cfg_period * (0.1 * random_range(1, 9) + 0.05 + point / 3), 4.0 * smp_period);
+        end
+      join
+      request_hold = 0;
+      check(completed, $sformatf("rst_smp_n: held write %0d to %h did not complete", point, address));
+      read_expect(address, reset_value, $sformatf("rst_smp_n: register after a held request, point %0d", point));
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] rst_smp_n: held requests not taken again", $realtime);
+  endtask
+
+  // test mode: the reset pins act directly
+  // Both resets are asserted before test_mode rises, and no sample is valid while a
+  // reset changes, because the bypass lets the first edge after the pin rises load.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    $display("xpic_tb: [%0t] test mode: resets bypass their synchronizers", $realtime);
+    stimulus_mode = MODE_IDLE;
+    drain();
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    clear_shadow_after_smp_reset();
+    wait_cfg(4);
+    test_mode = 1'b1;
+    wait_cfg(2);
+    #(cfg_period * 0.1 * random_range(1, 9));
+    rst_cfg_n = 1'b1;
+    #(smp_period * (0.5 + 0.1 * random_range(1, 9)));
+    rst_smp_n = 1'b1;
+
+    // first transfers after the reset
+    read_expect(ADDR_ID, ID_VALUE, "test mode, first read after the resets");
+    check_all_registers("test mode after the resets");
+    check_identity("test mode after the resets");
+    value = 32'(random_range(1, 4095));
+    reg_write(ADDR_AMPLITUDE, value);
+    reg_write(ADDR_STEP, 32'd7);
+    reg_write(ADDR_POINTING, 32'd2);
+    wait_smp(WEIGHT_DELAY + 4);
+    check_all_registers("test mode after writes");
+
+    // samples through the pipeline
+    valid_percent = 100;
+    pilot_percent = 0;
+    stimulus_mode = MODE_RANDOM;
+    wait_smp(60);
+    stimulus_mode = MODE_IDLE;
+    drain();
+
+    // rst_smp_n alone clears the sample domain's registers
+    // Both edges of the pin keep clear of clk_smp edges and of the bench's sampling.
+    #(smp_period * 0.05 * random_range(5, 14));
+    rst_smp_n = 1'b0;
+    clear_shadow_after_smp_reset();
+    current_set = entry_set(8'd0);
+    wait_smp(4);
+    #(smp_period * 0.3);
+    rst_smp_n = 1'b1;
+    check_all_registers("test mode after rst_smp_n");
+
+    // rst_cfg_n alone leaves them
+    reg_write(ADDR_AMPLITUDE, value);
+    #(cfg_period * 0.1 * random_range(1, 9));
+    rst_cfg_n = 1'b0;
+    wait_cfg(4);
+    #(cfg_period * 0.3);
+    rst_cfg_n = 1'b1;
+    check_all_registers("test mode after rst_cfg_n");
   endtask
 
   // dispatch
