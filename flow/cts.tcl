@@ -98,7 +98,8 @@ detailed_placement
 
 # repair setup at the slow corner and hold at both
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+# keep buffers, so the port buffers of placement stay at the pins
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -237,6 +237,38 @@ dict for {chain entry} $chains {
 }
 close $chain_list
 
+# put a buffer at every signal port but the clocks, so that no port meets logic
+# or a flip-flop directly; the chip then sees one known cell at each pin
+set port_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set inner [odb::dbNet_create $block "port_net_$port_count"]
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_count"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_count
+}
+puts "place: $port_count port buffers"
+
 # buffer scan_en, held by case analysis in the functional constraints, and the long nets
 repair_design -case_ports
 detailed_placement

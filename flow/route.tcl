@@ -87,7 +87,8 @@ puts "route: global route overflow $overflow"
 estimate_parasitics -global_routing
 report_corners "route: global route"
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  repair_timing -setup -setup_margin $route_setup_margin
+  # keep buffers, so the port buffers of placement stay at the pins
+  repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   file delete $congestion_report

@@ -82,6 +82,8 @@ set scan_twins {
 set scan_chains 8
 set cfg_chain 7
 set scan_out_buffer sg13g2_buf_2
+set port_buffer sg13g2_buf_2
+set clock_ports {clk_smp clk_cfg}
 set sync_first_stage_pattern {(^|\.)first$}
 
 # placement
