@@ -169,8 +169,12 @@ foreach inst $srams {
       set row_area [expr {$row_area + [um $overlap] * [um [$row_box dy]]}]
     }
   }
+  # count fill and the delay cells already placed as room, so the check also holds after hold repair
   set used_area 0.0
   foreach cell [$block getInsts] {
+    if {[regexp {_fill_|_dlygate} [[$cell getMaster] getName]]} {
+      continue
+    }
     set cell_box [$cell getBBox]
     set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
     set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
@@ -377,6 +381,9 @@ proc loads_behind {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match *_antenna* $master]} {
+        continue
+      }
       if {[string match *_buf_* $master] || [string match *_dlygate* $master]} {
         lappend pending [[$inst findITerm X] getNet] $inversions
       } elseif {[string match *_inv_* $master]} {
