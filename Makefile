@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: all equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -144,6 +144,11 @@ views: finish
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	cp constraints/xpic_func.sdc $(VIEWS_DIR)/xpic.sdc
+
+# Layout picture for the README, drawn by OpenROAD from the final DEF
+picture: finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_DIR)/final.png openroad -no_splash -exit flow/picture.tcl
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 runs/layout.png
 
 # Sign-off
 # The project's own checks run on the final layout first, then the sign-off

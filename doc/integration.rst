@@ -61,7 +61,7 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and the TopMet
 Clocks
 ------
 
-``clk_smp`` (160 MHz) and ``clk_cfg`` (50 MHz) are asynchronous. Each has one balanced tree inside the block, so budget the insertion delay in the chip's tree from the Liberty views. The SRAMs are clocked early from the ``clk_smp`` tree, by 0.85 to 0.89 ns at the slow corner and 0.33 to 0.36 ns at the fast corner, which gives the SRAM read path its margin. In shift and capture both clocks run at 25 MHz.
+``clk_smp`` (160 MHz) and ``clk_cfg`` (50 MHz) are asynchronous. Each has one balanced tree inside the block, so budget the insertion delay in the chip's tree from the Liberty views. The SRAMs are clocked early from the ``clk_smp`` tree, by 0.80 to 0.86 ns at the slow corner and 0.34 to 0.40 ns at the fast corner, which gives the SRAM read path its margin. In shift and capture both clocks run at 25 MHz.
 
 Port timing
 -----------

@@ -38,3 +38,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 55 tracks
      - not run
      - 1.361
+   * - First full sign-off (runs/signoff_1.rst)
+     - sign-off, SIGNOFF FAIL
+     - +0.456
+     - 0
+     - -0.008 (shift, fast)
+     - 0
+     - 0
+     - 1.436
+   * - Port buffers, routed (runs/first_route.rst, runs/signoff_2.rst)
+     - sign-off, SIGNOFF PASS
+     - +0.511
+     - 0
+     - +0.0045 (shift, fast)
+     - 0
+     - 0
+     - 1.447
