@@ -96,3 +96,9 @@ min = 160
 [[goal]]
 figure = "bench_lms_loop_cycles"
 max = 8
+
+# outline at 63% starting utilization of the frozen netlist:
+# 2117.28 x 1840.86 um bounding box with the southwest notch
+[[goal]]
+figure = "die_area_um2"
+max = 3900000
