@@ -31,3 +31,19 @@ SIGNOFF = signoff
 PYTHON = python3
 # Equivalence job for a layout netlist, written from the synthesis job
 EQUIV_LAYOUT_JOB = TMPDIR=/tmp tclsh tools/equiv_layout.tcl
+
+# Commands the checks need, each looked up on PATH
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad klayout verilator
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for command in $(TOOL_COMMANDS); do \
+	  if command -v $$command > /dev/null; then \
+	    echo "tools-check: $$command found"; \
+	  else \
+	    echo "tools-check: $$command is not installed"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
