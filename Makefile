@@ -1,6 +1,7 @@
 # XPIC block build
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 BUILD := build/xpic
 SYNTH_DIR := $(BUILD)/synth
