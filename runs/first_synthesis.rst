@@ -29,4 +29,4 @@ Each channel adds about 5,700 cells, so 105,000 cells would need between 11 and 
 
 The synthesized area is 2.126 mm2, of which the ten SRAMs take 0.934 mm2. With ideal clocks and no repair the worst clk_smp path misses by 1.17 ns, and it is the channel product stage (two 8 x 8 products summed in one cycle). The synthesis estimate with wires and repair meets the period by only 0.09 ns, so placement timing decides whether the stage must be split or the products registered alone. The worst clk_cfg path has 5.49 ns of slack.
 
-Note that the locked limits plan 210,000 cells, twice the requirements' figure, and the size check allows 1.5 times that. The measured count lies well inside either reading.
+The specification's limits carry a ceiling of 210,000 cells, twice the planned size, which is not a plan of its own. The measured count lies well under it.
