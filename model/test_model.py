@@ -485,6 +485,104 @@ def test_channel_count():
         raise AssertionError("CHANNELS %d accepted" % channels)
 
 
+# Register port transfers
+def write(address, data):
+    return (xm.TRANSFER_WRITE, address, data)
+
+
+def read(address):
+    return (xm.TRANSFER_READ, address, 0)
+
+
+def test_transfer_reset_values():
+    model = xm.XpicModel(10)
+    addresses = [xm.ADDR_ID, xm.ADDR_POINTING, xm.ADDR_STEP, xm.ADDR_CONTROL, xm.ADDR_AMPLITUDE,
+                 xm.ADDR_LOAD_COMMIT] + list(range(xm.ADDR_COEF, xm.ADDR_COEF + 4)) \
+        + list(range(xm.ADDR_ACC, xm.ADDR_ACC + 8))
+    values = model.transfers([read(address) for address in addresses])
+    assert values == [0x58500A01, 0, 15, 1, 0, 0, 0x400, 0, 0, 0x400,
+                      0x400000, 0, 0, 0, 0, 0, 0x400000, 0], [hex(v) for v in values]
+
+
+def test_transfer_fields():
+    model = xm.XpicModel(8)
+    sequence = []
+    for address in (xm.ADDR_POINTING, xm.ADDR_STEP, xm.ADDR_CONTROL, xm.ADDR_AMPLITUDE,
+                    xm.ADDR_LOAD_LOW, xm.ADDR_LOAD_HIGH):
+        sequence += [write(address, 0xFFFFFFFF), read(address), write(address, 0xAAAAAAAA), read(address)]
+    values = model.transfers(sequence)[1::2]
+    assert values == [0xFF, 0xAA, 0xF, 0xA, 1, 0, 0xFFF, 0xAAA,
+                      0xFFFFFFFF, 0xAAAAAAAA, 0xFFFFFFFF, 0xAAAAAAAA], [hex(v) for v in values]
+    state = model.register_state()
+    assert (state.pointing, state.step, state.freeze, state.amplitude) == (0xAA, 0xA, False, 0xAAA)
+    assert state.staging == (0xAAAAAAAA, 0xAAAAAAAA)
+
+    # STEP reads back as written below 4, and restart reads 0 and leaves freeze as written
+    values = model.transfers([write(xm.ADDR_STEP, 2), read(xm.ADDR_STEP),
+                              write(xm.ADDR_CONTROL, 3), read(xm.ADDR_CONTROL),
+                              write(xm.ADDR_CONTROL, 2), read(xm.ADDR_CONTROL)])
+    assert values[1::2] == [2, 1, 0]
+
+
+def test_transfer_unmapped_and_read_only():
+    model = xm.XpicModel(8)
+    model.transfers([write(xm.ADDR_LOAD_LOW, 0x0BADCAFE), write(xm.ADDR_LOAD_HIGH, 0xFEEDF00D)])
+    before = model.transfers([read(address) for address in range(0x20)])
+    sequence = [write(address, 0x12345678) for address in (0x000, 0x005, 0x00B, 0x014, 0x017, 0x020,
+                                                          0x401, 0x811, 0xFFF)]
+    sequence += [write(address, 0x00FFFFFF) for address in range(xm.ADDR_COEF, xm.ADDR_ACC + 8)]
+    model.transfers(sequence)
+    after = model.transfers([read(address) for address in range(0x20)])
+    assert after == before
+    assert model.transfers([read(0x005), read(0x401), read(0xFFF)]) == [0, 0, 0]
+
+
+def test_transfer_loads():
+    model = xm.XpicModel(10)
+    first = xm.pack_weights((10, -20), (30, -40), (50, -60), (1, 2))
+    second = xm.pack_weights((-5, 6), (-7, 8), (-9, 10), (-11, 12))
+    sequence = [write(xm.ADDR_LOAD_LOW, first & 0xFFFFFFFF), write(xm.ADDR_LOAD_HIGH, first >> 32)]
+    sequence += [write(xm.ADDR_LOAD_COMMIT, (channel << 8) | 0x40) for channel in range(10)]
+    sequence += [write(xm.ADDR_LOAD_LOW, second & 0xFFFFFFFF), write(xm.ADDR_LOAD_HIGH, second >> 32)]
+    sequence += [write(xm.ADDR_LOAD_COMMIT, (channel << 8) | 0x40) for channel in range(10, 16)]
+    sequence += [write(xm.ADDR_LOAD_COMMIT, 0xFFFFF3FF), read(xm.ADDR_LOAD_LOW), read(xm.ADDR_LOAD_HIGH),
+                 read(xm.ADDR_LOAD_COMMIT)]
+    values = model.transfers(sequence)
+    assert values[-3:] == [second & 0xFFFFFFFF, second >> 32, 0]
+    state = model.register_state()
+    for channel in range(10):
+        expected = {0x40: first}
+        if channel == 3:
+            expected[0xFF] = second
+        assert state.sram[channel] == expected, (channel, state.sram[channel])
+
+
+def test_transfer_limits():
+    model = xm.XpicModel(8)
+    for sequence, gap, error in (([read(xm.ADDR_ID)], xm.MIN_TRANSFER_GAP - 1, ValueError),
+                                 ([read(xm.ADDR_LOAD_LOW)], xm.TRANSFER_GAP, xm.ModelError),
+                                 ([(3, xm.ADDR_ID, 0)], xm.TRANSFER_GAP, ValueError)):
+        try:
+            model.transfers(sequence, gap)
+        except error:
+            continue
+        raise AssertionError("%r with gap %d was accepted" % (sequence, gap))
+
+
+def test_transfer_coefficients():
+    # A restart through the port brings adapted coefficients back to the identity
+    model = xm.XpicModel(8)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), step=4, amplitude=600, freeze=False)
+    sample = xm.pack_sample((60, 0), (0, 0))
+    run(model, [(sample, True, 0, True)] * 20 + [(0, False, 0, False)] * 12)
+    adapted = model.transfers([read(xm.ADDR_COEF), read(xm.ADDR_ACC)])
+    assert adapted[0] != 0x400 and adapted[1] != xm.ACC_ONE
+    state = model.register_state()
+    assert adapted == [(state.coef[0][1] & 0xFFFF) << 16 | (state.coef[0][0] & 0xFFFF), state.acc[0][0] & 0xFFFFFFFF]
+    values = model.transfers([write(xm.ADDR_CONTROL, 3), read(xm.ADDR_COEF), read(xm.ADDR_ACC)])
+    assert values[1:] == [0x400, xm.ACC_ONE]
+
+
 # Convergence from identity
 def quantize(value):
     return max(-128, min(127, int(math.floor(value * 128 + 0.5))))

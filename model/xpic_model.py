@@ -46,6 +46,14 @@ ADDR_LOAD_COMMIT = 0x00A
 ADDR_COEF = 0x010
 ADDR_ACC = 0x018
 
+# Register port transfers
+# Two accesses are at least MIN_TRANSFER_GAP clk_smp edges apart, because each
+# passes the request and the acknowledge synchronizers in both directions.
+TRANSFER_WRITE = 1
+TRANSFER_READ = 2
+MIN_TRANSFER_GAP = 6
+TRANSFER_GAP = 24
+
 ID_MAGIC = 0x5850
 REVISION = 0x01
 RESET_STEP = 15
@@ -208,6 +216,21 @@ def pack_output(y):
 def unpack_output(word):
     parts = [signed(word >> (12 * i), 12) for i in range(4)]
     return (parts[0], parts[1]), (parts[2], parts[3])
+
+
+class RegisterState:
+    __slots__ = ("pointing", "step", "freeze", "amplitude", "staging", "sram", "coef", "acc")
+
+    def __init__(self, model):
+        self.pointing = model.pointing
+        self.step = model.step
+        self.freeze = model.freeze
+        self.amplitude = model.amplitude
+        self.staging = tuple(model.staging)
+        self.sram = tuple({entry: word for entry, word in enumerate(path.sram) if word is not None}
+                          for path in model.paths)
+        self.coef = model.coef
+        self.acc = model.acc
 
 
 class Stage:
@@ -474,3 +497,27 @@ class XpicModel:
             index = address - ADDR_ACC
             return self.acc_held[index // 2][index % 2] & 0xFFFFFFFF
         return 0
+
+    # A sequence of transfers (kind, address, data), one access every gap cycles.
+    # Returns the read data, None for a write.
+    def transfers(self, sequence, gap=TRANSFER_GAP):
+        if gap < MIN_TRANSFER_GAP:
+            raise ValueError("accesses are at least %d clk_smp cycles apart" % MIN_TRANSFER_GAP)
+        results = []
+        for kind, address, data in sequence:
+            if kind == TRANSFER_WRITE:
+                self.write(address, data)
+                results.append(None)
+            elif kind == TRANSFER_READ:
+                value = self.read(address)
+                if value is None:
+                    raise ModelError("read of 0x%03x before it was written" % (address & 0xFFF))
+                results.append(value)
+            else:
+                raise ValueError("unknown transfer kind %r" % (kind,))
+            self.idle(gap)
+        return results
+
+    # State the register port has set, SRAM entries written so far included
+    def register_state(self):
+        return RegisterState(self)
