@@ -28,8 +28,8 @@ DEM_SHIFT = ADC_BITS + 16
 RECORD_DIGITS = (ADC_BITS + 64) // 4
 
 OP_END = 0
-OP_WRITE = 1
-OP_READ = 2
+OP_WRITE = xm.TRANSFER_WRITE
+OP_READ = xm.TRANSFER_READ
 
 # A transfer takes about 6 clk_cfg cycles, about 20 clk_smp cycles
 ACCESS_CYCLES = 24
@@ -515,9 +515,122 @@ def gaps():
     case.save()
 
 
+# Every register and field through the port, with the model's read data.
+# Reads of different registers follow one another and each write, so a read
+# answered with the word of the transfer before it shows. The SRAM file lists
+# each written entry as {channel, entry, word}, every channel of an entry loaded
+# with components within +-60 so that the testbench can read it back through
+# the output.
+REGISTER_ENTRIES = (0x00, 0x5A, 0xFF)
+READ_WRITE = (xm.ADDR_POINTING, xm.ADDR_STEP, xm.ADDR_CONTROL, xm.ADDR_AMPLITUDE,
+              xm.ADDR_LOAD_LOW, xm.ADDR_LOAD_HIGH)
+UNMAPPED = (0x005, 0x006, 0x007, 0x00B, 0x00C, 0x00F, 0x014, 0x017, 0x020, 0x041, 0x081,
+            0x101, 0x201, 0x401, 0x801, 0x410, 0x818, 0xFFF)
+
+
+def registers():
+    rng = random.Random(606)
+    model = xm.XpicModel(CHANNELS)
+    sequence = []
+
+    def write(address, data):
+        sequence.append((xm.TRANSFER_WRITE, address, data & 0xFFFFFFFF))
+
+    def read(*addresses):
+        for address in addresses:
+            sequence.append((xm.TRANSFER_READ, address, 0))
+
+    def weight_word():
+        return sum((rng.randint(-60, 60) & 0xFF) << (8 * part) for part in range(8))
+
+    # Reset values
+    read(xm.ADDR_ID, xm.ADDR_POINTING, xm.ADDR_STEP, xm.ADDR_CONTROL, xm.ADDR_AMPLITUDE,
+         xm.ADDR_LOAD_COMMIT)
+    read(*range(xm.ADDR_COEF, xm.ADDR_COEF + 4))
+    read(*range(xm.ADDR_ACC, xm.ADDR_ACC + 8))
+
+    # Set and clear every bit of every read-write register
+    patterns = [0xFFFFFFFF, 0x00000000, 0xAAAAAAAA, 0x55555555] + [rng.getrandbits(32) for _ in range(4)]
+    for index, pattern in enumerate(patterns):
+        for address in READ_WRITE:
+            write(address, pattern ^ (0xFFFFFFFF if address == xm.ADDR_LOAD_HIGH else 0))
+            read(address)
+        if index < 2:
+            read(*READ_WRITE)
+
+    # STEP holds 0 to 3 as written, CONTROL's restart reads 0
+    for step in (0, 1, 3, 4, 5, 14, 15):
+        write(xm.ADDR_STEP, step)
+        read(xm.ADDR_STEP, xm.ADDR_ID)
+    for control in (0x3, 0x2, 0xFFFFFFFD, 0x1, 0x0):
+        write(xm.ADDR_CONTROL, control)
+        read(xm.ADDR_CONTROL, xm.ADDR_ACC)
+
+    # Writes to read-only and unmapped addresses change nothing
+    write(xm.ADDR_ID, 0x12345678)
+    for address in range(xm.ADDR_COEF, xm.ADDR_ACC + 8):
+        write(address, rng.getrandbits(32))
+    for address in UNMAPPED:
+        write(address, 0xFFFFFFFF)
+        read(address)
+    read(xm.ADDR_ID, *range(xm.ADDR_COEF, xm.ADDR_ACC + 8))
+    read(*READ_WRITE)
+
+    # Loads: a word for each channel at two entries, one word for all at a third
+    for entry in (REGISTER_ENTRIES[0], REGISTER_ENTRIES[2]):
+        for channel in range(CHANNELS):
+            word = weight_word()
+            write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+            write(xm.ADDR_LOAD_HIGH, word >> 32)
+            write(xm.ADDR_LOAD_COMMIT, (rng.getrandbits(20) << 12) | (channel << 8) | entry)
+        read(xm.ADDR_LOAD_LOW, xm.ADDR_LOAD_HIGH, xm.ADDR_LOAD_COMMIT)
+    word = weight_word()
+    write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+    write(xm.ADDR_LOAD_HIGH, word >> 32)
+    for channel in range(CHANNELS):
+        write(xm.ADDR_LOAD_COMMIT, (channel << 8) | REGISTER_ENTRIES[1])
+
+    # Commits to channels above the last write nothing
+    word = weight_word()
+    write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+    write(xm.ADDR_LOAD_HIGH, word >> 32)
+    for channel in range(CHANNELS, 16):
+        write(xm.ADDR_LOAD_COMMIT, (channel << 8) | REGISTER_ENTRIES[1])
+    read(xm.ADDR_LOAD_LOW, xm.ADDR_LOAD_HIGH)
+
+    # Last state, for the read-back of the SRAM through the output
+    write(xm.ADDR_POINTING, REGISTER_ENTRIES[1])
+    write(xm.ADDR_STEP, 9)
+    write(xm.ADDR_AMPLITUDE, 0x123)
+    write(xm.ADDR_CONTROL, 0x3)
+    read(*READ_WRITE)
+    read(xm.ADDR_ID, *range(xm.ADDR_COEF, xm.ADDR_ACC + 8))
+
+    results = model.transfers(sequence)
+    state = model.register_state()
+    for channel in range(CHANNELS):
+        if sorted(state.sram[channel]) != sorted(REGISTER_ENTRIES):
+            raise AssertionError("registers: channel %d holds entries %s" % (channel, sorted(state.sram[channel])))
+
+    lines = [HEADER]
+    for (kind, address, data), value in zip(sequence, results):
+        lines.append("%012x" % ((kind << 44) | (address << 32) | (data if value is None else value)))
+    lines.append("%012x" % (OP_END << 44))
+    with open(os.path.join(CASES, "regs.transfers.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    lines = [HEADER]
+    for channel in range(CHANNELS):
+        for entry, word in sorted(state.sram[channel].items()):
+            lines.append("%020x" % ((channel << 72) | (entry << 64) | word))
+    with open(os.path.join(CASES, "regs.sram.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("  regs: %d transfers, %d reads, %d SRAM words"
+          % (len(sequence), sum(1 for value in results if value is not None), len(lines) - 1))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, converge, tie, saturate, gaps):
+    for build in (workload, converge, tie, saturate, gaps, registers):
         print("generating %s" % build.__name__, flush=True)
         build()
     return 0
