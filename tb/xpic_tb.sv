@@ -8,6 +8,7 @@ module xpic_tb;
   localparam int RING = 256;
   localparam int ACK_LIMIT = 64;
   localparam int ERROR_PRINT_LIMIT = 20;
+  localparam real SLOW_SMP_PERIOD = 16.0;
 
   // clocks and resets
   real smp_period = 6.25;
@@ -431,10 +432,15 @@ module xpic_tb;
   // clk_cfg cycles that the master keeps cfg_req high after cfg_ack, 0 for one or two at random
   int request_hold = 0;
 
+  // shortest and longest transfer from cfg_req to cfg_ack, in clk_cfg cycles
+  real transfer_cycles_min = -1.0;
+  real transfer_cycles_max = 0.0;
+
   // a transfer: completed is 0 when rst_cfg_n cut it before cfg_ack was seen
   task automatic cfg_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit completed);
     int waited;
+    real cycles;
     completed = 1'b0;
     acknowledge_seen = 1'b0;
     rdata = 'x;
@@ -479,6 +485,11 @@ module xpic_tb;
     acknowledge_time = $realtime - cfg_period / 2.0;
     acknowledge_seen = 1'b1;
     completed = 1'b1;
+    cycles = (acknowledge_time - request_time) / cfg_period;
+    if (transfer_cycles_min < 0.0 || cycles < transfer_cycles_min)
+      transfer_cycles_min = cycles;
+    if (cycles > transfer_cycles_max)
+      transfer_cycles_max = cycles;
 
     // lower the request one or two cycles later, then wait for cfg_ack to fall
     repeat ((request_hold > 0) ? request_hold : 1 + random_range(0, 1)) begin
@@ -1124,6 +1135,92 @@ module xpic_tb;
     return 1'b0;
   endfunction
 
+  // register case of the model: transfers with the expected read data, then the SRAM words they leave
+  // The words are read back through the output, and the bench takes the case's last
+  // register values as its own, so the later checks start from them.
+  logic [ADC_BITS+63:0] register_transfers [$];
+  logic [ADC_BITS+63:0] register_words [$];
+
+  task automatic run_register_case(input string what);
+    logic [31:0] last_read [logic [11:0]];
+    logic [11:0] read_write [6] = '{ADDR_POINTING, ADDR_STEP, ADDR_CONTROL, ADDR_AMPLITUDE, ADDR_LOAD_LOW, ADDR_LOAD_HIGH};
+    int entries [$];
+    int channel;
+    int entry;
+    longint errors_before;
+    bit found;
+    errors_before = errors;
+    found = read_records({case_folder, "/regs.transfers.hex"}, 48, register_transfers)
+          & read_records({case_folder, "/regs.sram.hex"}, 80, register_words);
+    check(found && register_transfers.size() > 0 && register_words.size() > 0,
+          $sformatf("%s: regs.transfers.hex or regs.sram.hex missing or empty in %s", what, case_folder));
+    if (!found || register_transfers.size() == 0 || register_words.size() == 0)
+      return;
+
+    // play every transfer and compare every read
+    $display("xpic_tb: [%0t] %s: %0d transfers, clk_smp %.2f ns, clk_cfg %.2f ns", $realtime, what,
+             register_transfers.size() - 1, smp_period, cfg_period);
+    stimulus_mode = MODE_IDLE;
+    transfer_cycles_min = -1.0;
+    transfer_cycles_max = 0.0;
+    run_operations(register_transfers, what);
+    $display("xpic_tb: [%0t] %s: transfers done, %.1f to %.1f clk_cfg cycles from cfg_req to cfg_ack, %0d errors",
+             $realtime, what, transfer_cycles_min, transfer_cycles_max, errors - errors_before);
+
+    // take the case's last register values
+    foreach (register_transfers[i])
+      if (register_transfers[i][47:44] == 4'd2)
+        last_read[register_transfers[i][43:32]] = register_transfers[i][31:0];
+    foreach (read_write[i])
+      check(last_read.exists(read_write[i]), $sformatf("%s: the case never reads %h", what, read_write[i]));
+    shadow_pointing = last_read[ADDR_POINTING][7:0];
+    shadow_step = last_read[ADDR_STEP][3:0];
+    shadow_freeze = last_read[ADDR_CONTROL][0];
+    shadow_amplitude = last_read[ADDR_AMPLITUDE][11:0];
+    shadow_low = last_read[ADDR_LOAD_LOW];
+    shadow_high = last_read[ADDR_LOAD_HIGH];
+    shadow_staging_known = 1'b1;
+    model_freeze = shadow_freeze;
+    model_step = int'(shadow_step);
+    model_amplitude = longint'($signed(shadow_amplitude));
+
+    // read back the SRAM words the case left
+    foreach (register_words[i]) begin
+      channel = int'(register_words[i][79:72]);
+      entry = int'(register_words[i][71:64]);
+      check(channel < CHANNELS && entry < 256, $sformatf("%s: SRAM word for channel %0d entry %0d", what, channel, entry));
+      if (channel < CHANNELS && entry < 256) begin
+        sram_shadow[channel][entry] = register_words[i][63:0];
+        if (!(entry inside {entries}))
+          entries.push_back(entry);
+      end
+    end
+    current_set = entry_set(shadow_pointing);
+    check_model = 1'b1;
+    foreach (entries[i])
+      probe_exact(8'(entries[i]), what);
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] %s: every read and %0d SRAM words match the model", $realtime, what,
+               register_words.size());
+  endtask
+
+  // assert both resets, set the sample clock and release them
+  task automatic restart_domains(input real period);
+    stimulus_mode = MODE_IDLE;
+    drain();
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    clear_shadow_after_smp_reset();
+    wait_cfg(2);
+    smp_period = period;
+    wait_smp(6);
+    #(cfg_period * 0.37);
+    rst_cfg_n = 1'b1;
+    #(smp_period * 1.3);
+    rst_smp_n = 1'b1;
+    wait_cfg(8);
+  endtask
+
   task automatic test_regs();
     logic [11:0] unmapped [$];
     logic [31:0] patterns [4];
@@ -1299,6 +1396,17 @@ module xpic_tb;
     reg_write(ADDR_CONTROL, 32'h3);
     read_expect(ADDR_CONTROL, 32'h1, "CONTROL after restart");
     check_identity("coefficients after restart");
+
+    // the model's register case at the stated clocks
+    restart_domains(smp_period);
+    run_register_case("regs case");
+
+    // the same with clk_smp slowed to 62.5 MHz
+    // Two clk_smp periods then exceed one clk_cfg period, so the acknowledge of each
+    // transfer is still high when the master raises the next request, and the block
+    // must wait until it has seen it fall.
+    restart_domains(SLOW_SMP_PERIOD);
+    run_register_case("regs case, slow clk_smp");
   endtask
 
   // pointing changes and loads during traffic
