@@ -235,87 +235,125 @@ The port runs a four-phase handshake on ``clk_cfg``:
 3. The master lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` again in the cycle after it sees ``cfg_ack`` low.
 
-A transfer takes 4 to 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``, depending on the phase of the two clocks. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
+A transfer takes 4 to 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack`` at the stated clocks, depending on the phase of the two clocks. In general the block takes a request at the first ``clk_cfg`` edge at which ``cfg_req`` is high and the acknowledge of the previous transfer has been seen low in the configuration domain. The access is performed within three ``clk_smp`` edges of that edge, and ``cfg_ack`` rises at the third ``clk_cfg`` edge after the access, each a cycle later when a synchronizer resolves late. With a slower ``clk_smp`` the acknowledge of one transfer can still be high when the master raises the next request, and the block then waits until it has seen it fall. Transfers are performed one at a time and in order, so their order is the order of the handshakes.
+
+Clock ratios
+~~~~~~~~~~~~
+
+The register port works at any phase of the two clocks and at any pair of frequencies within these limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Supported frequency
+   * - ``clk_smp``
+     - Up to 160 MHz
+   * - ``clk_cfg``
+     - Up to 50 MHz, and never above the frequency of ``clk_smp``
+
+The upper limits are the frequencies at which timing is closed. The ratio follows from the handshake. In normal operation it holds at any ratio, because each side goes on only after it has seen the other side's level through a two-flop synchronizer, and the held address, data and read-back words are read only under the synchronized request or acknowledge. A reset of the configuration domain alone sets the bound. After ``rst_cfg_n`` asserts, the sample side can still perform the withdrawn request until its copy of configuration-ready has fallen, up to three ``clk_smp`` edges later, and its acknowledge falls one edge after that. The configuration side samples the acknowledge again at the third ``clk_cfg`` edge after its own reset ends at the earliest, which is more than six ``clk_cfg`` periods after the assertion when the reset has its minimum length. The acknowledge has therefore settled before it is sampled when four ``clk_smp`` periods are shorter than six ``clk_cfg`` periods, that is for f_cfg below 1.5 f_smp. Limiting ``clk_cfg`` to the frequency of ``clk_smp`` leaves two ``clk_cfg`` periods for synchronizer resolution and flip-flop delays. At 50 and 160 MHz the ratio f_cfg / f_smp is 0.31.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses count 32-bit words. A read of an unmapped address returns 0, and a write to it or to a read-only field is acknowledged and has no effect. Fields not listed read as 0.
+Addresses count 32-bit words, and all 12 address bits are decoded, so no register appears at a second address. A read of an unmapped address returns 0, and a write to it or to a read-only register is acknowledged and has no effect. Bits that no field covers read as 0 and ignore writes. No read changes any state. The reset column gives the value after ``rst_smp_n``; ``rst_cfg_n`` alone changes no register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 8 12 52
+   :widths: 12 14 9 8 13 44
 
    * - Address
      - Register
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Function and side effects
    * - 0x000
      - ID
+     - [31:0]
      - RO
      - 0x5850_0A01
      - [31:16] 0x5850, [15:8] CHANNELS, [7:0] revision 0x01
    * - 0x001
      - POINTING
+     - [7:0]
      - RW
-     - 0
-     - [7:0] pointing index, the SRAM entry read by every channel
+     - 0x00
+     - Pointing index, the SRAM entry that every channel reads. A write changes the weights at edge W + 3 (see below)
    * - 0x002
      - STEP
+     - [3:0]
      - RW
-     - 15
-     - [3:0] k, the step 2^-k
+     - 0xF
+     - k, the step 2^-k. Values 0 to 3 read back as written and act as 4. A write applies to every update that reaches L6 at or after edge W + 1
    * - 0x003
      - CONTROL
+     - [0]
      - RW
-     - 0x1
-     - [0] freeze, [1] restart (writes of 1 reload the identity, reads 0)
+     - 1
+     - Freeze. While it is set the accumulators do not update
+   * -
+     -
+     - [1]
+     - W
+     - 0
+     - Restart. A write with this bit set reloads the identity into the accumulators at edge W + 1. It reads as 0
    * - 0x004
      - AMPLITUDE
+     - [11:0]
      - RW
-     - 0
-     - [11:0] A, Q5.7
+     - 0x000
+     - A, Q5.7. A write applies to every error whose L2 stage is loaded at or after edge W + 1
    * - 0x008
      - LOAD_LOW
+     - [31:0]
      - RW
      - none
-     - [31:0] bits 31:0 of the staged weight word
+     - Bits 31:0 of the staged weight word
    * - 0x009
      - LOAD_HIGH
+     - [31:0]
      - RW
      - none
-     - [31:0] bits 63:32 of the staged weight word
+     - Bits 63:32 of the staged weight word
    * - 0x00A
      - LOAD_COMMIT
+     - [11:0]
      - WO
      -
-     - [7:0] entry, [11:8] channel. A write stores the staged word in that channel's SRAM at that entry
+     - [7:0] entry, [11:8] channel. A write stores the staged word in that channel's SRAM at that entry at edge W + 2. Channels CHANNELS to 15 write nothing. Reads return 0
    * - 0x010 + 2i + j
      - COEF_ij
+     - [31:0]
      - RO
-     - identity
-     - Coefficient C_(i+1)(j+1) for i, j in 0 to 1: [15:0] real, [31:16] imaginary, each sign-extended from 12 bits
+     - 0x0000_0400 for i = j, else 0
+     - Coefficient C_(i+1)(j+1), i and j 0 or 1: [15:0] real, [31:16] imaginary, each sign-extended from 12 bits
    * - 0x018 + 4i + 2j
      - ACC_ij_RE
+     - [31:0]
      - RO
-     - identity
+     - 0x0040_0000 for i = j, else 0
      - Real accumulator of C_(i+1)(j+1), sign-extended from 24 bits
    * - 0x019 + 4i + 2j
      - ACC_ij_IM
+     - [31:0]
      - RO
      - 0
      - Imaginary accumulator of C_(i+1)(j+1), sign-extended from 24 bits
 
-The reset value of LOAD_LOW and LOAD_HIGH is undefined: the staging register has no reset (see Resets). A LOAD_COMMIT to a channel of CHANNELS or above writes nothing. The SRAM word layout is {w_xv, w_xh, w_cv, w_ch}, each component {imaginary, real}, so bits 7:0 hold the real part of w_ch and bits 63:56 the imaginary part of w_xv. The SRAM contents are undefined after power-up and are kept through both resets.
+Every write to CONTROL sets freeze from bit 0, a restart included, so a write of 0x2 restarts and clears freeze, and a write of 0x3 restarts with freeze kept. The staging register has no reset, so LOAD_LOW and LOAD_HIGH are undefined until they are written, and they keep their value through both resets. The SRAM word layout is {w_xv, w_xh, w_cv, w_ch}, each component {imaginary, real}, so bits 7:0 hold the real part of w_ch and bits 63:56 the imaginary part of w_xv. The SRAM contents are undefined after power-up and are kept through both resets. For any sequence of transfers the reference model gives the read data (``transfers``) and the state the sequence sets (``register_state``), SRAM contents included.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
 
-Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
+Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A read returns the state just before edge W. Two accesses are at least six ``clk_smp`` edges apart, because each passes the synchronizers in both directions, so the effects of two transfers below never overlap.
 
+- **Two transfers to one register.** They take effect in the order of their handshakes. A read returns the value of every write acknowledged before its request, and a register written twice holds the later value.
+- **Staging and commit.** A commit stores the staged word as it stands at its edge W. LOAD_LOW and LOAD_HIGH can be written in either order, and a write to them after a commit was acknowledged does not change what that commit stored. Two commits to one channel and entry leave the later word.
 - **Pointing change during traffic.** The weight registers of every channel change together at edge W + 3. The sample presented in the cycle that ends at edge W + 3 is the first with the new weights, and the one before it is the last with the old ones. No sample is ever weighted with a mix of old and new weights, in one channel or across channels. Every sample presented after ``cfg_ack`` rises uses the new weights, and every sample presented before ``cfg_req`` rose uses the old ones.
-- **Load of the entry in use.** The SRAM write happens at edge W + 2, and during that cycle the channel's weight register holds. A commit to the entry that the pointing index selects changes that channel's weights at edge W + 4, with the same guarantees as a pointing change. A commit to any other entry leaves the weights unchanged.
+- **Load of the entry in use.** The SRAM write happens at edge W + 2, and during that cycle the channel's weight register holds. A commit to the entry that the pointing index selects changes that channel's weights at edge W + 4, with the same guarantees as a pointing change. A commit to any other entry leaves the weights unchanged. A pointing change and a commit keep the order of their transfers, since W + 3 of the one and W + 4 of the other can never meet.
 - **Coefficient read during updates.** COEF_ij captures the real and imaginary parts of one coefficient at the same edge, so both come from the same update. Two reads, or an accumulator read and a coefficient read, see different edges.
 - **Freeze set or cleared with updates in flight.** Freeze is applied at the accumulator stage (L6). An update that reaches L6 at or after edge W + 1 of a freeze write obeys the new value; updates already in L4 and L5 are dropped when freeze is set and applied when it is cleared. Samples keep flowing either way.
 - **Restart.** The accumulators take the identity at edge W + 1. An update that reaches L6 at that edge is lost; later updates apply on top of the identity unless freeze is set. To restart cleanly, set freeze, write restart, then clear freeze.
@@ -370,3 +408,42 @@ Scan and test
 -------------
 
 ``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
+
+Verification notes
+------------------
+
+The testbench checks the register map in its regs run. The run first writes and reads every register against its own copy of this page, then resets both domains and plays the register case that the reference model writes into tests/cases (regs.transfers.hex and regs.sram.hex). Every read of the case is compared with the model's read data, and the SRAM entries that the case loads are then read back through the output. The case runs once at 160 and 50 MHz and once with ``clk_smp`` at 62.5 MHz. At that rate the acknowledge of each transfer is still high when the next request is raised, so the case shows whether the block waits for it to fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Register
+     - Written by
+     - Read by
+   * - ID
+     - regs (no effect)
+     - regs, workload, converge, gaps, pointing, the reset runs
+   * - POINTING
+     - regs, workload, saturate, gaps, pointing, the reset runs
+     - regs, workload, converge, gaps, the reset runs
+   * - STEP, AMPLITUDE
+     - regs, every vector case, the reset runs
+     - regs, workload, converge, the reset runs, and gaps (STEP) or saturate (AMPLITUDE)
+   * - CONTROL
+     - regs, every vector case
+     - regs, workload, converge, gaps, the reset runs
+   * - LOAD_LOW, LOAD_HIGH
+     - every run
+     - regs, reset_both, and gaps and the other reset runs (LOAD_LOW)
+   * - LOAD_COMMIT
+     - every run
+     - regs, gaps (reads 0)
+   * - COEF_ij, ACC_ij_RE, ACC_ij_IM
+     - regs (no effect)
+     - regs, every vector case
+
+No register or field is left unexercised. The following is not checked by any run:
+
+- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer.
+- The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run checks it, and a mutant that keeps the gate open goes undetected.
