@@ -133,17 +133,23 @@ finish: route
 	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
 
 # Hand-off views
-# flow/views.tcl writes the LEF, the netlist, the SPEF and the Liberty of the
-# corner in XPIC_CORNER into XPIC_VIEWS. Each corner has a session of its
-# own, because a session with several corners loaded writes the slow
+# flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:
+# the abstract and netlist, the resolved constraints of each mode, and the
+# Liberty and SPEF of each corner. A corner's Liberty is written with only that
+# corner loaded, because a session with several corners writes the slow
 # clock-to-output into the fast view.
 export XPIC_VIEWS := $(VIEWS_DIR)
+VIEWS_INPUTS := $(STAMPS)/finish.digest flow/views.tcl flow/slice_map.tcl $(FLOW_SETTINGS)
+MODE_INPUTS := $(VIEWS_INPUTS) constraints/xpic_scan.sdc /opt/signoff/sdc.tcl
 views: finish
-	$(call stage,views-slow,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
-	$(call stage,views-fast,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
-	mkdir -p $(VIEWS_DIR)
+	$(call stage,views-abstract,$(VIEWS_INPUTS),XPIC_VIEW=abstract $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic.lef)
+	$(call stage,views-func,$(MODE_INPUTS) constraints/xpic_func.sdc,XPIC_VIEW=func $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_func.sdc)
+	$(call stage,views-shift,$(MODE_INPUTS) constraints/xpic_shift.sdc,XPIC_VIEW=shift $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift.sdc)
+	$(call stage,views-capture,$(MODE_INPUTS) constraints/xpic_capture.sdc,XPIC_VIEW=capture $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_capture.sdc)
+	$(call stage,views-slow,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
+	$(call stage,views-fast,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
-	cp constraints/xpic_func.sdc $(VIEWS_DIR)/xpic.sdc
+	@ls -l $(VIEWS_DIR)
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
