@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -150,6 +150,30 @@ views: finish
 	$(call stage,views-fast,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	@ls -l $(VIEWS_DIR)
+
+# Abstract trial
+# The abstract and the Liberty views are read as the chip reads them. The first
+# script places the block in a die of its own, probes the notch and routes to
+# every pin; the second compares one corner's model with the final layout's
+# timing, a session a corner. TRIAL_LEF or TRIAL_LIB replaces a view, and
+# TRIAL_CORNERS the corners, for a trial of a bad input.
+TRIAL_DIR := $(BUILD)/abstract_trial
+TRIAL_CORNERS ?= slow fast
+TRIAL_LEF ?=
+TRIAL_LIB ?=
+abstract-trial: views
+	@mkdir -p $(TRIAL_DIR); \
+	status=0; \
+	echo "abstract-trial: outline, placement and route"; \
+	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_LEF=$(TRIAL_LEF) $(LAYOUT) scripts/abstract_trial.tcl > $(TRIAL_DIR)/outline.log 2>&1 || status=1; \
+	grep -E '^(abstract_trial|ABSTRACT)' $(TRIAL_DIR)/outline.log; \
+	for corner in $(TRIAL_CORNERS); do \
+	  echo "abstract-trial: $$corner corner timing"; \
+	  XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner TRIAL_LIB=$(TRIAL_LIB) $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
+	echo "abstract-trial: PASS"
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
