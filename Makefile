@@ -154,8 +154,9 @@ views: finish
 # Abstract trial
 # The abstract and the Liberty views are read as the chip reads them. The first
 # script places the block in a die of its own, probes the notch and routes to
-# every pin; the second compares one corner's model with the final layout's
-# timing, a session a corner. TRIAL_LEF or TRIAL_LIB replaces a view, and
+# every pin. The second compares one corner's model with the final layout's
+# timing in the functional mode, and reads the test modes' constraints back, a
+# session a corner and mode. TRIAL_LEF or TRIAL_LIB replaces a view, and
 # TRIAL_CORNERS the corners, for a trial of a bad input.
 TRIAL_DIR := $(BUILD)/abstract_trial
 TRIAL_CORNERS ?= slow fast
@@ -168,9 +169,12 @@ abstract-trial: views
 	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_LEF=$(TRIAL_LEF) $(LAYOUT) scripts/abstract_trial.tcl > $(TRIAL_DIR)/outline.log 2>&1 || status=1; \
 	grep -E '^(abstract_trial|ABSTRACT)' $(TRIAL_DIR)/outline.log; \
 	for corner in $(TRIAL_CORNERS); do \
-	  echo "abstract-trial: $$corner corner timing"; \
-	  XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner TRIAL_LIB=$(TRIAL_LIB) $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$$corner.log; \
+	  for mode in func shift capture; do \
+	    echo "abstract-trial: $$corner corner, $$mode mode"; \
+	    XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode TRIAL_LIB=$(TRIAL_LIB) \
+	      $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$${corner}_$$mode.log; \
+	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
 	echo "abstract-trial: PASS"
