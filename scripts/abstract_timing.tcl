@@ -242,8 +242,8 @@ dict for {port groups} $tables {
       fail [format "%s: model %.4f ns, layout %.4f ns" $arc $expected $measured]
     }
     regsub {\[\d+\]$} $port {} bus
-    set key "$bus $type $side"
-    if {![dict exists $summary $key] || $expected > [dict get $summary $key]} {
+    set key [expr {$type eq "rising_edge" ? "$bus clock-to-output $side" : "$bus $type"}]
+    if {![dict exists $summary $key] || ($side eq "early" ? $expected < [dict get $summary $key] : $expected > [dict get $summary $key])} {
       dict set summary $key $expected
     }
   }
@@ -258,7 +258,7 @@ if {[llength $bounded]} {
   puts "abstract_timing: not compared, bounded by a maximum delay in the constraints: [lsort -unique $bounded]"
 }
 
-# list the worst arc of each port group
+# list the worst arc of each port group, the shortest for early delays
 puts "abstract_timing: worst model figure of each port group, $corner corner (ns)"
 foreach key [lsort [dict keys $summary]] {
   puts [format "abstract_timing:   %-36s %8.3f" $key [dict get $summary $key]]
