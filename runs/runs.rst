@@ -54,3 +54,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.447
+   * - Abstract trial on the signed-off layout (runs/abstract_trial.rst)
+     - hand-off views and chip-level trial, FAIL on the two notch-face pins
+     - +0.381 (views, flow parasitics)
+     - 0
+     - -0.015 (shift, fast, flow parasitics)
+     - 0 (trial global route)
+     - 0 (trial detailed route)
+     - 1.447

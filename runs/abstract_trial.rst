@@ -1,0 +1,119 @@
+Abstract trial
+==============
+
+``make views`` and ``make abstract-trial`` ran at four layout threads on the layout of the second full sign-off (the design of commit 7f4ef10, whose ``final.def`` is the one that sign-off read). The views take about a minute and a half in six sessions, and the trial half a minute in seven. The trial reads the abstract and the Liberty views as the chip reads them. It places the block in a die of 2277.60 x 2003.40 um with rows all round, puts one sg13g2_buf_1 six microns outside each signal pin, probes the notch and the inside of the outline with one cell each, and routes globally and in detail from the cells to the pins on Metal2 to Metal5. It then times the handed-over netlist with each corner's SPEF and the handed-over functional constraints, one corner a session, and compares every port arc of that corner's model with the timed paths. The test modes' constraints are read back at both corners.
+
+The verdict is FAIL, on the two notch-face pins alone:
+
+.. code-block:: text
+
+   abstract_trial: FAIL 2 signal pins have no shape on the outline: clk_smp (0.220 um inside), rst_smp_n (0.220 um inside)
+   abstract_trial: pass every obstruction lies inside the outline
+   abstract_trial: pass 477 pin cells placed legally outside the outline
+   abstract_trial: pass a cell at (291.84, 385.56) in the notch is legal
+   abstract_trial: pass a cell at (1668.0, 1459.08) inside the outline is refused: DPL-0033
+   abstract_trial: pass the legalizer moves the probe out of the outline to (1668.0, 1920.24)
+   abstract_trial: pass the global route reaches all 477 pins from outside, 2 of them from inside the notch
+   abstract_trial: pass the detailed route enters every pin with no violation
+   abstract_timing: 1820 port arcs compared, worst difference 0.0065 ns (dem_data[0] rising_edge late cell_rise to clk_smp)
+   ABSTRACT TIMING PASS: slow corner, 1820 port arcs within 10 ps of the layout
+   abstract_timing: 1820 port arcs compared, worst difference 0.0020 ns (dem_data[0] rising_edge early cell_rise to clk_smp)
+   ABSTRACT TIMING PASS: fast corner, 1820 port arcs within 10 ps of the layout
+
+The two pins stand one Metal2 spacing above the notch's north face, as the first routed layout left them. The chip's router still reaches both from inside the notch, in the global and the detailed route, but the abstract does not put them on its outline. They are being moved onto the face, and the trial will pass on that layout with nothing else changed.
+
+Disagreements found and fixed
+-----------------------------
+
+The abstract blocked the notch. The abstract writer covers the whole die box with its merged obstructions, and the view script removed only the rectangles that matched the notch exactly. 123 obstructions on Metal2 to TopMetal1 still reached into the notch (the first on Metal2 from (0, 0) to (423.36, 460.175)), so a chip router would have kept its wires out of the space that belongs to the sampling clock synthesizer. The view script now cuts every obstruction back to the notched outline, which took 129 rectangles. The placement probe did not see the fault, because the legalizer reads the OVERLAP polygon, so the trial checks the obstructions directly.
+
+Only the functional constraints were handed over, as a copy of the source. That source calls a helper of the sign-off installation for the mean clock arrival and, in the test modes, sources another constraints file. Each mode is now read on the routed block with both corners loaded and written out resolved, with the port delays counted from the register nearest the mean arrival at both corners. The writer named the slow library in every ``set_driving_cell``, which would have put the slow driver into fast-corner timing, so the library is dropped and each corner takes its own sg13g2_buf_2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Obstructions reaching into the notch
+     - 123
+     - 0
+   * - Constraint files handed over
+     - 1 (func), needs the sign-off installation
+     - 3 (func, shift, capture), each read back alone at both corners
+   * - Driving cell library in the constraints
+     - none named (copy of the source)
+     - none named, taken from the corner
+   * - Liberty written from
+     - the source constraints
+     - the handed-over functional constraints, without drivers
+
+Figures
+-------
+
+Clock figures are taken at the clock pin with zero slew, as the Liberty model is, and each register's arrival midway between early and late. Sign-off gives later figures (1.777 ns and 0.784 ns for ``clk_smp``) because it times the clock pin behind the specified sg13g2_buf_2 driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk_smp`` mean insertion at 6,848 registers (ns)
+     - 1.612
+     - 0.671
+   * - ``clk_smp`` spread at the registers (ns)
+     - 1.531 to 1.700
+     - 0.636 to 0.695
+   * - ``clk_smp`` at the 10 SRAMs, lead over the mean (ns)
+     - 0.832 to 0.868
+     - 0.331 to 0.360
+   * - ``clk_cfg`` mean insertion at 88 registers (ns)
+     - 0.588
+     - 0.245
+   * - ``clk_cfg`` spread at the registers (ns)
+     - 0.583 to 0.592
+     - 0.240 to 0.249
+   * - Model clock tree path of ``clk_smp``, min and max (ns)
+     - 0.702, 1.802
+     - 0.293, 0.740
+   * - Worst arc difference, model against layout (ns)
+     - 0.0065
+     - 0.0020
+   * - Setup WNS, func, handed-over views (ns)
+     - +0.381
+     - +2.491
+   * - Hold WNS, func, handed-over views (ns)
+     - +0.322
+     - +0.084
+   * - Hold WNS, shift and capture, handed-over views (ns)
+     - +0.083
+     - -0.015
+
+The model's setup and hold arcs carry the 5% derate of the constraints, and its delay arcs do not, so the trial multiplies the clock-to-output and clock tree delays by 1.05 late and 0.95 early before comparing. An output's delay table is indexed by the total net capacitance, and the pin's own capacitance in the model is the block's wire to the port, so the trial looks outputs up at 20 fF plus that capacitance, as a timer does at the chip.
+
+Bad inputs
+----------
+
+Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF`` or ``TRIAL_LIB``, and each failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - What the trial reported
+   * - Abstract with ``dem_data[0]`` moved 2 um inside the east edge
+     - ``FAIL 3 signal pins have no shape on the outline: ... dem_data[0] (2.000 um inside) ...``
+   * - Abstract as the earlier view script wrote it
+     - ``FAIL 123 obstructions reach outside the outline, first Metal2 (0.0 0.0 423.36 460.175)``
+   * - Slow model with the setup of ``adc_data[0]`` at zero slew 100 ps later
+     - ``FAIL adc_data[0] setup_rising late rise_constraint to clk_smp: model -0.5118 ns, layout -0.6118 ns``
+   * - Slow model given as the fast view, as a session with both corners loaded would write it
+     - 1,792 arcs failed, the first ``adc_valid hold_rising ... model 0.7987 ns, layout 0.3921 ns``
+
+Not checked
+-----------
+
+- The reset and scan inputs are bounded in the constraints by a maximum delay without clock latency. The model writes those paths as setup arcs against a clock, and the trial lists them as not compared (``rst_cfg_n``, ``rst_smp_n``, ``scan_in[7:0]``).
+- The handed-over views carry the flow's own parasitics, and their slacks differ from sign-off's extraction: +0.381 against +0.511 ns of setup at the slow corner, +0.084 against +0.122 ns of hold at the fast corner. In shift and capture the hold of ``scan_in[2]`` into the first flip-flop of its chain reads -0.015 ns at the fast corner, where sign-off read +0.0045 ns with its own parasitics and a reference register chosen at that corner alone. The integration notes ask the chip for hold margin on the scan inputs.
+- The supplies are not connected in the trial, and the chip's TopMetal2 straps are not drawn. The strap pitch in the integration notes is an estimate from the sign-off power and the kit's sheet resistance.
