@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The block is handed to chip integration as one hard macro, ``xpic``, in its notched outline. This page gives what you need to place it, connect it and time it at the chip level. Port behaviour is in the Interface and behaviour page.
+The block is handed to chip integration as one hard macro, ``xpic``, in its notched outline. It sits between the converter bank and the demodulator, and the notch at its southwest corner holds the chip's sampling clock synthesizer. This page tells you how to place it, feed it, clock it, reset it and test it. Port behaviour is in the Interface and behaviour page.
+
+Every figure below names the run that measured it. The runs are recorded under ``runs/``: the second full sign-off (Second full sign-off, and the RTL freeze) and the abstract trial on the same layout (Abstract trial).
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/xpic/views/``.
+``make views`` builds the hand-off views into ``build/xpic/views/`` from a clean checkout, and ``make abstract-trial`` then reads them back as a chip would.
 
 .. list-table::
    :header-rows: 1
@@ -16,57 +18,165 @@ Views
    * - ``xpic.gds``
      - Layout, merged with the kit's cell and SRAM layouts
    * - ``xpic.lef``
-     - Abstract with the notched outline as an OVERLAP polygon, pins and obstructions
+     - Abstract: the notched outline as an OVERLAP polygon, the pins, and obstructions on Metal1 to Metal5 and TopMetal1 cut back to the outline
    * - ``xpic_slow.lib``, ``xpic_fast.lib``
-     - Timing models at 1.08 V 125 C and 1.32 V -40 C, each written in a session with only that corner loaded
+     - Timing models at 1.08 V 125 C and 1.32 V -40 C in the functional mode, each written with only its corner loaded
    * - ``xpic.v``
-     - Final netlist, fill cells removed
+     - Final netlist without fill cells
    * - ``xpic_slow.spef``, ``xpic_fast.spef``
-     - Extracted parasitics, capacitance scaled 12% up for the slow corner and 12% down for the fast corner
-   * - ``xpic.sdc``
-     - The functional constraints
+     - Extracted parasitics, capacitance 12% up for the slow corner and 12% down for the fast one
+   * - ``xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``
+     - The block's constraints of each mode, resolved on the routed block, for timing the netlist with its SPEF
 
-The Liberty views are written from a copy of the constraints without the drivers of the ports, so that the chip's own drivers time the inputs. In those sessions the input paths read a few picoseconds of hold below zero, because the ports have no driver there. Time the block at the chip with your real drivers.
+The constraint files stand alone. Their port delays count from the block register whose clock arrival is nearest the mean at both corners, named with ``-reference_pin``, so they need the block's netlist. At the chip you time the block through its Liberty views and your own constraints.
 
-Outline and pins
-----------------
+Outline and keep-outs
+---------------------
 
-The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner for the sampling clock synthesizer. Nothing of the block lies in the notch.
+The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner. Nothing of the block lies in the notch on any layer, and you may place cells and route wires there. The block obstructs Metal1 to Metal5 and TopMetal1 over the rest of its outline, apart from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the block
+     - In the notch
+   * - Metal1 to Metal5
+     - Block signals and grid, obstructed
+     - Free for the chip
+   * - TopMetal1
+     - Block supply stripes (the VDD and VSS pins)
+     - Free for the chip
+   * - TopMetal2
+     - Free for the chip's supply straps and signals
+     - Free for the chip
+
+Pins
+----
+
+Signal pins on the west and east edges are on Metal3, the others on Metal2. Each is 0.2 um wide and 0.72 um deep. The positions are those of the abstract trial, in block coordinates.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Ports
+     - Layer
+     - Position (um)
    * - West, above the notch
-     - ``adc_data`` and ``adc_valid`` in the converters' bit order, north to south. Channel 0's pins sit beside its own column, the others at the height of the band below the SRAM row
+     - ``adc_valid``, ``adc_data[319:0]`` in the converters' bit order
+     - Metal3
+     - y 628.64 to 1150.90
    * - Notch, north face
-     - ``clk_smp`` and ``rst_smp_n``
-   * - East
-     - ``dem_data``, ``dem_valid``, ``dem_early_valid``, ``pilot_data`` and ``pilot_valid``
-   * - North, east of the SRAM row
-     - ``cfg_*``, ``clk_cfg`` and ``rst_cfg_n``
+     - ``clk_smp``, ``rst_smp_n``
+     - Metal2
+     - x 211.58 and 231.74
    * - South, east of the notch
-     - ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - x 443.42 to 2000.74
+   * - East
+     - ``dem_data[47:0]``, ``dem_early_valid``, ``dem_valid``, ``pilot_data[3:0]``, ``pilot_valid``
+     - Metal3
+     - y 735.74 to 1098.82
+   * - North, east of the SRAM row
+     - ``cfg_ack``, ``cfg_req``, ``cfg_write``, ``clk_cfg``, ``rst_cfg_n``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+     - Metal2
+     - x 1808.06 to 2093.86
 
-Note that ``clk_smp`` and ``rst_smp_n`` stand 0.22 um above the notch's north face rather than on it, because the router counts the notch as an obstruction and cannot close a pin that touches it. Reach them from the notch side with a short Metal2 stub.
+Reach ``clk_smp`` and ``rst_smp_n`` from inside the notch. In the abstract trial the chip's router reached every pin from outside the outline, these two from the notch, with no violation. In that layout the two notch pins still stand 0.22 um above the face, which the trial reports as its one failure.
 
-Each input port has an antenna diode beside it, so the abstract carries a diffusion area for your router's antenna check.
+Supply
+------
 
-Supplies and layers
--------------------
+The block's supply pins are vertical TopMetal1 stripes, 4 um wide, at a pitch of 59.2 um for each net, VDD and VSS alternating every 29.6 um. Over the notch's width they start at y = 614.0 um, above the notch.
 
-Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and the TopMetal1 stripes are the block's VDD and VSS pins. TopMetal2 is empty over the whole block and belongs to the chip. The static IR-drop limit of 3% per rail is shared between the block and the chip, since their drops add. The block's own share is reported by the sign-off run.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stripes
+     - x of the first and last (um)
+     - y extent (um)
+   * - VDD
+     - 36
+     - 28.77 to 2100.77
+     - 11.12 to 1830.15
+   * - VSS
+     - 35
+     - 58.37 to 2071.17
+     - 10.71 to 1829.74
+
+Run horizontal TopMetal2 straps of both nets across the whole block at a pitch of 200 um or less, and put a TopVia2 array at every crossing of a stripe of the same net. Straps wider than 5 um that run side by side for over 50 um must stand 5 um apart (the kit's TM2.bR).
+
+The block's IR figure assumes that every TopMetal1 stripe is held at the supply over its whole length, as a dense chip grid would hold it. Between your crossings the stripes add drop of their own, which is estimated here from the sign-off power, spread evenly over the 60 mm of stripe of each net, and the kit's 0.021 ohm per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Block's worst static drop, VDD and VSS, typical corner, workload power 245.5 mW
+     - 0.13% and 0.24% of 1.2 V
+     - Second full sign-off
+   * - Stripe drop between crossings 200 um apart (3.4 uA per um, 5.25 mohm per um, j·R·p²/8)
+     - about 0.008%
+     - estimate
+   * - Drop in ten TopVia2 cuts at one crossing (0.69 mA through 0.22 ohm)
+     - about 0.013%
+     - estimate
+   * - Left for the chip's grid down to its TopMetal2 straps, of the 3% per rail
+     - about 2.7%
+     - from the rows above
 
 Clocks
 ------
 
-``clk_smp`` (160 MHz) and ``clk_cfg`` (50 MHz) are asynchronous. Each has one balanced tree inside the block, so budget the insertion delay in the chip's tree from the Liberty views. The SRAMs are clocked early from the ``clk_smp`` tree, by 0.80 to 0.86 ns at the slow corner and 0.34 to 0.40 ns at the fast corner, which gives the SRAM read path its margin. In shift and capture both clocks run at 25 MHz.
+``clk_smp`` (160 MHz) and ``clk_cfg`` (50 MHz) are asynchronous, and each has one balanced tree inside the block. The insertion delay below is taken from the clock pin with zero slew to each register, midway between early and late, as the Liberty views give it. Sign-off, which drives each clock pin through the specified sg13g2_buf_2, reads later mean arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+     - Run
+   * - ``clk_smp`` mean insertion at the registers
+     - 1.612
+     - 0.671
+     - Abstract trial
+   * - ``clk_smp`` spread at the registers
+     - 1.531 to 1.700
+     - 0.636 to 0.695
+     - Abstract trial
+   * - ``clk_smp`` lead of the SRAM clocks over the mean
+     - 0.832 to 0.868
+     - 0.331 to 0.360
+     - Abstract trial
+   * - ``clk_cfg`` mean insertion at the registers
+     - 0.588
+     - 0.245
+     - Abstract trial
+   * - ``clk_cfg`` spread at the registers
+     - 0.583 to 0.592
+     - 0.240 to 0.249
+     - Abstract trial
+   * - Mean arrival behind the buf_2 driver, ``clk_smp`` and ``clk_cfg``
+     - 1.777, 0.684
+     - 0.784, 0.295
+     - Second full sign-off
+   * - Spread of the port registers of ``clk_smp``
+     - 0.081
+     - 0.024
+     - Second full sign-off
+
+The SRAMs are clocked early on purpose, to give their read path its margin. Balance your tree to the register insertion, not to the Liberty's minimum clock tree path, which is the SRAMs'. In shift and capture both clocks run at 25 MHz.
 
 Port timing
 -----------
 
-The budgets of the specification count from the mean clock arrival at the block's registers.
+The budgets of the specification count from the mean clock arrival at the block's registers. The Liberty views hold them as setup, hold and clock-to-output arcs against the clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -93,4 +203,118 @@ The budgets of the specification count from the mean clock arrival at the block'
      - its chain's clock
      - 25% of the 40-ns period
 
-Every port is specified with an sg13g2_buf_2 driver and a 20 fF load.
+The views' setup and hold arcs already carry the block's 5% derate, and its clock-to-output and clock tree delays do not, so derate the block's delay arcs as you derate your own cells. An output pin's capacitance in the views is the block's wire to that pin, and your timer adds it to the load. The arcs of the reset and scan inputs stand for the crossing bound above rather than for a synchronous budget, so time those inputs as asynchronous. The abstract trial matched 1,820 arcs of each view with the layout's own timing within 6.5 ps.
+
+The worst arc of each group, from the views, is below (ns). Setup and hold count from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``adc_data``
+     - 1.545
+     - 1.105
+     - 0.398
+     - 0.491
+   * - ``pilot_data``
+     - -0.543
+     - 0.929
+     - -0.235
+     - 0.386
+   * - ``cfg_wdata``
+     - 0.323
+     - 0.120
+     - 0.109
+     - 0.058
+   * - ``cfg_addr``
+     - 1.248
+     - 0.057
+     - 0.402
+     - 0.030
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock-to-output, slow
+     - Clock-to-output, fast
+   * - ``dem_data``
+     - 2.163 to 2.836
+     - 0.874 to 1.121
+   * - ``cfg_rdata``
+     - 1.189 to 2.439
+     - 0.477 to 0.904
+
+Every port is specified with an sg13g2_buf_2 driver and a 20 fF load. Time the block at the chip with your real drivers and loads.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flip-flops of its own domain, so its clock must run while it is low. A reset of one domain alone clears that domain and leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clock that must run
+   * - ``rst_smp_n``
+     - 4 ``clk_smp`` cycles
+     - ``clk_smp``
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - ``clk_cfg``
+
+At power-up, hold both resets low with both clocks running for their minimum lengths, then release them in either order. You may raise ``cfg_req`` in the first ``clk_cfg`` cycle after ``rst_cfg_n`` ends. A request made while the sample domain is still in reset is held, and ``cfg_ack`` rises once that domain is ready. A reset of the sample domain clears POINTING, STEP, CONTROL and AMPLITUDE, so write them again after it.
+
+Scan
+----
+
+There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of the netlist of the second full sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0, 1, 2, 4, 5
+     - ``clk_smp``
+     - 978
+   * - 3, 6
+     - ``clk_smp``
+     - 979
+   * - 7
+     - ``clk_cfg``
+     - 88
+
+A full load therefore takes 979 shift cycles, 39.2 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
+
+1. Assert both resets, then raise ``test_mode``. Change ``test_mode`` only while both resets are low, because it switches the flip-flops' reset from the synchronizers to the pins.
+2. Release both resets. They act at once in test mode, with no synchronizer delay.
+3. Raise ``scan_en`` to shift and lower it to capture. Keep the resets high throughout, or they clear the chains.
+4. To leave test mode, assert both resets, lower ``scan_en`` and ``test_mode``, and release the resets as at power-up.
+
+In the functional mode hold ``test_mode`` and ``scan_en`` low; ``scan_out`` is then low. The hold of ``scan_in[2]`` into the first flip-flop of its chain is the tightest port path of the test modes: +0.0045 ns at the fast corner in the second full sign-off, and -0.015 ns on the handed-over views (abstract trial). Give the scan inputs at least 0.05 ns of hold from your side.
+
+Antenna diodes
+--------------
+
+Every input pin has an sg13g2_antennanp diode beside it, so a chip wire that ends on an input needs no diode of its own. The abstract gives the antenna figures that your router's check reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ANTENNADIFFAREA (um2)
+     - ANTENNAGATEAREA (um2)
+   * - Every input
+     - 2.0154
+     - 0.109 to 1.451
+   * - Every output (the port buffer's drain)
+     - 0.7068 (0.7086 on one)
+     - none
