@@ -154,12 +154,15 @@ views: finish
 # Abstract trial
 # The abstract and the Liberty views are read as the chip reads them. The first
 # script places the block in a die of its own, probes the notch and routes to
-# every pin. The second compares one corner's model with the final layout's
-# timing in the functional mode, and reads the test modes' constraints back, a
-# session a corner and mode. TRIAL_LEF or TRIAL_LIB replaces a view, and
-# TRIAL_CORNERS the corners, for a trial of a bad input.
+# every pin. The second feeds the block's supply stripes only where the chip's
+# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares one
+# corner's model with the final layout's timing in the functional mode, and
+# reads the test modes' constraints back, a session a corner and mode.
+# TRIAL_LEF or TRIAL_LIB replaces a view, and TRIAL_CORNERS the corners, for a
+# trial of a bad input.
 TRIAL_DIR := $(BUILD)/abstract_trial
 TRIAL_CORNERS ?= slow fast
+TRIAL_STRAP_PITCH ?= 200
 TRIAL_LEF ?=
 TRIAL_LIB ?=
 abstract-trial: views
@@ -168,6 +171,9 @@ abstract-trial: views
 	echo "abstract-trial: outline, placement and route"; \
 	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_LEF=$(TRIAL_LEF) $(LAYOUT) scripts/abstract_trial.tcl > $(TRIAL_DIR)/outline.log 2>&1 || status=1; \
 	grep -E '^(abstract_trial|ABSTRACT)' $(TRIAL_DIR)/outline.log; \
+	echo "abstract-trial: supply fed at the chip's straps"; \
+	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) $(LAYOUT) scripts/abstract_supply.tcl > $(TRIAL_DIR)/supply.log 2>&1 || status=1; \
+	grep -E '^(abstract_supply|ABSTRACT)' $(TRIAL_DIR)/supply.log; \
 	for corner in $(TRIAL_CORNERS); do \
 	  for mode in func shift capture; do \
 	    echo "abstract-trial: $$corner corner, $$mode mode"; \
