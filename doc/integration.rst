@@ -109,7 +109,27 @@ The block's supply pins are vertical TopMetal1 stripes, 4 um wide, at a pitch of
 
 Run horizontal TopMetal2 straps of both nets across the whole block at a pitch of 200 um or less, and put a TopVia2 array at every crossing of a stripe of the same net. Straps wider than 5 um that run side by side for over 50 um must stand 5 um apart (the kit's TM2.bR).
 
-The block's IR figure assumes that every TopMetal1 stripe is held at the supply over its whole length, as a dense chip grid would hold it. Between your crossings the stripes add drop of their own, which is estimated here from the sign-off power, spread evenly over the 60 mm of stripe of each net, and the kit's 0.021 ohm per square.
+The block's IR figure assumes that every TopMetal1 stripe is held at the supply over its whole length. The abstract trial solves the block's grid fed that way, as points every 10 um along each stripe, and fed only where straps cross at a given pitch, at the flow's default activity (0.754 W, about three times the workload's power). The drop rises with the strap pitch as below, so straps at 200 um keep the block's share within a tenth of its sign-off figure, and straps at 400 um do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap pitch (um)
+     - Rise of the worst drop, VDD
+     - Rise of the worst drop, VSS
+     - Run
+   * - 200
+     - 3.2%
+     - 3.6%
+     - Abstract trial
+   * - 400
+     - 17.6%
+     - 14.3%
+     - Abstract trial
+   * - 800
+     - 43.7%
+     - 47.3%
+     - Abstract trial
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +137,15 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
    * - Figure
      - Value
      - Run
-   * - Block's worst static drop, VDD and VSS, typical corner, workload power 245.5 mW
+   * - Block's worst static drop, VDD and VSS, typical corner, workload power 245.5 mW, fed along every stripe
      - 0.13% and 0.24% of 1.2 V
      - Second full sign-off
-   * - Stripe drop between crossings 200 um apart (3.4 uA per um, 5.25 mohm per um, j·R·p²/8)
-     - about 0.008%
-     - estimate
-   * - Drop in ten TopVia2 cuts at one crossing (0.69 mA through 0.22 ohm)
+   * - The same with straps every 200 um
+     - about 0.13% and 0.25%
+     - Abstract trial (rise above)
+   * - Drop in ten TopVia2 cuts at one crossing (0.69 mA through 0.22 ohm), not in the trial
      - about 0.013%
-     - estimate
+     - estimate from the kit's 2.2 ohm a cut
    * - Left for the chip's grid down to its TopMetal2 straps, of the 3% per rail
      - about 2.7%
      - from the rows above

@@ -1,7 +1,7 @@
 Abstract trial
 ==============
 
-``make views`` and ``make abstract-trial`` ran at four layout threads on the layout of the second full sign-off (the design of commit 7f4ef10, whose ``final.def`` is the one that sign-off read). The views take about a minute and a half in six sessions, and the trial half a minute in seven. The trial reads the abstract and the Liberty views as the chip reads them. It places the block in a die of 2277.60 x 2003.40 um with rows all round, puts one sg13g2_buf_1 six microns outside each signal pin, probes the notch and the inside of the outline with one cell each, and routes globally and in detail from the cells to the pins on Metal2 to Metal5. It then times the handed-over netlist with each corner's SPEF and the handed-over functional constraints, one corner a session, and compares every port arc of that corner's model with the timed paths. The test modes' constraints are read back at both corners.
+``make views`` and ``make abstract-trial`` ran at four layout threads on the layout of the second full sign-off (the design of commit 7f4ef10, whose ``final.def`` is the one that sign-off read). The views take about a minute and a half in six sessions, and the trial under a minute in eight. The trial reads the abstract and the Liberty views as the chip reads them. It places the block in a die of 2277.60 x 2003.40 um with rows all round, puts one sg13g2_buf_1 six microns outside each signal pin, probes the notch and the inside of the outline with one cell each, and routes globally and in detail from the cells to the pins on Metal2 to Metal5. It solves the block's supply grid at the typical corner fed only where the chip's TopMetal2 straps would cross the TopMetal1 stripes, every 200 um, against a feed every 10 um that stands for the whole stripe. It then times the handed-over netlist with each corner's SPEF and the handed-over functional constraints, one corner a session, and compares every port arc of that corner's model with the timed paths. The test modes' constraints are read back at both corners.
 
 The verdict is FAIL, on the two notch-face pins alone:
 
@@ -15,6 +15,9 @@ The verdict is FAIL, on the two notch-face pins alone:
    abstract_trial: pass the legalizer moves the probe out of the outline to (1668.0, 1920.24)
    abstract_trial: pass the global route reaches all 477 pins from outside, 2 of them from inside the notch
    abstract_trial: pass the detailed route enters every pin with no violation
+   abstract_supply: VDD drop rises by 3.2% with straps every 200 um
+   abstract_supply: VSS drop rises by 3.6% with straps every 200 um
+   ABSTRACT SUPPLY PASS: straps every 200 um keep the block's drop within 10% of a full feed
    abstract_timing: 1820 port arcs compared, worst difference 0.0065 ns (dem_data[0] rising_edge late cell_rise to clk_smp)
    ABSTRACT TIMING PASS: slow corner, 1820 port arcs within 10 ps of the layout
    abstract_timing: 1820 port arcs compared, worst difference 0.0020 ns (dem_data[0] rising_edge early cell_rise to clk_smp)
@@ -90,12 +93,38 @@ Clock figures are taken at the clock pin with zero slew, as the Liberty model is
      - +0.083
      - -0.015
 
+The supply is solved at the flow's default activity, 0.754 W in all, about three times the workload's power in sign-off, so its absolute drops (24.47 mV on VDD and 25.00 mV on VSS fed every 10 um) are not the block's figure. Their rise with the strap pitch is what the integration notes take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap pitch (um)
+     - Worst drop, VDD (mV)
+     - Worst drop, VSS (mV)
+     - Rise over a full feed
+   * - 10 (full feed)
+     - 24.47
+     - 25.00
+     -
+   * - 200
+     - 25.26
+     - 25.90
+     - 3.2% and 3.6%
+   * - 400
+     - 28.77
+     - 28.59
+     - 17.6% and 14.3%
+   * - 800
+     - 35.16
+     - 36.84
+     - 43.7% and 47.3%
+
 The model's setup and hold arcs carry the 5% derate of the constraints, and its delay arcs do not, so the trial multiplies the clock-to-output and clock tree delays by 1.05 late and 0.95 early before comparing. An output's delay table is indexed by the total net capacitance, and the pin's own capacitance in the model is the block's wire to the port, so the trial looks outputs up at 20 fF plus that capacitance, as a timer does at the chip.
 
 Bad inputs
 ----------
 
-Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF`` or ``TRIAL_LIB``, and each failed.
+Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF``, ``TRIAL_LIB`` or ``TRIAL_STRAP_PITCH``, and each failed.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +139,12 @@ Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF`` or ``T
      - ``FAIL adc_data[0] setup_rising late rise_constraint to clk_smp: model -0.5118 ns, layout -0.6118 ns``
    * - Slow model given as the fast view, as a session with both corners loaded would write it
      - 1,792 arcs failed, the first ``adc_valid hold_rising ... model 0.7987 ns, layout 0.3921 ns``
+   * - Straps every 400 um (``TRIAL_STRAP_PITCH=400``)
+     - ``ABSTRACT SUPPLY FAIL: straps every 400 um``, the drop up 17.6% on VDD
 
 Not checked
 -----------
 
 - The reset and scan inputs are bounded in the constraints by a maximum delay without clock latency. The model writes those paths as setup arcs against a clock, and the trial lists them as not compared (``rst_cfg_n``, ``rst_smp_n``, ``scan_in[7:0]``).
 - The handed-over views carry the flow's own parasitics, and their slacks differ from sign-off's extraction: +0.381 against +0.511 ns of setup at the slow corner, +0.084 against +0.122 ns of hold at the fast corner. In shift and capture the hold of ``scan_in[2]`` into the first flip-flop of its chain reads -0.015 ns at the fast corner, where sign-off read +0.0045 ns with its own parasitics and a reference register chosen at that corner alone. The integration notes ask the chip for hold margin on the scan inputs.
-- The supplies are not connected in the trial, and the chip's TopMetal2 straps are not drawn. The strap pitch in the integration notes is an estimate from the sign-off power and the kit's sheet resistance.
+- The supplies are not connected in the placement and route part of the trial, and the chip's TopMetal2 straps are not drawn. The supply part feeds the TopMetal1 stripes directly at the crossings, so the TopVia2 cuts of the chip are left out, and it runs at the default activity rather than the workload's.
