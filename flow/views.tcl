@@ -15,64 +15,101 @@ if {$view eq "abstract"} {
 
   # write the abstract in the notched outline
   # The writer covers the notch with obstructions on every layer, which would keep
-  # the chip's own cells and wires out of it. Each obstruction is cut back to the
-  # notched outline, and an OVERLAP polygon gives the outline itself.
+  # the chip's own cells and wires out of it, and leaves gaps over the block that
+  # the chip's router could pass through. Every obstruction is cut back to the
+  # notched outline, each signal layer is blocked whole beyond a clearance round
+  # its own pins, where the writer's shapes keep the way in open, and an OVERLAP
+  # polygon gives the outline itself.
   read_figures $layout_dir/floorplan.figures
-  set notch_x [format %.3f $notch_width]
-  set notch_y [format %.3f $notch_height]
-  set outline [format "POLYGON %s 0 %.3f 0 %.3f %.3f 0 %.3f 0 %s %s %s ;" $notch_x $die_width \
-    $die_width $die_height $die_height $notch_y $notch_x $notch_y]
+  set block [ord::get_db_block]
+  set scale [expr {1000.0 / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+  set lef_units 1000
+  set pin_clearance 5.0
+  set width [expr {round($die_width * $lef_units)}]
+  set height [expr {round($die_height * $lef_units)}]
+  set notch_x [expr {round($notch_width * $lef_units)}]
+  set notch_y [expr {round($notch_height * $lef_units)}]
+  set outline_set [odb::orSet [odb::newSetFromRect $notch_x 0 $width $notch_y] \
+    [odb::newSetFromRect 0 $notch_y $width $height]]
+  set outline [format "POLYGON %.3f 0 %.3f 0 %.3f %.3f 0 %.3f 0 %.3f %.3f %.3f ;" \
+    $notch_width $die_width $die_width $die_height $die_height $notch_height $notch_width $notch_height]
+
+  # gather the signal pins' clearances by layer
+  set clearances {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set bloat [expr {round($pin_clearance * $lef_units)}]
+        dict lappend clearances [[$box getTechLayer] getName] [odb::newSetFromRect \
+          [expr {round([$box xMin] * $scale) - $bloat}] [expr {round([$box yMin] * $scale) - $bloat}] \
+          [expr {round([$box xMax] * $scale) + $bloat}] [expr {round([$box yMax] * $scale) + $bloat}]]
+      }
+    }
+  }
+
+  # read the writer's obstructions by layer
   write_abstract_lef $layout_dir/abstract.lef
   set lef_in [open $layout_dir/abstract.lef]
   set lef [split [read $lef_in] \n]
   close $lef_in
-  set lines {}
-  set in_obstructions 0
-  set cut 0
+  set head {}
+  set tail {}
+  set layers {}
+  set shapes {}
+  set part head
   foreach line $lef {
-    if {[string trim $line] eq "OBS"} {
-      set in_obstructions 1
-      lappend lines $line "    LAYER OVERLAP ;" "     $outline"
-      continue
-    }
-    if {!$in_obstructions} {
-      lappend lines $line
-      continue
-    }
-    if {[regexp {^\s*POLYGON} $line]} {
-      error "views: the abstract has an obstruction polygon, which is not cut to the outline: $line"
-    }
-    if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-      lappend lines $line
-      continue
-    }
-    if {$x1 >= $notch_x || $y1 >= $notch_y} {
-      lappend lines $line
-      continue
-    }
-    # keep the parts above the notch and east of it
-    incr cut
-    if {$y2 > $notch_y} {
-      lappend lines "${indent}RECT  $x1 $notch_y $x2 $y2 ;"
-    }
-    if {$x2 > $notch_x} {
-      lappend lines "${indent}RECT  $notch_x $y1 $x2 [expr {min($y2, $notch_y)}] ;"
+    if {$part eq "head"} {
+      lappend head $line
+      if {[string trim $line] eq "OBS"} {
+        set part obstructions
+      }
+    } elseif {$part eq "obstructions"} {
+      if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        lappend layers $layer
+      } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        dict lappend shapes $layer [odb::newSetFromRect [expr {round($x1 * $lef_units)}] [expr {round($y1 * $lef_units)}] \
+          [expr {round($x2 * $lef_units)}] [expr {round($y2 * $lef_units)}]]
+      } elseif {[string trim $line] eq "END"} {
+        lappend tail $line
+        set part tail
+      } else {
+        error "views: the abstract has an obstruction that is not a rectangle: $line"
+      }
+    } else {
+      lappend tail $line
     }
   }
 
-  # drop layers left without shapes
-  set kept {}
-  for {set i 0} {$i < [llength $lines]} {incr i} {
-    set line [lindex $lines $i]
-    if {[regexp {^\s*LAYER \S+ ;$} $line] && ![regexp {^\s*(RECT|POLYGON)} [lindex $lines [expr {$i + 1}]]]} {
+  # block each layer that the block uses within the outline
+  set lines [concat $head [list "    LAYER OVERLAP ;" "     $outline"]]
+  set count 0
+  foreach layer [lsort -unique $layers] {
+    set obstruction [odb::andSet [odb::orSets [dict get $shapes $layer]] $outline_set]
+    if {![llength [odb::getRectangles $obstruction]]} {
       continue
     }
-    lappend kept $line
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    if {$layer ne $supply_layer && [$tech_layer getType] eq "ROUTING"} {
+      set open_area $outline_set
+      if {[dict exists $clearances $layer]} {
+        set open_area [odb::subtractSet $outline_set [odb::orSets [dict get $clearances $layer]]]
+      }
+      set obstruction [odb::orSet $obstruction $open_area]
+    }
+    lappend lines "    LAYER $layer ;"
+    foreach rect [odb::getRectangles $obstruction] {
+      lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$rect xMin] / double($lef_units)}] \
+        [expr {[$rect yMin] / double($lef_units)}] [expr {[$rect xMax] / double($lef_units)}] [expr {[$rect yMax] / double($lef_units)}]]
+      incr count
+    }
   }
   set lef_out [open $views_dir/xpic.lef w]
-  puts -nonewline $lef_out [join $kept \n]
+  puts -nonewline $lef_out [join [concat $lines $tail] \n]
   close $lef_out
-  puts "views: abstract written, $cut obstructions cut back to the notched outline"
+  puts "views: abstract written, $count obstruction rectangles in the notched outline, signal layers blocked beyond $pin_clearance um of their pins"
 
 } elseif {$view in {func shift capture}} {
   # read both corners
