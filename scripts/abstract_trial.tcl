@@ -174,6 +174,71 @@ if {[llength $intruding]} {
   pass "every obstruction lies inside the outline"
 }
 
+# check that the block's signal layers leave the chip no way across it
+# Every part of the outline farther than the clearance from a pin of a layer
+# must be blocked on that layer, up to the layer below the supply stripes, and
+# the layers above the stripes must be free.
+set clearance 6.0
+set outline_set ""
+set ys [lsort -real -unique [lmap point $outline {lindex $point 1}]]
+foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+  set middle [expr {($low + $high) / 2}]
+  set crossings {}
+  foreach edge $edges {
+    lassign $edge x1 y1 x2 y2
+    if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} {
+      lappend crossings $x1
+    }
+  }
+  foreach {left right} [lsort -real $crossings] {
+    set slab [odb::newSetFromRect [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]]
+    set outline_set [expr {$outline_set eq "" ? $slab : [odb::orSet $outline_set $slab]}]
+  }
+}
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict lappend obstructions [[$box getTechLayer] getName] \
+    [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clearances {}
+foreach pin $pins {
+  lassign $pin name direction layer x1 y1 x2 y2
+  dict lappend clearances $layer [odb::newSetFromRect [expr {round(($x1 - $clearance) * $dbu)}] \
+    [expr {round(($y1 - $clearance) * $dbu)}] [expr {round(($x2 + $clearance) * $dbu)}] [expr {round(($y2 + $clearance) * $dbu)}]]
+}
+set supply_level [[[$db getTech] findLayer $supply_layer] getRoutingLevel]
+foreach layer [[$db getTech] getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] ne "ROUTING" || $name eq $supply_layer} {
+    continue
+  }
+  if {[$layer getRoutingLevel] > $supply_level} {
+    if {[dict exists $obstructions $name]} {
+      fail "$name is obstructed, which keeps the chip's own layer off the block"
+    } else {
+      pass "$name is free over the block"
+    }
+    continue
+  }
+  set must_block $outline_set
+  if {[dict exists $clearances $name]} {
+    set must_block [odb::subtractSet $outline_set [odb::orSets [dict get $clearances $name]]]
+  }
+  if {[dict exists $obstructions $name]} {
+    set must_block [odb::subtractSet $must_block [odb::orSets [dict get $obstructions $name]]]
+  }
+  set open_area 0.0
+  foreach rect [odb::getRectangles $must_block] {
+    set open_area [expr {$open_area + double([$rect dx]) * [$rect dy] / $dbu / $dbu}]
+  }
+  if {$open_area > 0.01} {
+    fail [format "%s leaves %.0f um2 open over the block, farther than %.0f um from its pins" $name $open_area $clearance]
+  } else {
+    pass "$name is blocked over the block beyond $clearance um of its pins"
+  }
+}
+
 # write a chip netlist: the block and one cell outside it for every signal pin
 set buses {}
 foreach pin $pins {
