@@ -18,7 +18,7 @@ Views
    * - ``xpic.gds``
      - Layout, merged with the kit's cell and SRAM layouts
    * - ``xpic.lef``
-     - Abstract: the notched outline as an OVERLAP polygon, the pins, and obstructions on Metal1 to Metal5 and TopMetal1 cut back to the outline
+     - Abstract: the notched outline as an OVERLAP polygon, the pins, and obstructions on Metal1 to Metal5 and TopMetal1 within the outline
    * - ``xpic_slow.lib``, ``xpic_fast.lib``
      - Timing models at 1.08 V 125 C and 1.32 V -40 C in the functional mode, each written with only its corner loaded
    * - ``xpic.v``
@@ -33,7 +33,7 @@ The constraint files stand alone. Their port delays count from the block registe
 Outline and keep-outs
 ---------------------
 
-The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner. Nothing of the block lies in the notch on any layer, and you may place cells and route wires there. The block obstructs Metal1 to Metal5 and TopMetal1 over the rest of its outline, apart from the pins.
+The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner. Nothing of the block lies in the notch on any layer, and you may place cells and route wires there. Over the rest of the outline the abstract blocks Metal1 to Metal5 whole, except within 5 um of each pin of that layer, where it leaves the way in from the edge open. TopMetal1 is blocked over the block's supply stripes and grid, so cross the block on TopMetal2 only.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
      - Over the block
      - In the notch
    * - Metal1 to Metal5
-     - Block signals and grid, obstructed
+     - Block signals and grid, blocked
      - Free for the chip
    * - TopMetal1
      - Block supply stripes (the VDD and VSS pins)

@@ -9,6 +9,8 @@ The verdict is FAIL, on the two notch-face pins alone:
 
    abstract_trial: FAIL 2 signal pins have no shape on the outline: clk_smp (0.220 um inside), rst_smp_n (0.220 um inside)
    abstract_trial: pass every obstruction lies inside the outline
+   abstract_trial: pass Metal5 is blocked over the block beyond 6.0 um of its pins
+   abstract_trial: pass TopMetal2 is free over the block
    abstract_trial: pass 477 pin cells placed legally outside the outline
    abstract_trial: pass a cell at (291.84, 385.56) in the notch is legal
    abstract_trial: pass a cell at (1668.0, 1459.08) inside the outline is refused: DPL-0033
@@ -28,9 +30,11 @@ The two pins stand one Metal2 spacing above the notch's north face, as the first
 Disagreements found and fixed
 -----------------------------
 
-The abstract blocked the notch. The abstract writer covers the whole die box with its merged obstructions, and the view script removed only the rectangles that matched the notch exactly. 123 obstructions on Metal2 to TopMetal1 still reached into the notch (the first on Metal2 from (0, 0) to (423.36, 460.175)), so a chip router would have kept its wires out of the space that belongs to the sampling clock synthesizer. The view script now cuts every obstruction back to the notched outline, which took 129 rectangles. The placement probe did not see the fault, because the legalizer reads the OVERLAP polygon, so the trial checks the obstructions directly.
+The abstract blocked the notch. The abstract writer covers the whole die box with its merged obstructions, and the view script removed only the rectangles that matched the notch exactly. 123 obstructions on Metal2 to TopMetal1 still reached into the notch (the first on Metal2 from (0, 0) to (423.36, 460.175)), so a chip router would have kept its wires out of the space that belongs to the sampling clock synthesizer. The view script now cuts every obstruction back to the notched outline. The placement probe did not see the fault, because the legalizer reads the OVERLAP polygon, so the trial checks the obstructions directly.
 
-Only the functional constraints were handed over, as a copy of the source. That source calls a helper of the sign-off installation for the mean clock arrival and, in the test modes, sources another constraints file. Each mode is now read on the routed block with both corners loaded and written out resolved, with the port delays counted from the register nearest the mean arrival at both corners. The writer named the slow library in every ``set_driving_cell``, which would have put the slow driver into fast-corner timing, so the library is dropped and each corner takes its own sg13g2_buf_2.
+The abstract also left gaps over the block. The writer grows the block's shapes until they merge, which covered Metal5 over only 62% of the outline and Metal2 to Metal4 over 83 to 86%, so the chip's router could have run its own wires between the block's shapes on the layers that belong to the block. The view script now blocks each signal layer over the whole outline, except within 5 um of that layer's pins, where the writer's shapes are kept so that the way in from the edge stays as the writer found it. The trial checks that every part of the outline farther than 6 um from a pin is blocked on Metal1 to Metal5, and that TopMetal2 carries no obstruction. The global and detailed routes reached every pin as before.
+
+Only the functional constraints were handed over, as a copy of the source. That source calls a helper of the sign-off installation for the mean clock arrival and, in the test modes, sources another constraints file. Each mode is now read on the routed block with both corners loaded and written out resolved, with the port delays counted from the register nearest the mean arrival at both corners. The constraints writer named the slow library in every ``set_driving_cell``, which would have put the slow driver into fast-corner timing, so the library is dropped and each corner takes its own sg13g2_buf_2.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +45,12 @@ Only the functional constraints were handed over, as a copy of the source. That 
    * - Obstructions reaching into the notch
      - 123
      - 0
+   * - Open area over the block on Metal5, farther than 6 um from its pins
+     - 1.398 mm2
+     - 0
+   * - Open area over the block on Metal2, Metal3 and Metal4
+     - 0.568, 0.610 and 0.512 mm2
+     - 0
    * - Constraint files handed over
      - 1 (func), needs the sign-off installation
      - 3 (func, shift, capture), each read back alone at both corners
@@ -50,6 +60,8 @@ Only the functional constraints were handed over, as a copy of the source. That 
    * - Liberty written from
      - the source constraints
      - the handed-over functional constraints, without drivers
+
+A clean clone of this branch, before the obstruction fill, built the views with ``make views`` in about nine minutes from synthesis on, and its ``final.def`` is byte for byte the one that sign-off read.
 
 Figures
 -------
@@ -135,6 +147,8 @@ Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF``, ``TRI
      - ``FAIL 3 signal pins have no shape on the outline: ... dem_data[0] (2.000 um inside) ...``
    * - Abstract as the earlier view script wrote it
      - ``FAIL 123 obstructions reach outside the outline, first Metal2 (0.0 0.0 423.36 460.175)``
+   * - Abstract with the notch cut free but the writer's gaps left over the block
+     - ``FAIL Metal5 leaves 1397829 um2 open over the block, farther than 6 um from its pins``, and the same on Metal1 to Metal4
    * - Slow model with the setup of ``adc_data[0]`` at zero slew 100 ps later
      - ``FAIL adc_data[0] setup_rising late rise_constraint to clk_smp: model -0.5118 ns, layout -0.6118 ns``
    * - Slow model given as the fast view, as a session with both corners loaded would write it
