@@ -25,7 +25,7 @@ The verdict is FAIL, on the two notch-face pins alone:
    abstract_timing: 1820 port arcs compared, worst difference 0.0020 ns (dem_data[0] rising_edge early cell_rise to clk_smp)
    ABSTRACT TIMING PASS: fast corner, 1820 port arcs within 10 ps of the layout
 
-The two pins stand one Metal2 spacing above the notch's north face, as the first routed layout left them. The chip's router still reaches both from inside the notch, in the global and the detailed route, but the abstract does not put them on its outline. They are being moved onto the face, and the trial will pass on that layout with nothing else changed.
+The two pins stand one Metal2 spacing above the notch's north face, as the first routed layout left them. The chip's router still reaches both from inside the notch, in the global and the detailed route, but the abstract does not put them on its outline. They are being moved onto the face. A copy of the abstract with only those two pin shapes lowered onto the face (y from 612.36) passed every check of the outline, placement, route and supply parts, so the trial is expected to pass on the moved layout with nothing else changed.
 
 Disagreements found and fixed
 -----------------------------
