@@ -17,9 +17,9 @@ if {$view eq "abstract"} {
   # The writer covers the notch with obstructions on every layer, which would keep
   # the chip's own cells and wires out of it, and leaves gaps over the block that
   # the chip's router could pass through. Every obstruction is cut back to the
-  # notched outline, each signal layer is blocked whole beyond a clearance round
-  # its own pins, where the writer's shapes keep the way in open, and an OVERLAP
-  # polygon gives the outline itself.
+  # notched outline, each signal routing layer is blocked whole beyond a clearance
+  # round its own pins, where the writer's shapes keep the way in open, and an
+  # OVERLAP polygon gives the outline itself.
   read_figures $layout_dir/floorplan.figures
   set block [ord::get_db_block]
   set scale [expr {1000.0 / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
@@ -84,6 +84,11 @@ if {$view eq "abstract"} {
   }
 
   # block each layer that the block uses within the outline
+  # Metal1 keeps the writer's shapes, which stop at the core, so that the chip's
+  # cells may abut the outline.
+  lassign [split $signal_layers -] lowest highest
+  set lowest_signal [[[[ord::get_db] getTech] findLayer $lowest] getRoutingLevel]
+  set highest_signal [[[[ord::get_db] getTech] findLayer $highest] getRoutingLevel]
   set lines [concat $head [list "    LAYER OVERLAP ;" "     $outline"]]
   set count 0
   foreach layer [lsort -unique $layers] {
@@ -91,8 +96,8 @@ if {$view eq "abstract"} {
     if {![llength [odb::getRectangles $obstruction]]} {
       continue
     }
-    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-    if {$layer ne $supply_layer && [$tech_layer getType] eq "ROUTING"} {
+    set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+    if {$level >= $lowest_signal && $level <= $highest_signal} {
       set open_area $outline_set
       if {[dict exists $clearances $layer]} {
         set open_area [odb::subtractSet $outline_set [odb::orSets [dict get $clearances $layer]]]
@@ -109,7 +114,7 @@ if {$view eq "abstract"} {
   set lef_out [open $views_dir/xpic.lef w]
   puts -nonewline $lef_out [join [concat $lines $tail] \n]
   close $lef_out
-  puts "views: abstract written, $count obstruction rectangles in the notched outline, signal layers blocked beyond $pin_clearance um of their pins"
+  puts "views: abstract written, $count obstruction rectangles in the notched outline, $signal_layers blocked beyond $pin_clearance um of their pins"
 
 } elseif {$view in {func shift capture}} {
   # read both corners
