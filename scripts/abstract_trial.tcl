@@ -176,8 +176,8 @@ if {[llength $intruding]} {
 
 # check that the block's signal layers leave the chip no way across it
 # Every part of the outline farther than the clearance from a pin of a layer
-# must be blocked on that layer, up to the layer below the supply stripes, and
-# the layers above the stripes must be free.
+# must be blocked on each signal routing layer, and the layers above the supply
+# stripes must be free.
 set clearance 6.0
 set outline_set ""
 set ys [lsort -real -unique [lmap point $outline {lindex $point 1}]]
@@ -208,17 +208,24 @@ foreach pin $pins {
     [expr {round(($y1 - $clearance) * $dbu)}] [expr {round(($x2 + $clearance) * $dbu)}] [expr {round(($y2 + $clearance) * $dbu)}]]
 }
 set supply_level [[[$db getTech] findLayer $supply_layer] getRoutingLevel]
+lassign [split $signal_layers -] lowest highest
+set lowest_signal [[[$db getTech] findLayer $lowest] getRoutingLevel]
+set highest_signal [[[$db getTech] findLayer $highest] getRoutingLevel]
 foreach layer [[$db getTech] getLayers] {
   set name [$layer getName]
-  if {[$layer getType] ne "ROUTING" || $name eq $supply_layer} {
+  if {[$layer getType] ne "ROUTING"} {
     continue
   }
-  if {[$layer getRoutingLevel] > $supply_level} {
+  set level [$layer getRoutingLevel]
+  if {$level > $supply_level} {
     if {[dict exists $obstructions $name]} {
       fail "$name is obstructed, which keeps the chip's own layer off the block"
     } else {
       pass "$name is free over the block"
     }
+    continue
+  }
+  if {$level < $lowest_signal || $level > $highest_signal} {
     continue
   }
   set must_block $outline_set
@@ -441,6 +448,25 @@ if {$markers || $opens} {
   fail "the detailed route leaves $markers violations and $opens wiring faults ($drc_file)"
 } else {
   pass "the detailed route enters every pin with no violation"
+}
+
+# check the whole chip, cells against the block's obstructions too
+# The router leaves out faults between cells and blockages, such as a cell rail
+# that touches the block.
+set check_file $trial_dir/chip_check.rpt
+drt::check_drc -output_file $check_file
+set faults 0
+set check_in [open $check_file]
+foreach line [split [read $check_in] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr faults
+  }
+}
+close $check_in
+if {$faults} {
+  fail "the rule check of the chip finds $faults violations ($check_file)"
+} else {
+  pass "the rule check of the chip finds no violation"
 }
 write_def $trial_dir/chip.def
 
