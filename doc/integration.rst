@@ -33,7 +33,7 @@ The constraint files stand alone. Their port delays count from the block registe
 Outline and keep-outs
 ---------------------
 
-The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner. Nothing of the block lies in the notch on any layer, and you may place cells and route wires there. Over the rest of the outline the abstract blocks Metal1 to Metal5 whole, except within 5 um of each pin of that layer, where it leaves the way in from the edge open. TopMetal1 is blocked over the block's supply stripes and grid, so cross the block on TopMetal2 only.
+The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the southwest corner. Nothing of the block lies in the notch on any layer, and you may place cells and route wires there. Over the rest of the outline the abstract blocks the signal layers, Metal2 to Metal5, whole, except within 5 um of each pin of that layer, where it leaves the way in from the edge open. Metal1 and TopMetal1 are blocked as drawn, over the core 12 um inside the outline, so your cells may abut the outline. Cross the block on TopMetal2 only.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,10 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
    * - Layer
      - Over the block
      - In the notch
-   * - Metal1 to Metal5
+   * - Metal1
+     - Block cells, blocked over the core
+     - Free for the chip
+   * - Metal2 to Metal5
      - Block signals and grid, blocked
      - Free for the chip
    * - TopMetal1

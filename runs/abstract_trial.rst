@@ -17,6 +17,7 @@ The verdict is FAIL, on the two notch-face pins alone:
    abstract_trial: pass the legalizer moves the probe out of the outline to (1668.0, 1920.24)
    abstract_trial: pass the global route reaches all 477 pins from outside, 2 of them from inside the notch
    abstract_trial: pass the detailed route enters every pin with no violation
+   abstract_trial: pass the rule check of the chip finds no violation
    abstract_supply: VDD drop rises by 3.2% with straps every 200 um
    abstract_supply: VSS drop rises by 3.6% with straps every 200 um
    ABSTRACT SUPPLY PASS: straps every 200 um keep the block's drop within 10% of a full feed
@@ -32,7 +33,7 @@ Disagreements found and fixed
 
 The abstract blocked the notch. The abstract writer covers the whole die box with its merged obstructions, and the view script removed only the rectangles that matched the notch exactly. 123 obstructions on Metal2 to TopMetal1 still reached into the notch (the first on Metal2 from (0, 0) to (423.36, 460.175)), so a chip router would have kept its wires out of the space that belongs to the sampling clock synthesizer. The view script now cuts every obstruction back to the notched outline. The placement probe did not see the fault, because the legalizer reads the OVERLAP polygon, so the trial checks the obstructions directly.
 
-The abstract also left gaps over the block. The writer grows the block's shapes until they merge, which covered Metal5 over only 62% of the outline and Metal2 to Metal4 over 83 to 86%, so the chip's router could have run its own wires between the block's shapes on the layers that belong to the block. The view script now blocks each signal layer over the whole outline, except within 5 um of that layer's pins, where the writer's shapes are kept so that the way in from the edge stays as the writer found it. The trial checks that every part of the outline farther than 6 um from a pin is blocked on Metal1 to Metal5, and that TopMetal2 carries no obstruction. The global and detailed routes reached every pin as before.
+The abstract also left gaps over the block. The writer grows the block's shapes until they merge, which covered Metal5 over only 62% of the outline and Metal2 to Metal4 over 83 to 86%, so the chip's router could have run its own wires between the block's shapes on the layers that belong to the block. The view script now blocks each signal layer, Metal2 to Metal5, over the whole outline, except within 5 um of that layer's pins, where the writer's shapes are kept so that the way in from the edge stays as the writer found it. The trial checks that every part of the outline farther than 6 um from a pin is blocked on those layers, and that TopMetal2 carries no obstruction. The global and detailed routes reached every pin as before. A first version blocked Metal1 to the outline as well, and the legalizer then set the inside probe in the row that abuts the block's north edge, whose Metal1 rail touched the obstruction. The router leaves such faults out of its count, so the trial now runs the rule check over the whole chip, and Metal1 keeps the writer's shapes, which stop at the core.
 
 Only the functional constraints were handed over, as a copy of the source. That source calls a helper of the sign-off installation for the mean clock arrival and, in the test modes, sources another constraints file. Each mode is now read on the routed block with both corners loaded and written out resolved, with the port delays counted from the register nearest the mean arrival at both corners. The constraints writer named the slow library in every ``set_driving_cell``, which would have put the slow driver into fast-corner timing, so the library is dropped and each corner takes its own sg13g2_buf_2.
 
@@ -148,7 +149,9 @@ Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF``, ``TRI
    * - Abstract as the earlier view script wrote it
      - ``FAIL 123 obstructions reach outside the outline, first Metal2 (0.0 0.0 423.36 460.175)``
    * - Abstract with the notch cut free but the writer's gaps left over the block
-     - ``FAIL Metal5 leaves 1397829 um2 open over the block, farther than 6 um from its pins``, and the same on Metal1 to Metal4
+     - ``FAIL Metal5 leaves 1397829 um2 open over the block, farther than 6 um from its pins``, and the same on Metal2 to Metal4
+   * - Abstract with Metal1 blocked to the outline
+     - ``FAIL the rule check of the chip finds 1 violations``, a Metal1 short of the probe at the north edge
    * - Slow model with the setup of ``adc_data[0]`` at zero slew 100 ps later
      - ``FAIL adc_data[0] setup_rising late rise_constraint to clk_smp: model -0.5118 ns, layout -0.6118 ns``
    * - Slow model given as the fast view, as a session with both corners loaded would write it
