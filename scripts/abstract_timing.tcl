@@ -24,7 +24,8 @@ proc fail {message} {
 
 # read the model's tables
 # Each table is kept with its template's variables and indices, under the pin,
-# the related pin, the timing type, early or late, and the table's name.
+# the related pin, the timing type, early or late, and the table's name. The
+# model's writer puts the early delays in the groups that carry an sdf_cond.
 set templates {}
 set tables {}
 set pin_capacitance {}
@@ -249,6 +250,9 @@ dict for {port groups} $tables {
   }
 }
 puts [format "abstract_timing: %d port arcs compared, worst difference %.4f ns (%s)" $compared $worst_difference $worst_arc]
+if {!$compared} {
+  fail "no port arc of the model was compared"
+}
 if {[llength $missing]} {
   fail "[llength $missing] arcs of the model have no path in the layout, first: [lindex $missing 0]"
 }
