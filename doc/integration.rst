@@ -322,7 +322,7 @@ A full load therefore takes 979 shift cycles, 39.2 us at 25 MHz. In test mode th
 3. Raise ``scan_en`` to shift and lower it to capture. Keep the resets high throughout, or they clear the chains.
 4. To leave test mode, assert both resets, lower ``scan_en`` and ``test_mode``, and release the resets as at power-up.
 
-In the functional mode hold ``test_mode`` and ``scan_en`` low; ``scan_out`` is then low. The hold of ``scan_in[2]`` into the first flip-flop of its chain is the tightest port path of the test modes: +0.0045 ns at the fast corner in the second full sign-off, and -0.015 ns on the handed-over views (abstract trial). Give the scan inputs at least 0.05 ns of hold from your side.
+In the functional mode hold ``test_mode`` and ``scan_en`` low, and ``scan_out`` stays low. The hold of ``scan_in[2]`` into the first flip-flop of its chain is the tightest port path of the test modes. It passed by 0.0045 ns at the fast corner in the second full sign-off and misses by 0.015 ns on the handed-over views (abstract trial), so give the scan inputs at least 0.05 ns of hold from your side.
 
 Antenna diodes
 --------------
