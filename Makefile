@@ -69,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views signoff early equiv \
+.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -134,17 +134,57 @@ finish: route
 	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
 
 # Hand-off views
-# flow/views.tcl writes the LEF, the netlist, the SPEF and the Liberty of the
-# corner in XPIC_CORNER into XPIC_VIEWS. Each corner has a session of its
-# own, because a session with several corners loaded writes the slow
+# flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:
+# the abstract and netlist, the resolved constraints of each mode, and the
+# Liberty and SPEF of each corner. A corner's Liberty is written with only that
+# corner loaded, because a session with several corners writes the slow
 # clock-to-output into the fast view.
 export XPIC_VIEWS := $(VIEWS_DIR)
+VIEWS_INPUTS := $(STAMPS)/finish.digest flow/views.tcl flow/slice_map.tcl $(FLOW_SETTINGS)
+MODE_INPUTS := $(VIEWS_INPUTS) constraints/xpic_scan.sdc /opt/signoff/sdc.tcl
 views: finish
-	$(call stage,views-slow,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
-	$(call stage,views-fast,$(STAMPS)/finish.digest flow/views.tcl $(FLOW_SETTINGS),XPIC_CORNER=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
-	mkdir -p $(VIEWS_DIR)
+	$(call stage,views-abstract,$(VIEWS_INPUTS),XPIC_VIEW=abstract $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic.lef)
+	$(call stage,views-func,$(MODE_INPUTS) constraints/xpic_func.sdc,XPIC_VIEW=func $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_func.sdc)
+	$(call stage,views-shift,$(MODE_INPUTS) constraints/xpic_shift.sdc,XPIC_VIEW=shift $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift.sdc)
+	$(call stage,views-capture,$(MODE_INPUTS) constraints/xpic_capture.sdc,XPIC_VIEW=capture $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_capture.sdc)
+	$(call stage,views-slow,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
+	$(call stage,views-fast,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
-	cp constraints/xpic_func.sdc $(VIEWS_DIR)/xpic.sdc
+	@ls -l $(VIEWS_DIR)
+
+# Abstract trial
+# The abstract and the Liberty views are read as the chip reads them. The first
+# script places the block in a die of its own, probes the notch and routes to
+# every pin. The second feeds the block's supply stripes only where the chip's
+# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares one
+# corner's model with the final layout's timing in the functional mode, and
+# reads the test modes' constraints back, a session a corner and mode.
+# TRIAL_LEF or TRIAL_LIB replaces a view, and TRIAL_CORNERS the corners, for a
+# trial of a bad input.
+TRIAL_DIR := $(BUILD)/abstract_trial
+TRIAL_CORNERS ?= slow fast
+TRIAL_STRAP_PITCH ?= 200
+TRIAL_LEF ?=
+TRIAL_LIB ?=
+abstract-trial: views
+	@mkdir -p $(TRIAL_DIR); \
+	status=0; \
+	echo "abstract-trial: outline, placement and route"; \
+	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_LEF=$(TRIAL_LEF) $(LAYOUT) scripts/abstract_trial.tcl > $(TRIAL_DIR)/outline.log 2>&1 || status=1; \
+	grep -E '^(abstract_trial|ABSTRACT)' $(TRIAL_DIR)/outline.log; \
+	echo "abstract-trial: supply fed at the chip's straps"; \
+	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) $(LAYOUT) scripts/abstract_supply.tcl > $(TRIAL_DIR)/supply.log 2>&1 || status=1; \
+	grep -E '^(abstract_supply|ABSTRACT)' $(TRIAL_DIR)/supply.log; \
+	for corner in $(TRIAL_CORNERS); do \
+	  for mode in func shift capture; do \
+	    echo "abstract-trial: $$corner corner, $$mode mode"; \
+	    XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode TRIAL_LIB=$(TRIAL_LIB) \
+	      $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$${corner}_$$mode.log; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
+	echo "abstract-trial: PASS"
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
