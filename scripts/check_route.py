@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Routed figures against the open items
 
+import os
 import sys
 
 # Figure, the limit it must meet, and the open-item key that may cover a miss
@@ -25,6 +26,38 @@ def read_figures(path):
     return figures
 
 
+def unrouted_in_def(path):
+    """Signal nets of the DEF with two or more connections and no wiring."""
+    unrouted = []
+    in_nets = False
+    net = None
+    for line in open(path):
+        words = line.split()
+        if not in_nets:
+            in_nets = words[:1] == ["NETS"]
+            continue
+        if words[:2] == ["END", "NETS"]:
+            return unrouted
+        if words[:1] == ["-"]:
+            net = {"name": words[1], "connections": 0, "header": True, "routed": False, "use": "SIGNAL"}
+        if net is None:
+            continue
+        for position, word in enumerate(words):
+            if word == "+":
+                net["header"] = False
+            elif word == "(" and net["header"]:
+                net["connections"] += 1
+            elif word in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and words[position - 1] in ("+", "NEW"):
+                net["routed"] = True
+            elif word == "USE" and position + 1 < len(words):
+                net["use"] = words[position + 1].rstrip(";")
+        if line.rstrip().endswith(";"):
+            if net["connections"] >= 2 and not net["routed"] and net["use"] in ("SIGNAL", "CLOCK", "RESET", "SCAN"):
+                unrouted.append(net["name"])
+            net = None
+    sys.exit(f"check_route: FAIL {path} ends inside its NETS section")
+
+
 def read_pending(path):
     keys = []
     try:
@@ -47,6 +80,19 @@ def main():
         sys.exit("usage: check_route.py FIGURES PENDING")
     figures = read_figures(sys.argv[1])
     pending = read_pending(sys.argv[2])
+
+    # count the unrouted nets in the stage's own DEF too
+    # The route stage counts them in its database. The DEF beside the figures is
+    # read as well, so that a net that lost its wires after that count is seen.
+    def_path = os.path.splitext(sys.argv[1])[0] + ".def"
+    if not os.path.isfile(def_path):
+        sys.exit(f"check_route: FAIL no DEF at {def_path}")
+    unrouted = unrouted_in_def(def_path)
+    for name in unrouted[:10]:
+        print(f"check_route: unrouted net {name} in {def_path}")
+    print(f"check_route: {len(unrouted)} unrouted nets in {def_path}")
+    if "unrouted_nets" in figures:
+        figures["unrouted_nets"] = max(figures["unrouted_nets"], len(unrouted))
     failures = 0
     for name, meets, key in RULES:
         if name not in figures:
