@@ -1,0 +1,31 @@
+# Planted faults
+
+# Each target damages one built file of a copied project, named through the
+# main Makefile's variables, so that the own check that reads it must fail.
+include Makefile
+
+.PHONY: slice-register-moved scan-flops-swapped tm2-pair-close pin-on-wrong-edge net-unrouted gate-changed
+
+# move a slice register one slice east
+slice-register-moved:
+	FAULT_DB=$(FINAL_DB) $(LAYOUT) tests/faults/move_slice_register.tcl
+
+# swap two neighbouring flops of a scan chain
+scan-flops-swapped:
+	$(PYTHON) tests/faults/swap_scan_flops.py $(FINAL_NETLIST) $(SCAN_REFERENCE)
+
+# draw two TopMetal2 lines too close together
+tm2-pair-close:
+	$(PYTHON) tests/faults/add_tm2_pair.py $(FINAL_GDS)
+
+# put a demodulator pin on the south edge
+pin-on-wrong-edge:
+	FAULT_DB=$(FINAL_DB) $(LAYOUT) tests/faults/move_pin.tcl
+
+# strip the wires of one net from the DEF that the route check reads
+net-unrouted:
+	$(PYTHON) tests/faults/unroute_net.py
+
+# turn one gate of the proven netlist into another
+gate-changed:
+	$(PYTHON) tests/faults/change_gate.py $(EQUIV_NETLIST)
