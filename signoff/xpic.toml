@@ -81,35 +81,35 @@ name = "slice_register_moved"
 build = "make --no-print-directory -f tests/faults/faults.mk slice-register-moved"
 command = "make --no-print-directory check-slices 'CHECK_DB=$(FINAL_DB)'"
 says = "1 registers out of their slices"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/final.odb"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def"]
 
 [[fault]]
 name = "scan_flops_swapped"
 build = "make --no-print-directory -f tests/faults/faults.mk scan-flops-swapped"
 command = "make --no-print-directory scan-shift 'SCAN_NETLIST=$(FINAL_NETLIST)'"
 says = "at position 481 (979 flops traced, 979 listed)"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/final.v"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.v"]
 
 [[fault]]
 name = "tm2_pair_close"
 build = "make --no-print-directory -f tests/faults/faults.mk tm2-pair-close"
 command = "make --no-print-directory tm2-spacing"
 says = "VIOLATION spacing 4.500 um over a parallel run of 80.000 um"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/6_cts.odb", "build/xpic/layout/7_route.odb", "build/xpic/layout/final.gds"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.gds"]
 
 [[fault]]
 name = "pin_on_wrong_edge"
 build = "make --no-print-directory -f tests/faults/faults.mk pin-on-wrong-edge"
 command = "make --no-print-directory check-floorplan 'CHECK_DB=$(FINAL_DB)'"
 says = "is not on its side (east)"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/final.odb"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def"]
 
 [[fault]]
 name = "net_unrouted"
 build = "make --no-print-directory -f tests/faults/faults.mk net-unrouted"
 command = "make --no-print-directory route-check"
 says = "FAIL unrouted_nets 1, not listed in signoff/pending"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/6_cts.odb", "build/xpic/layout/7_route.odb", "build/xpic/layout/7_route.def"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def"]
 
 [[fault]]
 name = "reset_misses_register"
@@ -122,4 +122,4 @@ name = "gate_changed"
 build = "make --no-print-directory -f tests/faults/faults.mk gate-changed"
 command = "make --no-print-directory equiv-final"
 says = "cfg_rdata[10]"
-needs = ["build/xpic/synth/xpic.v", "build/xpic/synth/stages/*.v", "build/xpic/layout/3_pdn.odb", "build/xpic/layout/5_place.def", "build/xpic/layout/6_cts.odb", "build/xpic/layout/7_route.odb", "build/xpic/layout/final.gds", "build/xpic/layout/final.v"]
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/synth/stages/*.v", "build/xpic/layout/final.gds", "build/xpic/layout/final.v"]
