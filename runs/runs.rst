@@ -54,3 +54,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.447
+   * - Planted faults (runs/faults.rst)
+     - sign-off faults check, 7 of 7 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
