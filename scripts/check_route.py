@@ -55,7 +55,9 @@ def unrouted_in_def(path):
             if net["connections"] >= 2 and not net["routed"] and net["use"] in ("SIGNAL", "CLOCK", "RESET", "SCAN"):
                 unrouted.append(net["name"])
             net = None
-    sys.exit(f"check_route: FAIL {path} ends inside its NETS section")
+    if in_nets:
+        sys.exit(f"check_route: FAIL {path} ends inside its NETS section")
+    sys.exit(f"check_route: FAIL {path} has no NETS section")
 
 
 def read_pending(path):
