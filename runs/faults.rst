@@ -8,11 +8,11 @@ Every damage except one is made by a target of ``tests/faults/faults.mk``, which
 Run
 ---
 
-``signoff run signoff/xpic.toml --only faults --out build/so_faults`` on commit e47c3e1, started at 15:37 UTC on a build whose stage digests match the sources of that commit. It took 5 minutes.
+``signoff run signoff/xpic.toml --only faults --out build/so_faults`` on commit 6cf9039, started at 15:54 UTC on a build whose stage digests match the sources of that commit. It took 4 minutes.
 
 .. code-block:: text
 
-   PASS  faults       7 of 7 items passed, 286 s
+   PASS  faults       7 of 7 items passed, 223 s
 
 .. list-table::
    :header-rows: 1
