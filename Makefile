@@ -218,8 +218,10 @@ own-checks: views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices CHECK_DB=$(FINAL_DB)
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: own-checks
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 
 # Constraints and taps before routing, on the placed design once there is one
 EARLY_INPUT ?= $(firstword $(wildcard $(PLACE_DEF)) $(SYNTH_DIR)/xpic.v)
