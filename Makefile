@@ -124,7 +124,7 @@ place: floorplan
 	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place.digest $(CTS_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(CTS_SCRIPTS)),$(CTS_DB))
+	$(call stage,cts,$(STAMPS)/place.digest $(CTS_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(CTS_SCRIPTS)),$(CTS_DB))
 
 route: cts
 	$(call stage,route,$(STAMPS)/cts.digest $(ROUTE_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(ROUTE_SCRIPTS)),$(ROUTE_DB))

@@ -12,6 +12,9 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $layout_dir/5_place.odb
+# name the functional mode before its constraints, so that the test modes
+# join it later instead of replacing it
+set_mode func
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -96,10 +99,26 @@ for {set round 1} {$round <= $sram_hold_rounds} {incr round} {
 puts "cts: $hold_cells delay cells on the SRAM inputs"
 detailed_placement
 
-# repair setup at the slow corner and hold at both
+# repair setup at the slow corner
 estimate_parasitics -placement
 # keep buffers, so the port buffers of placement stay at the pins
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# add the test modes at both corners
+# Shift and capture join after setup repair, which then spends its margin on the
+# functional paths alone. Hold repair covers the scan inputs and the chains
+# under test_mode, which the functional constraints leave out.
+foreach {mode sdc} [dict remove $mode_constraints func] {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  read_sdc -mode $mode $sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# repair hold at both corners in every mode
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -111,8 +130,15 @@ foreach {side corner} {max slow min fast min slow} {
   puts [format "cts: %s at %s WNS %.3f ns TNS %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $corner \
     [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
 }
+foreach {mode sdc} [dict remove $mode_constraints func] {
+  foreach corner {slow fast} {
+    puts [format "cts: %s hold at %s WNS %.3f ns TNS %.3f ns" $mode $corner \
+      [worst_slack -min -scene ${mode}_$corner] [total_negative_slack -min -scene ${mode}_$corner]]
+  }
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay min -scenes {shift_fast capture_fast} -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout}
 report_clock_latency
 report_clock_skew

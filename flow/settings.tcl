@@ -124,6 +124,14 @@ set slice_tolerance 1.0
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
+# timing modes from the clock tree on
+# The functional constraints come with the netlist, and the test modes are read
+# from the constraints folder, so that hold is repaired in every mode that
+# sign-off times. The test constraints source their common part from the
+# project's root, which the layout runs from.
+set mode_constraints [list func $sdc_file \
+  shift $repo/constraints/xpic_shift.sdc capture $repo/constraints/xpic_capture.sdc]
+
 # clock tree
 # A buffer distance of 160 um made a tree 34 levels and 3 ns deep, so the bound
 # is set far enough out that the tree builder keeps its own levels (9 to 10).
