@@ -29,12 +29,13 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Each stage runs its scripts in flow/, one layout session a script, and they
 # all read flow/settings.tcl. The scripts find the netlist, the constraints and
 # the layout folder in the variables below, and write their databases there.
-STAGES := floorplan place cts route finish
+STAGES := floorplan place cts route eco finish
 FLOW_SETTINGS := flow/settings.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/slices.tcl flow/place.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+ECO_SCRIPTS := flow/eco.tcl
 FINISH_SCRIPTS := flow/finish.tcl
 FLOORPLAN_DB := $(LAYOUT_DIR)/3_pdn.odb
 PLACE_DB := $(LAYOUT_DIR)/5_place.odb
@@ -43,6 +44,7 @@ PLACE_NETLIST := $(LAYOUT_DIR)/5_place.v
 SCAN_CHAINS := $(LAYOUT_DIR)/5_place.chains
 CTS_DB := $(LAYOUT_DIR)/6_cts.odb
 ROUTE_DB := $(LAYOUT_DIR)/7_route.odb
+ECO_DB := $(LAYOUT_DIR)/8_eco.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 export XPIC_BUILD := $(BUILD)
@@ -129,8 +131,13 @@ cts: place
 route: cts
 	$(call stage,route,$(STAMPS)/cts.digest $(ROUTE_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(ROUTE_SCRIPTS)),$(ROUTE_DB))
 
-finish: route
-	$(call stage,finish,$(STAMPS)/route.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
+# The ECO stage repairs what routing left in any mode, and passes the routed
+# layout on unchanged when every mode meets its margins.
+eco: route
+	$(call stage,eco,$(STAMPS)/route.digest $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(ECO_SCRIPTS)),$(ECO_DB))
+
+finish: eco
+	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
 
 # Hand-off views
 # flow/views.tcl writes the LEF, the netlist, the SPEF and the Liberty of the
@@ -162,6 +169,7 @@ FINAL_DB := $(LAYOUT_DIR)/final.odb
 EQUIV_STAGE ?= finish
 equiv_netlist.place = $(PLACE_NETLIST)
 equiv_netlist.route = $(LAYOUT_DIR)/7_route.v
+equiv_netlist.eco = $(LAYOUT_DIR)/8_eco.v
 equiv_netlist.finish = $(FINAL_NETLIST)
 EQUIV_NETLIST ?= $(equiv_netlist.$(EQUIV_STAGE))
 EQUIV_LAYOUT_DIR = $(BUILD)/equiv_$(EQUIV_STAGE)
@@ -238,10 +246,11 @@ check-slices: place
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl
 
 # Routed figures against signoff/pending
-# Router markers, unrouted nets, antennas and negative slack fail unless an open
-# item lists them.
-route-check: route
-	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)/7_route.figures signoff/pending
+# Router markers, unrouted nets, antennas and negative slack in any mode fail
+# unless an open item lists them. The ECO stage writes the figures of the layout
+# that finish takes.
+route-check: eco
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)/8_eco.figures signoff/pending
 
 # TopMetal2 wide-line spacing in the final layout
 tm2-spacing: finish
@@ -252,17 +261,18 @@ tm2-spacing: finish
 # netlist of that stage. Each step is a make call of its own, in order, and the
 # first that fails stops the run. Layout runs at a fixed thread count, because
 # placement changes with it.
-CI_LAYOUT_STAGE := route
+CI_LAYOUT_STAGE := eco
 CI_THREADS := 4
 stage_files.place := $(LAYOUT_DIR)/5_place
 stage_files.cts := $(LAYOUT_DIR)/6_cts
 stage_files.route := $(LAYOUT_DIR)/7_route
+stage_files.eco := $(LAYOUT_DIR)/8_eco
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
 CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
 	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices early
-CI_CHECKS.route := route-check
+CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 
 ci:

@@ -11,7 +11,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $layout_dir/7_route.odb
+read_db $layout_dir/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -29,9 +29,9 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells $fill_cells $layout_dir/final.v
 
 # take the parasitics of the routed wires
-# Fill adds no wire, so the extraction of the route stage stands.
+# Fill adds no wire, so the extraction of the ECO stage stands.
 foreach corner {slow fast} {
-  file copy -force $layout_dir/7_route_$corner.spef $layout_dir/final_$corner.spef
+  file copy -force $layout_dir/8_eco_$corner.spef $layout_dir/final_$corner.spef
   read_spef -corner $corner $layout_dir/final_$corner.spef
 }
 

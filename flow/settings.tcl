@@ -160,6 +160,13 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set rcx_rules $platform/rcx_patterns.rules
 
+# ECO on the routed layout
+# The stage changes the layout only where a mode misses these margins at either
+# corner. The hold margin covers the gap between the flow's extraction and
+# sign-off's.
+set eco_hold_margin 0.02
+set eco_setup_margin 0.0
+
 # fill, parasitics and GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set capacitance_scale {slow 1.12 fast 0.88}
