@@ -174,6 +174,13 @@ Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and its T
 
 Inside each column, the registers of each pipeline stage stand in bit-ordered slices in the converters' bit order, and the weight register stands against the SRAM pin edge in A_DOUT order. A layout stage places all of them from a slice map and fixes them before the placer puts the logic around them, and a check after routing confirms that each still lies within its slice.
 
+Layout stages
+-------------
+
+The layout is built in stages, each a script in flow/ that starts from the database of the stage before it: floorplan (with scan replacement and the power grid), placement (with the slice placement), clock tree, routing, ECO, and finish (fill and GDS). From the clock tree on, every stage times the functional mode at the slow and fast corners. The clock tree and ECO stages also time shift and capture at both corners, so that hold is repaired in every mode that sign-off checks. The clock tree stage repairs setup in the functional mode only, because the test modes run at 40 ns.
+
+The ECO stage works on the routed database with the parasitics extracted from it. Where a mode misses the ECO stage's hold margin (0.02 ns) at either corner, or misses setup, slew or capacitance, the stage repairs hold first and the rest after it. It places the new and resized cells with every other cell locked, routes the touched nets again and extracts once more. A routed layout that meets every margin passes through unchanged, and the log says so. Finish takes the ECO stage's database, and CI holds the ECO stage's figures, the worst slack over the three modes, to the open items. You can run the stage alone with ``make eco``.
+
 Budgets
 -------
 

@@ -54,3 +54,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.447
+   * - Hold in every mode, ECO stage (runs/hold_all_modes.rst)
+     - timing sign-off, 8 of 8 timing checks passed
+     - +0.629
+     - 0
+     - +0.106 (shift, fast)
+     - 0
+     - 0 router markers, deck not run
+     - 1.447
