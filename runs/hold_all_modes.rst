@@ -102,12 +102,12 @@ The layout was rebuilt from the floorplan with ``make finish`` at four layout th
      - +4.154
      - +4.082
 
-The worst hold in shift is now ``scan_in[1]`` into ``gen_channel[3].u_channel.sample_q[31]`` at +0.106 ns, beside the converter inputs at +0.118 ns. Functional setup kept its worst path (``adc_data[305]`` into a channel 9 input register). Its gain from +0.511 to +0.629 ns comes from the new route, not from the repair, because the tree stage's setup is unchanged at +0.523 ns. The own checks (``make own-checks``) all passed on the rebuilt layout: routed figures, TopMetal2 spacing, both four-state reset runs, equivalence of the final netlist with the RTL, scan shift through every chain, and the floorplan and slice checks.
+The worst hold in shift is now ``scan_in[1]`` into ``gen_channel[3].u_channel.sample_q[31]`` at +0.106 ns, beside the converter inputs at +0.118 ns. Functional setup kept its worst path (``adc_data[305]`` into a channel 9 input register). Its gain from +0.511 to +0.629 ns comes from the new route, not from the repair, because the tree stage's setup is unchanged at +0.523 ns. The own checks (``make own-checks``) all passed on the rebuilt layout: routed figures, TopMetal2 spacing, both four-state reset runs, equivalence of the final netlist with the RTL, scan shift through every chain, and the floorplan and slice checks. ``signoff run --only placement,routing,antenna`` passed as well, with a cell area of 1.4467 mm2 without the SRAMs.
 
 ECO stage on the earlier layout
 -------------------------------
 
-To exercise the repair path, the ECO stage also ran on the routed database of runs/signoff_2.rst, on which shift and capture missed the margin. It added 11 delay cells, resized the port buffers of ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` into delay cells, routed 29 nets again with no router marker, antenna or open, and took 90 s. No other cell moved, the slice check and the floorplan check passed on its final database, and its netlist was proven equal to the RTL. ``signoff run --only slack,electrical`` on it passed both checks:
+To exercise the repair path, the ECO stage also ran on the routed database of runs/signoff_2.rst, on which shift and capture missed the margin. It added 11 delay cells, resized the port buffers of ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` into delay cells, routed 29 nets again with no router marker, antenna or open, and took 90 s. No other cell moved, the slice check and the floorplan check passed on its final database, and its netlist was proven equal to the RTL. ``signoff run --only slack,electrical`` and ``--only placement,routing,antenna`` on it passed every check:
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ To exercise the repair path, the ECO stage also ran on the routed database of ru
 Not checked
 -----------
 
-- The whole sign-off, with DRC, LVS, antennas, routing and power, was not run on the rebuilt GDS. Only its timing checks were.
+- The whole sign-off was not run on the rebuilt layout. Its timing, placement, routing and antenna checks were, and DRC, LVS, power, IR drop and the function checks were not.
 - The layout from the ECO stage's repair path was not taken through DRC or LVS. It serves only to show the repair, and the committed flow passes the routed layout through unchanged.
 - The ECO stage's slew, capacitance and setup repairs were never triggered, because no routed layout missed those limits.
 - ``make ci`` was not run from end to end. The ECO stage adds 49 s to CI's layout time when it passes the layout through, and about 90 s to 150 s when it repairs.

@@ -55,7 +55,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 1.447
    * - Hold in every mode, ECO stage (runs/hold_all_modes.rst)
-     - timing sign-off, 8 of 8 timing checks passed
+     - timing, placement, routing and antenna checks passed
      - +0.629
      - 0
      - +0.106 (shift, fast)
