@@ -12,7 +12,7 @@ The layout of runs/signoff_2.rst passed hold in shift and capture at the fast co
 Fix
 ---
 
-The layout tool times several modes in one session, each with its own constraints and a scene for each corner. The clock tree stage now adds shift and capture, read from their own constraint files, beside the functional mode once setup is repaired, and then repairs hold at 0.15 ns over all six scenes. The flow therefore repairs exactly the constraints that sign-off checks, port budgets of the test modes included, and the functional constraints keep their case analysis. Hold repair took 671 delay cells against 670 before, and resized the port buffers of ``scan_in[2]`` to ``scan_in[6]`` into sg13g2_dlygate4sd3_1.
+The layout tool times several modes at once, each with its own constraints and a scene for each corner. The clock tree stage now adds shift and capture, read from their own constraint files, beside the functional mode once setup is repaired, and then repairs hold at 0.15 ns over all six scenes. The flow therefore repairs exactly the constraints that sign-off checks, port budgets of the test modes included, and the functional constraints keep their case analysis. Hold repair added 671 hold buffers against 670 before, and resized the port buffers of ``scan_in[2]`` to ``scan_in[6]`` into sg13g2_dlygate4sd3_1.
 
 A first try added the test modes before setup repair. Setup repair then spent its 0.3-ns margin on test-mode paths as well, added 2,244 buffers instead of 2,054, and left 0.476 ns of setup at the tree stage instead of 0.523 ns (0.309 ns against 0.381 ns after routing, by the flow's own reading). The test modes now join after setup repair, and the tree stage's setup is the same as before.
 
