@@ -70,3 +70,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - not run
+   * - Hold in every mode, ECO stage (runs/hold_all_modes.rst)
+     - timing, placement, routing and antenna checks passed
+     - +0.629
+     - 0
+     - +0.106 (shift, fast)
+     - 0
+     - 0 router markers, deck not run
+     - 1.447
