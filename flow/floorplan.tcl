@@ -196,11 +196,33 @@ if {$band_step < 2 * $track_pitch} {
 place_pin_row $other_bits $pin_layer_horizontal 0 $band_top 0 [expr {-$band_step}]
 
 # sample clock and reset on the notch's north face
-# The pins stand one Metal2 spacing (0.22 um) above the face. The router counts
-# the notch as an obstruction and marks a zero-width short at a pin that touches
-# it, which no wire can mend.
 set notch_pins [ports_matching {clk_smp rst_smp_n}]
-place_pin_row $notch_pins $pin_layer_vertical [expr {$notch_width / 2}] [expr {$notch_height + $pin_length + 0.22}] 20 0
+place_pin_row $notch_pins $pin_layer_vertical [expr {$notch_width / 2}] [expr {$notch_height + $pin_length}] 20 0
+
+# stop the notch's obstruction on the pin layer one spacing below the face
+# The notched outline gives the notch an obstruction on every layer, and the
+# router marks a short, which no wire can mend, where a pin abuts it. On the pin
+# layer the obstruction is redrawn one spacing short of the face. The strip left
+# is too narrow for a wire, and the new obstruction stays out of the DEF as the
+# outline's own does.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set face [expr {round($notch_height * $dbu)}]
+set shortened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$obstruction isSystemReserved] && [$box getTechLayer] eq $pin_layer && [$box yMax] == $face} {
+    set replacement [odb::dbObstruction_create $block $pin_layer [$box xMin] [$box yMin] [$box xMax] \
+      [expr {$face - [$pin_layer getSpacing]}]]
+    $replacement setIsSystemReserved 1
+    odb::dbObstruction_destroy $obstruction
+    incr shortened
+  }
+}
+if {$shortened != 1} {
+  error "floorplan: $shortened notch obstructions on $pin_layer_vertical below the face"
+}
+puts [format "floorplan: notch obstruction on %s ends %.2f um below the face" $pin_layer_vertical \
+  [expr {double([$pin_layer getSpacing]) / $dbu}]]
 
 # demodulator and pilot on the east edge
 set east_pins [concat [bit_sorted [ports_matching {dem_data[*]}]] [ports_matching {dem_valid dem_early_valid}] \
