@@ -217,6 +217,12 @@ set sides {
   {cfg_* clk_cfg rst_cfg_n} north
   {scan_* test_mode} south
 }
+
+# demand each pin's outer edge on its side, the notch pins' on the notch's north face
+set die_right [expr {round($width * $dbu)}]
+set die_top [expr {round($height * $dbu)}]
+set notch_face [expr {round($notch_y * $dbu)}]
+set notch_end [expr {round($notch_x * $dbu)}]
 set placed_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -232,10 +238,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   lassign [pin_at $name] x y
-  set edge_tolerance 1.0
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   switch $side {
     west {
-      set ok [expr {$x < $edge_tolerance && $y > $notch_y}]
+      set ok [expr {[$box xMin] == 0 && $y > $notch_y}]
       if {[regexp {^adc_data\[(\d+)\]$} $name -> bit]} {
         if {$bit < 32} {
           set ok [expr {$ok && $y > $sram_bottom - $sram_halo && $y < $sram_row_top}]
@@ -245,23 +251,24 @@ foreach bterm [$block getBTerms] {
       }
     }
     notch {
-      set ok [expr {[near $y $notch_y $edge_tolerance] && $x < $notch_x}]
+      set ok [expr {[$box yMin] == $notch_face && [$box xMin] > 0 && [$box xMax] < $notch_end}]
     }
     east {
-      set ok [expr {$x > $width - $edge_tolerance}]
+      set ok [expr {[$box xMax] == $die_right}]
     }
     north {
-      set ok [expr {$y > $height - $edge_tolerance && $x > $sram_row_right}]
+      set ok [expr {[$box yMax] == $die_top && $x > $sram_row_right}]
     }
     south {
-      set ok [expr {$y < $edge_tolerance && $x > $notch_x}]
+      set ok [expr {[$box yMin] == 0 && $x > $notch_x}]
     }
     default {
       set ok 0
     }
   }
   if {!$ok} {
-    fail [format "pin %s at (%.2f, %.2f) is not on its side (%s)" $name $x $y $side]
+    fail [format "pin %s from (%.3f, %.3f) to (%.3f, %.3f) is not on its side (%s)" $name \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $side]
   }
   incr placed_pins
 }
