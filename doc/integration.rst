@@ -87,7 +87,7 @@ Signal pins on the west and east edges are on Metal3, the others on Metal2. Each
      - Metal2
      - x 1808.06 to 2093.86
 
-Reach ``clk_smp`` and ``rst_smp_n`` from inside the notch. In the abstract trial the chip's router reached every pin from outside the outline, these two from the notch, with no violation. In that layout the two notch pins still stand 0.22 um above the face, which the trial reports as its one failure.
+Reach ``clk_smp`` and ``rst_smp_n`` from inside the notch. Their south edges lie on the notch's north face (y = 612.36 um), as every other pin lies on its edge. In the abstract trial the chip's router reached every pin from outside the outline, these two from the notch, with no violation.
 
 Supply
 ------
