@@ -124,5 +124,5 @@ The setup slack fell with the new placement, not with the pins. It is a draw of 
 Open
 ----
 
-- The committed flow stops at the global route of this placement by one track. Any change ahead of the placer draws a new placement, so whether the stop trips depends on the draw: of the two placements drawn here, one tripped it. Either the route stage's stop has to accept an overflow that the router reports as within the free tracks, or the congestion margin has to grow. Neither is part of this change, and until one is made the flow, and CI with it, stops at the global route with this floorplan.
+- The committed flow stops at the global route of this placement by one track. Any change ahead of the placer draws a new placement, so whether the stop trips depends on the draw: of the two placements drawn here, one tripped it. Either the route stage's stop has to accept an overflow that the router reports as within the free tracks, or the congestion margin has to grow. Neither is part of this change, and until one is made the flow, and CI with it, stops at the global route with this floorplan. On the same clock tree database, the route stage with Metal2 held back by 35% instead of 40% at the global route left no overflow, no router marker and no antenna violation, with a setup WNS of +0.200 ns and a hold WNS of +0.082 ns at the fast corner.
 - Full sign-off, with timing, power and IR drop, was not run on the new layout. Only DRC and LVS were, without the kit's extra rules.
