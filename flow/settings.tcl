@@ -151,7 +151,9 @@ set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
 # Metal3 back for pin access and leaves Metal4 and Metal5 open for the vertical
 # traffic past the notch's inner corner. With 0.65, 0.5 and 0.15 above, that
 # corner overflowed by over 140 tracks, and with half of Metal2 held back by a few.
-set route_layer_adjustment {Metal2 0.4 Metal3 0.35 Metal4 0.0 Metal5 0.0}
+# With 40% of Metal2 held back, the placement drawn after the notch pins moved onto
+# the face kept one track of overflow under either clock tree.
+set route_layer_adjustment {Metal2 0.35 Metal3 0.35 Metal4 0.0 Metal5 0.0}
 set route_setup_margin 0.0
 set route_setup_floor -0.05
 set route_iterations 64
