@@ -58,9 +58,9 @@ The planted fault that moves ``dem_valid`` onto the south edge is still caught, 
 Rebuild
 -------
 
-``make finish`` ran at four layout threads from the floorplan on, with the synthesized netlist unchanged. The placement changed throughout, although the pins moved by only 0.22 um: 86,284 of the 90,607 cells that both placements hold moved, by 15.7 um at the median. The flow itself repeats exactly. The previous floorplan script, run again in a separate folder, gave the same slacks and overflow as the layout in the build folder at every stage. The pins moved without the new obstruction gave yet another placement, so the placer reads the obstruction too. That placement, taken through the whole flow, had no overflow at the global route, and the detailed route then ended with the two shorts of DRT-9950 at the pins, as in the first routed layout.
+The layout was rebuilt from the floorplan with ``make finish`` at four layout threads, with the synthesized netlist unchanged. The placement changed throughout, although the pins moved by only 0.22 um: 86,284 of the 90,607 cells that both placements hold moved, by 15.7 um at the median. The flow itself repeats exactly. The previous floorplan script, run again in a separate folder, gave the same slacks and overflow as the layout in the build folder at every stage. The pins moved without the new obstruction gave yet another placement, so the placer reads the obstruction too. That placement, taken through the whole flow, had no overflow at the global route, and the detailed route then ended with the two shorts of DRT-9950 at the pins, as in the first routed layout.
 
-On the new placement the global route left one track of overflow on Metal2 at (1627.2, 921.6) um, in the band below the SRAM row and far from the notch. The router itself reports that track as within the free tracks, but the route stage stops at any overflow, so ``make finish`` stopped before the detailed route:
+The new placement stopped the route stage. With 40% of Metal2 held back, the global route kept one track of overflow, and the route stage stops at any overflow:
 
 .. code-block:: text
 
@@ -68,13 +68,13 @@ On the new placement the global route left one track of overflow on Metal2 at (1
    route: global route overflow 1
    Error: route.tcl, 115 route: overflow 1 and setup WNS 0.164 ns at global route; detailed routing not started
 
-To check the fix on a whole layout, the route, finish and view stages were run on the new clock tree database in a separate folder, with a copy of the route script in which that stop only prints its message. The flow's own checks, the abstract trial and sign-off's DRC and LVS ran on that layout. The committed route script is unchanged.
+That track lay on Metal2 at (1627.2, 921.6) um, in the band below the SRAM row. With the clock tree that repairs hold in every mode, the same placement again kept one track, at (619.2, 604.8) um, east of the notch's inner corner. A copy of the route stage that went on past the stop closed the first of these with no router marker, and that layout passed the abstract trial and sign-off's DRC and LVS. The global route now holds back 35% of Metal2. On both clock trees it then left no overflow, and the detailed route closed with no marker.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Signed-off layout, pins lifted
+     - Layout with the pins lifted
      - Pins on the face
    * - South edge of the notch pins (um)
      - 612.58
@@ -82,21 +82,21 @@ To check the fix on a whole layout, the route, finish and view stages were run o
    * - Abstract pin shape of ``clk_smp`` (um)
      - 211.58 612.58 211.78 613.30
      - 211.58 612.36 211.78 613.08
+   * - Metal2 held back at the global route
+     - 40%
+     - 35%
    * - Global route overflow (tracks)
      - 0
-     - 1
-   * - Router markers after the detailed route
      - 0
-     - 0
-   * - Antenna violations, unrouted nets
-     - 0, 0
-     - 0, 0
+   * - Router markers, antenna violations, unrouted nets
+     - 0, 0, 0
+     - 0, 0, 0
    * - Setup WNS at the slow corner, flow parasitics (ns)
      - +0.381
-     - +0.173
+     - +0.226 (func), +0.168 (shift and capture)
    * - Hold WNS at the fast and slow corners, flow parasitics (ns)
      - +0.086, +0.322
-     - +0.084, +0.271
+     - +0.085, +0.274 (every mode)
    * - Cell area without the SRAMs (mm2)
      - 1.447
      - 1.440
@@ -108,21 +108,31 @@ To check the fix on a whole layout, the route, finish and view stages were run o
      - PASS, 477 signal pins on the outline
    * - Sign-off DRC and LVS
      - pass
-     - pass, 0 DRC markers, LVS compared 227,553 instances, 111,922 nets and 479 ports
+     - pass, 0 DRC markers, LVS compared 227,545 instances, 111,921 nets and 479 ports
 
-In the GDS, both pins are drawn on Metal2 (10/0 and pin 10/2) from y = 612.36 um, with their labels, as in the DEF and the abstract. The abstract trial placed the chip's cells at every pin and routed to both notch pins from inside the notch with no violation. Sign-off's DRC (590 rules, without the kit's extra rules) and LVS passed on that layout in 25 and 24 minutes:
+The ECO stage found every mode within its margins and passed the routed layout on unchanged. The setup slack fell with the new placement, not with the pins. The worst functional paths end at the first registers of the beam-sum tree and at the channels' product registers.
+
+After ``make finish``, ``make own-checks`` passed: the routed figures of every mode, TopMetal2 spacing, the four-state reset check on the RTL and on the final netlist, the equivalence of the final netlist with the RTL, the scan shift through every chain, and the floorplan and slice checks on the final database. ``make abstract-trial`` passed in all its parts. In the abstract both pins start at the face, as they do in the DEF and in the GDS (Metal2 10/0 and pin 10/2, with their labels):
 
 .. code-block:: text
 
-   PASS  lvs          10 of 10 items passed, 1469 s
-   PASS  drc          3 of 3 items passed, 1516 s
+   PIN clk_smp     RECT  211.58 612.36 211.78 613.08 ;
+   PIN rst_smp_n   RECT  231.74 612.36 231.94 613.08 ;
 
-The flow's own checks passed on it too: the floorplan and slice checks, the routed figures, TopMetal2 spacing, the four-state reset check on the RTL and the final netlist, the scan shift through every chain, and the equivalence of the final netlist with the RTL.
+   abstract_trial: pass 477 signal pins lie on the outline
+   abstract_trial: pass the global route reaches all 477 pins from outside, 2 of them from inside the notch
+   abstract_trial: pass the detailed route enters every pin with no violation
+   ABSTRACT TRIAL PASS: outline, placement and route
 
-The setup slack fell with the new placement, not with the pins. It is a draw of the placer, and the worst paths still end at the channels' product registers.
+``signoff run signoff/xpic.toml --only drc,lvs`` then passed on the final GDS and DEF, with 590 rules and without the kit's extra rules:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1488 s
+   PASS  drc          3 of 3 items passed, 1519 s
 
 Open
 ----
 
-- The committed flow stops at the global route of this placement by one track. Any change ahead of the placer draws a new placement, so whether the stop trips depends on the draw: of the two placements drawn here, one tripped it. Either the route stage's stop has to accept an overflow that the router reports as within the free tracks, or the congestion margin has to grow. Neither is part of this change, and until one is made the flow, and CI with it, stops at the global route with this floorplan. On the same clock tree database, the route stage with Metal2 held back by 35% instead of 40% at the global route left no overflow, no router marker and no antenna violation, with a setup WNS of +0.200 ns and a hold WNS of +0.082 ns at the fast corner.
+- Any change ahead of the placer draws a new placement, and the route stage's stop at a single track of overflow can trip on a draw, as it did twice here at 40%.
 - Full sign-off, with timing, power and IR drop, was not run on the new layout. Only DRC and LVS were, without the kit's extra rules.

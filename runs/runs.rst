@@ -78,11 +78,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 router markers, deck not run
      - 1.447
-   * - Notch pins on the face (runs/notch_pins.rst)
-     - detailed route, views and abstract trial past a one-track stop at global route, then DRC and LVS
-     - +0.173 (flow parasitics)
+   * - Notch pins on the face, 35% of Metal2 held back (runs/notch_pins.rst)
+     - views, abstract trial, DRC and LVS
+     - +0.168 (shift, flow parasitics)
      - 0
-     - +0.084 (flow parasitics)
-     - 1 track (global route)
+     - +0.085 (flow parasitics)
      - 0
+     - 0 router markers, DRC and LVS pass
      - 1.440
