@@ -86,3 +86,27 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 router markers, DRC and LVS pass
      - 1.440
+   * - Extra DRC rules on the layout of 7f4ef10 (runs/drc_extra_rules.rst)
+     - DRC alone, 862 rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1.447
+   * - Clean-build sign-off, db0c6e6 (runs/signoff_3.rst)
+     - SIGNOFF PASS, recorded
+     - +0.199 (shift and capture), +0.472 (func)
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1.440
+   * - Extra DRC rules on the layout of db0c6e6 (runs/drc_extra_rules.rst)
+     - DRC alone, 862 rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1.440
