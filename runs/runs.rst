@@ -110,3 +110,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - 0
      - 1.440
+   * - Release 1.0, ff4061a (runs/release_1.0.rst)
+     - SIGNOFF PASS with the release bars, views, abstract trial PASS
+     - +0.199 (shift and capture), +0.472 (func)
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 1.440
