@@ -3,7 +3,7 @@ Integration notes
 
 The block is handed to chip integration as one hard macro, ``xpic``, in its notched outline. It sits between the converter bank and the demodulator, and the notch at its southwest corner holds the chip's sampling clock synthesizer. This page tells you how to place it, feed it, clock it, reset it and test it. Port behaviour is in the Interface and behaviour page.
 
-Every figure below names the run that measured it. The runs are recorded under ``runs/``: the second full sign-off (Second full sign-off, and the RTL freeze) and the abstract trial on the same layout (Abstract trial).
+Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off).
 
 Views
 -----
@@ -54,10 +54,12 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
      - Free for the chip's supply straps and signals
      - Free for the chip
 
+The rows of the block are filled with the kit's fill cells, but the layout has no metal fill, and the kit's density rules were not run on it (DRC with the kit's extra rules). Metal density over the block is therefore left to you. Include the block's area when you run metal fill on the merged chip layout, and check density there.
+
 Pins
 ----
 
-Signal pins on the west and east edges are on Metal3, the others on Metal2. Each is 0.2 um wide and 0.72 um deep. The positions are those of the abstract trial, in block coordinates.
+Signal pins on the west and east edges are on Metal3, the others on Metal2. Each is 0.2 um wide and 0.72 um deep. The positions are read from the released abstract (Release 1.0), in block coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +89,12 @@ Signal pins on the west and east edges are on Metal3, the others on Metal2. Each
      - Metal2
      - x 1808.06 to 2093.86
 
-Reach ``clk_smp`` and ``rst_smp_n`` from inside the notch. Their south edges lie on the notch's north face (y = 612.36 um), as every other pin lies on its edge. In the abstract trial the chip's router reached every pin from outside the outline, these two from the notch, with no violation.
+Reach ``clk_smp`` and ``rst_smp_n`` from inside the notch. Their south edges lie on the notch's north face (y = 612.36 um), as every other pin lies on its edge. In the abstract trial of Release 1.0 all 477 signal pins lay on the outline, and the chip's router reached every pin from outside the outline, these two from the notch, with no violation.
 
 Supply
 ------
 
-The block's supply pins are vertical TopMetal1 stripes, 4 um wide, at a pitch of 59.2 um for each net, VDD and VSS alternating every 29.6 um. Over the notch's width they start at y = 614.0 um, above the notch.
+The block's supply pins are vertical TopMetal1 stripes, 4 um wide, at a pitch of 59.2 um for each net, VDD and VSS alternating every 29.6 um. Over the notch's width they start at y = 614.0 um, above the notch. The stripes below are read from the released abstract (Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,7 @@ The block's supply pins are vertical TopMetal1 stripes, 4 um wide, at a pitch of
 
 Run horizontal TopMetal2 straps of both nets across the whole block at a pitch of 200 um or less, and put a TopVia2 array at every crossing of a stripe of the same net. Straps wider than 5 um that run side by side for over 50 um must stand 5 um apart (the kit's TM2.bR).
 
-The block's IR figure assumes that every TopMetal1 stripe is held at the supply over its whole length. The abstract trial solves the block's grid fed that way, as points every 10 um along each stripe, and fed only where straps cross at a given pitch, at the flow's default activity (0.754 W, about three times the workload's power). The drop rises with the strap pitch as below, so straps at 200 um keep the block's share within a tenth of its sign-off figure, and straps at 400 um do not.
+The block's IR figure assumes that every TopMetal1 stripe is held at the supply over its whole length. The abstract trial solves the block's grid fed that way, as points every 10 um along each stripe, and fed only where straps cross at a given pitch, at the flow's default activity (0.753 W, about three times the workload's power). Straps at 200 um keep the block's drop within a tenth of its sign-off figure. The release trial solved the 200-um pitch alone. The wider pitches below were solved on the earlier layout of commit 7f4ef10, whose stripes are the same, and show that straps at 400 um do not.
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +124,17 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
      - Rise of the worst drop, VSS
      - Run
    * - 200
-     - 3.2%
-     - 3.6%
-     - Abstract trial
+     - 2.3%
+     - 3.5%
+     - Release 1.0
    * - 400
      - 17.6%
      - 14.3%
-     - Abstract trial
+     - Abstract trial on the layout of commit 7f4ef10
    * - 800
      - 43.7%
      - 47.3%
-     - Abstract trial
+     - Abstract trial on the layout of commit 7f4ef10
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +142,17 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
    * - Figure
      - Value
      - Run
-   * - Block's worst static drop, VDD and VSS, typical corner, workload power 245.5 mW, fed along every stripe
-     - 0.13% and 0.24% of 1.2 V
-     - Second full sign-off
+   * - Block's worst static drop, VDD and VSS, typical corner, workload power 244.0 mW, fed along every stripe
+     - 0.125% and 0.205% of 1.2 V (1.5 and 2.46 mV)
+     - Release 1.0
    * - The same with straps every 200 um
-     - about 0.13% and 0.25%
-     - Abstract trial (rise above)
+     - about 0.128% and 0.212%
+     - Release 1.0 (rise above)
    * - Drop in ten TopVia2 cuts at one crossing (0.69 mA through 0.22 ohm), not in the trial
      - about 0.013%
      - estimate from the kit's 2.2 ohm a cut
    * - Left for the chip's grid down to its TopMetal2 straps, of the 3% per rail
-     - about 2.7%
+     - about 2.8%
      - from the rows above
 
 Clocks
@@ -166,35 +168,35 @@ Clocks
      - Fast
      - Run
    * - ``clk_smp`` mean insertion at the registers
-     - 1.612
-     - 0.671
-     - Abstract trial
+     - 1.683
+     - 0.688
+     - Release 1.0
    * - ``clk_smp`` spread at the registers
-     - 1.531 to 1.700
-     - 0.636 to 0.695
-     - Abstract trial
+     - 1.624 to 1.780
+     - 0.654 to 0.710
+     - Release 1.0
    * - ``clk_smp`` lead of the SRAM clocks over the mean
-     - 0.832 to 0.868
-     - 0.331 to 0.360
-     - Abstract trial
+     - 0.832 to 0.864
+     - 0.336 to 0.360
+     - Release 1.0
    * - ``clk_cfg`` mean insertion at the registers
-     - 0.588
-     - 0.245
-     - Abstract trial
+     - 0.596
+     - 0.249
+     - Release 1.0
    * - ``clk_cfg`` spread at the registers
-     - 0.583 to 0.592
-     - 0.240 to 0.249
-     - Abstract trial
+     - 0.592 to 0.604
+     - 0.243 to 0.259
+     - Release 1.0
    * - Mean arrival behind the buf_2 driver, ``clk_smp`` and ``clk_cfg``
-     - 1.777, 0.684
-     - 0.784, 0.295
-     - Second full sign-off
-   * - Spread of the port registers of ``clk_smp``
-     - 0.081
-     - 0.024
-     - Second full sign-off
+     - 1.802, 0.689
+     - 0.779, 0.310
+     - Release 1.0
+   * - Farthest port register from the mean arrival, ``clk_smp`` and ``clk_cfg``
+     - 0.102, 0.017
+     - 0.032, 0.011
+     - Release 1.0
 
-The SRAMs are clocked early on purpose, to give their read path its margin. Balance your tree to the register insertion, not to the Liberty's minimum clock tree path, which is the SRAMs'. In shift and capture both clocks run at 25 MHz.
+The SRAMs are clocked early on purpose, to give their read path its margin. Balance your tree to the register insertion, not to the Liberty's minimum clock tree path, which is the SRAMs' (0.774 ns slow, 0.309 ns fast). In shift and capture both clocks run at 25 MHz.
 
 Port timing
 -----------
@@ -226,9 +228,9 @@ The budgets of the specification count from the mean clock arrival at the block'
      - its chain's clock
      - 25% of the 40-ns period
 
-The views' setup and hold arcs already carry the block's 5% derate, and its clock-to-output and clock tree delays do not, so derate the block's delay arcs as you derate your own cells. An output pin's capacitance in the views is the block's wire to that pin, and your timer adds it to the load. The arcs of the reset and scan inputs stand for the crossing bound above rather than for a synchronous budget, so time those inputs as asynchronous. The abstract trial matched 1,820 arcs of each view with the layout's own timing within 6.5 ps.
+The views' setup and hold arcs already carry the block's 5% derate, and its clock-to-output and clock tree delays do not, so derate the block's delay arcs as you derate your own cells. An output pin's capacitance in the views is the block's wire to that pin, and your timer adds it to the load. The arcs of the reset and scan inputs stand for the crossing bound above rather than for a synchronous budget, so time those inputs as asynchronous. The abstract trial of Release 1.0 matched 1,820 arcs of each view with the layout's own timing, within 4.1 ps at the slow corner and 1.3 ps at the fast corner.
 
-The worst arc of each group, from the views, is below (ns). Setup and hold count from the clock pin.
+The worst arc of each group, from the views of Release 1.0, is below (ns). Setup and hold count from the clock pin, at zero slew.
 
 .. list-table::
    :header-rows: 1
@@ -239,25 +241,47 @@ The worst arc of each group, from the views, is below (ns). Setup and hold count
      - Setup, fast
      - Hold, fast
    * - ``adc_data``
-     - 1.545
-     - 1.105
-     - 0.398
-     - 0.491
+     - 1.245
+     - 1.246
+     - 0.301
+     - 0.517
+   * - ``adc_valid``
+     - 0.754
+     - -0.074
+     - 0.160
+     - 0.102
    * - ``pilot_data``
-     - -0.543
-     - 0.929
-     - -0.235
-     - 0.386
-   * - ``cfg_wdata``
-     - 0.323
-     - 0.120
-     - 0.109
-     - 0.058
+     - -0.509
+     - 0.904
+     - -0.210
+     - 0.366
+   * - ``pilot_valid``
+     - -0.476
+     - 0.857
+     - -0.211
+     - 0.363
    * - ``cfg_addr``
-     - 1.248
-     - 0.057
-     - 0.402
-     - 0.030
+     - 1.573
+     - 0.058
+     - 0.501
+     - 0.031
+   * - ``cfg_wdata``
+     - 0.350
+     - 0.123
+     - 0.119
+     - 0.060
+   * - ``cfg_req``
+     - 2.274
+     - 0.022
+     - 0.758
+     - 0.016
+   * - ``cfg_write``
+     - 0.844
+     - -0.452
+     - 0.270
+     - -0.121
+
+The outputs' clock-to-output delays run from the shortest early delay to the longest late one, at the specified 20 fF load plus the pin's own capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +290,20 @@ The worst arc of each group, from the views, is below (ns). Setup and hold count
      - Clock-to-output, slow
      - Clock-to-output, fast
    * - ``dem_data``
-     - 2.163 to 2.836
-     - 0.874 to 1.121
+     - 2.223 to 2.884
+     - 0.894 to 1.137
+   * - ``dem_valid``
+     - 2.215 to 2.514
+     - 0.890 to 1.018
+   * - ``dem_early_valid``
+     - 2.249 to 2.559
+     - 0.902 to 1.032
    * - ``cfg_rdata``
-     - 1.189 to 2.439
-     - 0.477 to 0.904
+     - 1.244 to 2.934
+     - 0.496 to 1.068
+   * - ``cfg_ack``
+     - 1.195 to 1.380
+     - 0.482 to 0.561
 
 Every port is specified with an sg13g2_buf_2 driver and a 20 fF load. Time the block at the chip with your real drivers and loads.
 
@@ -297,7 +330,7 @@ At power-up, hold both resets low with both clocks running for their minimum len
 Scan
 ----
 
-There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of the netlist of the second full sign-off.
+There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of the released layout's placed netlist (Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +355,30 @@ A full load therefore takes 979 shift cycles, 39.2 us at 25 MHz. In test mode th
 3. Raise ``scan_en`` to shift and lower it to capture. Keep the resets high throughout, or they clear the chains.
 4. To leave test mode, assert both resets, lower ``scan_en`` and ``test_mode``, and release the resets as at power-up.
 
-In the functional mode hold ``test_mode`` and ``scan_en`` low, and ``scan_out`` stays low. The hold of ``scan_in[2]`` into the first flip-flop of its chain is the tightest port path of the test modes. It passed by 0.0045 ns at the fast corner in the second full sign-off and misses by 0.015 ns on the handed-over views (abstract trial), so give the scan inputs at least 0.05 ns of hold from your side.
+In the functional mode hold ``test_mode`` and ``scan_en`` low, and ``scan_out`` stays low.
+
+Hold is repaired in shift and capture as in the functional mode. The scan inputs meet hold when they change at the block's mean clock arrival or later, which is the minimum input delay of 0 in the test modes' constraints, so no hold margin beyond that is asked of the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold slack in shift and capture, fast corner (ns)
+     - Value
+     - Run
+   * - Every path, with the sign-off extraction (``adc_data[90]``)
+     - +0.123
+     - Release 1.0
+   * - Worst scan input, with the sign-off extraction (``scan_in[1]``)
+     - +0.124
+     - Release 1.0
+   * - Every path, scan inputs included, on the handed-over views
+     - +0.085
+     - Release 1.0 (abstract trial)
 
 Antenna diodes
 --------------
 
-Every input pin has an sg13g2_antennanp diode beside it, so a chip wire that ends on an input needs no diode of its own. The abstract gives the antenna figures that your router's check reads.
+Every input pin has an sg13g2_antennanp diode beside it, so a chip wire that ends on an input needs no diode of its own. The abstract gives the antenna figures that your router's check reads, as below from the abstract of Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +388,7 @@ Every input pin has an sg13g2_antennanp diode beside it, so a chip wire that end
      - ANTENNAGATEAREA (um2)
    * - Every input
      - 2.0154
-     - 0.109 to 1.451
+     - 0.109 to 0.725
    * - Every output (the port buffer's drain)
-     - 0.7068 (0.7086 on one)
+     - 0.7068 (0.7086 on four)
      - none
