@@ -1,7 +1,7 @@
 Abstract trial
 ==============
 
-``make views`` and ``make abstract-trial`` ran at four layout threads on the layout of the second full sign-off (the design of commit 7f4ef10, whose ``final.def`` is the one that sign-off read). The views take about a minute and a half in six sessions, and the trial under a minute in eight. The trial reads the abstract and the Liberty views as the chip reads them. It places the block in a die of 2277.60 x 2003.40 um with rows all round, puts one sg13g2_buf_1 six microns outside each signal pin, probes the notch and the inside of the outline with one cell each, and routes globally and in detail from the cells to the pins on Metal2 to Metal5. It solves the block's supply grid at the typical corner fed only where the chip's TopMetal2 straps would cross the TopMetal1 stripes, every 200 um, against a feed every 10 um that stands for the whole stripe. It then times the handed-over netlist with each corner's SPEF and the handed-over functional constraints, one corner a session, and compares every port arc of that corner's model with the timed paths. The test modes' constraints are read back at both corners.
+``make views`` and ``make abstract-trial`` ran at four layout threads on the layout of the second full sign-off (the design of commit 7f4ef10, whose ``final.def`` is the one that sign-off read). The views take about a minute and a half in six sessions, and the trial under a minute in eight. The trial ran again on the released layout, and that run is recorded in its own section below (Released layout). The trial reads the abstract and the Liberty views as the chip reads them. It places the block in a die of 2277.60 x 2003.40 um with rows all round, puts one sg13g2_buf_1 six microns outside each signal pin, probes the notch and the inside of the outline with one cell each, and routes globally and in detail from the cells to the pins on Metal2 to Metal5. It solves the block's supply grid at the typical corner fed only where the chip's TopMetal2 straps would cross the TopMetal1 stripes, every 200 um, against a feed every 10 um that stands for the whole stripe. It then times the handed-over netlist with each corner's SPEF and the handed-over functional constraints, one corner a session, and compares every port arc of that corner's model with the timed paths. The test modes' constraints are read back at both corners.
 
 The verdict is FAIL, on the two notch-face pins alone:
 
@@ -165,3 +165,100 @@ Not checked
 - The reset and scan inputs are bounded in the constraints by a maximum delay without clock latency. The model writes those paths as setup arcs against a clock, and the trial lists them as not compared (``rst_cfg_n``, ``rst_smp_n``, ``scan_in[7:0]``).
 - The handed-over views carry the flow's own parasitics, and their slacks differ from sign-off's extraction: +0.381 against +0.511 ns of setup at the slow corner, +0.084 against +0.122 ns of hold at the fast corner. In shift and capture the hold of ``scan_in[2]`` into the first flip-flop of its chain reads -0.015 ns at the fast corner, where sign-off read +0.0045 ns with its own parasitics and a reference register chosen at that corner alone. The integration notes ask the chip for hold margin on the scan inputs.
 - The supplies are not connected in the placement and route part of the trial, and the chip's TopMetal2 straps are not drawn. The supply part feeds the TopMetal1 stripes directly at the crossings, so the TopVia2 cuts of the chip are left out, and it runs at the default activity rather than the workload's.
+
+Released layout
+---------------
+
+A fresh clone of commit ff4061a, the release, ran ``make signoff``, ``make views`` and ``make abstract-trial`` in turn from an empty build folder, at four layout threads (Release 1.0). The trial took 22 s on the views that ``make signoff`` had built. This layout has the notch pins on the face, hold repaired in every mode and a new placement (Notch pins on the face, and Hold in every mode, and the ECO stage). The verdict is PASS in every part:
+
+.. code-block:: text
+
+   abstract_trial: pass 477 signal pins lie on the outline
+   abstract_trial: pass every obstruction lies inside the outline
+   abstract_trial: pass Metal5 is blocked over the block beyond 6.0 um of its pins
+   abstract_trial: pass TopMetal2 is free over the block
+   abstract_trial: pass a cell at (291.84, 385.56) in the notch is legal
+   abstract_trial: pass the global route reaches all 477 pins from outside, 2 of them from inside the notch
+   abstract_trial: pass the detailed route enters every pin with no violation
+   abstract_trial: pass the rule check of the chip finds no violation
+   ABSTRACT TRIAL PASS: outline, placement and route
+   abstract_supply: VDD drop rises by 2.3% with straps every 200 um
+   abstract_supply: VSS drop rises by 3.5% with straps every 200 um
+   ABSTRACT SUPPLY PASS: straps every 200 um keep the block's drop within 10% of a full feed
+   abstract_timing: 1820 port arcs compared, worst difference 0.0041 ns (cfg_rdata[0] rising_edge late cell_rise to clk_cfg)
+   ABSTRACT TIMING PASS: slow corner, 1820 port arcs within 10 ps of the layout
+   abstract_timing: shift mode, slow corner, setup WNS 0.168 ns, hold WNS 0.274 ns, 2 clocks
+   abstract_timing: 1820 port arcs compared, worst difference 0.0013 ns (cfg_rdata[0] rising_edge early cell_rise to clk_cfg)
+   ABSTRACT TIMING PASS: fast corner, 1820 port arcs within 10 ps of the layout
+   abstract_timing: shift mode, fast corner, setup WNS 3.932 ns, hold WNS 0.085 ns, 2 clocks
+   ABSTRACT TIMING PASS: shift constraints read back at the fast corner
+   abstract_timing: capture mode, fast corner, setup WNS 3.932 ns, hold WNS 0.085 ns, 2 clocks
+   ABSTRACT TIMING PASS: capture constraints read back at the fast corner
+   abstract-trial: PASS
+
+The two notch pins now start at the face (211.58 612.36 211.78 613.08 for ``clk_smp``), so the one failure of the earlier run is gone, and no other part changed its verdict. The figures moved with the new placement and clock tree. The functional WNS of the views is not printed by the trial, so it was read in a separate timing session on the same views and SPEF with the handed-over functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 7f4ef10
+     - Released layout
+   * - Signal pins on the outline
+     - 475 of 477
+     - 477 of 477
+   * - ``clk_smp`` mean insertion at 6,848 registers, slow and fast (ns)
+     - 1.612, 0.671
+     - 1.683, 0.688
+   * - ``clk_smp`` spread at the registers, slow (ns)
+     - 1.531 to 1.700
+     - 1.624 to 1.780
+   * - ``clk_smp`` spread at the registers, fast (ns)
+     - 0.636 to 0.695
+     - 0.654 to 0.710
+   * - ``clk_smp`` at the 10 SRAMs, lead over the mean, slow and fast (ns)
+     - 0.832 to 0.868, 0.331 to 0.360
+     - 0.832 to 0.864, 0.336 to 0.360
+   * - ``clk_cfg`` mean insertion at 88 registers, slow and fast (ns)
+     - 0.588, 0.245
+     - 0.596, 0.249
+   * - Model clock tree path of ``clk_smp``, min and max, slow (ns)
+     - 0.702, 1.802
+     - 0.774, 1.885
+   * - Model clock tree path of ``clk_smp``, min and max, fast (ns)
+     - 0.293, 0.740
+     - 0.309, 0.755
+   * - Worst arc difference, model against layout, slow and fast (ns)
+     - 0.0065, 0.0020
+     - 0.0041, 0.0013
+   * - Setup WNS, func, views, slow and fast (ns)
+     - +0.381, +2.491
+     - +0.226, +2.489 (separate session)
+   * - Hold WNS, func, views, slow and fast (ns)
+     - +0.322, +0.084
+     - +0.274, +0.085 (separate session)
+   * - Hold WNS, shift and capture, views, slow and fast (ns)
+     - +0.083, -0.015
+     - +0.274, +0.085
+   * - Worst drop fed every 10 um, VDD and VSS, default activity (mV)
+     - 24.47, 25.00 (0.754 W)
+     - 29.01, 25.11 (0.753 W)
+   * - Worst drop with straps every 200 um, VDD and VSS (mV)
+     - 25.26, 25.90
+     - 29.68, 25.99
+   * - Rise of the drop with straps every 200 um, VDD and VSS
+     - 3.2%, 3.6%
+     - 2.3%, 3.5%
+
+The scan inputs no longer miss hold on the views. The same timing session puts the worst of them at +0.099 ns at the fast corner (``scan_in[1]`` into ``gen_channel[3].u_channel.sample_q[31]``, through its sg13g2_buf_1 port buffer), and sign-off reads that path at +0.124 ns. The views' worst hold in the test modes, +0.085 ns, is on a weight register inside the block. The integration notes therefore no longer ask the chip for extra hold margin on the scan inputs.
+
+The VDD drop of a full feed rose by 4.5 mV at the default activity with the new placement, and the VSS drop by 0.1 mV. These absolute drops are not the block's figure, which sign-off gives at the workload's power (0.125% on VDD and 0.205% on VSS in the release run).
+
+Not checked on the released layout
+----------------------------------
+
+- The supply part solved the 200-um pitch alone. The 400-um and 800-um figures above, and the strap-pitch bad input, are those of the earlier layout, whose TopMetal1 stripes are the same.
+- None of the bad inputs above was given to the trial again on the released views.
+- The reset and scan inputs are bounded by a maximum delay and are not compared, as before (``rst_cfg_n``, ``rst_smp_n``, ``scan_in[7:0]``).
+- The views carry the flow's own parasitics. Their slacks stay below sign-off's at the slow corner in func (+0.226 against +0.472 ns of setup) and at the fast corner (+0.085 against +0.123 ns of hold).
+- The supplies are not connected in the placement and route part, the chip's TopMetal2 straps and TopVia2 cuts are not drawn, and the supply part runs at the default activity, as before.
