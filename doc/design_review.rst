@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan followed. Each finding below came with a failing case and was fixed in the plan and then in the specification. The last column names the test or run that shows the fix. Every bench run named here passes, and the whole sign-off passed on the routed layout (runs/signoff_2.rst).
+The architecture plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan followed. Each finding below came with a failing case and was fixed in the plan and then in the specification. The last column names the test or run that shows the fix. Every bench run named here passes, and the whole sign-off passed on the routed layout of release 1.0 (run record "Release 1.0").
 
 First review
 ------------
@@ -29,12 +29,12 @@ First review
      - The SRAM supply pins are Metal4 bars across its short side. Turned, they run parallel to Metal5, so Metal5 stripes cross none of them and several SRAMs got no strap
      - high
      - Vertical TopMetal1 straps over each SRAM's VDD!, VDDARRAY! and VSS! bars, with via stacks to Metal4. The core straps are aligned with those zones, because separate macro grids were left as islands when the core Metal5 straps were cut at each SRAM
-     - check_power_grid in the floorplan stage; sign-off ``macros``, ``grid`` and ``lvs`` passed (runs/signoff_2.rst)
+     - check_power_grid in the floorplan stage; sign-off ``macros``, ``grid`` and ``lvs`` passed (run record "Release 1.0")
    * - R4
      - Hold into the SRAM inputs. A_ADDR needs 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast one against a launch of about 0.35 ns
      - medium
      - Delay cells on every SRAM input, with room kept in each strip, and the early SRAM clock offset stated at both corners
-     - Hold at both corners on the SRAM pins: +0.122 ns fast and +0.347 ns slow on A_DIN, with 707 delay cells (runs/signoff_2.rst)
+     - Hold at both corners on the SRAM pins: +0.122 ns fast and +0.347 ns slow on A_DIN, with 707 delay cells (run record "Second full sign-off, and the RTL freeze"); in release 1.0 every hold endpoint, the SRAM pins included, has at least +0.123 ns fast and +0.348 ns slow (run record "Release 1.0")
    * - R5
      - An asynchronous reset within about 1 ns of a write edge changes the SRAM address, data or strobe inside its hold window and can leave mixed bits in an entry
      - medium
@@ -44,17 +44,17 @@ First review
      - The loop had one spare register, not two. Merging L7 into L6 in series takes about 6.1 ns, and splitting a stage after the model fixed its latencies breaks bit-exactness
      - medium
      - Seven registers, staging settled by a trial synthesis and placement of the canceller and update before the latencies were fixed, every latency a named constant in the model
-     - Trial of the loop at the slow corner (runs/loop_trial.rst); bench figure ``lms_loop_cycles`` reads 7
+     - Trial of the loop at the slow corner (run record "Loop trial at the slow corner"); bench figure ``lms_loop_cycles`` reads 7
    * - R7
      - Stage L5 did not fit: six 3:2 levels and a 30-bit add came to 6.64 ns against 6.25 ns
      - medium
      - L4 takes the first three compression levels, L5 the rest and the add
-     - Placed timing of the loop stages at the slow corner (runs/loop_trial.rst); signed-off setup slack +0.511 ns
+     - Placed timing of the loop stages at the slow corner (run record "Loop trial at the slow corner"); signed-off setup slack +0.511 ns
    * - R8
      - The 81-um strip beside each SRAM is open only at its south end, which had to carry about 140 wires, 70% of the usable tracks
      - medium
      - Load buses run on Metal5 over the SRAM row at the heights of their pins; a trial global route checks the openings before the slice map is fixed
-     - Trial global route at several field widths (runs/first_placement.rst): the openings overflowed at a field share of 0.75 and are clear at 0.85
+     - Trial global route at several field widths (run record "First placement at ten channels"): the openings overflowed at a field share of 0.75 and are clear at 0.85
 
 Second review
 -------------

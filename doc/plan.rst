@@ -83,7 +83,7 @@ Memories
 
 Each channel has one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um). A word holds the channel's four complex weights. The SRAM is read every cycle at the pointing index, and a load takes one of its cycles, during which the channel's weight register holds through its clock gate.
 
-At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clocks are taken early from the tree to give the read path margin. In the routed layout they lead the mean arrival at the registers by 0.80 to 0.86 ns at the slow corner and by 0.34 to 0.40 ns at the fast corner (clock tree stage of runs/first_route.rst).
+At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clocks are taken early from the tree to give the read path margin. In the routed layout they lead the mean arrival at the registers by 0.80 to 0.86 ns at the slow corner and by 0.34 to 0.40 ns at the fast corner (clock tree stage of the run record "First routed layout").
 
 A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
 

@@ -7,7 +7,7 @@ Routine sign-off runs keep ``[decks] extra_rules = false``, because the kit's ex
 
    signoff run signoff/xpic.toml --only drc -D layout=COPY --out OUT
 
-The first run took the layout of commit 7f4ef10 (runs/signoff_2.rst), to learn early whether the extra rules find anything. The second took the closed layout of the clean build (commit db0c6e6, runs/signoff_3.rst). That GDS equals the one of the release run record for record, apart from the creation dates in its library and structure headers, and the final DEF of both builds is byte for byte the same.
+The first run took the layout of commit 7f4ef10 (run record "Second full sign-off, and the RTL freeze"), to learn early whether the extra rules find anything. The second took the closed layout of the clean build (commit db0c6e6, run record "Clean-build sign-off"). That GDS equals the one of the release run record for record, apart from the creation dates in its library and structure headers, and the final DEF of both builds is byte for byte the same.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 First routed layout
 ===================
 
-The full flow ran with ``make views`` at four layout threads, from synthesis through the clock tree, routing, fill, the GDS and the views, on the design of commit 874a203 with the port buffers added afterwards (the placement change recorded in runs/signoff_1.rst). The whole chain takes about six minutes. Slacks are read by the flow with extracted parasitics, the capacitance 12% up at the slow corner and 12% down at the fast one, 5% derate and the specification's uncertainty.
+The full flow ran with ``make views`` at four layout threads, from synthesis through the clock tree, routing, fill, the GDS and the views, on the design of commit 874a203 with the port buffers added afterwards (the placement change recorded in the run record "First full sign-off"). The whole chain takes about six minutes. Slacks are read by the flow with extracted parasitics, the capacitance 12% up at the slow corner and 12% down at the fast one, 5% derate and the specification's uncertainty.
 
 .. image:: layout.png
    :width: 600

@@ -1,7 +1,7 @@
 Hold in every mode, and the ECO stage
 =====================================
 
-The layout of runs/signoff_2.rst passed hold in shift and capture at the fast corner by 4.5 ps. The flow had repaired hold against the functional constraints only, which hold ``scan_en`` and ``test_mode`` at 0 and give ``scan_in`` no hold check, so no stage had seen the scan input paths. They passed because the port buffers happened to add about a gate delay. The worst path ran from ``scan_in[2]`` through its port buffer (sg13g2_buf_1) into the scan input of the first flip-flop of its chain:
+The layout of the run record "Second full sign-off, and the RTL freeze" passed hold in shift and capture at the fast corner by 4.5 ps. The flow had repaired hold against the functional constraints only, which hold ``scan_en`` and ``test_mode`` at 0 and give ``scan_in`` no hold check, so no stage had seen the scan input paths. They passed because the port buffers happened to add about a gate delay. The worst path ran from ``scan_in[2]`` through its port buffer (sg13g2_buf_1) into the scan input of the first flip-flop of its chain:
 
 .. code-block:: text
 
@@ -26,7 +26,7 @@ The new ECO stage (flow/eco.tcl, ``make eco``) sits between routing and finish. 
 Results
 -------
 
-The layout was rebuilt from the floorplan with ``make finish`` at four layout threads, because the settings file changed. It was then judged by ``signoff run signoff/xpic.toml --only timing``, which passed all eight timing checks (slack, electrical, clocks, sdc, constrained, exceptions, corners and parasitics) in 910 s. The before column is ``signoff run signoff/xpic.toml --only slack`` on the layout of runs/signoff_2.rst. Slacks are in ns, and no endpoint missed in either run, so every TNS is 0.
+The layout was rebuilt from the floorplan with ``make finish`` at four layout threads, because the settings file changed. It was then judged by ``signoff run signoff/xpic.toml --only timing``, which passed all eight timing checks (slack, electrical, clocks, sdc, constrained, exceptions, corners and parasitics) in 910 s. The before column is ``signoff run signoff/xpic.toml --only slack`` on the layout of the run record "Second full sign-off, and the RTL freeze". Slacks are in ns, and no endpoint missed in either run, so every TNS is 0.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ The worst hold in shift is now ``scan_in[1]`` into ``gen_channel[3].u_channel.sa
 ECO stage on the earlier layout
 -------------------------------
 
-To exercise the repair path, the ECO stage also ran on the routed database of runs/signoff_2.rst, on which shift and capture missed the margin. It added 11 delay cells, resized the port buffers of ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` into delay cells, routed 29 nets again with no router marker, antenna or open, and took 90 s. No other cell moved, the slice check and the floorplan check passed on its final database, and its netlist was proven equal to the RTL. ``signoff run --only slack,electrical`` and ``--only placement,routing,antenna`` on it passed every check:
+To exercise the repair path, the ECO stage also ran on the routed database of the run record "Second full sign-off, and the RTL freeze", on which shift and capture missed the margin. It added 11 delay cells, resized the port buffers of ``scan_in[2]``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` into delay cells, routed 29 nets again with no router marker, antenna or open, and took 90 s. No other cell moved, the slice check and the floorplan check passed on its final database, and its netlist was proven equal to the RTL. ``signoff run --only slack,electrical`` and ``--only placement,routing,antenna`` on it passed every check:
 
 .. list-table::
    :header-rows: 1

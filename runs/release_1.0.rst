@@ -52,7 +52,7 @@ Release 1.0 is commit ff4061a. A fresh clone of it, with an empty build folder, 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS xpic: 31 passed; not applicable: frozen, rebuilt, levels
 
-The ``record`` check compared the run's figures with runs/signoff.csv, written by the clean-build sign-off of the same layout (runs/signoff_3.rst), and all 20 lay within 2%. The main figures equal that run's: setup slack +0.472 ns in func and +0.199 ns in shift and capture at the slow corner, hold slack +0.123 ns at the fast corner in every mode, 0.13% and 0.21% static IR drop, 244.0 mW on the workload.
+The ``record`` check compared the run's figures with runs/signoff.csv, written by the clean-build sign-off of the same layout (run record "Clean-build sign-off"), and all 20 lay within 2%. The main figures equal that run's: setup slack +0.472 ns in func and +0.199 ns in shift and capture at the slow corner, hold slack +0.123 ns at the fast corner in every mode, 0.13% and 0.21% static IR drop, 244.0 mW on the workload.
 
 Views
 -----
@@ -102,14 +102,14 @@ The trial passed every part on the released views:
    ABSTRACT TIMING PASS: slow corner, 1820 port arcs within 10 ps of the layout
    ABSTRACT TIMING PASS: fast corner, 1820 port arcs within 10 ps of the layout
 
-The worst difference between a Liberty arc and the layout's own timing was 4.1 ps at the slow corner and 1.3 ps at the fast corner. The shift and capture constraints read back at both corners. runs/abstract_trial.rst has the trial's figures.
+The worst difference between a Liberty arc and the layout's own timing was 4.1 ps at the slow corner and 1.3 ps at the fast corner. The shift and capture constraints read back at both corners. The run record "Abstract trial" has the trial's figures.
 
 Not checked
 -----------
 
-- The kit's extra DRC rules are left out of the release run. They ran separately on the same layout with 0 markers (runs/drc_extra_rules.rst). The density rules were not run.
+- The kit's extra DRC rules are left out of the release run. They ran separately on the same layout with 0 markers (run record "DRC with the kit's extra rules"). The density rules were not run.
 - The SRAMs are black boxes to DRC and LVS, and their timing comes from the kit's Liberty.
 - The ``rtl`` check rests 1,345 of 23,720 compare points on random simulation. The project's own equivalence proof of the routed netlist covers them.
-- Survivor 13 of the mutants stands, with the reason in runs/signoff_3.rst.
+- Survivor 13 of the mutants stands, with the reason in the run record "Clean-build sign-off".
 - The Liberty views do not time ``rst_smp_n``, ``rst_cfg_n`` and ``scan_in`` against a clock budget, because the block's constraints bound them by a maximum delay. The integration notes ask the chip to time them as asynchronous.
 - No chip-level timing or IR analysis with the chip's own grid was made. The abstract trial stands in for it with a die of its own.

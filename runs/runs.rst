@@ -14,7 +14,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - Overflow
      - DRC
      - Area (mm2)
-   * - Loop trial (runs/loop_trial.rst)
+   * - Loop trial (run record "Loop trial at the slow corner")
      - placement of the loop alone
      - 0.007
      - 0
@@ -22,7 +22,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - 0.467
-   * - First synthesis, CHANNELS 10 (runs/first_synthesis.rst)
+   * - First synthesis, CHANNELS 10 (run record "First synthesis and the channel count")
      - synthesis
      - -1.169 (ideal clock, no repair)
      - -446.7
@@ -30,7 +30,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - 1.192
-   * - First placement, field share 0.85 (runs/first_placement.rst)
+   * - First placement, field share 0.85 (run record "First placement at ten channels")
      - trial global route
      - -0.03 (ideal clocks)
      - -0.04
@@ -38,7 +38,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 55 tracks
      - not run
      - 1.361
-   * - First full sign-off (runs/signoff_1.rst)
+   * - First full sign-off (run record "First full sign-off")
      - sign-off, SIGNOFF FAIL
      - +0.456
      - 0
@@ -46,7 +46,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.436
-   * - Port buffers, routed (runs/first_route.rst, runs/signoff_2.rst)
+   * - Port buffers, routed (run record "First routed layout", run record "Second full sign-off, and the RTL freeze")
      - sign-off, SIGNOFF PASS
      - +0.511
      - 0
@@ -54,7 +54,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.447
-   * - Abstract trial on the signed-off layout (runs/abstract_trial.rst)
+   * - Abstract trial on the signed-off layout (run record "Abstract trial")
      - hand-off views and chip-level trial, FAIL on the two notch-face pins
      - +0.381 (views, flow parasitics)
      - 0
@@ -62,7 +62,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0 (trial global route)
      - 0 (trial detailed route)
      - 1.447
-   * - Planted faults (runs/faults.rst)
+   * - Planted faults (run record "Planted faults")
      - sign-off faults check, 7 of 7 caught
      - not run
      - not run
@@ -70,7 +70,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - not run
-   * - Hold in every mode, ECO stage (runs/hold_all_modes.rst)
+   * - Hold in every mode, ECO stage (run record "Hold in every mode, and the ECO stage")
      - timing, placement, routing and antenna checks passed
      - +0.629
      - 0
@@ -78,7 +78,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 router markers, deck not run
      - 1.447
-   * - Notch pins on the face, 35% of Metal2 held back (runs/notch_pins.rst)
+   * - Notch pins on the face, 35% of Metal2 held back (run record "Notch pins on the face")
      - views, abstract trial, DRC and LVS
      - +0.168 (shift, flow parasitics)
      - 0
@@ -86,7 +86,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 router markers, DRC and LVS pass
      - 1.440
-   * - Extra DRC rules on the layout of 7f4ef10 (runs/drc_extra_rules.rst)
+   * - Extra DRC rules on the layout of 7f4ef10 (run record "DRC with the kit's extra rules")
      - DRC alone, 862 rules
      - not run
      - not run
@@ -94,7 +94,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - 0
      - 1.447
-   * - Clean-build sign-off, db0c6e6 (runs/signoff_3.rst)
+   * - Clean-build sign-off, db0c6e6 (run record "Clean-build sign-off")
      - SIGNOFF PASS, recorded
      - +0.199 (shift and capture), +0.472 (func)
      - 0
@@ -102,7 +102,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.440
-   * - Extra DRC rules on the layout of db0c6e6 (runs/drc_extra_rules.rst)
+   * - Extra DRC rules on the layout of db0c6e6 (run record "DRC with the kit's extra rules")
      - DRC alone, 862 rules
      - not run
      - not run
@@ -110,7 +110,7 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - 0
      - 1.440
-   * - Release 1.0, ff4061a (runs/release_1.0.rst)
+   * - Release 1.0, ff4061a (run record "Release 1.0")
      - SIGNOFF PASS with the release bars, views, abstract trial PASS
      - +0.199 (shift and capture), +0.472 (func)
      - 0

@@ -1,7 +1,7 @@
 Second full sign-off, and the RTL freeze
 ========================================
 
-The layout of runs/first_route.rst (commit 7f4ef10, port buffers at every signal port) was judged by the whole sign-off command, ``signoff run signoff/xpic.toml -j 10 --record``, in the func, shift and capture modes at the slow, typical and fast corners. It took 33 minutes and gave SIGNOFF PASS, and its figures are recorded in runs/signoff.csv.
+The layout of the run record "First routed layout" (commit 7f4ef10, port buffers at every signal port) was judged by the whole sign-off command, ``signoff run signoff/xpic.toml -j 10 --record``, in the func, shift and capture modes at the slow, typical and fast corners. It took 33 minutes and gave SIGNOFF PASS, and its figures are recorded in runs/signoff.csv.
 
 .. code-block:: text
 

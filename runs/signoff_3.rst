@@ -41,7 +41,7 @@ A fresh clone of commit db0c6e6 (hold repaired in every mode, the ECO stage, the
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The ``goals`` check held the die area to the outline (3,897,616 um2, at most 3,900,000), the throughput to 100%, the output rate to 160 MS/s and the LMS loop to 7 cycles. The ``faults`` check planted the project's seven faults (runs/faults.rst) and saw each own check fail on its own. The ``record`` check only writes with ``--record``, so the comparison with runs/signoff.csv is made by the release run (runs/release_1.0.rst).
+The ``goals`` check held the die area to the outline (3,897,616 um2, at most 3,900,000), the throughput to 100%, the output rate to 160 MS/s and the LMS loop to 7 cycles. The ``faults`` check planted the project's seven faults (run record "Planted faults") and saw each own check fail on its own. The ``record`` check only writes with ``--record``, so the comparison with runs/signoff.csv is made by the release run (run record "Release 1.0").
 
 Against the signed-off layout of commit 7f4ef10
 -----------------------------------------------
@@ -50,7 +50,7 @@ Against the signed-off layout of commit 7f4ef10
    :header-rows: 1
 
    * - Figure
-     - 7f4ef10 (runs/signoff_2.rst)
+     - 7f4ef10 (run record "Second full sign-off, and the RTL freeze")
      - db0c6e6 (this run)
    * - Setup slack, func, slow corner
      - +0.511 ns
@@ -83,7 +83,7 @@ Against the signed-off layout of commit 7f4ef10
      - 29 of 30, 19 of 20
      - 29 of 30, 20 of 20
 
-The functional setup slack fell by 39 ps. The notch pins moved by 0.22 um, and the placement that followed is a new one (runs/notch_pins.rst); the clock tree stage's setup repair is unchanged by the hold repair of the test modes (runs/hold_all_modes.rst).
+The functional setup slack fell by 39 ps. The notch pins moved by 0.22 um, and the placement that followed is a new one (run record "Notch pins on the face"); the clock tree stage's setup repair is unchanged by the hold repair of the test modes (run record "Hold in every mode, and the ECO stage").
 
 Continuous integration
 ----------------------
@@ -113,7 +113,7 @@ Continuous integration
 Not checked
 -----------
 
-- The DRC of this run left out the kit's extra rules and the density rules. The extra rules ran separately on the same GDS (runs/drc_extra_rules.rst).
+- The DRC of this run left out the kit's extra rules and the density rules. The extra rules ran separately on the same GDS (run record "DRC with the kit's extra rules").
 - The ``rtl`` check rests 1,345 of its 23,720 compare points on 20,000 random cycles rather than a proof. The routed netlist is proven equal to the RTL by the project's own equivalence check.
 - The crossings check lists ``rst_smp_n`` in test mode with its reason and does not verify it.
 - Survivor 13 stands. A bench check of the weight clock gate would have to reach inside the design, which the sign-off bench rules forbid, and at the ports the mutant changes nothing, because the kit's SRAM model keeps A_DOUT during the write and the weight register takes the word it already holds.
