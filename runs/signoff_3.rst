@@ -109,6 +109,10 @@ Continuous integration
      - pass
      - 18 min 24 s
      - through the ECO stage, beside this sign-off run and a DRC run
+   * - c27ad48
+     - pass
+     - 12 min 49 s
+     - through the ECO stage, after release 1.0 with the refreshed integration notes
 
 Not checked
 -----------
