@@ -142,10 +142,11 @@ finish: eco
 
 # Hand-off views
 # flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:
-# the abstract and netlist, the resolved constraints of each mode, and the
-# Liberty and SPEF of each corner. A corner's Liberty is written with only that
-# corner loaded, because a session with several corners writes the slow
-# clock-to-output into the fast view.
+# the abstract and netlist, the resolved constraints of each mode, the Liberty
+# and SPEF of each corner, and the Liberty of the shift mode at each corner, which
+# serves capture as well. A corner's Liberty is written with only that corner
+# loaded, because a session with several corners writes the slow clock-to-output
+# into the fast view.
 export XPIC_VIEWS := $(VIEWS_DIR)
 VIEWS_INPUTS := $(STAMPS)/finish.digest flow/views.tcl flow/slice_map.tcl $(FLOW_SETTINGS)
 MODE_INPUTS := $(VIEWS_INPUTS) constraints/xpic_scan.sdc /opt/signoff/sdc.tcl
@@ -156,6 +157,8 @@ views: finish
 	$(call stage,views-capture,$(MODE_INPUTS) constraints/xpic_capture.sdc,XPIC_VIEW=capture $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_capture.sdc)
 	$(call stage,views-slow,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
 	$(call stage,views-fast,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
+	$(call stage,views-shift-slow,$(VIEWS_INPUTS) $(STAMPS)/views-shift.digest,XPIC_VIEW=shift_slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift_slow.lib)
+	$(call stage,views-shift-fast,$(VIEWS_INPUTS) $(STAMPS)/views-shift.digest,XPIC_VIEW=shift_fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	@ls -l $(VIEWS_DIR)
 

@@ -155,34 +155,73 @@ if {$view eq "abstract"} {
       [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
   }
 
-} elseif {$view in {slow fast}} {
+} elseif {[regexp {^(?:(shift|capture)_)?(slow|fast)$} $view -> mode corner]} {
   # read the corner's libraries alone
   # With both corners loaded, the fast model would take the slow clock-to-output.
-  foreach lib [set ${view}_libs] {
+  if {$mode eq ""} {
+    set mode func
+    set model_name xpic_$corner
+  } else {
+    set model_name xpic_${mode}_$corner
+  }
+  foreach lib [set ${corner}_libs] {
     read_liberty $lib
   }
   read_db $layout_dir/final.odb
 
-  # read the functional constraints without the input drivers
+  # read the mode's constraints without the input drivers
   # A driving cell on the clock port would be counted into every arc of the model.
-  set sdc_in [open $views_dir/xpic_func.sdc]
+  # In the test modes scan_en and test_mode lose their case analysis as well,
+  # because a constant gets no arc in the model and the chip must time both pins,
+  # scan_en above all, which changes between shift and capture. They keep the input
+  # delays of the test constraints against both clocks. XPIC_CONTROLS=held keeps
+  # the case analysis, for the comparison of the modes' own timing.
+  set time_controls [expr {$mode ne "func" && !([info exists ::env(XPIC_CONTROLS)] && $::env(XPIC_CONTROLS) eq "held")}]
+  set model_dir $views_dir
+  if {[info exists ::env(XPIC_MODEL_DIR)] && $::env(XPIC_MODEL_DIR) ne ""} {
+    set model_dir $::env(XPIC_MODEL_DIR)
+    file mkdir $model_dir
+  }
+  set sdc_in [open $views_dir/xpic_$mode.sdc]
   set views_sdc $layout_dir/views_$view.sdc
+  if {$mode ne "func" && !$time_controls} {
+    set views_sdc $layout_dir/views_${view}_held.sdc
+  }
   set sdc_out [open $views_sdc w]
   while {[gets $sdc_in line] >= 0} {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
-      puts $sdc_out $line
+    if {[string match "set_driving_cell *" [string trim $line]]} {
+      continue
+    }
+    if {$time_controls && [regexp {^set_case_analysis \S+ \[get_ports \{(scan_en|test_mode)\}\]} $line]} {
+      continue
+    }
+    puts $sdc_out $line
+  }
+
+  # cut the controls' paths from one clock's input delay to the other's registers
+  # The test constraints time each control against both clocks, so every path
+  # from it also starts at the other clock. That copy is no crossing, and the
+  # crossing bound of one sample period would otherwise apply to it.
+  if {$time_controls} {
+    foreach {launch capture} {clk_smp clk_cfg clk_cfg clk_smp} {
+      puts $sdc_out "set_false_path -from \[get_clocks {$launch}\] -through \[get_ports {scan_en test_mode}\] -to \[get_clocks {$capture}\]"
     }
   }
   close $sdc_in
   close $sdc_out
   read_sdc $views_sdc
-  read_spef $layout_dir/final_$view.spef
+  read_spef $layout_dir/final_$corner.spef
 
-  # write the timing model and the parasitics
-  write_timing_model -library_name xpic_$view -cell_name xpic $views_dir/xpic_$view.lib
-  file copy -force $layout_dir/final_$view.spef $views_dir/xpic_$view.spef
-  puts [format "views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $view \
-    [worst_slack -max] [worst_slack -min]]
+  # write the timing model, and the parasitics with the functional one
+  write_timing_model -library_name $model_name -cell_name xpic $model_dir/$model_name.lib
+  if {$mode eq "func"} {
+    file copy -force $layout_dir/final_$corner.spef $views_dir/xpic_$corner.spef
+    puts [format "views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+      [worst_slack -max] [worst_slack -min]]
+  } else {
+    puts [format "views: %s mode, %s corner, controls %s, setup WNS %.3f ns, hold WNS %.3f ns" $mode $corner \
+      [expr {$time_controls ? "timed" : "held"}] [worst_slack -max] [worst_slack -min]]
+  }
 
 } else {
   error "views: unknown view '$view'"
