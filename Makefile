@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
+.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -161,6 +161,30 @@ views: finish
 	$(call stage,views-shift-fast,$(VIEWS_INPUTS) $(STAMPS)/views-shift.digest,XPIC_VIEW=shift_fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	@ls -l $(VIEWS_DIR)
+
+# Test modes against each other
+# Each test mode's model is written with its own case analysis, scan_en and
+# test_mode held, into MODES_DIR. Capture needs a view of its own only where its
+# arcs differ from those of shift. The shift view, which times both controls,
+# must hold every arc of the shift mode's own model and be nowhere more optimistic.
+MODES_DIR := $(BUILD)/views_modes
+views-compare: views
+	@mkdir -p $(MODES_DIR); \
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in shift capture; do \
+	    echo "views-compare: $$mode model at the $$corner corner, controls held"; \
+	    XPIC_VIEW=$${mode}_$$corner XPIC_CONTROLS=held XPIC_MODEL_DIR=$(MODES_DIR) \
+	      $(LAYOUT) flow/views.tcl > $(MODES_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^views:' $(MODES_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	  echo "views-compare: capture against shift, $$corner corner"; \
+	  $(PYTHON) scripts/compare_liberty.py $(MODES_DIR)/xpic_shift_$$corner.lib $(MODES_DIR)/xpic_capture_$$corner.lib || status=1; \
+	  echo "views-compare: shift view against the shift mode, $$corner corner"; \
+	  $(PYTHON) scripts/compare_liberty.py --bound $(MODES_DIR)/xpic_shift_$$corner.lib $(VIEWS_DIR)/xpic_shift_$$corner.lib || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views-compare: FAIL (logs in $(MODES_DIR))"; exit 1; fi; \
+	echo "views-compare: PASS"
 
 # Abstract trial
 # The abstract and the Liberty views are read as the chip reads them. The first
