@@ -190,13 +190,15 @@ views-compare: views
 # The abstract and the Liberty views are read as the chip reads them. The first
 # script places the block in a die of its own, probes the notch and routes to
 # every pin. The second feeds the block's supply stripes only where the chip's
-# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares one
-# corner's model with the final layout's timing in the functional mode, and
-# reads the test modes' constraints back, a session a corner and mode.
-# TRIAL_LEF or TRIAL_LIB replaces a view, and TRIAL_CORNERS the corners, for a
+# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares
+# every port arc of the view that serves a mode with the final layout's timing in
+# that mode, a session a corner and mode, and reads the test modes' constraints
+# back as they are handed over, in a session of their own. TRIAL_LEF or TRIAL_LIB
+# replaces a view, and TRIAL_CORNERS and TRIAL_MODES the corners and modes, for a
 # trial of a bad input.
 TRIAL_DIR := $(BUILD)/abstract_trial
 TRIAL_CORNERS ?= slow fast
+TRIAL_MODES ?= func shift capture
 TRIAL_STRAP_PITCH ?= 200
 TRIAL_LEF ?=
 TRIAL_LIB ?=
@@ -210,11 +212,16 @@ abstract-trial: views
 	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) $(LAYOUT) scripts/abstract_supply.tcl > $(TRIAL_DIR)/supply.log 2>&1 || status=1; \
 	grep -E '^(abstract_supply|ABSTRACT)' $(TRIAL_DIR)/supply.log; \
 	for corner in $(TRIAL_CORNERS); do \
-	  for mode in func shift capture; do \
+	  for mode in $(TRIAL_MODES); do \
 	    echo "abstract-trial: $$corner corner, $$mode mode"; \
 	    XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode TRIAL_LIB=$(TRIAL_LIB) \
 	      $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$${corner}_$$mode.log; \
+	    if [ $$mode != func ]; then \
+	      XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode XPIC_READ_BACK=1 \
+	        $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/read_back_$${corner}_$$mode.log 2>&1 || status=1; \
+	      grep -E '(WNS|^ABSTRACT)' $(TRIAL_DIR)/read_back_$${corner}_$$mode.log; \
+	    fi; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \

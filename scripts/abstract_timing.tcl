@@ -7,13 +7,24 @@ set_thread_count $threads
 set corner $::env(XPIC_CORNER)
 set views_dir $::env(XPIC_VIEWS)
 set trial_dir $::env(XPIC_TRIAL)
+set mode func
+if {[info exists ::env(XPIC_MODE)] && $::env(XPIC_MODE) ne ""} {
+  set mode $::env(XPIC_MODE)
+}
+
+# take the view that serves the mode
+# Capture is timed with the shift view. The two test modes differ only in scan_en,
+# which that view times as an input.
 set model $views_dir/xpic_$corner.lib
+if {$mode ne "func"} {
+  set model $views_dir/xpic_shift_$corner.lib
+}
 if {[info exists ::env(TRIAL_LIB)] && $::env(TRIAL_LIB) ne ""} {
   set model $::env(TRIAL_LIB)
 }
 file mkdir $trial_dir
 set tolerance 0.010
-puts "abstract_timing: $corner corner, model $model"
+puts "abstract_timing: $mode mode, $corner corner, model $model"
 
 set failures 0
 proc fail {message} {
@@ -119,11 +130,7 @@ link_design xpic
 read_spef $views_dir/xpic_$corner.spef
 
 # read a test mode's constraints back as they are handed over
-set mode func
-if {[info exists ::env(XPIC_MODE)] && $::env(XPIC_MODE) ne ""} {
-  set mode $::env(XPIC_MODE)
-}
-if {$mode ne "func"} {
+if {$mode ne "func" && [info exists ::env(XPIC_READ_BACK)] && $::env(XPIC_READ_BACK) eq "1"} {
   read_sdc $views_dir/xpic_$mode.sdc
   puts [format "abstract_timing: %s mode, %s corner, setup WNS %.3f ns, hold WNS %.3f ns, %d clocks" $mode $corner \
     [worst_slack -max] [worst_slack -min] [llength [all_clocks]]]
@@ -131,18 +138,30 @@ if {$mode ne "func"} {
   exit 0
 }
 
-# read the functional constraints without the input drivers, as the model does
-set sdc_in [open $views_dir/xpic_func.sdc]
+# read the mode's constraints as the model was written from them
+# The input drivers are left out. In the test modes scan_en and test_mode are
+# timed as inputs instead of held, each against both clocks, and the copy of
+# their paths from one clock's input delay to the other clock's registers is cut.
+set sdc_in [open $views_dir/xpic_$mode.sdc]
 set sdc [read $sdc_in]
 close $sdc_in
-set sdc_out [open $trial_dir/func_$corner.sdc w]
+set sdc_out [open $trial_dir/${mode}_$corner.sdc w]
 foreach line [split $sdc \n] {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $sdc_out $line
+  if {[string match "set_driving_cell *" $line]} {
+    continue
+  }
+  if {$mode ne "func" && [regexp {^set_case_analysis \S+ \[get_ports \{(scan_en|test_mode)\}\]} $line]} {
+    continue
+  }
+  puts $sdc_out $line
+}
+if {$mode ne "func"} {
+  foreach {launch capture} {clk_smp clk_cfg clk_cfg clk_smp} {
+    puts $sdc_out "set_false_path -from \[get_clocks {$launch}\] -through \[get_ports {scan_en test_mode}\] -to \[get_clocks {$capture}\]"
   }
 }
 close $sdc_out
-read_sdc $trial_dir/func_$corner.sdc
+read_sdc $trial_dir/${mode}_$corner.sdc
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 
 # take the derates of the constraints
@@ -159,45 +178,68 @@ puts "abstract_timing: delay arcs derated by [dict get $derate early] early and 
 # work out each arc of the model from the timed paths
 # An input's setup is its data delay less the capture clock's delay plus the
 # register's setup time, its hold the clock delay plus the hold time less the
-# data delay. An output's delay is its arrival from the launching clock edge.
+# data delay. An output's delay is its arrival from the launching clock edge at
+# a register, and a path from an input port to an output port gives its delay
+# from port to port. Paths bounded by a maximum delay stand for no arc and are
+# passed over, and so are an input's paths to an output's delay check, which the
+# model gives as delays of their own. An input's search keeps 16 paths a group,
+# so that its paths to the eight scan outputs, which can have the least slack,
+# leave room for the worst register paths.
 proc port_figure {port type side transition related} {
   set ns 1e9
   set from_port [expr {$type in {setup_rising hold_rising}}]
   set delay [expr {$type eq "hold_rising" || $side eq "early" ? "min" : "max"}]
   set edge [expr {$transition in {rise_constraint cell_rise} ? "rise" : "fall"}]
   if {$from_port} {
-    set path_ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 4]
+    set path_ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $related] \
+      -path_delay $delay -group_path_count 16]
+  } elseif {$type eq "combinational"} {
+    set path_ends [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $port] \
+      -path_delay $delay -group_path_count 4]
   } else {
-    set path_ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 4]
+    set path_ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay \
+      -group_path_count 8 -endpoint_path_count 8 -unique_paths_to_endpoint]
   }
   set figure ""
+  set bounded 0
   foreach path_end $path_ends {
-    if {$from_port} {
-      set clock [$path_end target_clk]
-    } else {
-      set clock [$path_end source_clk]
-    }
-    if {$clock eq "NULL" || [get_name $clock] ne $related} {
-      continue
-    }
-    if {[$path_end is_path_delay]} {
-      return bounded
-    }
     set points [$path_end points]
     set start [get_property [lindex $points 0] arrival]
     set data [expr {[$path_end data_arrival_time] * $ns - $start}]
-    set clock_delay [expr {[$path_end target_clk_delay] * $ns}]
-    set margin [expr {[$path_end margin] * $ns}]
-    if {$type eq "setup_rising"} {
-      set value [expr {$data - $clock_delay + $margin}]
-    } elseif {$type eq "hold_rising"} {
-      set value [expr {$clock_delay + $margin - $data}]
+    if {$type eq "combinational"} {
+      set value $data
+    } elseif {$from_port} {
+      if {[$path_end is_output_delay]} {
+        continue
+      }
+      if {[$path_end is_path_delay]} {
+        set bounded 1
+        continue
+      }
+      set clock_delay [expr {[$path_end target_clk_delay] * $ns}]
+      set margin [expr {[$path_end margin] * $ns}]
+      if {$type eq "setup_rising"} {
+        set value [expr {$data - $clock_delay + $margin}]
+      } else {
+        set value [expr {$clock_delay + $margin - $data}]
+      }
     } else {
+      set clock [$path_end source_clk]
+      if {$clock eq "NULL" || [get_name $clock] ne $related || [[$path_end startpoint] is_top_level_port]} {
+        continue
+      }
+      if {[$path_end is_path_delay]} {
+        set bounded 1
+        continue
+      }
       set value [expr {[$path_end data_arrival_time] * $ns}]
     }
     if {$figure eq "" || ($side eq "early" ? $value < $figure : $value > $figure)} {
       set figure $value
     }
+  }
+  if {$figure eq "" && $bounded} {
+    return bounded
   }
   return $figure
 }
@@ -209,22 +251,23 @@ set worst_arc ""
 set missing {}
 set bounded {}
 set summary {}
+set group_difference {}
 dict for {port groups} $tables {
   if {$port in $clock_names} {
     continue
   }
   foreach group $groups {
     lassign $group related type side transition table_template numbers
-    if {$type ni {setup_rising hold_rising rising_edge}} {
+    if {$type ni {setup_rising hold_rising rising_edge combinational}} {
       continue
     }
     set load [expr {$port_load + ([dict exists $pin_capacitance $port] ? [dict get $pin_capacitance $port] : 0.0)}]
     set expected [lookup $table_template $numbers $load]
-    if {$type eq "rising_edge"} {
+    if {$type in {rising_edge combinational}} {
       set expected [expr {$expected * [dict get $derate $side]}]
     }
     set measured [port_figure $port $type $side $transition $related]
-    set arc "$port $type $side $transition to $related"
+    set arc "$port $type $side $transition [expr {$type eq "combinational" ? "from" : "to"}] $related"
     if {$measured eq ""} {
       lappend missing $arc
       continue
@@ -243,9 +286,13 @@ dict for {port groups} $tables {
       fail [format "%s: model %.4f ns, layout %.4f ns" $arc $expected $measured]
     }
     regsub {\[\d+\]$} $port {} bus
-    set key [expr {$type eq "rising_edge" ? "$bus clock-to-output $side" : "$bus $type"}]
+    set key [dict get {setup_rising setup hold_rising hold rising_edge clock-to-output combinational delay} $type]
+    set key [expr {$type in {setup_rising hold_rising} ? "$bus $key to $related" : "$bus $key $side from $related"}]
     if {![dict exists $summary $key] || ($side eq "early" ? $expected < [dict get $summary $key] : $expected > [dict get $summary $key])} {
       dict set summary $key $expected
+    }
+    if {![dict exists $group_difference $key] || abs($difference) > abs([dict get $group_difference $key])} {
+      dict set group_difference $key $difference
     }
   }
 }
@@ -256,16 +303,40 @@ if {!$compared} {
 if {[llength $missing]} {
   fail "[llength $missing] arcs of the model have no path in the layout, first: [lindex $missing 0]"
 }
-# The reset and scan inputs are bounded by a maximum delay without clock latency,
-# which the model writes as a setup arc against the clock.
+# find the ports that the layout times and the model leaves without an arc
+# A port held constant by the mode, such as scan_en in the functional mode, has
+# no path and needs no arc.
+set uncovered {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_names || [dict exists $tables $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set path_ends [find_timing_paths -from $port -path_delay min_max -group_path_count 1]
+  } else {
+    set path_ends [find_timing_paths -to $port -path_delay min_max -group_path_count 1]
+  }
+  if {[llength $path_ends]} {
+    lappend uncovered $name
+  }
+}
+if {[llength $uncovered]} {
+  fail "[llength $uncovered] ports have timed paths in the layout and no arc in the model: [lrange $uncovered 0 9]"
+}
+
+# The reset inputs, and in the functional mode the scan inputs, are bounded by a
+# maximum delay without clock latency, which the model writes as a setup arc
+# against the clock.
 if {[llength $bounded]} {
   puts "abstract_timing: not compared, bounded by a maximum delay in the constraints: [lsort -unique $bounded]"
 }
 
-# list the worst arc of each port group, the shortest for early delays
-puts "abstract_timing: worst model figure of each port group, $corner corner (ns)"
+# list the worst arc of each port group, the shortest for early delays, and the
+# group's largest difference between layout and model
+puts "abstract_timing: worst model figure of each port group (ns), largest difference of the layout (ps), $corner corner"
 foreach key [lsort [dict keys $summary]] {
-  puts [format "abstract_timing:   %-36s %8.3f" $key [dict get $summary $key]]
+  puts [format "abstract_timing:   %-44s %8.3f %+7.1f" $key [dict get $summary $key] [expr {1000 * [dict get $group_difference $key]}]]
 }
 
 # measure the clock insertion delay at the registers and the SRAMs
@@ -327,7 +398,7 @@ foreach clock $clock_names {
 }
 
 if {$failures} {
-  puts "ABSTRACT TIMING FAIL: $corner corner, $failures disagreements between the model and the layout"
+  puts "ABSTRACT TIMING FAIL: $mode mode, $corner corner, $failures disagreements between the model and the layout"
   exit 1
 }
-puts "ABSTRACT TIMING PASS: $corner corner, $compared port arcs within [format %.0f [expr {$tolerance * 1000}]] ps of the layout"
+puts "ABSTRACT TIMING PASS: $mode mode, $corner corner, $compared port arcs within [format %.0f [expr {$tolerance * 1000}]] ps of the layout"
