@@ -3,12 +3,12 @@ Integration notes
 
 The block is handed to chip integration as one hard macro, ``xpic``, in its notched outline. It sits between the converter bank and the demodulator, and the notch at its southwest corner holds the chip's sampling clock synthesizer. This page tells you how to place it, feed it, clock it, reset it and test it. Port behaviour is in the Interface and behaviour page.
 
-Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off).
+Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off). The timing views of the test modes were written later from the same layout (Test-mode views).
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/xpic/views/`` from a clean checkout, and ``make abstract-trial`` then reads them back as a chip would.
+``make views`` builds the hand-off views into ``build/xpic/views/`` from a clean checkout, and ``make abstract-trial`` then reads them back as a chip would. ``make views-compare`` compares the test modes' own timing models, which decides the views of the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,8 @@ Views
      - Abstract: the notched outline as an OVERLAP polygon, the pins, and obstructions on Metal1 to Metal5 and TopMetal1 within the outline
    * - ``xpic_slow.lib``, ``xpic_fast.lib``
      - Timing models at 1.08 V 125 C and 1.32 V -40 C in the functional mode, each written with only its corner loaded
+   * - ``xpic_shift_slow.lib``, ``xpic_shift_fast.lib``
+     - Timing models of the same corners in the scan test modes, shift and capture, each written with only its corner loaded
    * - ``xpic.v``
      - Final netlist without fill cells
    * - ``xpic_slow.spef``, ``xpic_fast.spef``
@@ -28,7 +30,31 @@ Views
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``
      - The block's constraints of each mode, resolved on the routed block, for timing the netlist with its SPEF
 
-The constraint files stand alone. Their port delays count from the block register whose clock arrival is nearest the mean at both corners, named with ``-reference_pin``, so they need the block's netlist. At the chip you time the block through its Liberty views and your own constraints.
+The constraint files stand alone. Their port delays count from the block register whose clock arrival is nearest the mean at both corners, named with ``-reference_pin``, so they need the block's netlist. At the chip you time the block through its Liberty views and your own constraints, with the view of each chip mode and corner below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip mode
+     - ``clk_smp``, ``clk_cfg``
+     - ``scan_en``, ``test_mode``
+     - Slow corner
+     - Fast corner
+   * - func
+     - 6.25 ns, 20 ns
+     - 0, 0
+     - ``xpic_slow.lib``
+     - ``xpic_fast.lib``
+   * - shift
+     - 40 ns, 40 ns
+     - 1, 1
+     - ``xpic_shift_slow.lib``
+     - ``xpic_shift_fast.lib``
+   * - capture
+     - 40 ns, 40 ns
+     - 0, 1
+     - ``xpic_shift_slow.lib``
+     - ``xpic_shift_fast.lib``
 
 Outline and keep-outs
 ---------------------
@@ -228,7 +254,7 @@ The budgets of the specification count from the mean clock arrival at the block'
      - its chain's clock
      - 25% of the 40-ns period
 
-The views' setup and hold arcs already carry the block's 5% derate, and its clock-to-output and clock tree delays do not, so derate the block's delay arcs as you derate your own cells. An output pin's capacitance in the views is the block's wire to that pin, and your timer adds it to the load. The arcs of the reset and scan inputs stand for the crossing bound above rather than for a synchronous budget, so time those inputs as asynchronous. The abstract trial of Release 1.0 matched 1,820 arcs of each view with the layout's own timing, within 4.1 ps at the slow corner and 1.3 ps at the fast corner.
+The views' setup and hold arcs already carry the block's 5% derate, and its clock-to-output and clock tree delays do not, so derate the block's delay arcs as you derate your own cells. An output pin's capacitance in the views is the block's wire to that pin, and your timer adds it to the load. The arcs of the reset inputs, and in the functional views those of the scan inputs, stand for the crossing bound above rather than for a synchronous budget, so time those inputs as asynchronous. The abstract trial of Release 1.0 matched 1,820 arcs of each functional view with the layout's own timing, within 4.1 ps at the slow corner and 1.3 ps at the fast corner. The test-mode views are described under Scan.
 
 The worst arc of each group, from the views of Release 1.0, is below (ns). Setup and hold count from the clock pin, at zero slew.
 
@@ -356,6 +382,71 @@ A full load therefore takes 979 shift cycles, 39.2 us at 25 MHz. In test mode th
 4. To leave test mode, assert both resets, lower ``scan_en`` and ``test_mode``, and release the resets as at power-up.
 
 In the functional mode hold ``test_mode`` and ``scan_en`` low, and ``scan_out`` stays low.
+
+Test-mode timing
+~~~~~~~~~~~~~~~~
+
+Time the scan path at the chip with ``xpic_shift_slow.lib`` and ``xpic_shift_fast.lib`` in both shift and capture. These views are written from the shift constraints, but ``scan_en`` and ``test_mode`` are timed as inputs instead of being held by case analysis. A pin held constant gets no arc in a timing model, and you must time both pins, ``scan_en`` above all, because it changes between shift and capture. Each of them has setup and hold arcs against both clocks. ``test_mode`` also has a delay arc to every ``scan_out``, through the gate that holds ``scan_out`` low in the functional mode. In your own constraints you may still hold ``test_mode`` high in shift and capture.
+
+The same views serve capture, because capture's port arcs are those of shift. Written with each mode's own case analysis, the two models agree on all 1,907 tables within 0.17 ps at the slow corner and 0.06 ps at the fast corner (Test-mode views). With both controls timed, the constraints of the two modes are the same. Timing the controls makes the views slightly pessimistic and never optimistic against shift with its controls held. Where ``test_mode`` meets ``scan_out`` at its gate, the timer merges the slews of the two inputs, so the early clock-to-output of ``scan_out`` is up to 14.9 ps shorter and the late one up to 6.2 ps longer at the slow corner (3.4 and 1.9 ps at the fast corner).
+
+The worst arcs of the test-mode views are below (ns), each against the clock pin at zero slew, as for the functional views. Chain 7 and its ports run on ``clk_cfg``, the other chains on ``clk_smp``. The abstract trial matched 1,932 arcs of each view with the layout's own timing in shift and in capture, within 4.1 ps at the slow corner and 1.3 ps at the fast corner, and within 1.2 ps on the scan ports and the controls (Test-mode views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Clock
+     - Slow
+     - Fast
+     - Run
+   * - ``scan_in[6:0]`` setup, hold
+     - ``clk_smp``
+     - -0.434, 1.190
+     - -0.202, 0.514
+     - Test-mode views
+   * - ``scan_in[7]`` setup, hold
+     - ``clk_cfg``
+     - 0.356, -0.079
+     - 0.083, 0.022
+     - Test-mode views
+   * - ``scan_out[6:0]`` clock-to-output
+     - ``clk_smp``
+     - 2.360 to 3.599
+     - 0.958 to 1.376
+     - Test-mode views
+   * - ``scan_out[7]`` clock-to-output
+     - ``clk_cfg``
+     - 2.349 to 2.830
+     - 0.877 to 1.061
+     - Test-mode views
+   * - ``scan_en`` setup, hold
+     - ``clk_smp``
+     - 7.858, 0.888
+     - 2.850, 0.367
+     - Test-mode views
+   * - ``scan_en`` setup, hold
+     - ``clk_cfg``
+     - 8.476, -2.865
+     - 3.100, -1.030
+     - Test-mode views
+   * - ``test_mode`` setup, hold
+     - ``clk_smp``
+     - 5.952, -1.312
+     - 2.045, -0.371
+     - Test-mode views
+   * - ``test_mode`` setup, hold
+     - ``clk_cfg``
+     - 3.313, -1.763
+     - 1.131, -0.597
+     - Test-mode views
+   * - ``test_mode`` to ``scan_out``
+     - none
+     - 0.684 to 1.444
+     - 0.253 to 0.527
+     - Test-mode views
+
+Clock-to-output and delays run from the shortest early figure to the longest late one at 20 fF plus the pin's own capacitance, with the 5% derate applied, as in the functional table. ``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree, hence its long setup. With the 10-ns input budget of the test constraints it still leaves 21.5 ns of the 40-ns period at the slow corner.
 
 Hold is repaired in shift and capture as in the functional mode. The scan inputs meet hold when they change at the block's mean clock arrival or later, which is the minimum input delay of 0 in the test modes' constraints, so no hold margin beyond that is asked of the chip.
 

@@ -60,7 +60,7 @@ It checks that the tools are installed, runs the model's tests, regenerates the 
     make views
     make abstract-trial
 
-`make views` builds into `build/xpic/views/` the GDS, the LEF abstract in the notched outline, Liberty at the slow and fast corners (one session a corner), the netlist, SPEF at both corners, and resolved SDC for func, shift and capture. `make abstract-trial` reads the abstract and the Liberty views as the chip would, in a die of its own: it places the block, probes the notch, routes to every pin, feeds the supply only where TopMetal2 straps would cross, and compares every port arc of the views with the layout's own timing. The register map is in the Interface and behaviour page and its model in model/xpic_model.py. The Integration notes tell the chip team how to place, feed, clock, reset and test the block.
+`make views` builds into `build/xpic/views/` the GDS, the LEF abstract in the notched outline, Liberty at the slow and fast corners for the functional mode and for the scan test modes (one session a corner and mode), the netlist, SPEF at both corners, and resolved SDC for func, shift and capture. `make abstract-trial` reads the abstract and the Liberty views as the chip would, in a die of its own: it places the block, probes the notch, routes to every pin, feeds the supply only where TopMetal2 straps would cross, and compares every port arc of the views with the layout's own timing in each mode. The register map is in the Interface and behaviour page and its model in model/xpic_model.py. The Integration notes tell the chip team how to place, feed, clock, reset and test the block.
 
 ## Layout of the repository
 
