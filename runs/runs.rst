@@ -118,3 +118,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.440
+   * - Test-mode views on the layout of Release 1.0 (run record "Test-mode views")
+     - shift-mode Liberty at both corners, views comparison PASS, abstract trial PASS in every mode
+     - +0.168 (shift and capture, flow parasitics)
+     - 0
+     - +0.085 (shift and capture, flow parasitics)
+     - not run
+     - not run
+     - 1.440 (layout of Release 1.0, unchanged)
+   * - Bad inputs of the test-mode views (run record "Test-mode views")
+     - abstract trial and views comparison, 5 of 5 failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
