@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
+.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
 
 all: finish
@@ -142,10 +142,11 @@ finish: eco
 
 # Hand-off views
 # flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:
-# the abstract and netlist, the resolved constraints of each mode, and the
-# Liberty and SPEF of each corner. A corner's Liberty is written with only that
-# corner loaded, because a session with several corners writes the slow
-# clock-to-output into the fast view.
+# the abstract and netlist, the resolved constraints of each mode, the Liberty
+# and SPEF of each corner, and the Liberty of the shift mode at each corner, which
+# serves capture as well. A corner's Liberty is written with only that corner
+# loaded, because a session with several corners writes the slow clock-to-output
+# into the fast view.
 export XPIC_VIEWS := $(VIEWS_DIR)
 VIEWS_INPUTS := $(STAMPS)/finish.digest flow/views.tcl flow/slice_map.tcl $(FLOW_SETTINGS)
 MODE_INPUTS := $(VIEWS_INPUTS) constraints/xpic_scan.sdc /opt/signoff/sdc.tcl
@@ -156,20 +157,48 @@ views: finish
 	$(call stage,views-capture,$(MODE_INPUTS) constraints/xpic_capture.sdc,XPIC_VIEW=capture $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_capture.sdc)
 	$(call stage,views-slow,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_slow.lib)
 	$(call stage,views-fast,$(VIEWS_INPUTS) $(STAMPS)/views-func.digest,XPIC_VIEW=fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_fast.lib)
+	$(call stage,views-shift-slow,$(VIEWS_INPUTS) $(STAMPS)/views-shift.digest,XPIC_VIEW=shift_slow $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift_slow.lib)
+	$(call stage,views-shift-fast,$(VIEWS_INPUTS) $(STAMPS)/views-shift.digest,XPIC_VIEW=shift_fast $(LAYOUT) flow/views.tcl,$(VIEWS_DIR)/xpic_shift_fast.lib)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic.gds
 	@ls -l $(VIEWS_DIR)
+
+# Test modes against each other
+# Each test mode's model is written with its own case analysis, scan_en and
+# test_mode held, into MODES_DIR. Capture needs a view of its own only where its
+# arcs differ from those of shift. The shift view, which times both controls,
+# must hold every arc of the shift mode's own model and be nowhere more optimistic.
+MODES_DIR := $(BUILD)/views_modes
+views-compare: views
+	@mkdir -p $(MODES_DIR); \
+	status=0; \
+	for corner in slow fast; do \
+	  for mode in shift capture; do \
+	    echo "views-compare: $$mode model at the $$corner corner, controls held"; \
+	    XPIC_VIEW=$${mode}_$$corner XPIC_CONTROLS=held XPIC_MODEL_DIR=$(MODES_DIR) \
+	      $(LAYOUT) flow/views.tcl > $(MODES_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^views:' $(MODES_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	  echo "views-compare: capture against shift, $$corner corner"; \
+	  $(PYTHON) scripts/compare_liberty.py $(MODES_DIR)/xpic_shift_$$corner.lib $(MODES_DIR)/xpic_capture_$$corner.lib || status=1; \
+	  echo "views-compare: shift view against the shift mode, $$corner corner"; \
+	  $(PYTHON) scripts/compare_liberty.py --bound $(MODES_DIR)/xpic_shift_$$corner.lib $(VIEWS_DIR)/xpic_shift_$$corner.lib || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views-compare: FAIL (logs in $(MODES_DIR))"; exit 1; fi; \
+	echo "views-compare: PASS"
 
 # Abstract trial
 # The abstract and the Liberty views are read as the chip reads them. The first
 # script places the block in a die of its own, probes the notch and routes to
 # every pin. The second feeds the block's supply stripes only where the chip's
-# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares one
-# corner's model with the final layout's timing in the functional mode, and
-# reads the test modes' constraints back, a session a corner and mode.
-# TRIAL_LEF or TRIAL_LIB replaces a view, and TRIAL_CORNERS the corners, for a
+# TopMetal2 straps cross them, every TRIAL_STRAP_PITCH um. The third compares
+# every port arc of the view that serves a mode with the final layout's timing in
+# that mode, a session a corner and mode, and reads the test modes' constraints
+# back as they are handed over, in a session of their own. TRIAL_LEF or TRIAL_LIB
+# replaces a view, and TRIAL_CORNERS and TRIAL_MODES the corners and modes, for a
 # trial of a bad input.
 TRIAL_DIR := $(BUILD)/abstract_trial
 TRIAL_CORNERS ?= slow fast
+TRIAL_MODES ?= func shift capture
 TRIAL_STRAP_PITCH ?= 200
 TRIAL_LEF ?=
 TRIAL_LIB ?=
@@ -183,11 +212,16 @@ abstract-trial: views
 	XPIC_TRIAL=$(TRIAL_DIR) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) $(LAYOUT) scripts/abstract_supply.tcl > $(TRIAL_DIR)/supply.log 2>&1 || status=1; \
 	grep -E '^(abstract_supply|ABSTRACT)' $(TRIAL_DIR)/supply.log; \
 	for corner in $(TRIAL_CORNERS); do \
-	  for mode in func shift capture; do \
+	  for mode in $(TRIAL_MODES); do \
 	    echo "abstract-trial: $$corner corner, $$mode mode"; \
 	    XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode TRIAL_LIB=$(TRIAL_LIB) \
 	      $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/timing_$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(abstract_timing|ABSTRACT)' $(TRIAL_DIR)/timing_$${corner}_$$mode.log; \
+	    if [ $$mode != func ]; then \
+	      XPIC_TRIAL=$(TRIAL_DIR) XPIC_CORNER=$$corner XPIC_MODE=$$mode XPIC_READ_BACK=1 \
+	        $(LAYOUT) scripts/abstract_timing.tcl > $(TRIAL_DIR)/read_back_$${corner}_$$mode.log 2>&1 || status=1; \
+	      grep -E '(WNS|^ABSTRACT)' $(TRIAL_DIR)/read_back_$${corner}_$$mode.log; \
+	    fi; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
