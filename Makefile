@@ -124,7 +124,7 @@ floorplan: synth
 	$(call stage,floorplan,$(STAMPS)/synth.digest $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FLOORPLAN_SCRIPTS)),$(FLOORPLAN_DB))
 
 place: floorplan
-	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
+	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl flow/spares.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place.digest $(CTS_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(CTS_SCRIPTS)),$(CTS_DB))

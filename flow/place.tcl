@@ -237,6 +237,9 @@ dict for {chain entry} $chains {
 }
 close $chain_list
 
+# add the spare cells, after the chains so that no spare flop joins one
+source [file join [file dirname [info script]] spares.tcl]
+
 # put a buffer at every signal port but the clocks, so that no port meets logic
 # or a flip-flop directly; the chip then sees one known cell at each pin
 set port_master [[ord::get_db] findMaster $port_buffer]

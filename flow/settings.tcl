@@ -118,6 +118,38 @@ set tree_stages {
 set slice_pitch 20.0
 set slice_tolerance 1.0
 
+# spare cells
+# Each region is a name, a pattern on the register name, its number of clusters
+# and the clock domains of its spare flops. A capture in the pattern goes into the
+# name, so each channel gets its own regions. A region with no cluster of its own
+# is only measured against the others.
+set spare_regions {
+  column%s_band  {^gen_channel\[(\d+)\]\.u_channel\.(?!weight_q)}                 1 clk_smp
+  column%s_strip {^gen_channel\[(\d+)\]\.(?:u_channel\.weight_q|u_weight_ram\.)}  2 clk_smp
+  tree           {^u_tree\.}                                                      1 clk_smp
+  canceller      {^u_canceller\.}                                                 3 clk_smp
+  lms            {^u_lms\.}                                                       4 clk_smp
+  regs           {^u_regs\.u_handshake\.|^u_reset_cfg\.}                          1 {clk_smp clk_cfg}
+  east           {^u_output\.}                                                    1 clk_smp
+  west           {^gen_channel\[\d+\]\.u_channel\.sample_q}                       0 {}
+  register_map   {^u_regs\.(?!u_handshake)}                                       0 {}
+}
+set spare_gates {
+  inv   sg13g2_inv_2   4
+  nand2 sg13g2_nand2_1 6
+  nor2  sg13g2_nor2_1  6
+  a21oi sg13g2_a21oi_1 2
+  a22oi sg13g2_a22oi_1 2
+  xor2  sg13g2_xor2_1  2
+  mux2  sg13g2_mux2_1  2
+  buf   sg13g2_buf_4   2
+}
+set spare_flop sg13g2_dfrbpq_1
+set spare_flops_per_domain 2
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_cluster_width 30.0
+
 # timing corners from the clock tree on
 # Hold is repaired and reported at both corners, so the later stages read the
 # fast corner beside the slow one.
