@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
+	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing ci clean
 
 all: finish
 
@@ -224,7 +224,7 @@ own-checks: views
 	$(MAKE) --no-print-directory route-check tm2-spacing xstate equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-floorplan check-slices CHECK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
@@ -288,6 +288,10 @@ check-floorplan: place
 check-slices: place
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl
 
+# Spare cells as planned: present, tied, open, and kept through every repair
+check-spares: place
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_spares.tcl
+
 # Routed figures against signoff/pending
 # Router markers, unrouted nets, antennas and negative slack in any mode fail
 # unless an open item lists them. The ECO stage writes the figures of the layout
@@ -314,7 +318,7 @@ CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
 CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
-	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices early
+	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 

@@ -410,13 +410,20 @@ proc loads_behind {net} {
   }
   return $loads
 }
+# Spare flops are plain flops with their output open, added after stitching.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL"} {
     dict set scan_flops [$inst getName] 0
   } elseif {[$master isSequential] && ![$master isBlock] && [$master findMTerm SCE] eq "NULL"} {
-    fail "[$inst getName] ([$master getName]) is not a scan flop"
+    set output [$inst findITerm Q]
+    if {[string match spare_* [$inst getName]] && $output ne "NULL" && [$output getNet] eq "NULL"} {
+      incr spare_flops
+    } else {
+      fail "[$inst getName] ([$master getName]) is not a scan flop"
+    }
   }
 }
 set scan_inputs [llength [get_ports -quiet {scan_in[*]}]]
@@ -443,6 +450,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {$next eq ""} {
       break
+    }
+    if {[string match spare_* [$next getName]]} {
+      fail "chain $chain holds the spare [$next getName]"
     }
     if {[dict get $scan_flops [$next getName]]} {
       fail "chain $chain loops at [$next getName]"
@@ -474,6 +484,7 @@ dict for {name stitched} $scan_flops {
 if {$loose > 0} {
   fail "$loose scan flops on no chain"
 }
+puts "check_floorplan: $spare_flops spare flops, plain and open"
 
 # scan enable reaches every scan flop and clock gate through buffers only
 set enable_loads 0

@@ -123,3 +123,10 @@ build = "make --no-print-directory -f tests/faults/faults.mk gate-changed"
 command = "make --no-print-directory equiv-final"
 says = "cfg_rdata[10]"
 needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/synth/stages/*.v", "build/xpic/layout/final.gds", "build/xpic/layout/final.v"]
+
+[[fault]]
+name = "spare_taken"
+build = "make --no-print-directory -f tests/faults/faults.mk spare-taken"
+command = "make --no-print-directory check-spares 'CHECK_DB=$(FINAL_DB)'"
+says = "spare_tree_nand2_1/A is on"
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def"]

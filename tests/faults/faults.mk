@@ -4,7 +4,8 @@
 # main Makefile's variables, so that the own check that reads it must fail.
 include Makefile
 
-.PHONY: slice-register-moved scan-flops-swapped tm2-pair-close pin-on-wrong-edge net-unrouted gate-changed
+.PHONY: slice-register-moved scan-flops-swapped tm2-pair-close pin-on-wrong-edge net-unrouted gate-changed \
+	spare-taken
 
 # move a slice register one slice east
 slice-register-moved:
@@ -29,3 +30,7 @@ net-unrouted:
 # turn one gate of the proven netlist into another
 gate-changed:
 	$(PYTHON) tests/faults/change_gate.py $(EQUIV_NETLIST)
+
+# wire one spare gate into a functional net, as a repair that reused it would
+spare-taken:
+	FAULT_DB=$(FINAL_DB) $(LAYOUT) tests/faults/take_spare.tcl
