@@ -181,6 +181,123 @@ The layout is built in stages, each a script in flow/ that starts from the datab
 
 The ECO stage works on the routed database with the parasitics extracted from it. Where a mode misses the ECO stage's hold margin (0.02 ns) at either corner, or misses setup, slew or capacitance, the stage repairs hold first and the rest after it. It places the new and resized cells with every other cell locked, routes the touched nets again and extracts once more. A routed layout that meets every margin passes through unchanged, and the log says so. Finish takes the ECO stage's database, and CI holds the ECO stage's figures, the worst slack over the three modes, to the open items. You can run the stage alone with ``make eco``.
 
+Spare cells
+-----------
+
+From release 1.1 the layout holds spare gates and flip-flops, so that a small logic fix can be made in the metal layers alone. They are added in the placement stage by flow/spares.tcl, after the first global placement and the scan stitching and before legalization, in clusters near the registers of each region of logic. The synthesized netlist does not contain them.
+
+Each cluster holds the cells below. The flip-flops are plain sg13g2_dfrbpq_1, clocked from the clock port of their domain, so that the tree builder balances them with the other registers. Every other input is tied low through an sg13g2_tielo of the same cluster, at most eight inputs to a tie cell (the Liberty fanout limit), which holds the flip-flops in reset. Outputs are left open. The gates and tie cells carry dont_touch, so that no repair removes or resizes them. The flip-flops do not, because the tree builder must reconnect their clock pins and stops on a dont_touch register. Because the spares are added after stitching and are not scan flip-flops, they never join a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 20
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Area per cluster (um2)
+   * - Inverter
+     - sg13g2_inv_2
+     - 4
+     - 29.0
+   * - NAND
+     - sg13g2_nand2_1
+     - 6
+     - 43.5
+   * - NOR
+     - sg13g2_nor2_1
+     - 6
+     - 43.5
+   * - AND-OR-invert
+     - sg13g2_a21oi_1, sg13g2_a22oi_1
+     - 2 each
+     - 39.9
+   * - XOR
+     - sg13g2_xor2_1
+     - 2
+     - 29.0
+   * - 2-to-1 mux
+     - sg13g2_mux2_1
+     - 2
+     - 36.3
+   * - Buffer
+     - sg13g2_buf_4
+     - 2
+     - 29.0
+   * - Reset flip-flop
+     - sg13g2_dfrbpq_1 on clk_smp (and on clk_cfg in the register block)
+     - 2 (2 more)
+     - 98.0 (98.0 more)
+   * - Tie cell
+     - sg13g2_tielo
+     - 8
+     - 58.1
+
+A cluster is therefore 406.4 um2, and the register block's 504.4 um2. The flip-flops are the largest share, because a fix in a pipelined datapath most often needs a register, and a register is the cell that a metal change cannot make from gates.
+
+Where a spare stands sets what it can fix. A spare 250 um from the logic adds up to 500 um of wire to the path it enters, about 90 fF with the platform's wire estimate. An X1 NAND drives that in about 0.45 ns at the slow corner and a buf_4 in about 0.27 ns, against the functional setup slack of +0.47 ns at release 1.0. The clusters are placed so that 95% of the registers of each region lie within about 250 um (Manhattan distance) of one. Each region is found by a pattern on the register names. Its registers are sorted along their longer spread, split into groups of equal count, and a cluster is put at each group's median. The table gives the figures of the placement of release 1.1 (run record "Spare cells"), whose first global placement equals that of release 1.0, with x of the columns counted from each column's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 8 26 16
+
+   * - Region
+     - Registers
+     - Clusters
+     - Cluster centres (um)
+     - 95% within (um)
+   * - Channel column, band
+     - Input, product and contribution slices of the channel
+     - 1 each
+     - (68, 834)
+     - 221
+   * - Channel column, strip
+     - Weight register and SRAM wrapper of the channel
+     - 2 each
+     - (48, 1242), (48, 1629 to 1635)
+     - 185 to 210
+   * - Beam-sum tree
+     - ``u_tree``
+     - 1
+     - (1826, 834)
+     - 205
+   * - Canceller
+     - ``u_canceller``
+     - 3
+     - (1197, 194), (1528, 295), (1845, 353)
+     - 338
+   * - LMS update
+     - ``u_lms``
+     - 4
+     - (1910, 195), (1675, 467), (1966, 965), (1947, 1384)
+     - 301
+   * - Register block
+     - Handshake and configuration reset synchronizer, under the north edge
+     - 1, with the clk_cfg flip-flops
+     - (1817, 1635)
+     - 204
+   * - East port registers
+     - ``u_output``
+     - 1
+     - (1953, 786)
+     - 91
+   * - West port registers
+     - Input slices of every channel
+     - none of their own
+     - served by the band clusters
+     - 251
+   * - Register map
+     - ``u_regs`` outside the handshake
+     - none of their own
+     - served by the strip, LMS and register block clusters
+     - 232
+
+The canceller and the LMS update spread over the south band and up the east edge, so their farthest registers lie about 300 to 340 um from a cluster. A fix there should drive the longer wire from the cluster's buf_4.
+
+Ten channels give 10 band and 20 strip clusters, and with the other regions 40 in all: 1,442 cells of 16,355 um2. That is 1.14% of the 1.440 mm2 of cells (SRAMs aside) of release 1.0, within the usual 1 to 2%. The spares add about 0.5 points to the utilization over the notched core.
+
+To use a spare, clear its dont_touch, move its inputs from the tie net to the nets of the fix and connect its output, then route the changed nets again incrementally with every cell held. ``make spare-trial`` does this for three spares on a scratch copy of the final database (run record "Spare reach trial"). ``make check-spares`` holds a database to this plan: every spare present with its cell, inputs on tie cells of its own cluster, outputs open, dont_touch kept, and each flip-flop clocked from its own domain.
+
 Budgets
 -------
 
