@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing ci clean
+	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing spare-trial ci clean
 
 all: finish
 
@@ -192,6 +192,23 @@ abstract-trial: views
 	done; \
 	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
 	echo "abstract-trial: PASS"
+
+# Spare reach trial
+# On a scratch copy of the final database, three spares are wired one at a time
+# into nearby nets, with every cell held, and routed incrementally. The layout of
+# the release is not changed. SPARE_TRIAL_SPARES names other spares, in the order
+# column, tree, register block, for a trial of a bad input.
+SPARE_TRIAL_DIR := $(BUILD)/spare_trial
+SPARE_TRIAL_SPARES ?=
+spare-trial: finish
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	@echo "spare-trial: three spares on a copy of $(FINAL_DB)"
+	@XPIC_TRIAL=$(SPARE_TRIAL_DIR) TRIAL_DB=$(FINAL_DB) TRIAL_SPARES="$(SPARE_TRIAL_SPARES)" \
+	  $(LAYOUT) scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/trial.log 2>&1; \
+	status=$$?; \
+	grep -E '^(spare_trial|SPARE)' $(SPARE_TRIAL_DIR)/trial.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'SPARE TRIAL PASS' $(SPARE_TRIAL_DIR)/trial.log; then \
+	  echo "spare-trial: FAIL (log in $(SPARE_TRIAL_DIR))"; exit 1; fi
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
