@@ -118,3 +118,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.440
+   * - Spare cells, e05fab5 (run record "Spare cells")
+     - final layout, own checks, and sign-off's placement, structure, equiv, slack and lvs
+     - +0.201 (shift and capture), +0.520 (func)
+     - 0
+     - +0.116
+     - 0
+     - 0 router markers, deck not run
+     - 1.469
+   * - Spare reach trial, 4641bf6 (run record "Spare reach trial")
+     - three spares wired and routed incrementally on a scratch copy, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router markers
+     - 1.469
