@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices tm2-spacing ci clean
+	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing spare-trial ci clean
 
 all: finish
 
@@ -124,7 +124,7 @@ floorplan: synth
 	$(call stage,floorplan,$(STAMPS)/synth.digest $(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FLOORPLAN_SCRIPTS)),$(FLOORPLAN_DB))
 
 place: floorplan
-	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
+	$(call stage,place,$(STAMPS)/floorplan.digest $(PLACE_SCRIPTS) flow/slice_map.tcl flow/spares.tcl $(FLOW_SETTINGS),$(call layout,$(PLACE_SCRIPTS)),$(PLACE_DEF))
 
 cts: place
 	$(call stage,cts,$(STAMPS)/place.digest $(CTS_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(CTS_SCRIPTS)),$(CTS_DB))
@@ -227,6 +227,23 @@ abstract-trial: views
 	if [ $$status -ne 0 ]; then echo "abstract-trial: FAIL (logs in $(TRIAL_DIR))"; exit 1; fi; \
 	echo "abstract-trial: PASS"
 
+# Spare reach trial
+# On a scratch copy of the final database, three spares are wired one at a time
+# into nearby nets, with every cell held, and routed incrementally. The layout of
+# the release is not changed. SPARE_TRIAL_SPARES names other spares, in the order
+# column, tree, register block, for a trial of a bad input.
+SPARE_TRIAL_DIR := $(BUILD)/spare_trial
+SPARE_TRIAL_SPARES ?=
+spare-trial: finish
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	@echo "spare-trial: three spares on a copy of $(FINAL_DB)"
+	@XPIC_TRIAL=$(SPARE_TRIAL_DIR) TRIAL_DB=$(FINAL_DB) TRIAL_SPARES="$(SPARE_TRIAL_SPARES)" \
+	  $(LAYOUT) scripts/spare_trial.tcl > $(SPARE_TRIAL_DIR)/trial.log 2>&1; \
+	status=$$?; \
+	grep -E '^(spare_trial|SPARE)' $(SPARE_TRIAL_DIR)/trial.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'SPARE TRIAL PASS' $(SPARE_TRIAL_DIR)/trial.log; then \
+	  echo "spare-trial: FAIL (log in $(SPARE_TRIAL_DIR))"; exit 1; fi
+
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_DIR)/final.png openroad -no_splash -exit flow/picture.tcl
@@ -258,7 +275,7 @@ own-checks: views
 	$(MAKE) --no-print-directory route-check tm2-spacing xstate equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-floorplan check-slices CHECK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
@@ -322,6 +339,10 @@ check-floorplan: place
 check-slices: place
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl
 
+# Spare cells as planned: present, tied, open, and kept through every repair
+check-spares: place
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_spares.tcl
+
 # Routed figures against signoff/pending
 # Router markers, unrouted nets, antennas and negative slack in any mode fail
 # unless an open item lists them. The ECO stage writes the figures of the layout
@@ -348,7 +369,7 @@ CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
 CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
-	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices early
+	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 
