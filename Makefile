@@ -71,8 +71,8 @@ define stage
 	fi
 endef
 
-.PHONY: all picture equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing spare-trial ci clean
+.PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free spare-trial ci clean
 
 all: finish
 
@@ -137,8 +137,24 @@ route: cts
 eco: route
 	$(call stage,eco,$(STAMPS)/route.digest $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(ECO_SCRIPTS)),$(ECO_DB))
 
+# Fill runs the kit's own fill procedures on the merged GDS, then a second pass
+# of its own where the kit's fixed grid left room, and lists the metal fill for
+# the timing check below.
 finish: eco
-	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)),$(FINAL_GDS))
+	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL),$(FINAL_GDS))
+
+FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd output=$(FINAL_GDS) -rd work=$(LAYOUT_DIR)
+
+# Timing with the fill counted
+# The fill is drawn into a copy of the final database as wires of a grounded
+# net and extracted, and the functional mode is timed with and without it,
+# setup at the slow corner and hold at the fast one, a session a corner.
+FILL_TIMING_DIR := $(BUILD)/fill_timing
+fill-timing: finish
+	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=extract $(LAYOUT) scripts/fill_timing.tcl
+	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=slow $(LAYOUT) scripts/fill_timing.tcl
+	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=fast $(LAYOUT) scripts/fill_timing.tcl
+	cat $(FILL_TIMING_DIR)/slow.txt $(FILL_TIMING_DIR)/fast.txt
 
 # Hand-off views
 # flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:
@@ -244,6 +260,12 @@ spare-trial: finish
 	if [ $$status -ne 0 ] || ! grep -qx 'SPARE TRIAL PASS' $(SPARE_TRIAL_DIR)/trial.log; then \
 	  echo "spare-trial: FAIL (log in $(SPARE_TRIAL_DIR))"; exit 1; fi
 
+# Slack of each port budget in the functional mode, a session a corner
+PORT_SDC ?=
+port-slack: finish
+	XPIC_CORNER=slow XPIC_PORT_SDC=$(PORT_SDC) $(LAYOUT) scripts/port_slack.tcl | grep '^port_slack'
+	XPIC_CORNER=fast XPIC_PORT_SDC=$(PORT_SDC) $(LAYOUT) scripts/port_slack.tcl | grep '^port_slack'
+
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_DIR)/final.png openroad -no_splash -exit flow/picture.tcl
@@ -272,7 +294,7 @@ equiv-final: $(EQUIV_STAGE)
 	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
 
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing xstate equiv-final
+	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free port-slack fill-timing xstate equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
@@ -353,6 +375,12 @@ route-check: eco
 # TopMetal2 wide-line spacing in the final layout
 tm2-spacing: finish
 	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_GDS)
+
+# TopMetal2 left empty for the chip
+# It stands in for the kit's global TopMetal2 density rule, which the chip's own
+# straps and fill meet over the block.
+tm2-free: finish
+	$(PYTHON) scripts/check_tm2_free.py $(FINAL_GDS)
 
 # Continuous integration
 # CI takes the layout as far as CI_LAYOUT_STAGE and checks the database, DEF and

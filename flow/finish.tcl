@@ -62,7 +62,7 @@ puts -nonewline $technology_file $technology
 close $technology_file
 set ::env(GDS_ALLOW_EMPTY) $sram_empty_cells
 exec klayout -zz -rd design_name=xpic -rd in_def=$layout_dir/final.def \
-  -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$layout_dir/final.gds \
+  -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$layout_dir/9_merged.gds \
   -rd tech_file=$layout_dir/xpic.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "finish: done"

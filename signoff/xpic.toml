@@ -69,8 +69,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # The kit's extra rules run on one core and are left out at a release of this size too
+# The block is delivered filled, so the kit's density rules run on it.
 [decks]
 extra_rules = false
+density = true
 
 # Planted faults, one for each own check
 # Each damages a built file of the copy, named through the Makefile's variables,
@@ -130,3 +132,10 @@ build = "make --no-print-directory -f tests/faults/faults.mk spare-taken"
 command = "make --no-print-directory check-spares 'CHECK_DB=$(FINAL_DB)'"
 says = "spare_tree_nand2_1/A is on"
 needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def"]
+
+[[fault]]
+name = "tm2_shape_added"
+build = "make --no-print-directory -f tests/faults/faults.mk tm2-pair-close"
+command = "make --no-print-directory tm2-free"
+says = "FAIL TopMetal2 holds shapes"
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.gds"]
