@@ -27,7 +27,8 @@ if {$step eq "extract"} {
   # draw the fill as wires of one grounded net
   # The extractor counts coupling to a supply net's wires as capacitance to
   # ground, which is the larger of the two loads that floating fill can put on
-  # a wire.
+  # a wire. The shapes are drawn as stripes, the shape type of the supply grid
+  # that the extractor already reads.
   set fill_net [odb::dbNet_create $block FILL]
   $fill_net setSpecial
   $fill_net setSigType GROUND
@@ -39,7 +40,7 @@ if {$step eq "extract"} {
     if {![info exists layers($name)]} {
       set layers($name) [$tech findLayer $name]
     }
-    odb::dbSBox_create $fill_wire $layers($name) $x0 $y0 $x1 $y1 FIXED
+    odb::dbSBox_create $fill_wire $layers($name) $x0 $y0 $x1 $y1 STRIPE
     incr count
   }
   close $listing
