@@ -149,11 +149,13 @@ FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd outpu
 # The fill is drawn into a copy of the final database as wires of a grounded
 # net and extracted, and the functional mode is timed with and without it,
 # setup at the slow corner and hold at the fast one, a session a corner.
+# FILL_SDC replaces the functional constraints, for a trial of a bad input.
 FILL_TIMING_DIR := $(BUILD)/fill_timing
+FILL_SDC ?=
 fill-timing: finish
 	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=extract $(LAYOUT) scripts/fill_timing.tcl
-	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=slow $(LAYOUT) scripts/fill_timing.tcl
-	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=fast $(LAYOUT) scripts/fill_timing.tcl
+	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=slow XPIC_FILL_SDC=$(FILL_SDC) $(LAYOUT) scripts/fill_timing.tcl
+	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=fast XPIC_FILL_SDC=$(FILL_SDC) $(LAYOUT) scripts/fill_timing.tcl
 	cat $(FILL_TIMING_DIR)/slow.txt $(FILL_TIMING_DIR)/fast.txt
 
 # Hand-off views
@@ -263,8 +265,13 @@ spare-trial: finish
 # Slack of each port budget in the functional mode, a session a corner
 PORT_SDC ?=
 port-slack: finish
-	XPIC_CORNER=slow XPIC_PORT_SDC=$(PORT_SDC) $(LAYOUT) scripts/port_slack.tcl | grep '^port_slack'
-	XPIC_CORNER=fast XPIC_PORT_SDC=$(PORT_SDC) $(LAYOUT) scripts/port_slack.tcl | grep '^port_slack'
+	@for corner in slow fast; do \
+	  XPIC_CORNER=$$corner XPIC_PORT_SDC=$(PORT_SDC) $(LAYOUT) scripts/port_slack.tcl > $(BUILD)/port_slack_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep '^port_slack' $(BUILD)/port_slack_$$corner.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'port_slack: PASS' $(BUILD)/port_slack_$$corner.log; then \
+	    echo "port-slack: FAIL at the $$corner corner"; exit 1; fi; \
+	done
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish

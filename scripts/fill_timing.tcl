@@ -83,7 +83,11 @@ if {$step eq "extract"} {
     define_scene $parasitics -mode func -liberty [set ${corner}_libs] -spef $parasitics
   }
   set ::clock_tree_built 1
-  read_sdc -mode func $repo/constraints/xpic_func.sdc
+  if {[info exists ::env(XPIC_FILL_SDC)] && $::env(XPIC_FILL_SDC) ne ""} {
+    read_sdc -mode func $::env(XPIC_FILL_SDC)
+  } else {
+    read_sdc -mode func $repo/constraints/xpic_func.sdc
+  }
   set_propagated_clock [all_clocks]
 
   # compare the worst slack and the worst endpoints
