@@ -298,6 +298,19 @@ Ten channels give 10 band and 20 strip clusters, and with the other regions 40 i
 
 To use a spare, clear its dont_touch, move its inputs from the tie net to the nets of the fix and connect its output, then route the changed nets again incrementally with every cell held. ``make spare-trial`` does this for three spares on a scratch copy of the final database (run record "Spare reach trial"). ``make check-spares`` holds a database to this plan: every spare present with its cell, inputs on tie cells of its own cluster, outputs open, dont_touch kept, and each flip-flop clocked from its own domain.
 
+Metal fill
+----------
+
+From release 1.1 the block is delivered filled, so that the density of every window inside its outline is settled by the block itself and its timing can be measured with the fill in place. The finish stage fills the merged GDS in two passes, and the fill shapes are drawn in the top cell on the kit's fill datatype (22).
+
+The first pass runs the kit's own fill procedures from the installed kit (``filler.py`` with its Metal, TopMetal, and Activ and GatPoly macros). They fill only inside a seal ring, so a frame on the seal ring layer, 1.5 um inside the notched outline, stands in for one during the run and is removed afterwards. The kit's no-fill layers are set so that TopMetal2 stays empty for the chip and the SRAMs receive no fill below Metal5. No device shape may lie over a cell, so the front-end fill runs on a copy in which every cell is replaced by a no-fill box 1.1 um larger than the cell, the kit's largest front-end fill spacing. Activ and GatPoly fill therefore lands only in the core margin and in the gaps between the SRAMs.
+
+The kit's squares stand on one fixed grid, and on this block they leave Metal1 to Metal5 under the kit's global density minimum of 35% (the run record "Metal fill and density" has the figures). The second pass, in flow/fill.py, takes the space that is still open, 0.42 um from every drawn shape and every kit square (MFil.c and MFil.b), cuts it with a grid of slots so that no piece is wider than the kit's maximum of 5 um, and keeps the pieces that are at least 1 um wide (MFil.a1). The slots are 0.42 um wide on a 5 um grid on Metal1 to Metal4, and 0.6 um wide on a 4 um grid on Metal5, where the open space is largest and full use would pass the global maximum of 60%.
+
+The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty. The kit's global TopMetal2 minimum (TM2.c) can only be met by the chip's own straps and fill over the block, so it stays open in signoff/pending, and ``make tm2-free`` checks in its place that the block holds no TopMetal2 shape.
+
+Fill adds capacitance to every wire that it passes. ``make fill-timing`` draws the fill into a copy of the final database as the wires of one grounded net, extracts it, and times the functional mode with and without it, setup at the slow corner and hold at the fast one. Grounded fill is the heavier of the two loads that floating fill can put on a wire.
+
 Budgets
 -------
 
