@@ -80,7 +80,31 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
      - Free for the chip's supply straps and signals
      - Free for the chip
 
-The rows of the block are filled with the kit's fill cells, but the layout has no metal fill, and the kit's density rules were not run on it (DRC with the kit's extra rules). Metal density over the block is therefore left to you. Include the block's area when you run metal fill on the merged chip layout, and check density there.
+From release 1.1 the block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. TopMetal2 holds no shape of the block, neither drawn nor fill. Fill it over the block with your own straps and fill, since the kit's global TopMetal2 density minimum of 25% can only be met by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn density
+     - Density with fill
+   * - Metal1
+     - 30.0%
+     - 46.0%
+   * - Metal2
+     - 16.2%
+     - 36.9%
+   * - Metal3
+     - 19.0%
+     - 42.1%
+   * - Metal4
+     - 21.7%
+     - 44.1%
+   * - Metal5
+     - 11.6%
+     - 46.0%
+
+The densities are over the notched outline, as the finish stage of release 1.1 measured them (run record "Metal fill and density"). The block's timing views and SPEF come from the extraction without fill, which is the extraction that sign-off reads. With the fill extracted as grounded wires, the wire capacitance of all nets rose by 10.2%, the worst functional setup slack at the slow corner fell by 0.179 ns, to +0.146 ns on the flow's extraction (a channel 9 product register, whose data path grew by 0.16 ns), and the next endpoints lost 0.03 to 0.08 ns. The worst hold slack at the fast corner rose by 0.013 ns. Allow for these differences when you time the block at the chip with views of the unfilled block.
 
 Pins
 ----
