@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free spare-trial ci clean
+	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows spare-trial ci clean
 
 all: finish
 
@@ -301,7 +301,7 @@ equiv-final: $(EQUIV_STAGE)
 	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
 
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free port-slack fill-timing xstate equiv-final
+	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
@@ -388,6 +388,12 @@ tm2-spacing: finish
 # straps and fill meet over the block.
 tm2-free: finish
 	$(PYTHON) scripts/check_tm2_free.py $(FINAL_GDS)
+
+# Density of the windows over the notch
+# It stands in for the kit's local density rules where their windows reach into
+# the notch, which the rules count as empty area of the block.
+notch-windows: finish
+	$(PYTHON) scripts/check_notch_windows.py $(FINAL_GDS)
 
 # Continuous integration
 # CI takes the layout as far as CI_LAYOUT_STAGE and checks the database, DEF and

@@ -139,3 +139,10 @@ build = "make --no-print-directory -f tests/faults/faults.mk tm2-pair-close"
 command = "make --no-print-directory tm2-free"
 says = "FAIL TopMetal2 holds shapes"
 needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.gds"]
+
+[[fault]]
+name = "metal2_fill_stripped"
+build = "make --no-print-directory -f tests/faults/faults.mk metal2-fill-stripped"
+command = "make --no-print-directory notch-windows"
+says = "FAIL Metal2"
+needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.gds"]

@@ -4,7 +4,7 @@
 # main Makefile's variables, so that the own check that reads it must fail.
 include Makefile
 
-.PHONY: slice-register-moved scan-flops-swapped tm2-pair-close pin-on-wrong-edge net-unrouted gate-changed \
+.PHONY: slice-register-moved scan-flops-swapped tm2-pair-close metal2-fill-stripped pin-on-wrong-edge net-unrouted gate-changed \
 	spare-taken
 
 # move a slice register one slice east
@@ -18,6 +18,10 @@ scan-flops-swapped:
 # draw two TopMetal2 lines too close together
 tm2-pair-close:
 	$(PYTHON) tests/faults/add_tm2_pair.py $(FINAL_GDS)
+
+# take the Metal2 fill out of the final GDS
+metal2-fill-stripped:
+	$(PYTHON) tests/faults/strip_metal2_fill.py $(FINAL_GDS)
 
 # put a demodulator pin on the south edge
 pin-on-wrong-edge:
