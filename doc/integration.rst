@@ -80,7 +80,7 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
      - Free for the chip's supply straps and signals
      - Free for the chip
 
-From release 1.1 the block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. TopMetal2 holds no shape of the block, neither drawn nor fill. Fill it over the block with your own straps and fill, since the kit's global TopMetal2 density minimum of 25% can only be met by the chip.
+From release 1.1 the block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. TopMetal2 holds no shape of the block, neither drawn nor fill. Fill it over the block with your own straps and fill, since the kit's global TopMetal2 density minimum of 25% can only be met by the chip. The kit's 800 um density windows that reach into the notch are judged at the chip, where the notch holds your clock synthesizer. Over the block's part alone they hold 35.1 to 38.5% Activ and 31.2 to 37.5% Metal2, and at least 25% of every metal layer.
 
 .. list-table::
    :header-rows: 1

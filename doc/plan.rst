@@ -307,7 +307,7 @@ The first pass runs the kit's own fill procedures from the installed kit (``fill
 
 The kit's squares stand on one fixed grid, and on this block they leave Metal1 to Metal5 under the kit's global density minimum of 35% (the run record "Metal fill and density" has the figures). The second pass, in flow/fill.py, takes the space that is still open, 0.42 um from every drawn shape and every kit square (MFil.c and MFil.b), cuts it with a grid of slots so that no piece is wider than the kit's maximum of 5 um, and keeps the pieces that are at least 1 um wide (MFil.a1). The slots are 0.42 um wide on a 5 um grid on Metal1 to Metal4, and 0.6 um wide on a 4 um grid on Metal5, where the open space is largest and full use would pass the global maximum of 60%.
 
-The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty. The kit's global TopMetal2 minimum (TM2.c) can only be met by the chip's own straps and fill over the block, so it stays open in signoff/pending, and ``make tm2-free`` checks in its place that the block holds no TopMetal2 shape.
+The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty. The kit's global TopMetal2 minimum (TM2.c) can only be met by the chip's own straps and fill over the block, so it stays open in signoff/pending, and ``make tm2-free`` checks in its place that the block holds no TopMetal2 shape. The kit's 800 um window rules count the notch, which lies outside the boundary, as empty area, and the southwest window then reads under the 25% minimum of Activ (AFil.g2) and Metal2 (M2Fil.h) although its part inside the block holds more. These two rules stay open as well, and ``make notch-windows`` measures every window that reaches into the notch over the block's part alone.
 
 Fill adds capacitance to every wire that it passes. ``make fill-timing`` draws the fill into a copy of the final database as the wires of one grounded net, extracts it, and times the functional mode with and without it, setup at the slow corner and hold at the fast one. Grounded fill is the heavier of the two loads that floating fill can put on a wire.
 

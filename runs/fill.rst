@@ -139,6 +139,32 @@ On the worst path the launch clock arrived 0.10 ns later with the fill and the c
 
 These are the flow's own slack figures, on the flow's extraction. Sign-off extracts the routed database itself and reads no fill. On the same layout it gave +0.520 ns of functional setup slack where the flow read +0.325 ns.
 
+Density at sign-off
+-------------------
+
+With ``density = true`` under ``[decks]``, ``signoff run signoff/xpic.toml --only drc`` ran on the filled GDS of the layout of release 1.1 (commit 5bee45b's flow, with the spare cells). The main rules and the fill rules passed with no marker. The density deck now measured over the boundary shape, 3,638,367 um2, and ran beside the main rules, 2,348 s for the whole check.
+
+.. code-block:: text
+
+   Activ      Density % = 36.05%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 22.12%  [Min = 15.00%]
+   Metal1     Density % = 45.99%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 36.85%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 42.08%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 44.06%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 46.00%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 31.27%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+   FAIL  drc          3 of 6 items passed, 2348 s
+           fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (400.00, 400.00) in xpic
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (400.00, 400.00) in xpic
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1058.64, 920.43) in xpic
+
+Every global rule but TopMetal2's now passes. TM2.c reads 0% because TopMetal2 belongs to the chip and the block leaves it empty. Only the chip's straps and fill over the block can meet a global TopMetal2 density, so the rule is listed in signoff/pending as a fault of running the chip's rule on the block, and ``make tm2-free`` checks in its place that the block holds no TopMetal2 shape.
+
+The two window markers lie on the window (0, 0) to (800, 800), which holds the notch. The deck's report of that same window reads, for Activ, ``window_area_um2 380751.270``, ``ratio_percent 35.347`` and ``gap_percent 0.000 (below limit)``, and for Metal2 ``ratio_percent 36.759``: measured over the window's part inside the boundary, both are above 25%. The marker comes from the window check, which counts the notch outside the boundary as empty area (134,583 um2 of Activ over the whole 640,000 um2 is 21.0%). At the chip the notch holds the clock synthesizer, whose own layers count in that window. The block cannot raise these figures itself, since front-end fill may not lie over its cells and three quarters of its Metal2 there is already fill. Both rules are listed in signoff/pending as faults of the tool, and ``make notch-windows`` stands in: it measures Activ and Metal1 to Metal5, drawn, fill and mask shapes less slits as the deck counts them, over the block's part of every 800 um window on a 400 um step that reaches into the notch, and fails under 25%. On the final GDS it passed every window in 200 s, with Activ at 35.1 to 38.5% and Metal2 at 31.2 to 37.5%. On the merged GDS before fill it failed 18 of the 24 window figures (Metal2 8.4% in the window above), and the planted fault ``metal2_fill_stripped`` makes it fail the same way.
+
 Bad inputs
 ----------
 
@@ -154,7 +180,6 @@ Bad inputs
 What was not checked
 --------------------
 
-- The density figures of the sign-off run are in the run record of release 1.1. The densities above are the fill script's own, over the notched outline.
 - The fill was not extracted as floating metal, only as grounded, which overstates its load.
 - The timing views and SPEF handed to the chip come from the extraction without fill.
 - The kit's extra DRC rules were not run on the filled GDS.
