@@ -150,3 +150,35 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - 0 router markers
      - 1.469
+   * - Density deck on the GDS of release 1.0 (run record "Metal fill and density")
+     - density rules alone, no fill
+     - not run
+     - not run
+     - not run
+     - not run
+     - 74 density markers in 14 rules
+     - 1.440
+   * - Fill passes on the GDS of release 1.0 (run record "Metal fill and density")
+     - the kit's fill, then three forms of a second pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.440
+   * - Fill on the layout of release 1.1, 5bee45b (run record "Metal fill and density")
+     - finish with fill, own checks, timing with the fill extracted
+     - +0.146 with fill, +0.325 without (func, flow parasitics)
+     - 0
+     - +0.109 with fill, +0.096 without
+     - 0
+     - not run
+     - 1.469
+   * - Sign-off DRC with density on the filled layout of release 1.1 (run record "Metal fill and density")
+     - drc check alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 main and fill markers; density AFil.g2, M2Fil.h, TM2.c
+     - 1.469
