@@ -5,6 +5,8 @@ The block is handed to chip integration as one hard macro, ``xpic``, in its notc
 
 Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off). The timing views of the test modes were written later from the same layout (Test-mode views).
 
+Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one.
+
 Views
 -----
 
