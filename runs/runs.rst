@@ -182,3 +182,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - 0 main and fill markers; density AFil.g2, M2Fil.h, TM2.c
      - 1.469
+   * - Record run of release 1.1, be29de3 (run record "Release 1.1")
+     - SIGNOFF FAIL on drc (three density rules), every other group PASS, figures recorded
+     - +0.201 (shift and capture), +0.520 (func)
+     - 0
+     - +0.116
+     - 0
+     - 0 main and fill markers; 3 density rules
+     - 1.469
+   * - Release 1.1, 353a198 (run record "Release 1.1")
+     - SIGNOFF FAIL on the three density rules open for the tool, record 20 of 20, views, abstract trial PASS
+     - +0.201 (shift and capture), +0.520 (func)
+     - 0
+     - +0.116
+     - 0
+     - 0 main and fill markers; 3 density rules
+     - 1.469

@@ -4,43 +4,58 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.0 of the block, on commit ff4061a. The release run, `signoff run signoff/xpic.toml --release` from a clean checkout with an empty build folder, gave **SIGNOFF PASS** with nothing open, in the func, shift and capture modes at the slow, typical and fast corners (run record "Release 1.0"). The same layout had passed `make signoff` from a clean checkout on commit db0c6e6 (run record "Clean-build sign-off"). The block is one level, so the sign-off command's timing is its flat timing.
+This is release 1.1 of the block, on commit 353a198. It is not signed off. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, passed every check group but drc, where three of the kit's density rules fail that the block alone cannot meet and that stand open for the tool in signoff/pending (run record "Release 1.1"). Release 1.0 (commit ff4061a) was signed off with SIGNOFF PASS before the density rules were run.
+
+Release 1.1 changes the layout, not the RTL, against release 1.0 (commit ff4061a):
+
+- The placement stage adds 40 clusters of spare gates and flip-flops, 1,442 cells and 16,355 um2, for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wired three of them into nearby nets on a scratch copy of the final database and routed them incrementally (run record "Spare reach trial").
+- The block is delivered filled, and sign-off runs the kit's density rules on it (Design plan, section "Metal fill"; run record "Metal fill and density"). `make fill-timing` times the functional mode with the fill extracted.
+- `make views` also writes Liberty of the shift mode at both corners, which serves capture too, with scan_in, scan_out, scan_en and test_mode arcs (run record "Test-mode views").
+- `make port-slack` measures the slack of each port budget, given in the table below.
+
+To rebuild release 1.0, check out commit ff4061a and run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, then `make views` and `make abstract-trial` (run record "Release 1.0").
 
 ## Targets
 
-Figures are from the release run (run record "Release 1.0") unless another run is named.
+Figures are from the clean-build record run of release 1.1, whose figures the release run matched within 2% (run record "Release 1.1"), unless another run is named. Port slacks come from `make port-slack` in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack +0.472 ns in func; +0.199 ns in shift and capture |
-| Hold | slow and fast corners, every mode | +0.123 ns at the fast corner, +0.348 ns at the slow, in every mode |
+| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack +0.520 ns in func; +0.201 ns in shift and capture |
+| Hold | slow and fast corners, every mode | +0.116 ns at the fast corner, +0.353 ns at the slow, in every mode |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off |
-| Converter inputs | input delay 2.2 ns | met |
-| Pilot input | input delay 2.8 ns | met |
-| Demodulator outputs | output delay 3.1 ns | met, +1.833 ns |
-| Register port | 8 ns each way on clk_cfg | met |
-| Port registers | within 500 ps of the mean clock arrival | 102 ps slow, 32 ps fast |
+| Converter inputs | input delay 2.2 ns | setup +0.841 ns (adc_data[257]), hold +0.104 ns (adc_data[143]) |
+| Pilot input | input delay 2.8 ns | setup +1.972 ns (pilot_valid), hold +0.194 ns (pilot_data[1]) |
+| Demodulator outputs | output delay 3.1 ns | setup +1.686 ns (dem_data[45]), hold +0.106 ns (dem_valid); sign-off's own extraction gives +1.831 and +0.187 ns |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +8.826 ns (cfg_req), hold +0.128 ns (cfg_wdata[29]) |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +9.584 ns (cfg_rdata[14]), hold +0.176 ns (cfg_ack) |
+| Port registers | within 500 ps of the mean clock arrival | 83 ps slow, 35 ps fast (clk_smp) |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) |
 | Outline | die area at most 3,900,000 um2 | 2117.28 x 1840.86 um with a 423.36 x 612.36 um notch, 3,897,616 um2 |
-| Starting utilization | 63% | 62.8% over the notched core at the floorplan |
-| Static IR drop | 3% per rail | 0.13% VDD, 0.21% VSS, fed over the block's TopMetal1 pins |
-| Cells | about 105,000 planned | 94,820 at ten channels, planned size corrected (run record "First synthesis and the channel count") |
+| Starting utilization | 63% | 62.8% over the notched core at the floorplan; 63.1% of the core with the tree, repairs and spares |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.19% VSS, fed over the block's TopMetal1 pins |
+| Cells | about 105,000 planned | 94,820 synthesized at ten channels, planned size corrected (run record "First synthesis and the channel count"); 112,134 placed with the tree, repairs and 1,442 spares |
 | SRAMs | 256x64, one a channel | ten RM_IHPSG13_1P_256x64_c2_bm_bist |
 | Slice placement | every channel and tree register in its slice after routing | 3,352 registers, all in their slices on the final layout |
 | TopMetal2 | empty, TM2.bR spacing | no TopMetal2 shape |
-| DRC and LVS | clean, no waiver | 0 markers and 0 faults; the kit's extra rules ran separately with 0 markers (run record "DRC with the kit's extra rules") |
-| Power | | 244.0 mW on the workload at the typical corner |
+| DRC and LVS | clean, no waiver | LVS clean; DRC 0 markers of the main and fill rules, 3 density rules open (below) |
+| Density | the kit's density rules, after fill | Activ 36.1%, Metal1 to Metal5 36.9 to 46.0%, TopMetal1 31.3%, TopMetal2 0% |
+| Power | | 247.0 mW on the workload at the typical corner |
 
 ## What is closed and what is open
 
-Closed in this release: hold repaired by the flow in every mode at both corners (run record "Hold in every mode, and the ECO stage"), a scripted ECO stage on the routed database that runs in CI and in `make signoff`, the sample clock and reset pins on the notch's north face in the layout and the abstract (run record "Notch pins on the face"), a planted fault for each of the project's own checks (run record "Planted faults"), the register map with its model, and the hand-off views with their abstract trial (run record "Abstract trial").
+Three rules of the kit's density deck are open in signoff/pending as faults of running the chip's rules on the block, so a release run cannot give SIGNOFF PASS until they are settled with the chip team (run record "Metal fill and density"):
 
-Nothing is listed as open in signoff/pending or tb/pending. These weak points remain and are written down in the run records:
+- TM2.c, the global TopMetal2 minimum of 25%. TopMetal2 belongs to the chip and the block leaves it empty. `make tm2-free` stands in and checks that the block holds no TopMetal2 shape.
+- AFil.g2 and M2Fil.h on the window (0, 0) to (800, 800) um. The window check counts the notch, outside the block's boundary, as empty area. The deck's own report of that window gives 35.3% Activ and 36.8% Metal2 over the block's part, against a minimum of 25%. `make notch-windows` stands in and measures every window that reaches into the notch over the block's part alone.
+
+These weak points remain and are written down in the run records:
 
 - Mutant 13 survives (a weight clock gate's enable stuck at 1). At the ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and a bench check of the gated clock would have to reach inside the design, which the sign-off bench may not.
-- The DRC of a whole run leaves out the kit's extra rules and the density rules, as a release of this size does. The extra rules ran once on the released GDS. The density rules were not run.
-- The setup slack in func fell from +0.511 ns to +0.472 ns when the notch pins moved, because the placement that followed is a new one.
+- The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
+- The DRC of a whole run leaves out the kit's extra rules, as a release of this size does. They ran once on the GDS of release 1.0, without fill, and not on the filled GDS.
+- The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
 ## Building and checking
@@ -53,7 +68,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On a fresh clone it took 13 to 18 minutes (run record "Clean-build sign-off").
 
-`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing, four-state reset simulation, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
+`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill, four-state reset simulation, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
 The placement stage adds clusters of spare gates and flip-flops for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wires three of them into nearby nets on a scratch copy of the final database and routes them incrementally, with every cell held, to show that they can be reached. The released layout keeps them unused.
 
