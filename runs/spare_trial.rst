@@ -79,7 +79,19 @@ The same target, given a spare name that the plan does not make (``make spare-tr
    SPARE TRIAL FAIL
    spare-trial: FAIL (log in build/xpic/spare_trial)
 
+The comparison after the trial was then given a moved cell. With ``TRIAL_MOVE=_097805_ make spare-trial``, the script shifts that XOR gate, which none of the edits touches, by one site after the last spare is routed. The three spares were still reached, and the comparison failed the trial:
+
+.. code-block:: text
+
+   spare_trial: _097805_ moved by one site, as TRIAL_MOVE asks
+   spare_trial: FAIL _097805_ changed from sg13g2_xor2_1 at 637440 824040 MX PLACED to sg13g2_xor2_1 at 637920 824040 MX PLACED
+   spare_trial: 224206 cells compared, 6 with pins reconnected, 1 other changes
+   SPARE TRIAL FAIL
+   spare-trial: FAIL (log in build/xpic/spare_trial)
+
+Run again without the variable on the same database, the trial passed with the same figures as above (6.2, 1.5 and 1.4 s).
+
 Not checked
 -----------
 
-The trial judges reach and the router's own markers. It runs no timing on the changed paths, no extraction, and no DRC or LVS of a GDS streamed from the trial database. A moved or changed cell was not planted, so the comparison after the trial has only been seen to pass. The three changes were chosen to exercise routing, not to fix a fault, and none of them is equivalent to the RTL.
+The trial judges reach and the router's own markers. It runs no timing on the changed paths, no extraction, and no DRC or LVS of a GDS streamed from the trial database. The three changes were chosen to exercise routing, not to fix a fault, and none of them is equivalent to the RTL.

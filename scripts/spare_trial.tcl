@@ -231,6 +231,18 @@ foreach {region spare_name pattern extra} $edits {
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# move one cell by a site when TRIAL_MOVE names it
+# This plants the change that the comparison below must catch.
+if {[info exists ::env(TRIAL_MOVE)] && $::env(TRIAL_MOVE) ne ""} {
+  set moved [$block findInst $::env(TRIAL_MOVE)]
+  if {$moved eq "NULL"} {
+    error "spare_trial: no cell named $::env(TRIAL_MOVE) to move"
+  }
+  lassign [$moved getLocation] x y
+  $moved setLocation [expr {$x + round(0.48 * $dbu)}] $y
+  puts "spare_trial: $::env(TRIAL_MOVE) moved by one site, as TRIAL_MOVE asks"
+}
 set after [snapshot $block]
 set changes 0
 set reconnected 0
