@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows spare-trial ci clean
+	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows spare-trial ci clean
 
 all: finish
 
@@ -301,7 +301,7 @@ equiv-final: $(EQUIV_STAGE)
 	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
 
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate equiv-final
+	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate channel-hold equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
@@ -341,6 +341,27 @@ xstate:
 
 xstate-netlist: synth
 	$(call xstate_run,netlist,$(XSTATE_NETLIST))
+
+# Weight hold of one channel
+# The channel runs alone in four states with the kit's clock gate model, and a run
+# passes when it exits cleanly and prints CHANNEL HOLD PASS. CHANNEL_HOLD_FAULT
+# names a patch in tests/faults/ for a trial of a bad input. It is applied to a
+# copy of the clock gate wrapper in the run's own folder, and the run must fail.
+# The copy is written by its real path, because patch refuses to write through
+# the build link.
+CHANNEL_HOLD_FAULT ?=
+CHANNEL_HOLD_DIR = $(BUILD)/channel_hold/$(or $(CHANNEL_HOLD_FAULT),rtl)
+CHANNEL_HOLD_GATE = $(if $(CHANNEL_HOLD_FAULT),$(CHANNEL_HOLD_DIR)/xpic_clock_gate.sv,rtl/xpic_clock_gate.sv)
+
+channel-hold:
+	rm -rf $(CHANNEL_HOLD_DIR)
+	mkdir -p $(CHANNEL_HOLD_DIR)
+	$(if $(CHANNEL_HOLD_FAULT),patch -s -o $$(realpath $(CHANNEL_HOLD_DIR))/xpic_clock_gate.sv rtl/xpic_clock_gate.sv tests/faults/$(CHANNEL_HOLD_FAULT).patch)
+	printf '%s\n' $(KIT_MODELS) $(CHANNEL_HOLD_GATE) rtl/xpic_channel.sv tests/channel_hold_tb.sv > $(CHANNEL_HOLD_DIR)/files.f
+	@$(call SIM_FOUR_STATE,$(CHANNEL_HOLD_DIR)/files.f,channel_hold_tb) > $(CHANNEL_HOLD_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(CHANNEL_HOLD_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'CHANNEL HOLD PASS' $(CHANNEL_HOLD_DIR)/run.log; then echo "channel-hold: failed"; exit 1; fi
 
 # Scan shift through every chain
 # The chains are traced in the stitched netlist and must follow the order of the
@@ -409,7 +430,7 @@ stage_files.eco := $(LAYOUT_DIR)/8_eco
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
-CI_STEPS = model-test cases-check rtl-lint function synth equiv floorplan $(CI_LAYOUT_STAGE) \
+CI_STEPS = model-test cases-check rtl-lint channel-hold function synth equiv floorplan $(CI_LAYOUT_STAGE) \
 	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
