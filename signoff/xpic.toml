@@ -120,6 +120,12 @@ command = "make --no-print-directory xstate"
 says = "dem_valid is x at the reset assertion"
 
 [[fault]]
+name = "gate_stuck"
+patch = "tests/faults/gate_stuck.patch"
+command = "make --no-print-directory channel-hold"
+says = "the weight changed under weight_hold"
+
+[[fault]]
 name = "gate_changed"
 build = "make --no-print-directory -f tests/faults/faults.mk gate-changed"
 command = "make --no-print-directory equiv-final"
