@@ -446,4 +446,4 @@ The testbench checks the register map in its regs run. The run first writes and 
 No register or field is left unexercised. The following is not checked by any run:
 
 - The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at periods of 16 to 60 ns and fail from 80 ns, where ``cfg_ack`` rises too early after ``rst_cfg_n``, beyond the bound above.
-- The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run checks it, and a mutant that keeps the gate open goes undetected.
+- The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run of the testbench checks it, and the sign-off's mutation check leaves a mutant that keeps the gate open undetected. ``make channel-hold`` checks the hold at the ports of one channel instead, outside the testbench (run record "Channel weight hold test").

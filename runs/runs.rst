@@ -198,3 +198,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 main and fill markers; 3 density rules
      - 1.469
+   * - Channel weight hold test, 19ae910 (run record "Channel weight hold test")
+     - unit test of one channel, PASS; FAIL on the planted mutant 13, as required
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -52,7 +52,7 @@ Three rules of the kit's density deck are open in signoff/pending as faults of r
 
 These weak points remain and are written down in the run records:
 
-- Mutant 13 survives (a weight clock gate's enable stuck at 1). At the ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and a bench check of the gated clock would have to reach inside the design, which the sign-off bench may not.
+- Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
 - The DRC of a whole run leaves out the kit's extra rules, as a release of this size does. They ran once on the GDS of release 1.0, without fill, and not on the filled GDS.
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
@@ -66,9 +66,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On a fresh clone it took 13 to 18 minutes (run record "Clean-build sign-off").
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On a fresh clone it took 13 to 18 minutes (run record "Clean-build sign-off").
 
-`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill, four-state reset simulation, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
+`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill, four-state reset simulation, the channel weight hold test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
 The placement stage adds clusters of spare gates and flip-flops for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wires three of them into nearby nets on a scratch copy of the final database and routes them incrementally, with every cell held, to show that they can be reached. The released layout keeps them unused.
 
@@ -86,7 +86,7 @@ The placement stage adds clusters of spare gates and flip-flops for metal-only f
 | rtl/ | SystemVerilog RTL, one module a file |
 | tb/ | the self-checking testbench |
 | model/ | the bit-exact reference model, with the register port, and its tests |
-| tests/ | the vector generator, its cases, the four-state and scan benches, and the planted faults |
+| tests/ | the vector generator, its cases, the four-state, scan and channel hold benches, and the planted faults |
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/ | the layout stages, the ECO stage and the view writer |
 | scripts/ | the project's own checks and the abstract trial |
