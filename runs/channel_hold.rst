@@ -80,7 +80,14 @@ The same patch is a planted fault of the sign-off configuration, ``gate_stuck``,
    PASS  faults       1 of 1 items passed, 2 s
            pass gate_stuck: the command exited with 2 and printed 'the weight changed under weight_hold'
 
-The first trial of the entry failed with ``the command prints 'with weight_hold high' without the fault too``. That text was also part of the summary line of a clean run, so the error message was changed to the present one. The faults check with the whole configuration was not run, because its other faults need the final layout, which this build did not hold.
+The first trial of the entry failed with ``the command prints 'with weight_hold high' without the fault too``. That text was also part of the summary line of a clean run, so the error message was changed to the present one.
+
+The faults check of the committed configuration then ran on commit 7b43fe9, on the final layout of release 1.1, with ``signoff run signoff/xpic.toml --only faults``. All eleven planted faults were caught, the new one among them:
+
+.. code-block:: text
+
+   PASS  faults       11 of 11 items passed, 525 s
+           pass gate_stuck: the command exited with 2 and printed 'the weight changed under weight_hold'
 
 Not covered
 -----------
