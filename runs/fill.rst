@@ -182,4 +182,4 @@ What was not checked
 
 - The fill was not extracted as floating metal, only as grounded, which overstates its load.
 - The timing views and SPEF handed to the chip come from the extraction without fill.
-- The kit's extra DRC rules were not run on the filled GDS.
+- The kit's extra DRC rules were not run on the filled GDS here. A later run on the same layout passed them (run record "DRC with the kit's extra rules").

@@ -127,6 +127,6 @@ Views
 What was not checked
 --------------------
 
-- The kit's extra DRC rules did not run on the filled GDS.
+- The kit's extra DRC rules did not run in the release run. A separate run on the same layout, after the release run, passed them (run record "DRC with the kit's extra rules").
 - Sign-off's timing and the SPEF views do not see the fill. Its effect was measured by ``make fill-timing`` only (run record "Metal fill and density").
 - Mutant 13 survives, as in release 1.0.

@@ -198,6 +198,14 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 main and fill markers; 3 density rules
      - 1.469
+   * - Extra DRC rules and density on the filled layout of release 1.1 (run record "DRC with the kit's extra rules")
+     - DRC alone, 862 rules and density
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 main, extra and fill markers; 3 density rules
+     - 1.469
    * - Channel weight hold test, 19ae910 (run record "Channel weight hold test")
      - unit test of one channel, PASS; FAIL on the planted mutant 13, as required
      - not run

@@ -54,7 +54,7 @@ These weak points remain and are written down in the run records:
 
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
-- The DRC of a whole run leaves out the kit's extra rules, as a release of this size does. They ran once on the GDS of release 1.0, without fill, and not on the filled GDS.
+- The DRC of a whole run leaves out the kit's extra rules, as a release of this size does. They ran separately on the filled GDS of release 1.1 and found nothing (run record "DRC with the kit's extra rules").
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
