@@ -152,3 +152,9 @@ build = "make --no-print-directory -f tests/faults/faults.mk metal2-fill-strippe
 command = "make --no-print-directory notch-windows"
 says = "FAIL Metal2"
 needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/layout/final.gds"]
+
+[[fault]]
+name = "antenna_strap"
+build = "make --no-print-directory -f tests/faults/faults.mk antenna-probe"
+command = "make --no-print-directory antenna-deck 'ANTENNA_GDS=$(ANTENNA_DIR)/probe.gds' ANTENNA_TOP=antenna_probe"
+says = "FAIL Ant.b_Metal1"

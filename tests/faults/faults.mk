@@ -5,7 +5,7 @@
 include Makefile
 
 .PHONY: slice-register-moved scan-flops-swapped tm2-pair-close metal2-fill-stripped pin-on-wrong-edge net-unrouted gate-changed \
-	spare-taken
+	spare-taken antenna-probe
 
 # move a slice register one slice east
 slice-register-moved:
@@ -38,3 +38,7 @@ gate-changed:
 # wire one spare gate into a functional net, as a repair that reused it would
 spare-taken:
 	FAULT_DB=$(FINAL_DB) $(LAYOUT) tests/faults/take_spare.tcl
+
+# draw an inverter whose input ends in a long Metal1 strap, in a layout of its own
+antenna-probe:
+	$(PYTHON) tests/faults/antenna_probe.py $(ANTENNA_DIR)/probe.gds
