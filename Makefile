@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows antenna-strict antenna-deck spare-trial ci clean
+	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows antenna-strict antenna-deck antenna-probe-check spare-trial ci clean
 
 all: finish
 
@@ -431,6 +431,17 @@ KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 antenna-strict: finish
 	$(MAKE) --no-print-directory antenna-deck
 
+# A probe layout of one inverter whose input ends in a 20 um strap must pass.
+# The planted fault writes it first with a strap over the limit.
+ANTENNA_PROBE := $(ANTENNA_DIR)/probe.gds
+
+$(ANTENNA_PROBE):
+	mkdir -p $(ANTENNA_DIR)
+	$(PYTHON) tests/faults/antenna_probe.py 20 $@
+
+antenna-probe-check: $(ANTENNA_PROBE)
+	$(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(ANTENNA_PROBE) ANTENNA_TOP=antenna_probe
+
 antenna-deck:
 	mkdir -p $(ANTENNA_DIR)
 	$(PYTHON) scripts/antenna_strict_deck.py $(KIT_ANTENNA_DECK) $(ANTENNA_DIR)/strict.drc
@@ -453,7 +464,7 @@ stage_files.eco := $(LAYOUT_DIR)/8_eco
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
-CI_STEPS = model-test cases-check rtl-lint channel-hold function synth equiv floorplan $(CI_LAYOUT_STAGE) \
+CI_STEPS = model-test cases-check rtl-lint channel-hold antenna-probe-check function synth equiv floorplan $(CI_LAYOUT_STAGE) \
 	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt

@@ -156,5 +156,5 @@ needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layou
 [[fault]]
 name = "antenna_strap"
 build = "make --no-print-directory -f tests/faults/faults.mk antenna-probe"
-command = "make --no-print-directory antenna-deck 'ANTENNA_GDS=$(ANTENNA_DIR)/probe.gds' ANTENNA_TOP=antenna_probe"
+command = "make --no-print-directory antenna-probe-check"
 says = "FAIL Ant.b_Metal1"

@@ -11,13 +11,13 @@ CELL = "sg13g2_inv_1"
 
 # input pin A of the inverter, from the kit's LEF, in um
 PIN_A = (0.31, 1.52, 0.625, 1.85)
-STRAP_LENGTH = 300.0
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: antenna_probe.py OUTPUT_GDS")
-    output = sys.argv[1]
+    if len(sys.argv) != 3:
+        sys.exit("usage: antenna_probe.py STRAP_LENGTH_UM OUTPUT_GDS")
+    strap_length = float(sys.argv[1])
+    output = sys.argv[2]
 
     # read the kit's cell layouts
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
@@ -27,12 +27,13 @@ def main():
     if cell is None:
         sys.exit(f"antenna_probe: {kit} has no {CELL}")
 
-    # place one inverter whose input runs into a long Metal1 strap with no driver
-    # The strap holds about 400 times the gate area, over the limit of 200.
+    # place one inverter whose input runs into a Metal1 strap with no driver
+    # A strap of 300 um holds about 400 times the gate area, over the limit of
+    # 200, and one of 20 um about 27 times.
     top = layout.create_cell("antenna_probe")
     top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans()))
     left, bottom, right, upper = PIN_A
-    strap = db.DBox(-STRAP_LENGTH, bottom, right, upper)
+    strap = db.DBox(-strap_length, bottom, right, upper)
     top.shapes(layout.layer(*METAL1)).insert(strap)
 
     # write the probe and the cell below it alone
@@ -40,7 +41,7 @@ def main():
     options.select_cell(top.cell_index())
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
     layout.write(output, options)
-    print(f"antenna_probe: {CELL} with a {STRAP_LENGTH:.0f} um Metal1 strap on pin A, {strap.area():.1f} um2, written to {output}")
+    print(f"antenna_probe: {CELL} with a {strap_length:.0f} um Metal1 strap on pin A, {strap.area():.1f} um2, written to {output}")
 
 
 main()

@@ -39,6 +39,7 @@ gate-changed:
 spare-taken:
 	FAULT_DB=$(FINAL_DB) $(LAYOUT) tests/faults/take_spare.tcl
 
-# draw an inverter whose input ends in a long Metal1 strap, in a layout of its own
+# draw the antenna probe's inverter with a 300 um input strap
 antenna-probe:
-	$(PYTHON) tests/faults/antenna_probe.py $(ANTENNA_DIR)/probe.gds
+	mkdir -p $(ANTENNA_DIR)
+	$(PYTHON) tests/faults/antenna_probe.py 300 $(ANTENNA_PROBE)
