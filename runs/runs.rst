@@ -198,6 +198,14 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 main and fill markers; 3 density rules
      - 1.469
+   * - Stricter antenna check on the layout of release 1.1, 0161fb3 (run record "Stricter antenna check")
+     - antenna deck alone, 31 rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 antenna markers
+     - 1.469
    * - Extra DRC rules and density on the filled layout of release 1.1 (run record "DRC with the kit's extra rules")
      - DRC alone, 862 rules and density
      - not run
