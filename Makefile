@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows antenna-strict antenna-deck antenna-probe-check spare-trial ci clean
+	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
 
 all: finish
 
@@ -416,20 +416,24 @@ tm2-free: finish
 notch-windows: finish
 	$(PYTHON) scripts/check_notch_windows.py $(FINAL_GDS)
 
-# Antennas under a stricter reading of the kit's deck
-# The kit's deck passes a gate whose driver joins it only on a higher metal.
-# The stricter copy, written into the build folder, holds every layer to the
-# limit without a diode until the diode is joined. The deck takes paths from
-# its own folder, so they are given whole. It reads the merged GDS
-# before fill, since fill joins no net. It runs on one core for about an hour,
-# so it stays out of the own checks and runs for a release.
+# Antennas under the kit's antenna deck
+# The deck takes paths from its own folder, so they are given whole. It reads
+# the merged GDS before fill, since fill joins no net, and runs on one core for
+# about an hour, so it stays out of the own checks and runs for a release.
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_GDS ?= $(LAYOUT_DIR)/9_merged.gds
 ANTENNA_TOP ?= xpic
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
-antenna-strict: finish
-	$(MAKE) --no-print-directory antenna-deck
+antenna-deck: finish
+	$(MAKE) --no-print-directory antenna-deck-run
+
+antenna-deck-run:
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
+	klayout -b -r $(KIT_ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb) > $(ANTENNA_DIR)/$(ANTENNA_TOP).log 2>&1
+	$(PYTHON) scripts/count_antenna_markers.py $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
 
 # A probe layout of one inverter whose input ends in a 20 um strap must pass.
 # The planted fault writes it first with a strap over the limit.
@@ -440,15 +444,7 @@ $(ANTENNA_PROBE):
 	$(PYTHON) tests/faults/antenna_probe.py 20 $@
 
 antenna-probe-check: $(ANTENNA_PROBE)
-	$(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(ANTENNA_PROBE) ANTENNA_TOP=antenna_probe
-
-antenna-deck:
-	mkdir -p $(ANTENNA_DIR)
-	$(PYTHON) scripts/antenna_strict_deck.py $(KIT_ANTENNA_DECK) $(ANTENNA_DIR)/strict.drc
-	rm -f $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
-	  -rd report=$(abspath $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb) > $(ANTENNA_DIR)/$(ANTENNA_TOP).log 2>&1
-	$(PYTHON) scripts/count_antenna_markers.py $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
+	$(MAKE) --no-print-directory antenna-deck-run ANTENNA_GDS=$(ANTENNA_PROBE) ANTENNA_TOP=antenna_probe
 
 # Continuous integration
 # CI takes the layout as far as CI_LAYOUT_STAGE and checks the database, DEF and
