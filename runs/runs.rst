@@ -198,8 +198,16 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0 main and fill markers; 3 density rules
      - 1.469
-   * - Stricter antenna check on the layout of release 1.1, 0161fb3 (run record "Stricter antenna check")
-     - antenna deck alone, 31 rules
+   * - Edited antenna deck on the layout of release 1.1, 0161fb3 (run record "Antenna deck")
+     - edited copy of the antenna deck alone, 31 rules, found not stricter and dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 antenna markers
+     - 1.469
+   * - Antenna deck on the layout of release 1.1, c878db5 (run record "Antenna deck")
+     - the kit's antenna deck alone, 31 rules
      - not run
      - not run
      - not run
