@@ -50,11 +50,14 @@ Three rules of the kit's density deck are open in signoff/pending as faults of r
 - TM2.c, the global TopMetal2 minimum of 25%. TopMetal2 belongs to the chip and the block leaves it empty. `make tm2-free` stands in and checks that the block holds no TopMetal2 shape.
 - AFil.g2 and M2Fil.h on the window (0, 0) to (800, 800) um. The window check counts the notch, outside the block's boundary, as empty area. The deck's own report of that window gives 35.3% Activ and 36.8% Metal2 over the block's part, against a minimum of 25%. `make notch-windows` stands in and measures every window that reaches into the notch over the block's part alone.
 
+A later run of the drc check alone with the same sign-off version, on the same layout and with the kit's extra rules added, failed the same three rules at the same places and nothing else (run record "DRC with the kit's extra rules").
+
 These weak points remain and are written down in the run records:
 
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
 - The DRC of a whole run leaves out the kit's extra rules, as a release of this size does. They ran separately on the filled GDS of release 1.1 and found nothing (run record "DRC with the kit's extra rules").
+- The kit's antenna deck builds each net once with every layer joined, so it takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. The deck passes the block (`make antenna-deck`), and so do sign-off's and the router's antenna checks, but no check run here was shown to catch that case (run record "Antenna deck").
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
