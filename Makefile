@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
+	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
 
 all: finish
 
@@ -415,6 +415,23 @@ tm2-free: finish
 # the notch, which the rules count as empty area of the block.
 notch-windows: finish
 	$(PYTHON) scripts/check_notch_windows.py $(FINAL_GDS)
+
+# Density record
+# The kit's density deck judges global densities and every 800 um window of a
+# chip, so TopMetal2 and the windows over the notch are the chip's to meet. It runs
+# here with its own configuration and folder, apart from the block's verdict, with
+# the kit's extra rules for the fill's width and space. The record fails if any
+# rule other than those of the chip fails.
+DENSITY_DIR := $(BUILD)/density_record
+DENSITY_CONFIG := signoff/xpic_density.toml
+DENSITY_CHIP_RULES := TM2.c AFil.g2 M2Fil.h
+
+density-record: finish
+	@echo "density-record: drc with the density deck on $(FINAL_GDS)"
+	-$(SIGNOFF) run $(DENSITY_CONFIG) --only drc --out $(DENSITY_DIR) > $(BUILD)/density_record.log 2>&1
+	@tail -n 1 $(BUILD)/density_record.log
+	$(PYTHON) scripts/density_record.py $(DENSITY_DIR) --chip-rules $(DENSITY_CHIP_RULES) --require-extra \
+	  --table $(BUILD)/density_rules.rst --fill-table $(BUILD)/fill_rules.rst
 
 # Antennas under the kit's antenna deck
 # The deck takes paths from its own folder, so they are given whole. It reads

@@ -69,10 +69,13 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # The kit's extra rules run on one core and are left out at a release of this size too
-# The block is delivered filled, so the kit's density rules run on it.
+# The density deck stays off. Its rules judge any 800 um chip window and the global
+# densities, so its TopMetal2 rule and the windows over the notch can only be met with
+# the chip's TopMetal2 and the clock synthesizer in the notch. The fill still meets the
+# main deck's filler rules here, and make density-record runs the density deck apart.
 [decks]
 extra_rules = false
-density = true
+density = false
 
 # Planted faults, one for each own check
 # Each damages a built file of the copy, named through the Makefile's variables,
