@@ -5,7 +5,7 @@ The block is handed to chip integration as one hard macro, ``xpic``, in its notc
 
 Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off). The timing views of the test modes were written later from the same layout (Test-mode views).
 
-Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one.
+Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one. Release 1.2 keeps the layout and the RTL of release 1.1 and changes only the sign-off configuration, which no longer runs the kit's density deck as part of the block's verdict (Release 1.2).
 
 Views
 -----
@@ -82,7 +82,9 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
      - Free for the chip's supply straps and signals
      - Free for the chip
 
-From release 1.1 the block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. TopMetal2 holds no shape of the block, neither drawn nor fill. Fill it over the block with your own straps and fill, since the kit's global TopMetal2 density minimum of 25% can only be met by the chip. The kit's 800 um density windows that reach into the notch are judged at the chip, where the notch holds your clock synthesizer. Over the block's part alone they hold 35.1 to 38.5% Activ and 31.2 to 37.5% Metal2, and at least 25% of every metal layer.
+From release 1.1 the block is delivered filled below TopMetal2. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). From release 1.2 the block is signed off with the kit's main deck on the filled GDS. That run holds the fill to the main deck's filler rules, which are the spacing of Activ and GatPoly fill to devices, contacts and wells (AFil.c, AFil.c1, AFil.d, AFil.e, AFil.j, GFil.d, GFil.e, GFil.i) and the largest width and the spacing to drawn metal of the metal fill (M1Fil.a2 to M5Fil.a2, M1Fil.c to M5Fil.c, TM1Fil.a1, TM1Fil.c, TM2Fil.a1, TM2Fil.c). The fill's own width and spacing rules, which are among the kit's extra rules, and the kit's density deck run on the same GDS at each release in a record of their own (``make density-record``).
+
+Run on the block alone, the density deck meets every rule but three (run record "DRC with the kit's extra rules", section "Release 1.1, filled", on the layout that release 1.2 keeps). TM2.c reads 0% TopMetal2 against a global minimum of 25%, because TopMetal2 holds no shape of the block. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck's report of that window gives 35.3% Activ and 36.8% Metal2 over the block's part, against a minimum of 25%, but the deck counts the notch as empty. Your TopMetal2 straps and fill over the block and your clock synthesizer in the notch count in these three rules, so your run of the density deck on the merged chip is the one that closes them. Fill TopMetal2 over the block with your own straps and fill. Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. Over the block's part alone, the windows that reach into the notch hold 35.1 to 38.5% Activ and 31.2 to 37.5% Metal2, and at least 25% of every metal layer.
 
 .. list-table::
    :header-rows: 1

@@ -307,7 +307,11 @@ The first pass runs the kit's own fill procedures from the installed kit (``fill
 
 The kit's squares stand on one fixed grid, and on this block they leave Metal1 to Metal5 under the kit's global density minimum of 35% (the run record "Metal fill and density" has the figures). The second pass, in flow/fill.py, takes the space that is still open, 0.42 um from every drawn shape and every kit square (MFil.c and MFil.b), cuts it with a grid of slots so that no piece is wider than the kit's maximum of 5 um, and keeps the pieces that are at least 1 um wide (MFil.a1). The slots are 0.42 um wide on a 5 um grid on Metal1 to Metal4, and 0.6 um wide on a 4 um grid on Metal5, where the open space is largest and full use would pass the global maximum of 60%.
 
-The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty. The kit's global TopMetal2 minimum (TM2.c) can only be met by the chip's own straps and fill over the block, so it stays open in signoff/pending, and ``make tm2-free`` checks in its place that the block holds no TopMetal2 shape. The kit's 800 um window rules count the notch, which lies outside the boundary, as empty area, and the southwest window then reads under the 25% minimum of Activ (AFil.g2) and Metal2 (M2Fil.h) although its part inside the block holds more. These two rules stay open as well, and ``make notch-windows`` measures every window that reaches into the notch over the block's part alone.
+The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty.
+
+The block's sign-off runs the kit's main deck on the filled GDS, and the main deck holds its own filler rules. These are the spacing of Activ and GatPoly fill to devices, contacts, wells and transistors and the largest area without GatPoly fill (AFil.c, AFil.c1, AFil.d, AFil.e, AFil.j, GFil.d, GFil.e and GFil.i), and the largest fill width and the fill's spacing to drawn metal on Metal1 to Metal5, TopMetal1 and TopMetal2 (M1Fil.a2 to M5Fil.a2, M1Fil.c to M5Fil.c, TM1Fil.a1, TM1Fil.c, TM2Fil.a1 and TM2Fil.c). The fill's own smallest width and spacing (AFil.a, AFil.a1, AFil.b, AFil.i, GFil.a, GFil.b, GFil.c, GFil.f, GFil.j, M1Fil.a1 to M5Fil.a1, M1Fil.b to M5Fil.b, M1Fil.d to M5Fil.d, TM1Fil.a, TM1Fil.b, TM1Fil.d, TM2Fil.a, TM2Fil.b and TM2Fil.d) are among the kit's extra rules, which a release of this size leaves out.
+
+The kit's density deck is not part of the block's sign-off, so the block's drc check no longer runs the global density rules (AFil.g, AFil.g1, GFil.g, M1.j to M5.j, M1.k to M5.k, TM1.c, TM1.d, TM2.c, TM2.d and LBE.i), the 800 um window rules (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h and M1Fil.k to M5Fil.k) or the slit rules (Slt.i). These rules judge the density of a chip, and three of them can only be met at the chip. TM2.c asks for 25% TopMetal2 over the whole layout, and TopMetal2 belongs to the chip. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck counts the notch, outside the block's boundary, as empty area, whereas at the chip it holds the clock synthesizer. ``make density-record`` runs the density deck and the extra rules on the filled GDS at each release, from a configuration of its own (signoff/xpic_density.toml) and into a folder of its own. It fails if any rule other than these three fails, since that would be a fault of the fill. ``make tm2-free`` checks that the block holds no TopMetal2 shape, and ``make notch-windows`` measures every window that reaches into the notch over the block's part alone. Both are among the own checks of ``make signoff``.
 
 Fill adds capacitance to every wire that it passes. ``make fill-timing`` draws the fill into a copy of the final database as the wires of one grounded net, extracts it, and times the functional mode with and without it, setup at the slow corner and hold at the fast one. Grounded fill is the heavier of the two loads that floating fill can put on a wire.
 
