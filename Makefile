@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture fill-timing port-slack equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+.PHONY: all picture fill-timing port-slack power-breakdown equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
 
 all: finish
@@ -272,6 +272,36 @@ port-slack: finish
 	  if [ $$status -ne 0 ] || ! grep -qx 'port_slack: PASS' $(BUILD)/port_slack_$$corner.log; then \
 	    echo "port-slack: FAIL at the $$corner corner"; exit 1; fi; \
 	done
+
+# Power breakdown of the final layout
+# It reads a finished sign-off power run on the same final layout, from its
+# activity, typical parasitics, port loads and SRAM Liberty, and has no layout
+# prerequisite. The first session reads copies of the Liberty files in which the
+# kit's default internal power counts as the sign-off counts it, so that its total
+# reconciles with the sign-off's power_mw. The second reads the kit's files as
+# they are, for the difference. Each session also runs the clock-only pass.
+POWER_SIGNOFF_DIR ?= build/so_power
+POWER_DIR := $(BUILD)/power_breakdown
+POWER_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_SRAM_LIB = $(POWER_SIGNOFF_DIR)/power/macro0.lib
+POWER_DB ?= $(FINAL_DB)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+power_session = POWER_SIGNOFF=$(POWER_SIGNOFF_DIR) POWER_OUT=$(POWER_DIR) POWER_DB=$(POWER_DB) POWER_TAG=$1 \
+	  POWER_LIBS="$2" $(LAYOUT) scripts/power_breakdown.tcl > $(POWER_DIR)/$1.log 2>&1; \
+	status=$$?; \
+	grep '^power_breakdown' $(POWER_DIR)/$1.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'power_breakdown: done' $(POWER_DIR)/$1.log; then \
+	  echo "power-breakdown: FAIL in the $1 session (log in $(POWER_DIR))"; exit 1; fi
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_defaults.py $(POWER_STDCELL_LIB) $(POWER_DIR)/stdcell_typ.lib
+	$(PYTHON) scripts/power_defaults.py $(POWER_SRAM_LIB) $(POWER_DIR)/sram_typ.lib
+	@$(call power_session,signoff,$(POWER_DIR)/stdcell_typ.lib $(POWER_DIR)/sram_typ.lib)
+	@$(call power_session,kit,$(POWER_STDCELL_LIB) $(POWER_SRAM_LIB))
+	$(PYTHON) scripts/power_groups.py --tables $(POWER_DIR) --netlist $(POWER_NETLIST) \
+	  --report $(POWER_SIGNOFF_DIR)/report.json --liberty $(POWER_STDCELL_LIB) --liberty $(POWER_SRAM_LIB) \
+	  --summary $(POWER_DIR)/summary.txt
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
