@@ -369,7 +369,8 @@ def main():
                                           "holding_clock": 0.0, "kit_clock": 0.0})
     stages = defaultdict(lambda: {"registers": 0, "register_power": 0.0, "logic": 0, "logic_power": 0.0,
                                   "buffers": 0, "buffer_power": 0.0})
-    register_classes = defaultdict(lambda: {"count": 0, "clock": 0.0, "data": [0.0, 0.0, 0.0], "holding": 0})
+    register_classes = defaultdict(lambda: {"count": 0, "clock": 0.0, "data": [0.0, 0.0, 0.0], "holding": 0,
+                                            "kit_clock": 0.0})
     logic_classes = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
     unit_totals = defaultdict(lambda: [0.0, 0.0, 0.0])
     buffer_units = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
@@ -432,6 +433,7 @@ def main():
             entry["clock"] += clock_part
             add(entry["data"], data)
             entry["holding"] += holding
+            entry["kit_clock"] += kit_clock[name][1][0]
         elif kind == "sram":
             clock_part = clock_pass[name][1][0]
             add(group("clock:SRAM clock pins"), [clock_part, 0.0, 0.0])
@@ -564,12 +566,12 @@ def main():
 
     say()
     say("Register groups (mW), largest first")
-    say(f"  {'register':<52} {'count':>6} {'clock pin':>9} {'data int':>9} {'Q switch':>9} {'total':>9} {'holding':>8}")
+    say(f"  {'register':<52} {'count':>6} {'clock pin':>9} {'data int':>9} {'Q switch':>9} {'total':>9} {'holding':>8} {'kit clk':>8}")
     ranked = sorted(register_classes.items(), key=lambda item: -(item[1]["clock"] + sum(item[1]["data"])))
     for label, entry in ranked[:40]:
         total = entry["clock"] + sum(entry["data"])
         say(f"  {label:<52} {entry['count']:6d} {entry['clock'] * 1e3:9.3f} {entry['data'][0] * 1e3:9.3f} "
-            f"{entry['data'][1] * 1e3:9.3f} {total * 1e3:9.3f} {entry['holding']:8d}")
+            f"{entry['data'][1] * 1e3:9.3f} {total * 1e3:9.3f} {entry['holding']:8d} {entry['kit_clock'] * 1e3:8.3f}")
 
     say()
     say("Combinational logic by unit and by the register group that most of its cone reaches (mW)")
@@ -586,6 +588,12 @@ def main():
     say(f"  {'kind':<14} {'unit':<46} {'cells':>6} {'total':>9}")
     for (kind, unit), values in sorted(buffer_units.items(), key=lambda item: (item[0][0], -sum(item[1][:3]))):
         say(f"  {kind:<14} {UNIT_LABELS.get(unit, unit):<46} {values[3]:6d} {sum(values[:3]) * 1e3:9.3f}")
+    kind_totals = defaultdict(lambda: [0, 0.0])
+    for (kind, unit), values in buffer_units.items():
+        kind_totals[kind][0] += values[3]
+        kind_totals[kind][1] += sum(values[:3])
+    for kind, (count, value) in sorted(kind_totals.items()):
+        say(f"  {kind + ', all units':<61} {count:6d} {value * 1e3:9.3f}")
     say("Hold buffers")
     for label, values in sorted(hold_kinds.items()):
         say(f"  {label:<58} {values[3]:6d} {sum(values[:3]) * 1e3:9.3f}")
@@ -610,6 +618,12 @@ def main():
         levels = max(level for net, (owner, level, _) in clock_nets.items() if owner == clock)
         buffers = sum(1 for name, (owner, _, cell) in clock_cells.items() if owner == clock and cell != "sg13g2_slgcp_1")
         sinks = sum(sinks for owner, _, sinks in clock_nets.values() if owner == clock)
+        by_level = defaultdict(int)
+        for owner, level, count in clock_nets.values():
+            if owner == clock and count:
+                by_level[level] += count
+        say(f"  {clock} leaf pins by the level of the net that reaches them: "
+            + ", ".join(f"{level}: {count}" for level, count in sorted(by_level.items())))
         say(f"  {clock}: {buffers} buffers, nets down to level {levels}, {sinks} leaf pins; net switching "
             f"{(wire + pin) * 1e3:.3f} mW, of it wire {wire * 1e3:.3f} mW and pin load {pin * 1e3:.3f} mW")
 
