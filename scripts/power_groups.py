@@ -370,7 +370,7 @@ def main():
     stages = defaultdict(lambda: {"registers": 0, "register_power": 0.0, "logic": 0, "logic_power": 0.0,
                                   "buffers": 0, "buffer_power": 0.0})
     register_classes = defaultdict(lambda: {"count": 0, "clock": 0.0, "data": [0.0, 0.0, 0.0], "holding": 0,
-                                            "kit_clock": 0.0})
+                                            "kit_clock": 0.0, "toggles": 0.0})
     logic_classes = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
     unit_totals = defaultdict(lambda: [0.0, 0.0, 0.0])
     buffer_units = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
@@ -434,6 +434,7 @@ def main():
             add(entry["data"], data)
             entry["holding"] += holding
             entry["kit_clock"] += kit_clock[name][1][0]
+            entry["toggles"] += net_power[q_net][6] * SAMPLE_PERIOD_S if q_net else 0.0
         elif kind == "sram":
             clock_part = clock_pass[name][1][0]
             add(group("clock:SRAM clock pins"), [clock_part, 0.0, 0.0])
@@ -565,13 +566,13 @@ def main():
             f"{entry['logic_power'] * 1e3:8.3f} {entry['buffers']:5d} {entry['buffer_power'] * 1e3:8.3f} {total * 1e3:8.3f}")
 
     say()
-    say("Register groups (mW), largest first")
-    say(f"  {'register':<52} {'count':>6} {'clock pin':>9} {'data int':>9} {'Q switch':>9} {'total':>9} {'holding':>8} {'kit clk':>8}")
+    say("Register groups (mW), largest first; toggles: the outputs' mean toggles a sample period")
+    say(f"  {'register':<52} {'count':>6} {'clock pin':>9} {'data int':>9} {'Q switch':>9} {'total':>9} {'holding':>8} {'kit clk':>8} {'toggles':>8}")
     ranked = sorted(register_classes.items(), key=lambda item: -(item[1]["clock"] + sum(item[1]["data"])))
-    for label, entry in ranked[:40]:
+    for label, entry in ranked:
         total = entry["clock"] + sum(entry["data"])
         say(f"  {label:<52} {entry['count']:6d} {entry['clock'] * 1e3:9.3f} {entry['data'][0] * 1e3:9.3f} "
-            f"{entry['data'][1] * 1e3:9.3f} {total * 1e3:9.3f} {entry['holding']:8d} {entry['kit_clock'] * 1e3:8.3f}")
+            f"{entry['data'][1] * 1e3:9.3f} {total * 1e3:9.3f} {entry['holding']:8d} {entry['kit_clock'] * 1e3:8.3f} {entry['toggles'] / entry['count']:8.3f}")
 
     say()
     say("Combinational logic by unit and by the register group that most of its cone reaches (mW)")
