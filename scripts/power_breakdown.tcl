@@ -47,6 +47,10 @@ foreach port [get_ports *] {
   }
 }
 puts "power_breakdown: [dict size $pin_entries] pins and [dict size $port_entries] ports annotated, $unmatched pins without an entry"
+if {$unmatched > 0} {
+  puts "power_breakdown: FAIL $unmatched pins have no activity, so the layout is not the one that the sign-off run annotated"
+  exit 1
+}
 
 # Apply activities, one command per value
 # -density counts per time unit, which is ns here, and the file counts per second.
