@@ -705,4 +705,4 @@ How to run it again
 
 Run the sign-off's power check on the final layout first, with its own output folder, and wait for its SIGNOFF line. Then run ``make power-breakdown``. It takes about 45 s and writes into ``build/xpic/power_breakdown``: the Liberty copies, the instance tables of both sessions and their clock-only passes, the net and clock tables, the two session logs and ``summary.txt``. ``POWER_SIGNOFF_DIR`` names another sign-off folder, and ``POWER_DB`` and ``POWER_NETLIST`` another database and netlist.
 
-The grouping script was seen to fail on three bad inputs: a tables folder without ``instances_kit_clock.tsv`` (``FAIL table ... is missing``), an instance table with one line repeated (``FAIL the groups' internal power 177.330087 mW is not the table's 177.330465 mW``), and the kit session's tables given as the sign-off session's (``FAIL the breakdown's total is -21.644 mW from the sign-off's power_mw, over 0.1%``). A sign-off folder whose report holds no ``power_mw`` failed the layout session.
+The grouping script was seen to fail on three bad inputs: a tables folder without ``instances_kit_clock.tsv`` (``FAIL table ... is missing``), an instance table with one line repeated (``FAIL the groups' internal power 177.330087 mW is not the table's 177.330465 mW``), and the kit session's tables given as the sign-off session's (``FAIL the breakdown's total is -21.644 mW from the sign-off's power_mw, over 0.1%``). The layout session failed on a sign-off folder whose report holds no ``power_mw``, and on the placed database given in place of the final one (``FAIL 5388 pins have no activity, so the layout is not the one that the sign-off run annotated``).
