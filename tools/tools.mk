@@ -21,6 +21,12 @@ SIM = poppy verilate --binary --timing -Wno-fatal --build-jobs 4
 # exits 1 on $error.
 SIM_FOUR_STATE = poppy sim --threads 4 -DFUNCTIONAL -nospecify -f $1 --top $2 --seed 1 $(if $3,+incdir+$3)
 
+# Switching activity of one scope as SAIF, net by net, from a time in the
+# simulator's steps (picoseconds under the testbench's timescale) to the end of
+# the run. Zero-time glitches are not counted. Append it to SIM_FOUR_STATE:
+# $(call SIM_ACTIVITY,FILE,SCOPE,FROM_PS)
+SIM_ACTIVITY = --activity $1 --activity-scope $2 --activity-from $3
+
 # Equivalence, run from the folder above its inputs
 EQUIV = eqcheck --config
 
