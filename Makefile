@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture fill-timing port-slack power-breakdown equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+.PHONY: all picture fill-timing port-slack power-breakdown power-trial equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
 
 all: finish
@@ -302,6 +302,64 @@ power-breakdown:
 	$(PYTHON) scripts/power_groups.py --tables $(POWER_DIR) --netlist $(POWER_NETLIST) \
 	  --report $(POWER_SIGNOFF_DIR)/report.json --liberty $(POWER_STDCELL_LIB) --liberty $(POWER_SRAM_LIB) \
 	  --summary $(POWER_DIR)/summary.txt
+
+# Power trial of a layout stage
+# The workload runs in four states on the netlist of POWER_TRIAL_STAGE (place,
+# cts or finish) with the kit's cell models, first whole, which must pass and
+# gives the bench's window, then again up to the window's end with the activity
+# recorded from its start. A layout session then reads the stage's database at
+# the typical corner with the functional constraints, the parasitics and that
+# activity, and reports power. The clock tree stage keeps no netlist, so the trial
+# writes one from its database. POWER_TRIAL_SPEF replaces the routed parasitics,
+# and POWER_TRIAL_RUN the bench's run, for a trial of another input.
+POWER_TRIAL_STAGE ?= cts
+POWER_TRIAL_RUN ?= +test=workload
+POWER_TRIAL_SPEF ?=
+POWER_TRIAL_DIR = $(BUILD)/power_trial/$(POWER_TRIAL_STAGE)
+POWER_TRIAL_SCOPE := power_trial_top.bench.dut
+power_trial_netlist.place = $(PLACE_NETLIST)
+power_trial_netlist.finish = $(FINAL_NETLIST)
+POWER_TRIAL_NETLIST = $(or $(power_trial_netlist.$(POWER_TRIAL_STAGE)),$(POWER_TRIAL_DIR)/netlist.v)
+POWER_TRIAL_ENV = POWER_TRIAL_STAGE=$(POWER_TRIAL_STAGE) POWER_TRIAL_DIR=$(POWER_TRIAL_DIR) \
+	POWER_TRIAL_NETLIST=$(POWER_TRIAL_NETLIST) POWER_TRIAL_SCOPE=$(POWER_TRIAL_SCOPE) \
+	POWER_TRIAL_ACTIVITY=$(POWER_TRIAL_DIR)/window.saif POWER_TRIAL_SPEF=$(POWER_TRIAL_SPEF)
+
+power-trial: $(POWER_TRIAL_STAGE)
+	rm -rf $(POWER_TRIAL_DIR)
+	mkdir -p $(POWER_TRIAL_DIR)
+	$(if $(power_trial_netlist.$(POWER_TRIAL_STAGE)),,$(POWER_TRIAL_ENV) POWER_TRIAL_STEP=netlist \
+	  $(LAYOUT) scripts/power_trial.tcl > $(POWER_TRIAL_DIR)/netlist.log 2>&1)
+	printf '%s\n' $(KIT_MODELS) $(POWER_TRIAL_NETLIST) $(BENCH_FILES) tests/power_trial_top.sv > $(POWER_TRIAL_DIR)/files.f
+	@echo "power-trial: $(POWER_TRIAL_RUN) on $(POWER_TRIAL_NETLIST), whole run"
+	@begin=$$(date +%s); \
+	$(call SIM_FOUR_STATE,$(POWER_TRIAL_DIR)/files.f,power_trial_top) $(POWER_TRIAL_RUN) +period_ns=$(PERIOD) \
+	  > $(POWER_TRIAL_DIR)/whole.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|BENCH)' $(POWER_TRIAL_DIR)/whole.log; \
+	echo "power-trial: whole run took $$(( $$(date +%s) - begin )) s"; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_TRIAL_DIR)/whole.log; then \
+	  echo "power-trial: FAIL, the run failed on the netlist (log in $(POWER_TRIAL_DIR))"; exit 1; fi
+	@start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
+	end=$$(sed -n 's/^FIGURE workload_end_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-trial: FAIL, the run printed no workload window"; exit 1; fi; \
+	echo "power-trial: activity from $$start to $$end ns"; \
+	begin=$$(date +%s); \
+	$(call SIM_FOUR_STATE,$(POWER_TRIAL_DIR)/files.f,power_trial_top) \
+	  $(call SIM_ACTIVITY,$(POWER_TRIAL_DIR)/window.saif,$(POWER_TRIAL_SCOPE),$${start}000) \
+	  $(POWER_TRIAL_RUN) +period_ns=$(PERIOD) +power_trial_end_ns=$$end > $(POWER_TRIAL_DIR)/window.log 2>&1; \
+	status=$$?; \
+	grep '^power_trial:' $(POWER_TRIAL_DIR)/window.log; \
+	echo "power-trial: window run took $$(( $$(date +%s) - begin )) s"; \
+	if [ $$status -ne 0 ] || [ ! -s $(POWER_TRIAL_DIR)/window.saif ]; then \
+	  echo "power-trial: FAIL, no activity recorded (log in $(POWER_TRIAL_DIR))"; exit 1; fi; \
+	echo "power-trial: power of the $(POWER_TRIAL_STAGE) stage at the typical corner"; \
+	begin=$$(date +%s); \
+	$(POWER_TRIAL_ENV) POWER_TRIAL_STEP=power POWER_TRIAL_START_NS=$$start POWER_TRIAL_END_NS=$$end \
+	  $(LAYOUT) scripts/power_trial.tcl > $(POWER_TRIAL_DIR)/power.log 2>&1; \
+	status=$$?; \
+	grep -E '^(power_trial|Error)' $(POWER_TRIAL_DIR)/power.log; \
+	echo "power-trial: power report took $$(( $$(date +%s) - begin )) s"; \
+	if [ $$status -ne 0 ]; then echo "power-trial: FAIL (log in $(POWER_TRIAL_DIR))"; exit 1; fi
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
