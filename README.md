@@ -77,6 +77,8 @@ It checks that the tools are installed, runs the model's tests, regenerates the 
 
 The placement stage adds clusters of spare gates and flip-flops for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wires three of them into nearby nets on a scratch copy of the final database and routes them incrementally, with every cell held, to show that they can be reached. The released layout keeps them unused.
 
+`make power-trial` reports the block's power at the typical corner on the workload before routing, so that a power measure can be judged at placement or clock tree. `POWER_TRIAL_STAGE` names the stage (`place`, `cts`, the default, or `finish`). The trial runs the workload on that stage's netlist, records the activity over the bench's workload window, and reads it into the stage's database with the flow's parasitics. On release 1.1 it gave 225.9 mW at the clock tree stage and 226.3 mW on the final layout, against 247.0 mW in sign-off, whose power report also counts the flip-flops' unconditioned clock pin tables (run record "Power trial").
+
 ## Hand-off views
 
     make views
