@@ -320,7 +320,9 @@ POWER_TRIAL_SCOPE := power_trial_top.bench.dut
 power_trial_netlist.place = $(PLACE_NETLIST)
 power_trial_netlist.finish = $(FINAL_NETLIST)
 POWER_TRIAL_NETLIST = $(or $(power_trial_netlist.$(POWER_TRIAL_STAGE)),$(POWER_TRIAL_DIR)/netlist.v)
-POWER_TRIAL_ENV = POWER_TRIAL_STAGE=$(POWER_TRIAL_STAGE) POWER_TRIAL_DIR=$(POWER_TRIAL_DIR) \
+POWER_TRIAL_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_TRIAL_LIBS = $(POWER_TRIAL_DIR)/stdcell_typ.lib $(POWER_TRIAL_DIR)/sram_typ.lib
+POWER_TRIAL_ENV = POWER_TRIAL_STAGE=$(POWER_TRIAL_STAGE) POWER_TRIAL_DIR=$(POWER_TRIAL_DIR) POWER_TRIAL_LIBS="$(POWER_TRIAL_LIBS)" \
 	POWER_TRIAL_NETLIST=$(POWER_TRIAL_NETLIST) POWER_TRIAL_SCOPE=$(POWER_TRIAL_SCOPE) \
 	POWER_TRIAL_ACTIVITY=$(POWER_TRIAL_DIR)/window.saif POWER_TRIAL_SPEF=$(POWER_TRIAL_SPEF)
 
@@ -329,6 +331,8 @@ power-trial: $(POWER_TRIAL_STAGE)
 	mkdir -p $(POWER_TRIAL_DIR)
 	$(if $(power_trial_netlist.$(POWER_TRIAL_STAGE)),,$(POWER_TRIAL_ENV) POWER_TRIAL_STEP=netlist \
 	  $(LAYOUT) scripts/power_trial.tcl > $(POWER_TRIAL_DIR)/netlist.log 2>&1)
+	$(PYTHON) scripts/power_defaults.py $(POWER_STDCELL_LIB) $(POWER_TRIAL_DIR)/stdcell_typ.lib
+	$(PYTHON) scripts/power_defaults.py $(POWER_TRIAL_SRAM_LIB) $(POWER_TRIAL_DIR)/sram_typ.lib
 	printf '%s\n' $(KIT_MODELS) $(POWER_TRIAL_NETLIST) $(BENCH_FILES) tests/power_trial_top.sv > $(POWER_TRIAL_DIR)/files.f
 	@echo "power-trial: $(POWER_TRIAL_RUN) on $(POWER_TRIAL_NETLIST), whole run"
 	@begin=$$(date +%s); \

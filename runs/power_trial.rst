@@ -82,6 +82,21 @@ The rest, -21.65 mW, is internal power, 20.87 mW of it in flip-flops. Each flip-
 
 By flip-flop, the gap is about 3.0 uW for each sg13g2_sdfrbpq_1 clocked every cycle (6,555 of them, 19.58 mW), 2.8 uW for each sg13g2_sdfrbpq_2 (293), 5.0 uW for each spare sg13g2_dfrbpq_1 (80) and 1.1 uW for each flip-flop on ``clk_cfg`` (90). That is about 9.3 fJ for each clock edge at a flip-flop, so the gap follows the clock activity at the flip-flops. The trial's mean internal power of a flip-flop is about 6.1 uW, so sign-off sees roughly one and a half times the trial's saving when a flip-flop's clock is gated off.
 
+Sign-off's weighting in the trial
+---------------------------------
+
+The power breakdown (run record "Power breakdown of release 1.1") writes copies of the typical Liberty files in which each table without a condition gets the weight that sign-off gives it, with no table value changed. The trial now reads those copies too, so that a measure is judged in sign-off's accounting. On the same final layout it then gave:
+
+.. code-block:: text
+
+   power_trial: Sequential         63.980      8.582     0.0050     72.567
+   power_trial: Combinational      25.459     51.109     0.0139     76.582
+   power_trial: Clock               8.468     10.909     0.0005     19.378
+   power_trial: Macro              79.414      0.000     0.0020     79.416
+   power_trial: Total             177.322     70.601     0.0214    247.944
+
+That is 0.93 mW (0.4%) over sign-off's 247.02 mW, the difference of the flow's extraction found above. The figures of the sections below were taken before this change and read the kit's files as they are.
+
 Clock tree stage
 ----------------
 

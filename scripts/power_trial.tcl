@@ -20,8 +20,11 @@ if {$::env(POWER_TRIAL_STEP) eq "netlist"} {
 }
 
 # read the typical corner and the stage's database
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib
+# The Makefile passes copies of the typical Liberty in which the kit's clock pin
+# tables without a condition count as sign-off counts them.
+foreach lib $::env(POWER_TRIAL_LIBS) {
+  read_liberty $lib
+}
 read_db $database
 puts "power_trial: $stage stage, database $database"
 
