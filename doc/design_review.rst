@@ -93,3 +93,58 @@ Second review
      - medium
      - The staging register has no reset and holds until the master writes it again
      - Bench run ``reset_smp`` commits across the reset and reads the entry back through the weights
+
+Review of the power measures
+----------------------------
+
+The measures of the plan's section "Power" add clock gates, so before they were built one reader who had no part in them got only the requirements and the changed plan, and worked cases through them. The rows below are its findings. Those about wording were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The kit's SRAM model passes a written word to A_DOUT when A_REN is high during the write. A load of the entry in use at edge 10 followed by reads of it at edges 11 and 12 would look like two reads of one address, so the weight register would keep the old word until the pointing index changed
+     - high
+     - A write drives A_REN low, and the re-read flag needs a read in both cycles, so a write always breaks the chain. The plan says so
+     - Bench run ``pointing``, which loads the entry in use during traffic and checks the cycle at which each channel's weights change
+   * - P2
+     - "An 8-bit compare and one flag" read as a compare of the address register's input with its output, and a flag used at once, holds the weight register one edge early after a pointing change, which keeps the old word for good
+     - low
+     - The flag is taken one cycle later by the weight_hold register, so the hold falls on the edge that captures the second read. The plan states the form
+     - Bench run ``pointing`` (pointing changes during traffic, switch cycle checked)
+   * - P3
+     - If the update flag that the L4 gate and the accumulators use were formed apart from the flags that gate L2 and L3, a pilot on an invalid sample would let L4 load the stale error and the accumulators apply the last gradient twice
+     - medium
+     - Every enable comes from one pipeline: ``update`` is the registered ``valid_l2`` and ``pilot_valid_l2``, and ``update_l4`` and ``update_l5`` follow it. Freeze and restart act at L6 alone
+     - Bench run ``gaps``, whose pilots fall on valid and invalid samples at random, and ``converge``, ``tie`` and ``saturate``
+   * - P4
+     - The two measures leave about 2.7 mW below the target, and the trial that judges them runs before routing, against a routed figure
+     - medium
+     - The routed layout decides: sign-off's power check runs on the routed and filled trial layout before the measures land, and measure 4 stays ready
+     - Sign-off power check on the routed trial layout (run record "Power recovery")
+   * - P5
+     - Measure 3 was dropped on a failure of the two-state simulation, whose reset is low from time zero and has no falling edge, so a gated register with an asynchronous reset never runs its reset branch
+     - medium
+     - Measure 3 stays dropped, and no register behind a new clock gate has a reset
+     - Sign-off gate-level simulation from three random starts and from all ones; ``make xstate`` and ``make xstate-netlist`` in four states
+   * - P6
+     - The LMS loop table put -A·p among the rows of the L2 sum, from which y is also taken, while measure 1 gates a separate pilot term
+     - low
+     - The table says that the pilot term is registered apart from the sum at L2 and joins e at L3
+     - This plan
+   * - P7
+     - The SRAM input hold figures ignored the early SRAM clock, which gives back part of the hold time
+     - low
+     - The plan gives the clock tree stage's rule instead: a delay cell on each input under 0.2 ns of hold slack, round by round
+     - Hold at both corners in sign-off's ``slack`` check
+   * - P8
+     - 37 mW of the 167.6 mW outside the SRAMs is 22%, not a fifth
+     - low
+     - Corrected
+     - This plan

@@ -58,11 +58,11 @@ The adaptation loop runs from the coefficient register through the canceller, th
      - canceller partial products
      - Booth recoding of the coefficients and compression of the four products of each output component
    * - L2
-     - canceller carry-save sum
-     - Compression to two rows, with the rounding constant and -A·p as extra rows. The pilot register feeds this stage
+     - canceller carry-save sum and pilot term
+     - Compression to two rows, with the rounding constant as an extra row. The pilot register feeds the pilot term -A·p, which is registered apart from the sum
    * - L3
      - y and e
-     - Carry-propagate add, y rounded and saturated to 12 bits, e from the same sum
+     - Carry-propagate add, y rounded and saturated to 12 bits, and e from the same sum with the pilot term as a third row
    * - L4
      - gradient carry-save rows
      - Booth recoding of e, e·conj(s) for the four coefficients, the first three compression levels
@@ -87,7 +87,7 @@ At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns 
 
 A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
 
-The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, so each input gets about two sg13g2_dlygate4sd3_1, and each strip keeps room for them.
+The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, and the early SRAM clock gives back part of that. The clock tree stage therefore measures the hold slack of every SRAM input and puts an sg13g2_dlygate4sd3_1 in front of each input under 0.2 ns, round by round. In release 1.1 that took 740 cells on 750 inputs, and each strip keeps room for them.
 
 Clocks, resets and crossings
 ----------------------------
@@ -314,6 +314,45 @@ The block's sign-off runs the kit's main deck on the filled GDS, and the main de
 The kit's density deck is not part of the block's sign-off, so the block's drc check no longer runs the global density rules (AFil.g, AFil.g1, GFil.g, M1.j to M5.j, M1.k to M5.k, TM1.c, TM1.d, TM2.c, TM2.d and LBE.i), the 800 um window rules (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h and M1Fil.k to M5Fil.k) or the slit rules (Slt.i). These rules judge the density of a chip, and three of them can only be met at the chip. TM2.c asks for 25% TopMetal2 over the whole layout, and TopMetal2 belongs to the chip. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck counts the notch, outside the block's boundary, as empty area, whereas at the chip it holds the clock synthesizer. ``make density-record`` runs the density deck and the extra rules on the filled GDS at each release, from a configuration of its own (signoff/xpic_density.toml) and into a folder of its own. It fails if any rule other than these three fails, since that would be a fault of the fill. ``make tm2-free`` checks that the block holds no TopMetal2 shape, and ``make notch-windows`` measures every window that reaches into the notch over the block's part alone. Both are among the own checks of ``make signoff``.
 
 Fill adds capacitance to every wire that it passes. ``make fill-timing`` draws the fill into a copy of the final database as the wires of one grounded net, extracts it, and times the functional mode with and without it, setup at the slow corner and hold at the fast one. Grounded fill is the heavier of the two loads that floating fill can put on a wire.
+
+Power
+-----
+
+The block draws 247.0 mW on the testbench's workload at the typical corner, in sign-off's figure for releases 1.1 and 1.2, and its target is at most 210 mW on the same workload, activity window and corner. The run record "Power breakdown of release 1.1" splits the figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - SRAM reads, ten every cycle at 49.6 pJ each
+     - 79.4
+   * - Register clock pins
+     - 39.1
+   * - Clock tree buffers and wires
+     - 19.1
+   * - Registers, data-driven part
+     - 32.8
+   * - Logic: channels 34.5, tree 2.8, canceller 7.9, LMS update 12.7
+     - 58.0
+   * - Repair and port buffers
+     - 17.8
+   * - Hold buffers, spares, leakage
+     - 0.9
+
+The SRAMs read every cycle, as the specification requires, so their 79.4 mW stays. The 37 mW to recover must come from the other 167.6 mW, 22% of it. Sign-off counts no glitches, because its activity comes from a simulation without cell delays, so a measure against glitching in the channels' products or the adder trees cannot show in the target. The measures below are tried in this order, and each is judged with ``make power-trial`` at the clock tree stage before the layout is routed.
+
+1. Error path clocks. The update reads the error, its delayed beam sums and the gradient only for a valid sample that carries a pilot, one sample in four on the workload. The registers that only the update reads take a new value only for such a sample, through clock gates enabled by the flags one stage earlier: ``sample_l2`` and ``pilot_term`` at L2 (``valid_l1`` and ``pilot_valid_l1``), ``e`` and ``s_error`` at L3 (``valid_l2`` and ``pilot_valid_l2``), the partial product rows at L4 (``update``) and the gradient at L5 (``update_l4``). These flags are one pipeline: ``update`` is the registered ``valid_l2`` and ``pilot_valid_l2``, and ``update_l4`` and ``update_l5`` follow it. Freeze and restart act only at L6, as before, so the gates never depend on them. The logic of L4, L5 and L6 then switches only when its inputs do. The breakdown gives 23.4 mW for L4, 6.6 mW for L5, 2.6 mW for the logic of L6 and 2.9 mW for the gated registers of L2 and L3, and the 1,552 gated registers take about 1.7 uW each of the tree's last level. Three quarters of that is about 28.6 mW. The cost is 18 clock gates and the paths of their enables. No register joins or leaves the loop, so ``lms_loop_cycles`` stays 7. A gated register holds a stale value on the other cycles, and the accumulators take the gradient only under ``update_l5``, the same flag two stages on, so every port stays bit-exact. The risk is an enable that does not match the accumulators' flag, which would drop or repeat an update. The bench cases converge, tie, saturate and gaps compare every output and every coefficient read back with the model.
+
+2. Weight and write data registers. On the workload the pointing index holds and no entry is loaded, so the 640 weight registers and the 640 write data registers of the SRAM wrappers never change, yet their clock pins draw 4.45 and 4.42 mW and their share of the tree's last level about 2.2 mW. The write data register is clocked only for a load strobe. The weight register already holds through its gate while its SRAM writes, and it now also holds while the SRAM reads the address that it read in the cycle before, since the word is then the same. A write drives A_REN low, so the SRAM does not pass the written word to A_DOUT, and the write breaks the chain of reads. At each edge the wrapper compares the next address with the one in its address register and sets a flag when both the cycle before and the next cycle read and the addresses match. The weight_hold register, which already marks the write cycle, takes that flag one cycle later, so that the weight register holds exactly at the edge that would capture the second read of the address. That is about 11 mW. The cost is ten clock gates, and an 8-bit compare and one flag in each wrapper. The risk is a read of a new address, or the first read after a write or a reset, that fails to load the weight register. The bench case pointing changes the pointing index and loads the entry in use during traffic and checks the cycle at which each channel's weights change, and regs and reset_smp load entries and reset the sample domain between them.
+
+3. Accumulators and coefficients. They change only on an update or a restart, and their registers draw 1.3 and 0.6 mW, of which about 0.9 mW is clock pins. Gating them saves about 0.7 mW. A trial failed the bench at every output. The accumulators have an asynchronous reset, and with their clock held during reset the bench's two-state simulation never ran the reset branch, because a reset that is low from time zero has no falling edge. In silicon the gated accumulators would clear without a clock, so the failure is one of the simulation, but the saving is small against its cost in verification, and the registers stay as they are. For the same reason no register behind a new clock gate has a reset.
+
+4. Repair and sizing. The repair buffers draw 14.5 mW, almost all of it the switching of the wires that they drive, so removing them would move that power to their drivers. Power recovery in the repair of the clock tree stage, which sizes cells down on paths with slack, is tried only if measures 1 and 2 leave less than 2 mW below the target.
+
+5. Clock tree. The sample clock's tree draws 18.8 mW (buffers 8.3, wires 4.4, register and gate pins 6.1) over nine buffer levels, the last of which draws 11.8 mW. The fanout limit of 8 binds the clock nets too, so the leaf level cannot be thinned. Measures 1 and 2 quiet the subtrees behind their gates, and no other change of the tree is planned.
+
+The hold buffers draw 0.16 mW and the 20 data nets of the largest switching power, the converter inputs from the west pins to the far columns, about 0.02 mW each, so neither is worth a measure. Measures 1 and 2 together should give about 40 mW, or about 207 mW.
 
 Budgets
 -------
