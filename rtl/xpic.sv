@@ -118,6 +118,7 @@ module xpic #(
   xpic_canceller u_canceller (
     .clk         (clk_smp),
     .rst_n       (rst_smp_sync_n),
+    .scan_en     (scan_en),
     .s           (s),
     .s_valid     (s_valid),
     .pilot_data  (pilot_data),
@@ -134,6 +135,7 @@ module xpic #(
   xpic_lms u_lms (
     .clk     (clk_smp),
     .rst_n   (rst_smp_sync_n),
+    .scan_en (scan_en),
     .e       (e),
     .s_error (s_error),
     .update  (update),

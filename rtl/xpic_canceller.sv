@@ -3,6 +3,7 @@
 module xpic_canceller (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] s,
   input  logic        s_valid,
   input  logic [3:0]  pilot_data,
@@ -188,10 +189,36 @@ module xpic_canceller (
     high_sum <= high_sum_next;
     high_carry <= high_carry_next;
     low_carry <= low_carry_next;
+    y <= {y_next[3], y_next[2], y_next[1], y_next[0]};
+  end
+
+  // Error path clocks
+  // Only the update reads the error, its beam sums and the pilot term, so these
+  // registers take a new value only for a valid sample that carries a pilot.
+  logic error_clk_l2;
+  logic error_clk_l3;
+
+  xpic_clock_gate u_error_gate_l2 (
+    .clk         (clk),
+    .enable      (valid_l1 & pilot_valid_l1),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk_l2)
+  );
+
+  xpic_clock_gate u_error_gate_l3 (
+    .clk         (clk),
+    .enable      (valid_l2 & pilot_valid_l2),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk_l3)
+  );
+
+  always_ff @(posedge error_clk_l2) begin
     pilot_term <= pilot_term_next;
     sample_l2 <= sample_l1;
+  end
+
+  always_ff @(posedge error_clk_l3) begin
     s_error <= sample_l2;
-    y <= {y_next[3], y_next[2], y_next[1], y_next[0]};
     e <= {e_next[3], e_next[2], e_next[1], e_next[0]};
   end
 

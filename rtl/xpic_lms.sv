@@ -3,6 +3,7 @@
 module xpic_lms (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [51:0]  e,
   input  logic [63:0]  s_error,
   input  logic         update,
@@ -93,6 +94,17 @@ module xpic_lms (
       assign product_rows[index][(TERMS*DIGITS+term)*WIDTH +: WIDTH] = WIDTH'(increment_row);
     end
 
+    // Take new partial products only for an update, since no other cycle
+    // reads them.
+    logic partial_clk;
+
+    xpic_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (update),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk)
+    );
+
     // The constant row joins here, where it costs no level, and not in
     // front of the gradient register, where it would.
     xpic_csa_tree #(
@@ -103,7 +115,7 @@ module xpic_lms (
       .CONSTANT  ({OFFSET, {(ROWS*WIDTH){1'b0}}}),
       .REGISTERED(1'b1)
     ) u_partial (
-      .clk     (clk),
+      .clk     (partial_clk),
       .rows_in ({OFFSET, product_rows[index]}),
       .rows_out(gradient_rows[index])
     );
@@ -149,9 +161,20 @@ module xpic_lms (
     assign coefficient_next[index] = (accumulator[index][23:12] == 12'h7ff) ? 12'h7ff : accumulator[index][23:12] + 12'(accumulator[index][11]);
   end
 
-  // gradient register
-  always_ff @(posedge clk) begin
-    gradient <= gradient_next;
+  // gradient registers, loaded for an update only
+  for (genvar index = 0; index < 8; index++) begin : g_gradient_register
+    logic gradient_clk;
+
+    xpic_clock_gate u_gradient_gate (
+      .clk         (clk),
+      .enable      (update_l4),
+      .test_enable (scan_en),
+      .gated_clk   (gradient_clk)
+    );
+
+    always_ff @(posedge gradient_clk) begin
+      gradient[index] <= gradient_next[index];
+    end
   end
 
   // update flags
