@@ -81,6 +81,7 @@ module xpic #(
     xpic_weight_ram u_weight_ram (
       .clk         (clk_smp),
       .rst_hold_n  (rst_smp_hold_n),
+      .scan_en     (scan_en),
       .pointing    (pointing),
       .load_strobe (load_strobe[c]),
       .load_entry  (load_entry),

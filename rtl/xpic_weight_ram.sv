@@ -3,6 +3,7 @@
 module xpic_weight_ram (
   input  logic        clk,
   input  logic        rst_hold_n,
+  input  logic        scan_en,
   input  logic [7:0]  pointing,
   input  logic        load_strobe,
   input  logic [7:0]  load_entry,
@@ -15,29 +16,46 @@ module xpic_weight_ram (
   // They clear synchronously, never asynchronously, so a reset cannot move an SRAM
   // input between clock edges. A write turns the read off, so A_DOUT keeps the last
   // word read while the weight register holds.
+  logic [7:0]  address_next;
   logic [7:0]  address_q;
   logic [63:0] data_q;
   logic        enable_q;
   logic        write_q;
   logic        read_q;
+  logic        reread_q;
+  logic        data_clk;
 
+  assign address_next = load_strobe ? load_entry : pointing;
+
+  // A read of the address that the cycle before also read returns the same
+  // word, so the weight register holds through it as through a write.
   always_ff @(posedge clk) begin
     if (!rst_hold_n) begin
       address_q <= '0;
       enable_q <= 1'b0;
       write_q <= 1'b0;
       read_q <= 1'b0;
+      reread_q <= 1'b0;
       weight_hold <= 1'b0;
     end else begin
-      address_q <= load_strobe ? load_entry : pointing;
+      address_q <= address_next;
       enable_q <= 1'b1;
       write_q <= load_strobe;
       read_q <= ~load_strobe;
-      weight_hold <= write_q;
+      reread_q <= ~load_strobe & read_q & (address_next == address_q);
+      weight_hold <= write_q | reread_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write data, clocked only for a load
+  xpic_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_q <= load_data;
   end
 
