@@ -68,6 +68,11 @@ reason = "address, write flag, write data and read-back word are held from the r
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# The chip's supply budget asks 15% off release 1.1's 247.0 mW
+[[goal]]
+figure = "power_mw"
+max = 210
+
 # The kit's extra rules run on one core and are left out at a release of this size too
 # The density deck stays off. Its rules judge any 800 um chip window and the global
 # densities, so its TopMetal2 rule and the windows over the notch can only be met with
