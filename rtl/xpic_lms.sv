@@ -172,9 +172,13 @@ module xpic_lms (
       .gated_clk   (gradient_clk)
     );
 
+    logic [WIDTH-1:0] gradient_q;
+
     always_ff @(posedge gradient_clk) begin
-      gradient[index] <= gradient_next[index];
+      gradient_q <= gradient_next[index];
     end
+
+    assign gradient[index] = gradient_q;
   end
 
   // update flags
