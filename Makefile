@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack power-breakdown power-trial equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
+	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
 
 all: finish
 
@@ -393,7 +393,7 @@ equiv-final: $(EQUIV_STAGE)
 	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
 
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate channel-hold equiv-final
+	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate channel-hold clock-gates equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
@@ -454,6 +454,30 @@ channel-hold:
 	status=$$?; \
 	cat $(CHANNEL_HOLD_DIR)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -qx 'CHANNEL HOLD PASS' $(CHANNEL_HOLD_DIR)/run.log; then echo "channel-hold: failed"; exit 1; fi
+
+# Clock gates of the LMS error path and the weight memory
+# The canceller and the update run together, and one weight memory runs with the
+# kit's SRAM model, in four states with the kit's clock gate model. A run passes
+# when it exits cleanly and prints CLOCK GATES PASS. CLOCK_GATES_FAULT names a
+# patch in tests/faults/ for a trial of a bad input. It is applied to a copy of the
+# RTL file that the patch names, in the run's own folder, and the run must fail.
+CLOCK_GATES_FAULT ?=
+CLOCK_GATES_DIR = $(BUILD)/clock_gates/$(or $(CLOCK_GATES_FAULT),rtl)
+CLOCK_GATES_RTL := rtl/xpic_clock_gate.sv rtl/xpic_booth_row.sv rtl/xpic_csa.sv rtl/xpic_csa_tree.sv \
+	rtl/xpic_canceller.sv rtl/xpic_lms.sv rtl/xpic_weight_ram.sv
+CLOCK_GATES_PATCHED = $(if $(CLOCK_GATES_FAULT),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' tests/faults/$(CLOCK_GATES_FAULT).patch))
+CLOCK_GATES_SOURCES = $(foreach file,$(CLOCK_GATES_RTL),$(if $(filter $(file),$(CLOCK_GATES_PATCHED)),$(CLOCK_GATES_DIR)/$(notdir $(file)),$(file)))
+
+clock-gates:
+	$(if $(CLOCK_GATES_FAULT),$(if $(filter $(CLOCK_GATES_RTL),$(CLOCK_GATES_PATCHED)),,$(error tests/faults/$(CLOCK_GATES_FAULT).patch changes no file of the clock gate test)))
+	rm -rf $(CLOCK_GATES_DIR)
+	mkdir -p $(CLOCK_GATES_DIR)
+	$(foreach file,$(CLOCK_GATES_PATCHED),patch -s -o $$(realpath $(CLOCK_GATES_DIR))/$(notdir $(file)) $(file) tests/faults/$(CLOCK_GATES_FAULT).patch &&) true
+	printf '%s\n' $(KIT_MODELS) $(CLOCK_GATES_SOURCES) tests/clock_gates_tb.sv > $(CLOCK_GATES_DIR)/files.f
+	@$(call SIM_FOUR_STATE,$(CLOCK_GATES_DIR)/files.f,clock_gates_tb) > $(CLOCK_GATES_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(CLOCK_GATES_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'CLOCK GATES PASS' $(CLOCK_GATES_DIR)/run.log; then echo "clock-gates: failed"; exit 1; fi
 
 # Scan shift through every chain
 # The chains are traced in the stitched netlist and must follow the order of the
@@ -569,7 +593,7 @@ stage_files.eco := $(LAYOUT_DIR)/8_eco
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
-CI_STEPS = model-test cases-check rtl-lint channel-hold antenna-probe-check function synth equiv floorplan $(CI_LAYOUT_STAGE) \
+CI_STEPS = model-test cases-check rtl-lint channel-hold clock-gates antenna-probe-check function synth equiv floorplan $(CI_LAYOUT_STAGE) \
 	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
