@@ -134,6 +134,18 @@ command = "make --no-print-directory channel-hold"
 says = "the weight changed under weight_hold"
 
 [[fault]]
+name = "gradient_gate_open"
+patch = "tests/faults/gradient_gate_open.patch"
+command = "make --no-print-directory clock-gates"
+says = "u_gradient_gate rose at the last edge, though its enable was low"
+
+[[fault]]
+name = "reread_lost"
+patch = "tests/faults/reread_lost.patch"
+command = "make --no-print-directory clock-gates"
+says = "weight_hold is 0, expected 1 after a re-read"
+
+[[fault]]
 name = "gate_changed"
 build = "make --no-print-directory -f tests/faults/faults.mk gate-changed"
 command = "make --no-print-directory equiv-final"
