@@ -621,7 +621,6 @@ module clock_gates_tb;
     $display("clock_gates_tb:   %0d reads compared, %0d weight register words compared, %0d writes found in the SRAM",
              reads_compared, weight_compared, writes_found);
     $display("clock_gates_tb:   write data gate opened %0d times, A_DIN changed %0d times", data_opens, data_changes);
-    $display("clock_gates_tb: %0d checks, %0d errors", checks, errors);
 
     // every kind of event must have been met
     check(scan_cycles > 0 && loop_cycles > scan_cycles, "the loop ran no scan or no functional cycles");
@@ -632,6 +631,7 @@ module clock_gates_tb;
           "the memory traffic missed a kind of hold or load");
     check(reads_compared > 0 && weight_compared > 0 && writes_found > 0 && data_changes > 0,
           "the memory traffic compared no read, weight or write");
+    $display("clock_gates_tb: %0d checks, %0d errors", checks, errors);
 
     if (errors == 0) begin
       $display("CLOCK GATES PASS");
