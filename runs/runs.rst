@@ -230,3 +230,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - not run
+   * - Clock gate test, 076dd6f (run record "Clock gate test")
+     - unit test of the LMS loop and one weight memory, PASS; FAIL on the planted survivors 12 and 107, as required
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
