@@ -447,3 +447,4 @@ No register or field is left unexercised. The following is not checked by any ru
 
 - The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at periods of 16 to 60 ns and fail from 80 ns, where ``cfg_ack`` rises too early after ``rst_cfg_n``, beyond the bound above.
 - The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run of the testbench checks it, and the sign-off's mutation check leaves a mutant that keeps the gate open undetected. ``make channel-hold`` checks the hold at the ports of one channel instead, outside the testbench (run record "Channel weight hold test").
+- The clock gates of the LMS error path and the weight memories' re-read hold and write data gate save power only, so they are not visible at the ports either. The sign-off's mutation check leaves two of their mutants undetected: a gradient register's gate held open, and the re-read flag never set. ``make clock-gates`` checks every such gate edge by edge against its flags, and the weight memory's ``weight_hold`` against a reference of its accesses, outside the testbench (run record "Clock gate test").
