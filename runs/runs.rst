@@ -238,3 +238,59 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - not run
+   * - Power breakdown of the layout of release 1.1, 725afd1 (run record "Power breakdown of release 1.1")
+     - sign-off power check and breakdown, 247.02 mW reconciled to 0.003 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.469
+   * - Power trial on the layout of release 1.1, 61f0646 (run record "Power trial")
+     - power at the clock tree stage 247.52 mW, final stage 247.94 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.469
+   * - DRC without the density deck on the layout of release 1.1 (run record "Release 1.2")
+     - DRC alone, 590 rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1.469
+   * - Density record on the layout of release 1.1, c211f16 (run record "Release 1.2")
+     - density deck and extra rules, 862 rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 main, extra and filler markers; 3 chip density rules
+     - 1.469
+   * - Release 1.2, c211f16 (run record "Release 1.2")
+     - release sign-off: SIGNOFF PASS, record 20 of 20, views, abstract trial, density record PASS
+     - +0.201
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 1.469
+   * - Error path clocks, 5ef06ae (run record "Power recovery")
+     - clock tree stage, power trial 218.87 mW
+     - +0.457 (flow)
+     - 0
+     - +0.150 (flow)
+     - not run
+     - not run
+     - not run
+   * - Error path clocks and weight register hold, 64d9efa (run record "Power recovery")
+     - routed and filled; sign-off power check 205.97 mW
+     - +0.193 (flow)
+     - 0
+     - +0.107 (flow)
+     - 0
+     - not run
+     - not run
