@@ -149,7 +149,7 @@ says = "weight_hold is 0, expected 1 after a re-read"
 name = "gate_changed"
 build = "make --no-print-directory -f tests/faults/faults.mk gate-changed"
 command = "make --no-print-directory equiv-final"
-says = "cfg_rdata[10]"
+says = "cfg_rdata["
 needs = ["build/xpic/synth/xpic.v", "build/xpic/layout/*.odb", "build/xpic/layout/*.def", "build/xpic/synth/stages/*.v", "build/xpic/layout/final.gds", "build/xpic/layout/final.v"]
 
 [[fault]]

@@ -4,8 +4,15 @@
 import re
 import sys
 
-OLD_CELL = "sg13g2_nand2_1"
-NEW_CELL = "sg13g2_nor2_1"
+# Each cell turns into one with the same pins and another function
+SWAPS = {
+    "sg13g2_nand2_1": "sg13g2_nor2_1",
+    "sg13g2_nor2_1": "sg13g2_nand2_1",
+    "sg13g2_nand3_1": "sg13g2_nor3_1",
+    "sg13g2_nor3_1": "sg13g2_nand3_1",
+    "sg13g2_and2_1": "sg13g2_or2_1",
+    "sg13g2_or2_1": "sg13g2_and2_1",
+}
 NET = r"\u_regs.u_handshake.held_addr["
 
 
@@ -15,19 +22,22 @@ def main():
     path = sys.argv[1]
     text = open(path).read()
 
-    # find the first NAND on the held register address, part of the address decode
+    # find the first gate of the table on the held register address, part of the address decode
+    cells = "|".join(SWAPS)
     chosen = None
-    for match in re.finditer(r"^ " + OLD_CELL + r" (\S+) \((.*?)\);", text, re.M | re.S):
-        if NET in match.group(2):
+    for match in re.finditer(r"^ (" + cells + r") (\S+) \((.*?)\);", text, re.M | re.S):
+        if NET in match.group(3):
             chosen = match
             break
     if chosen is None:
-        sys.exit(f"fault: no {OLD_CELL} on {NET} in {path}")
+        sys.exit(f"fault: no gate of {', '.join(SWAPS)} on {NET} in {path}")
 
-    # make it a NOR with the same pins
-    print(f"fault: {chosen.group(1)} {OLD_CELL} -> {NEW_CELL}: {' '.join(chosen.group(2).split())}", flush=True)
-    start = chosen.start() + 1
-    text = text[:start] + NEW_CELL + text[start + len(OLD_CELL):]
+    # swap it for the cell of the same pins
+    old_cell = chosen.group(1)
+    new_cell = SWAPS[old_cell]
+    print(f"fault: {chosen.group(2)} {old_cell} -> {new_cell}: {' '.join(chosen.group(3).split())}", flush=True)
+    start = chosen.start(1)
+    text = text[:start] + new_cell + text[start + len(old_cell):]
 
     with open(path, "w") as out:
         out.write(text)
