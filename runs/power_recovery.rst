@@ -118,9 +118,9 @@ Breakdown before and after
      - 14.51
      - 11.12
      - -3.39
-   * - Port and hold buffers, spares, leakage
-     - 4.17
-     - 4.35
+   * - Port and hold buffers, spares, SRAM leakage
+     - 4.15
+     - 4.33
      - +0.18
    * - Total
      - 247.02
