@@ -352,7 +352,7 @@ The SRAMs read every cycle, as the specification requires, so their 79.4 mW stay
 
 5. Clock tree. The sample clock's tree draws 18.8 mW (buffers 8.3, wires 4.4, register and gate pins 6.1) over nine buffer levels, the last of which draws 11.8 mW. The fanout limit of 8 binds the clock nets too, so the leaf level cannot be thinned. Measures 1 and 2 quiet the subtrees behind their gates, and no other change of the tree is planned.
 
-The hold buffers draw 0.16 mW and the 20 data nets of the largest switching power, the converter inputs from the west pins to the far columns, about 0.02 mW each, so neither is worth a measure. Measures 1 and 2 together should give about 40 mW, or about 207 mW.
+The hold buffers draw 0.16 mW and the 20 data nets of the largest switching power, the converter inputs from the west pins to the far columns, about 0.02 mW each, so neither is worth a measure. Measures 1 and 2 together should give about 40 mW, or about 207 mW. Built, they saved 28.65 and 12.94 mW at the clock tree stage, and the clean-build record run measured 206.19 mW, so measure 4 was not needed (run record "Power recovery").
 
 Budgets
 -------
