@@ -294,3 +294,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - not run
      - not run
+   * - Record run of the power recovery, 7d9ffb8 (run record "Power recovery")
+     - clean-build sign-off with the record: every group PASS but faults (the gate_changed fault's build), 206.19 mW
+     - +0.123
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473
+   * - Release 1.3, e749877 (run record "Release 1.3")
+     - release sign-off: SIGNOFF PASS, record 20 of 20, power goal met; abstract trial FAIL on cfg_rdata[0]
+     - +0.123
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473
