@@ -4,46 +4,54 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.2 of the block, on commit c211f16. It is signed off: its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending, and `make views`, `make abstract-trial` and `make density-record` passed on the same build (run record "Release 1.2").
+This is release 1.3 of the block, on commit e749877. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending and with the new power goal met, and `make density-record` passed on the same build. Its abstract trial failed, however: the Liberty model's clock-to-output arcs of `cfg_rdata[0]` are 40 to 50 ps faster than the layout at the slow corner and 13 to 16 ps at the fast one, against the trial's bound of 10 ps, and the cause is not yet found (run record "Release 1.3"). Release 1.3's views are therefore not ready to hand over, and release 1.2 (commit c211f16), signed off with its views and abstract trial passing, is the last release whose hand-off is complete.
 
-Release 1.2 keeps the RTL, the layout and the figures of release 1.1 and changes only the sign-off configuration. The kit's density deck no longer decides the block's verdict, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2 over the layout, and TopMetal2 belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands. The block's drc check still runs the kit's main deck on the filled GDS, which holds the fill to its filler rules (Design plan, section "Metal fill"). `make density-record` runs the density deck and the kit's extra rules, which hold the fill's own width and space rules, on the same GDS apart from the verdict. In the release's record every density and filler rule passed but those three. The global densities are Activ 36.05%, GatPoly 22.12%, Metal1 to Metal5 36.85 to 46.00%, TopMetal1 31.27% and TopMetal2 0%. The window over the notch holds 35.3% Activ and 36.8% Metal2 over its part inside the boundary.
+Release 1.3 recovers power at the same function, clock and targets. On the workload at the typical corner the block now draws 206.2 mW against a goal of at most 210 mW, down from 247.0 mW in releases 1.1 and 1.2 (run record "Power recovery"). The SRAMs, which read every cycle as the specification requires, draw 79.4 mW of it. Two measures of the plan's section "Power" made the saving:
 
-Release 1.1 (commit 353a198) added spare cells, the fill and the test-mode views to the layout of release 1.0, and release 1.0 (commit ff4061a) was the first signed off. To rebuild either, check out its commit and run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, then `make views` and `make abstract-trial` (run records "Release 1.0" and "Release 1.1"). Release 1.1's run fails on the three density rules, which its configuration still ran.
+- The registers of the LMS error path that only the update reads (the delayed beam sums, the pilot term, the error, the gradient's partial products and the gradient) take their clock through gates enabled by the pipeline's valid and pilot flags, so with pilots on one sample in four the update's logic switches on a quarter of the cycles. It saved 28.65 mW at the clock tree stage.
+- The SRAM wrappers' write data registers are clocked only for a load, and each weight register holds through a re-read of the address read the cycle before. It saved 12.94 mW.
 
-The main branch after release 1.2 holds a power recovery toward release 1.3, which is not yet released: clock gates on the LMS error path and on the SRAM wrappers' write data, and a weight register hold through re-reads of one address (Design plan, section "Power"; run record "Power recovery"). Sign-off's power check on its routed layout gave 205.97 mW against the new goal of 210 mW.
+The testbench, the model, the vectors, the workload, the corners, the clock and every port budget are those of release 1.2, and every port stays bit-exact (bench and routed-netlist equivalence). The loop keeps its seven registers. The worst setup slack fell from +0.201 to +0.123 ns (shift and capture) and the worst hold slack from +0.116 to +0.091 ns. The views keep their pins and outline, and their timing arcs changed with the layout (Integration notes). `make clock-gates` checks every new gate edge by edge, since the gates save power only and cannot be seen at the ports.
+
+Release 1.2 (commit c211f16) is the same layout as release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands. The block's drc check runs the kit's main deck on the filled GDS, which holds the fill to its filler rules (Design plan, section "Metal fill"). In release 1.3's density record every density and filler rule passed but those three (run record "Release 1.3").
+
+To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, then `make views` and `make abstract-trial`, and for release 1.2 `make density-record`: release 1.2 is commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0", "Release 1.1" and "Release 1.2").
 
 ## Targets
 
-Figures are from the clean-build record run of release 1.1, whose figures the release runs of releases 1.1 and 1.2 matched within 2% (run records "Release 1.1" and "Release 1.2"), unless another run is named. Port slacks come from `make port-slack` in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
+Figures are from the clean-build record run of release 1.3, whose figures its release run matched within the record check's bounds (run records "Power recovery" and "Release 1.3"), unless another run is named. Port slacks come from `make port-slack` in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack +0.520 ns in func; +0.201 ns in shift and capture |
-| Hold | slow and fast corners, every mode | +0.116 ns at the fast corner, +0.353 ns at the slow, in every mode |
+| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack +0.444 ns in func; +0.123 ns in shift and capture |
+| Hold | slow and fast corners, every mode | +0.091 ns at the fast corner (+0.125 ns in func), +0.402 ns at the slow, in every mode |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off |
-| Converter inputs | input delay 2.2 ns | setup +0.841 ns (adc_data[257]), hold +0.104 ns (adc_data[143]) |
-| Pilot input | input delay 2.8 ns | setup +1.972 ns (pilot_valid), hold +0.194 ns (pilot_data[1]) |
-| Demodulator outputs | output delay 3.1 ns | setup +1.686 ns (dem_data[45]), hold +0.106 ns (dem_valid); sign-off's own extraction gives +1.831 and +0.187 ns |
-| Register port inputs | input delay 8 ns on clk_cfg | setup +8.826 ns (cfg_req), hold +0.128 ns (cfg_wdata[29]) |
-| Register port outputs | output delay 8 ns on clk_cfg | setup +9.584 ns (cfg_rdata[14]), hold +0.176 ns (cfg_ack) |
-| Port registers | within 500 ps of the mean clock arrival | 83 ps slow, 35 ps fast (clk_smp) |
+| Converter inputs | input delay 2.2 ns | setup +0.752 ns (adc_data[293]), hold +0.090 ns (adc_data[159]) |
+| Pilot input | input delay 2.8 ns | setup +2.018 ns (pilot_data[0]), hold +0.104 ns (pilot_valid) |
+| Demodulator outputs | output delay 3.1 ns | setup +1.197 ns (dem_early_valid), hold +0.112 ns (dem_data[45]) |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +7.800 ns (cfg_req), hold +0.131 ns (cfg_wdata[23]) |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +10.047 ns (cfg_rdata[1]), hold +0.191 ns (cfg_ack) |
+| Port registers | within 500 ps of the mean clock arrival | 81 ps at the slow corner (clk_smp) |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) |
 | Outline | die area at most 3,900,000 um2 | 2117.28 x 1840.86 um with a 423.36 x 612.36 um notch, 3,897,616 um2 |
-| Starting utilization | 63% | 62.8% over the notched core at the floorplan; 63.1% of the core with the tree, repairs and spares |
-| Static IR drop | 3% per rail | 0.12% VDD, 0.19% VSS, fed over the block's TopMetal1 pins |
-| Cells | about 105,000 planned | 94,820 synthesized at ten channels, planned size corrected (run record "First synthesis and the channel count"); 112,134 placed with the tree, repairs and 1,442 spares |
+| Starting utilization | 63% | 63.0% over the notched core at the floorplan; 63.2% of the core with the tree, repairs and spares |
+| Static IR drop | 3% per rail | 0.16% on the worse rail, fed over the block's TopMetal1 pins |
+| Cells | about 105,000 planned | 95,121 synthesized at ten channels, planned size corrected (run record "First synthesis and the channel count"); 113,854 placed with the tree, repairs and 1,442 spares |
 | SRAMs | 256x64, one a channel | ten RM_IHPSG13_1P_256x64_c2_bm_bist |
 | Slice placement | every channel and tree register in its slice after routing | 3,352 registers, all in their slices on the final layout |
 | TopMetal2 | empty, TM2.bR spacing | no TopMetal2 shape |
 | DRC and LVS | clean, no waiver | LVS clean; DRC 0 markers of the main deck with its filler rules |
-| Density | the kit's density deck, a record for the chip | every rule met but TM2.c, AFil.g2 and M2Fil.h, which the chip closes (Activ 36.1%, Metal1 to Metal5 36.9 to 46.0%, TopMetal1 31.3%, TopMetal2 0%) |
-| Power | | 247.0 mW on the workload at the typical corner |
+| Density | the kit's density deck, a record for the chip | every rule met but TM2.c, AFil.g2 and M2Fil.h, which the chip closes (Activ 36.0%, Metal1 to Metal5 36.8 to 46.5%, TopMetal1 31.3%, TopMetal2 0%) |
+| Power | at most 210 mW on the workload at the typical corner (goal of release 1.3) | 206.2 mW, of which the SRAM reads 79.4 mW |
 
 ## What is closed and what is open
 
 These weak points remain and are written down in the run records:
 
+- Release 1.3's abstract trial fails on the clock-to-output arcs of `cfg_rdata[0]`, where the Liberty model is 40 to 50 ps faster than the layout at the slow corner, over the trial's bound of 10 ps. The cause is not found, so release 1.2's views stay the ones to integrate (run record "Release 1.3").
+- The power saving rests on the workload, with pilots on one sample in four and a fixed pointing index. With a pilot on every sample, the error path's gates would open every cycle.
+- Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
 - The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules (run record "Release 1.2").
