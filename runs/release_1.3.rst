@@ -14,7 +14,7 @@ A fresh clone of commit e749877, which holds the figures of the record run in ru
    make views                               2 s (every view already built by make signoff)
    make abstract-trial                      46 s, FAIL
    make density-record                      4,388 s, PASS
-   make antenna-deck-run                    still running when this record was written, not recorded
+   make antenna-deck-run                    4,244 s, PASS (31 antenna rules, 0 markers)
 
 The density record and the antenna deck ran on the same build beside the sign-off, once the finish stage had written the final GDS. Every own check passed, the clock gate test among them, and the sign-off command gave SIGNOFF PASS with nothing pending:
 
@@ -548,5 +548,4 @@ What was not checked
 - The cause of the abstract trial's disagreement on ``cfg_rdata[0]`` was not found, and the trial fails.
 - Sign-off's timing and the SPEF views do not see the fill, and ``make fill-timing`` passed in the own checks without its figures being recorded here.
 - Glitch power is not counted in the power figure.
-- The kit's antenna deck (``make antenna-deck``) was started on release 1.3's merged GDS beside the sign-off and had not finished when this record was written, so release 1.3 has no antenna deck result. Sign-off's antenna check passed.
 - Survivor 107 of the mutation check and mutant 13 survive there; ``make clock-gates`` and ``make channel-hold`` catch them.
