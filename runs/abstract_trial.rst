@@ -134,6 +134,8 @@ The supply is solved at the flow's default activity, 0.754 W in all, about three
 
 The model's setup and hold arcs carry the 5% derate of the constraints, and its delay arcs do not, so the trial multiplies the clock-to-output and clock tree delays by 1.05 late and 0.95 early before comparing. An output's delay table is indexed by the total net capacitance, and the pin's own capacitance in the model is the block's wire to the port, so the trial looks outputs up at 20 fF plus that capacitance, as a timer does at the chip.
 
+Until release 1.3 the trial's reader of the model took a bus's own capacitance, which the writer gives after the last pin of the bus before it, for that pin's capacitance. The last pin of each bus was therefore looked up at 20 fF alone. In release 1.2 this was 1.7 fF short on ``cfg_rdata[0]``, within the bound, but in release 1.3 it was 17.0 fF short, and the trial failed that pin's four clock-to-output arcs by up to 50 ps at the slow corner. The reader now stops taking capacitances at a bus, bundle or cell line. On release 1.3's views it then passed every mode at both corners, with a worst difference of 4.8 ps, and a copy of the slow model with that pin's capacitance set to zero failed with the old figures (Bad inputs).
+
 Bad inputs
 ----------
 
@@ -158,6 +160,8 @@ Each bad input was given to ``make abstract-trial`` through ``TRIAL_LEF``, ``TRI
      - 1,792 arcs failed, the first ``adc_valid hold_rising ... model 0.7987 ns, layout 0.3921 ns``
    * - Straps every 400 um (``TRIAL_STRAP_PITCH=400``)
      - ``ABSTRACT SUPPLY FAIL: straps every 400 um``, the drop up 17.6% on VDD
+   * - Release 1.3's slow model with the pin capacitance of ``cfg_rdata[0]`` set from 17.0 fF to zero (run on release 1.3's views, func mode, slow corner)
+     - ``FAIL cfg_rdata[0] rising_edge late cell_rise to clk_cfg: model 2.2321 ns, layout 2.2823 ns``, and three more arcs of that pin
 
 Not checked
 -----------

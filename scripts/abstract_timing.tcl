@@ -53,6 +53,11 @@ while {[gets $model_in line] >= 0} {
     dict set templates $template index_$number [split $index ,]
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set template ""
+  } elseif {[regexp {^\s*(bus|bundle|cell)\(} $line]} {
+    # A bus's own capacitance, written after the last pin of the bus before it,
+    # belongs to no pin.
+    set pin ""
+    set template ""
   } elseif {$pin ne "" && [regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
     dict set pin_capacitance $pin $capacitance
   } elseif {[regexp {^\s*timing\(\)} $line]} {
