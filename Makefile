@@ -72,7 +72,7 @@ define stage
 endef
 
 .PHONY: all picture fill-timing port-slack power-breakdown power-trial equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check spare-trial ci clean
+	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
 
 all: finish
 
@@ -557,14 +557,15 @@ ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_GDS ?= $(LAYOUT_DIR)/9_merged.gds
 ANTENNA_TOP ?= xpic
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DECK ?= $(KIT_ANTENNA_DECK)
 
 antenna-deck: finish
 	$(MAKE) --no-print-directory antenna-deck-run
 
-antenna-deck-run:
+antenna-deck-run: $(ANTENNA_DECK)
 	mkdir -p $(ANTENNA_DIR)
 	rm -f $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
-	klayout -b -r $(KIT_ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
 	  -rd report=$(abspath $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb) > $(ANTENNA_DIR)/$(ANTENNA_TOP).log 2>&1
 	$(PYTHON) scripts/count_antenna_markers.py $(ANTENNA_DIR)/$(ANTENNA_TOP).lyrdb
 
@@ -578,6 +579,34 @@ $(ANTENNA_PROBE):
 
 antenna-probe-check: $(ANTENNA_PROBE)
 	$(MAKE) --no-print-directory antenna-deck-run ANTENNA_GDS=$(ANTENNA_PROBE) ANTENNA_TOP=antenna_probe
+
+# Antennas layer by layer
+# scripts/strict_antenna_deck.py writes a copy of the kit's deck into the build
+# folder that judges each layer by the diffusion joined to the gates up to that
+# layer, so that a gate whose driver joins it only on a higher metal is held to
+# the limit without a diode on the layers below. It runs on the merged GDS for a
+# release, like the kit's deck. The probe check runs it on an inverter driven
+# through Metal2 alone, whose strap of ANTENNA_DRIVEN_STRAP um (20 by default)
+# must pass; with 300 um it fails, where the kit's deck passes.
+STRICT_ANTENNA_DIR := $(BUILD)/antenna_strict
+STRICT_ANTENNA_DECK := $(STRICT_ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_DRIVEN_STRAP ?= 20
+ANTENNA_DRIVEN_PROBE := $(STRICT_ANTENNA_DIR)/probe_driven_$(ANTENNA_DRIVEN_STRAP).gds
+
+$(STRICT_ANTENNA_DECK): scripts/strict_antenna_deck.py $(KIT_ANTENNA_DECK)
+	mkdir -p $(STRICT_ANTENNA_DIR)
+	$(PYTHON) scripts/strict_antenna_deck.py $(KIT_ANTENNA_DECK) $@
+
+$(ANTENNA_DRIVEN_PROBE):
+	mkdir -p $(STRICT_ANTENNA_DIR)
+	$(PYTHON) tests/faults/antenna_probe.py $(ANTENNA_DRIVEN_STRAP) $@ driven-on-metal2
+
+antenna-strict: finish $(STRICT_ANTENNA_DECK)
+	$(MAKE) --no-print-directory antenna-deck-run ANTENNA_DECK=$(STRICT_ANTENNA_DECK) ANTENNA_DIR=$(STRICT_ANTENNA_DIR)
+
+antenna-strict-probe-check: $(ANTENNA_DRIVEN_PROBE) $(STRICT_ANTENNA_DECK)
+	$(MAKE) --no-print-directory antenna-deck-run ANTENNA_DECK=$(STRICT_ANTENNA_DECK) ANTENNA_DIR=$(STRICT_ANTENNA_DIR) \
+	  ANTENNA_GDS=$(ANTENNA_DRIVEN_PROBE) ANTENNA_TOP=antenna_probe
 
 # Continuous integration
 # CI takes the layout as far as CI_LAYOUT_STAGE and checks the database, DEF and
@@ -593,7 +622,7 @@ stage_files.eco := $(LAYOUT_DIR)/8_eco
 CI_FILES = $(stage_files.$(CI_LAYOUT_STAGE))
 CI_SETTINGS = LAYOUT_THREADS=$(CI_THREADS) XSTATE_NETLIST=$(CI_FILES).v SCAN_NETLIST=$(CI_FILES).v \
 	CHECK_DB=$(CI_FILES).odb EARLY_INPUT=$(PLACE_DEF) EQUIV_STAGE=$(CI_LAYOUT_STAGE)
-CI_STEPS = model-test cases-check rtl-lint channel-hold clock-gates antenna-probe-check function synth equiv floorplan $(CI_LAYOUT_STAGE) \
+CI_STEPS = model-test cases-check rtl-lint channel-hold clock-gates antenna-probe-check antenna-strict-probe-check function synth equiv floorplan $(CI_LAYOUT_STAGE) \
 	$(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final xstate xstate-netlist scan-shift check-floorplan check-slices check-spares early
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
