@@ -5,7 +5,7 @@ The block is handed to chip integration as one hard macro, ``xpic``, in its notc
 
 Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off). The timing views of the test modes were written later from the same layout (Test-mode views).
 
-Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one. Release 1.2 keeps the layout and the RTL of release 1.1 and changes only the sign-off configuration, which no longer runs the kit's density deck as part of the block's verdict (Release 1.2). Release 1.3 keeps the floorplan, the pins, the supply grid and the fill of release 1.2, and adds clock gates that bring the block's power on the workload from 247.0 to 206.2 mW at the typical corner (Power recovery). Its layout was placed and routed again, so its views were written again. The abstract's pins and outline, and the Liberty views' pins, are the same as before. The Metal1 obstructions, which follow the cells, the timing arcs and the SPEF changed with the layout. The abstract trial of release 1.3 found the Liberty model's clock-to-output of ``cfg_rdata[0]`` up to 50 ps faster than the layout, over its bound of 10 ps, so integrate with the views of release 1.2 until release 1.3's model agrees (Release 1.3). The port slacks of the README's table are those of release 1.3.
+Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one. Release 1.2 keeps the layout and the RTL of release 1.1 and changes only the sign-off configuration, which no longer runs the kit's density deck as part of the block's verdict (Release 1.2). Release 1.3 keeps the floorplan, the pins, the supply grid and the fill of release 1.2, and adds clock gates that bring the block's power on the workload from 247.0 to 206.2 mW at the typical corner (Power recovery). Its layout was placed and routed again, so its views were written again. The abstract's pins and outline, and the Liberty views' pins, are the same as before. The Metal1 obstructions, which follow the cells, the timing arcs and the SPEF changed with the layout. The abstract trial of release 1.3 matched every port arc of its views with the layout's own timing within 4.8 ps at the slow corner and 2.8 ps at the fast one, so integrate with release 1.3's views (Release 1.3). An output pin's capacitance in the views is the block's wire to that pin, and release 1.3's ``cfg_rdata[0]`` carries 17.0 fF of it, where release 1.2's carried 1.7 fF: let your timer add it to the pin's load. The port slacks of the README's table are those of release 1.3.
 
 Views
 -----

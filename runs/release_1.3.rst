@@ -6,33 +6,42 @@ Release 1.3 is the power recovery of the plan's section "Power": clock gates on 
 Release run
 -----------
 
-A fresh clone of commit e749877, which holds the figures of the record run in runs/signoff.csv, ran beside the lock folder with an empty build folder:
+Two release runs were made. The first, of commit e749877, which holds the figures of the record run in runs/signoff.csv, gave SIGNOFF PASS, but its abstract trial failed on the clock-to-output arcs of ``cfg_rdata[0]``. The cause was in the trial's own reader of the Liberty model, not in the model (Abstract trial, below). Commit 2c3c11d mends the reader and changes nothing else that the layout or sign-off reads, and the second release run is of that commit. Its build gave a DEF, a routed netlist and a GDS with the same content as the first run's (the GDS files differ only in their time stamps), and the same figures.
+
+A fresh clone of commit 2c3c11d ran beside the lock folder with an empty build folder:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--release     3,931 s
+   make signoff SIGNOFF_FLAGS=--release     4,135 s
    make views                               2 s (every view already built by make signoff)
-   make abstract-trial                      46 s, FAIL
-   make density-record                      4,388 s, PASS
-   make antenna-deck-run                    4,244 s, PASS (31 antenna rules, 0 markers)
+   make abstract-trial                      35 s, PASS
+   make density-record                      3,888 s, PASS
+   kit's antenna deck on the merged GDS     3,212 s, PASS (31 antenna rules, 0 markers)
+   layer-by-layer antenna deck, same GDS    2,971 s, PASS (31 antenna rules, 0 markers)
 
-The density record and the antenna deck ran on the same build beside the sign-off, once the finish stage had written the final GDS. Every own check passed, the clock gate test among them, and the sign-off command gave SIGNOFF PASS with nothing pending:
+The density record ran on the same build beside the sign-off, once the finish stage had written the final GDS. The two antenna decks ran on this build's merged GDS from the main checkout at commit c9037e7, which adds the layer-by-layer deck (``make antenna-deck-run`` with ``ANTENNA_GDS`` set to this build's GDS, once with the kit's deck and once with the copy of ``make antenna-strict``; run record "Antenna deck"). For about half a minute during the own checks, the clone's checkout was moved to commit c9037e7 and set back to 2c3c11d; the make process then running had read its Makefile before, and the step it ran, the notch window check, had started before the move and was still running after it. The two commits differ only in the Makefile's antenna targets, the probe script and the new deck script. Of these, only the antenna fault of the faults group reads any, and it ran after the checkout was set back.
+
+``make picture`` then drew runs/layout.png from this build's final layout.
+
+Every own check passed, the clock gate test among them, and the sign-off command gave SIGNOFF PASS with nothing pending:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 415 s
-   PASS  gatesim      24 of 24 items passed, 823 s
-   PASS  slack        57 of 57 items passed, 398 s
-   PASS  power        4 of 4 items passed, 1335 s
-   PASS  rtl          7 of 7 items passed, 1437 s
-   PASS  ir           2 of 2 items passed, 1587 s
-   PASS  lvs          10 of 10 items passed, 2033 s
-   PASS  drc          3 of 3 items passed, 2140 s
+   PASS  mutants      2 of 2 items passed, 416 s
+   PASS  gatesim      24 of 24 items passed, 806 s
+   PASS  slack        57 of 57 items passed, 419 s
+   PASS  power        4 of 4 items passed, 1240 s
+   PASS  rtl          7 of 7 items passed, 1325 s
+   PASS  ir           2 of 2 items passed, 1511 s
+   PASS  lvs          10 of 10 items passed, 1918 s
+   PASS  drc          3 of 3 items passed, 2045 s
    PASS  goals        5 of 5 items passed, 0 s
-   PASS  faults       14 of 14 items passed, 447 s
+   PASS  faults       14 of 14 items passed, 403 s
    PASS  record       20 of 20 items passed, 0 s
    figures: ... power_mw=206.19 ... setup_slack_ns=0.12324 hold_slack_ns=0.090688 ... output_msps=160
    SIGNOFF PASS xpic: 31 passed; not applicable: frozen, rebuilt, levels
+
+The first run, of e749877, gave the same verdict and figures in 3,931 s, and its density record (4,388 s) and the kit's antenna deck (4,244 s, 31 rules, no marker) passed on its build.
 
 The other groups (lock, design, size, placement, structure, grid, antenna, bench, macros, coverage, crossings, equiv, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing) passed as well. The goals group holds the new power goal.
 
@@ -41,7 +50,7 @@ The other groups (lock, design, size, placement, structure, grid, antenna, bench
 
    * - Figure
      - Release 1.2 (c211f16)
-     - Release 1.3 (e749877)
+     - Release 1.3 (2c3c11d)
    * - Power on the workload, typical corner
      - 247.02 mW
      - 206.19 mW
@@ -75,22 +84,37 @@ The power by group, before and after, is in the run record "Power recovery": reg
 Abstract trial
 --------------
 
-The trial placed the abstract, routed to every pin and fed the supply as before, but its timing part failed in every mode and at both corners on one port. The Liberty model's clock-to-output arcs of ``cfg_rdata[0]`` are faster than the layout's own timing of the same arcs:
+In the first release run the trial placed the abstract, routed to every pin and fed the supply as before, but its timing part failed in every mode and at both corners on one port:
 
 .. code-block:: text
 
    abstract_timing: FAIL cfg_rdata[0] rising_edge late cell_rise to clk_cfg: model 2.2321 ns, layout 2.2823 ns
    abstract_timing: 1820 port arcs compared, worst difference 0.0502 ns (cfg_rdata[0] rising_edge late cell_rise to clk_cfg)
    ABSTRACT TIMING FAIL: func mode, slow corner, 4 disagreements between the model and the layout
-   abstract_timing: FAIL cfg_rdata[0] rising_edge late cell_rise to clk_cfg: model 0.8323 ns, layout 0.8480 ns
-   ABSTRACT TIMING FAIL: func mode, fast corner, 4 disagreements between the model and the layout
 
-The difference is 40 to 50 ps at the slow corner and 13 to 16 ps at the fast one, against the trial's bound of 10 ps, and every other of the 1,820 arcs of func and 1,932 of shift and capture agrees. In the routed netlist the port is driven through a repair buffer (sg13g2_buf_1) and the port buffer from the read-back register, whose output also feeds its own enable multiplexer and the next scan flip-flop. The cause was not found in this run. One lead: the model gives ``cfg_rdata[0]`` a pin capacitance of 17.0 fF, against 1.7 fF in release 1.2, from the routed wire of its port net between the port buffer and the pin, and the trial adds a pin's capacitance to the port load before it looks the model's table up, so that point of the table lies differently from release 1.2's. Other outputs carry 18 to 23 fF and agree, so this alone does not explain it. The register port's outputs have over 10 ns of setup slack at the slow corner, so the error cannot hide a timing miss at the chip, but the view is wrong by more than the trial allows, and release 1.3's views are therefore not ready to hand over. Release 1.2's views stay the ones to integrate until the model agrees.
+The model was right. An output's delay table is indexed by the total net capacitance, and the trial looks it up at the 20 fF port load plus the pin's own capacitance in the model, which is the block's wire to the pin. The trial's reader kept the pin's name until the next pin, and the model's writer gives each bus a capacitance of its own, zero, after the last pin of the bus before it. ``cfg_rdata[0]``, the last pin of its bus, was therefore looked up at 20 fF instead of 37 fF. Its wire to the port is 17.0 fF in release 1.3, where it was 1.7 fF in release 1.2, so the error grew from a few picoseconds to 50 ps. Read by hand, the model's table at zero slew and 37 fF gives 2.1745 ns, 2.2832 ns with the 5% late derate, against the layout's 2.2823 ns.
+
+Commit 2c3c11d resets the reader at each bus, bundle and cell line. On the first run's views it then passed every mode at both corners, and a copy of the slow model with ``cfg_rdata[0]``'s capacitance set to zero failed with the first run's figures (run record "Abstract trial", Bad inputs). In the second release run:
+
+.. code-block:: text
+
+   ABSTRACT TRIAL PASS: outline, placement and route
+   ABSTRACT SUPPLY PASS: straps every 200 um keep the block's drop within 10% of a full feed
+   abstract_timing: 1820 port arcs compared, worst difference -0.0048 ns (cfg_req setup_rising late rise_constraint to clk_cfg)
+   ABSTRACT TIMING PASS: func mode, slow corner, 1820 port arcs within 10 ps of the layout
+   ABSTRACT TIMING PASS: shift mode, slow corner, 1932 port arcs within 10 ps of the layout
+   ABSTRACT TIMING PASS: capture mode, slow corner, 1932 port arcs within 10 ps of the layout
+   ABSTRACT TIMING PASS: func mode, fast corner, 1820 port arcs within 10 ps of the layout
+   ABSTRACT TIMING PASS: shift mode, fast corner, 1932 port arcs within 10 ps of the layout
+   ABSTRACT TIMING PASS: capture mode, fast corner, 1932 port arcs within 10 ps of the layout
+   abstract-trial: PASS
+
+The worst difference is 4.8 ps at the slow corner and 2.8 ps at the fast one, and the test modes' constraints read back at both corners. Release 1.2's trial had the same fault in its reader, with 1.7 fF left out on ``cfg_rdata[0]``, and passed within its bound.
 
 Density record
 --------------
 
-``make density-record`` ran on the same build beside the sign-off. Its drc check ran 862 rules with the density deck, and only the three chip rules failed:
+``make density-record`` ran on the same build beside the sign-off. Its drc check ran 862 rules with the density deck, and only the three chip rules failed. Its two tables are the same, line for line, as those of the first release run:
 
 .. code-block:: text
 
@@ -545,7 +569,6 @@ The pins and outline of the abstract and the pins of the Liberty views are those
 What was not checked
 --------------------
 
-- The cause of the abstract trial's disagreement on ``cfg_rdata[0]`` was not found, and the trial fails.
 - Sign-off's timing and the SPEF views do not see the fill, and ``make fill-timing`` passed in the own checks without its figures being recorded here.
 - Glitch power is not counted in the power figure.
 - Survivor 107 of the mutation check and mutant 13 survive there; ``make clock-gates`` and ``make channel-hold`` catch them.

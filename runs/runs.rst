@@ -310,3 +310,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.473
+   * - Release 1.3, 2c3c11d (run record "Release 1.3")
+     - release sign-off: SIGNOFF PASS, record 20 of 20, power goal met, same layout as e749877; abstract trial PASS with its reader mended; density record PASS
+     - +0.123
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473

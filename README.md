@@ -4,7 +4,7 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.3 of the block, on commit e749877. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending and with the new power goal met, and `make density-record` passed on the same build. Its abstract trial failed, however: the Liberty model's clock-to-output arcs of `cfg_rdata[0]` are 40 to 50 ps faster than the layout at the slow corner and 13 to 16 ps at the fast one, against the trial's bound of 10 ps, and the cause is not yet found (run record "Release 1.3"). Release 1.3's views are therefore not ready to hand over, and release 1.2 (commit c211f16), signed off with its views and abstract trial passing, is the last release whose hand-off is complete.
+This is release 1.3 of the block, on commit 2c3c11d. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending and with the new power goal met, and `make views`, `make abstract-trial` and `make density-record` passed on the same build (run record "Release 1.3"). A first release run, of commit e749877, gave the same layout and verdict, but its abstract trial failed on `cfg_rdata[0]`: the trial's reader of the Liberty model took the next bus's own capacitance, zero, for that pin's 17 fF, and commit 2c3c11d mends the reader. Release 1.3's views are the ones to integrate.
 
 Release 1.3 recovers power at the same function, clock and targets. On the workload at the typical corner the block now draws 206.2 mW against a goal of at most 210 mW, down from 247.0 mW in releases 1.1 and 1.2 (run record "Power recovery"). The SRAMs, which read every cycle as the specification requires, draw 79.4 mW of it. Two measures of the plan's section "Power" made the saving:
 
@@ -49,13 +49,12 @@ Figures are from the clean-build record run of release 1.3, whose figures its re
 
 These weak points remain and are written down in the run records:
 
-- Release 1.3's abstract trial fails on the clock-to-output arcs of `cfg_rdata[0]`, where the Liberty model is 40 to 50 ps faster than the layout at the slow corner, over the trial's bound of 10 ps. The cause is not found, so release 1.2's views stay the ones to integrate (run record "Release 1.3").
 - The power saving rests on the workload, with pilots on one sample in four and a fixed pointing index. With a pilot on every sample, the error path's gates would open every cycle.
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
 - The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules (run record "Release 1.2").
-- The kit's antenna deck builds each net once with every layer joined, so it takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. The deck passes the block (`make antenna-deck`), and so do sign-off's and the router's antenna checks, but no check run here was shown to catch that case (run record "Antenna deck").
+- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.3's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about 50 minutes (run record "Antenna deck").
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
@@ -67,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 16 minutes, the last 951 s on commit d6fef0c.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 16 minutes, the last 951 s on commit d6fef0c.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill, four-state reset simulation, the channel weight hold test, the clock gate test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
@@ -75,7 +74,7 @@ It checks that the tools are installed, runs the model's tests, regenerates the 
 
 `make power-breakdown` splits sign-off's power figure of the final layout by clock network, unit, pipeline stage and kind of cell, from a finished sign-off power run (run record "Power breakdown of release 1.1").
 
-`make antenna-deck` runs the kit's antenna deck on the merged GDS. It runs on one core for about an hour, so it is not among the own checks of `make signoff`, and it is run for a release (run record "Antenna deck").
+`make antenna-deck` runs the kit's antenna deck on the merged GDS, and `make antenna-strict` a copy of it, written into the build folder at run time, that judges each layer by what joins the gates up to that layer. Each runs on one core for about an hour, so neither is among the own checks of `make signoff`, and both are run for a release (run record "Antenna deck").
 
 The placement stage adds clusters of spare gates and flip-flops for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wires three of them into nearby nets on a scratch copy of the final database and routes them incrementally, with every cell held, to show that they can be reached. The released layout keeps them unused.
 
