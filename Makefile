@@ -147,16 +147,23 @@ FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd outpu
 
 # Timing with the fill counted
 # The fill is drawn into a copy of the final database as wires of a grounded
-# net and extracted, and the functional mode is timed with and without it,
-# setup at the slow corner and hold at the fast one, a session a corner.
-# FILL_SDC replaces the functional constraints, for a trial of a bad input.
+# net and extracted. Every mode is then timed at both corners, once with the
+# final layout's own parasitics and once with the fill's, a session each, with
+# the port budgets of the functional mode. The check fails on any negative slack
+# with the fill. FILL_SDC replaces the functional constraints, for a trial of a
+# bad input.
 FILL_TIMING_DIR := $(BUILD)/fill_timing
 FILL_SDC ?=
 fill-timing: finish
 	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=extract $(LAYOUT) scripts/fill_timing.tcl
-	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=slow XPIC_FILL_SDC=$(FILL_SDC) $(LAYOUT) scripts/fill_timing.tcl
-	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_CORNER=fast XPIC_FILL_SDC=$(FILL_SDC) $(LAYOUT) scripts/fill_timing.tcl
-	cat $(FILL_TIMING_DIR)/slow.txt $(FILL_TIMING_DIR)/fast.txt
+	for parasitics in drawn filled; do \
+	  XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_PARASITICS=$$parasitics XPIC_FILL_SDC=$(FILL_SDC) \
+	    $(LAYOUT) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$$parasitics.log 2>&1 || \
+	    { echo "fill-timing: FAIL, the $$parasitics session stopped (log in $(FILL_TIMING_DIR))"; exit 1; }; \
+	  grep '^fill_timing:' $(FILL_TIMING_DIR)/$$parasitics.log; \
+	done
+	$(PYTHON) scripts/fill_timing_table.py $(FILL_TIMING_DIR)/drawn.txt $(FILL_TIMING_DIR)/filled.txt \
+	  --hold-margin 0.02 --table $(FILL_TIMING_DIR)/table.rst
 
 # Hand-off views
 # flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:

@@ -69,52 +69,83 @@ if {$step eq "extract"} {
   }
 
 } elseif {$step eq "time"} {
-  # time one corner with and without the fill
-  # Each corner runs in a session of its own, with a scene for each extraction.
-  set corner $::env(XPIC_CORNER)
-  foreach lib [set ${corner}_libs] {
+  # time every mode at both corners on one set of parasitics
+  # XPIC_PARASITICS is drawn (the final layout's own) or filled. The scenes are
+  # set up as the ECO stage sets them, so that the port budgets find the mean
+  # clock arrival of their own scene.
+  set parasitics $::env(XPIC_PARASITICS)
+  foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
   }
   read_db $layout_dir/final.odb
-  read_spef -name drawn $layout_dir/final_$corner.spef
-  read_spef -name filled $work/filled_$corner.spef
-  set_mode func
-  foreach parasitics {drawn filled} {
-    define_scene $parasitics -mode func -liberty [set ${corner}_libs] -spef $parasitics
+  foreach corner {slow fast} {
+    if {$parasitics eq "filled"} {
+      read_spef -name $corner $work/filled_$corner.spef
+    } else {
+      read_spef -name $corner $layout_dir/final_$corner.spef
+    }
   }
   set ::clock_tree_built 1
+  set constraints $mode_constraints
   if {[info exists ::env(XPIC_FILL_SDC)] && $::env(XPIC_FILL_SDC) ne ""} {
-    read_sdc -mode func $::env(XPIC_FILL_SDC)
-  } else {
-    read_sdc -mode func $repo/constraints/xpic_func.sdc
+    dict set constraints func $::env(XPIC_FILL_SDC)
   }
-  set_propagated_clock [all_clocks]
+  set scenes {}
+  foreach {mode sdc} $constraints {
+    set_mode $mode
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
+      lappend scenes ${mode}_$corner
+    }
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
+  }
 
-  # compare the worst slack and the worst endpoints
-  set side [expr {$corner eq "slow" ? "max" : "min"}]
-  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-  set report [open $work/$corner.txt w]
-  foreach parasitics {drawn filled} {
-    set slack($parasitics) [worst_slack -$side -scene $parasitics]
-    puts $report [format "%s %s worst %.4f" $check $parasitics $slack($parasitics)]
+  # write the worst slack and the worst endpoints of each scene
+  set report [open $work/$parasitics.txt w]
+  foreach scene $scenes {
+    foreach {side check} {max setup min hold} {
+      set worst [worst_slack -$side -scene $scene]
+      puts $report [format "worst %s %s %.4f" $scene $check $worst]
+      puts [format "fill_timing: %s %s %s worst %.3f ns" $parasitics $scene $check $worst]
+      set paths [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
+        -sort_by_slack -scenes $scene]
+      foreach path $paths {
+        puts $report [format "endpoint %s %s %s %.4f" $scene $check \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      }
+    }
   }
-  set paths [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
-    -sort_by_slack -scenes drawn]
-  foreach path $paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    set drawn_slack [get_property $path slack]
-    set filled_path [find_timing_paths -path_delay $side -to [get_property $path endpoint] -scenes filled]
-    set filled_slack [get_property [lindex $filled_path 0] slack]
-    puts $report [format "%s endpoint %s %.4f %.4f %+.4f" $check $endpoint $drawn_slack $filled_slack \
-      [expr {$filled_slack - $drawn_slack}]]
+
+  # write the worst path of each port budget in the functional scenes
+  # A budget whose ports start or end no path is written as missing.
+  foreach scene {func_slow func_fast} {
+    foreach {budget direction ports} {
+      converter_inputs from {adc_data[*] adc_valid}
+      pilot_inputs from {pilot_data[*] pilot_valid}
+      demodulator_outputs to {dem_data[*] dem_valid dem_early_valid}
+      register_inputs from {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
+      register_outputs to {cfg_ack cfg_rdata[*]}
+    } {
+      foreach {side check} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $side -$direction [get_ports $ports] \
+          -group_path_count 1 -sort_by_slack -scenes $scene]
+        if {[llength $paths] == 0} {
+          puts $report "budget $scene $budget $check missing"
+          continue
+        }
+        puts $report [format "budget %s %s %s %.4f" $scene $budget $check \
+          [get_property [lindex $paths 0] slack]]
+      }
+    }
   }
   close $report
-  puts [format "fill_timing: %s at the %s corner, WNS %.3f ns drawn, %.3f ns with the fill (%+.3f ns)" \
-    $check $corner $slack(drawn) $slack(filled) [expr {$slack(filled) - $slack(drawn)}]]
-  report_checks -path_delay $side -scenes filled -fields {capacitance slew}
-  if {$slack(filled) < 0} {
-    puts "fill_timing: FAIL, $check slack is negative with the fill"
-    exit 1
+
+  # show the worst setup path of each mode with the fill
+  if {$parasitics eq "filled"} {
+    foreach mode {func shift capture} {
+      report_checks -path_delay max -scenes ${mode}_slow -fields {capacitance slew}
+    }
   }
 } else {
   error "fill_timing: unknown step '$step'"
