@@ -138,26 +138,25 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route.digest $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(ECO_SCRIPTS)),$(ECO_DB))
 
 # Fill runs the kit's own fill procedures on the merged GDS, then a second pass
-# of its own where the kit's fixed grid left room, and lists the metal fill for
-# the timing check below.
+# of its own where the kit's fixed grid left room, and lists the metal fill. The
+# final layout is then extracted once more with the fill, for the timing check
+# and the views.
 finish: eco
-	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL),$(FINAL_GDS))
+	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL) && $(LAYOUT) flow/fill_parasitics.tcl,$(LAYOUT_DIR)/final_filled_fast.spef)
 
 FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd output=$(FINAL_GDS) -rd work=$(LAYOUT_DIR)
 
 # Timing with the fill counted
-# The fill is drawn into a copy of the final database as wires of a grounded
-# net and extracted. Every mode is then timed at both corners, once with the
-# final layout's own parasitics and once with the fill's, a session each, with
-# the port budgets of the functional mode. The check fails on any negative slack
-# with the fill. FILL_SDC replaces the functional constraints, for a trial of a
-# bad input.
+# Every mode is timed at both corners, once with the final layout's own
+# parasitics and once with those of the fill, a session each, with the port
+# budgets of the functional mode. The check fails on any negative slack with the
+# fill. FILL_SDC replaces the functional constraints, for a trial of a bad input.
 FILL_TIMING_DIR := $(BUILD)/fill_timing
 FILL_SDC ?=
 fill-timing: finish
-	XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=extract $(LAYOUT) scripts/fill_timing.tcl
-	for parasitics in drawn filled; do \
-	  XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_STEP=time XPIC_PARASITICS=$$parasitics XPIC_FILL_SDC=$(FILL_SDC) \
+	@mkdir -p $(FILL_TIMING_DIR)
+	@for parasitics in drawn filled; do \
+	  XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_PARASITICS=$$parasitics XPIC_FILL_SDC=$(FILL_SDC) \
 	    $(LAYOUT) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$$parasitics.log 2>&1 || \
 	    { echo "fill-timing: FAIL, the $$parasitics session stopped (log in $(FILL_TIMING_DIR))"; exit 1; }; \
 	  grep '^fill_timing:' $(FILL_TIMING_DIR)/$$parasitics.log; \

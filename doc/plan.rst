@@ -179,7 +179,7 @@ Layout stages
 
 The layout is built in stages, each a script in flow/ that starts from the database of the stage before it: floorplan (with scan replacement and the power grid), placement (with the slice placement), clock tree, routing, ECO, and finish (fill and GDS). From the clock tree on, every stage times the functional mode at the slow and fast corners. The clock tree and ECO stages also time shift and capture at both corners, so that hold is repaired in every mode that sign-off checks. The clock tree stage repairs setup in the functional mode only, because the test modes run at 40 ns.
 
-The ECO stage works on the routed database with the parasitics extracted from it. Where a mode misses the ECO stage's hold margin (0.02 ns) at either corner, or misses setup, slew or capacitance, the stage repairs hold first and the rest after it. It places the new and resized cells with every other cell locked, routes the touched nets again and extracts once more. A routed layout that meets every margin passes through unchanged, and the log says so. Finish takes the ECO stage's database, and CI holds the ECO stage's figures, the worst slack over the three modes, to the open items. You can run the stage alone with ``make eco``.
+The ECO stage works on the routed database with the parasitics extracted from it. Where a mode misses the ECO stage's hold margin (0.02 ns) at either corner, or misses setup, slew or capacitance, the stage repairs hold first and the rest after it. Setup at the slow corner is judged with the fill's allowance (section "Metal fill"). It places the new and resized cells with every other cell locked, routes the touched nets again and extracts once more. A routed layout that meets every margin passes through unchanged, and the log says so. Finish takes the ECO stage's database, and CI holds the ECO stage's figures, the worst slack over the three modes, to the open items. You can run the stage alone with ``make eco``.
 
 Spare cells
 -----------
@@ -313,7 +313,13 @@ The block's sign-off runs the kit's main deck on the filled GDS, and the main de
 
 The kit's density deck is not part of the block's sign-off, so the block's drc check no longer runs the global density rules (AFil.g, AFil.g1, GFil.g, M1.j to M5.j, M1.k to M5.k, TM1.c, TM1.d, TM2.c, TM2.d and LBE.i), the 800 um window rules (AFil.g2, AFil.g3, M1Fil.h to M5Fil.h and M1Fil.k to M5Fil.k) or the slit rules (Slt.i). These rules judge the density of a chip, and three of them can only be met at the chip. TM2.c asks for 25% TopMetal2 over the whole layout, and TopMetal2 belongs to the chip. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck counts the notch, outside the block's boundary, as empty area, whereas at the chip it holds the clock synthesizer. ``make density-record`` runs the density deck and the extra rules on the filled GDS at each release, from a configuration of its own (signoff/xpic_density.toml) and into a folder of its own. It fails if any rule other than these three fails, since that would be a fault of the fill. ``make tm2-free`` checks that the block holds no TopMetal2 shape, and ``make notch-windows`` measures every window that reaches into the notch over the block's part alone. Both are among the own checks of ``make signoff``.
 
-Fill adds capacitance to every wire that it passes. ``make fill-timing`` draws the fill into a copy of the final database as the wires of one grounded net, extracts it, and times the functional mode with and without it, setup at the slow corner and hold at the fast one. Grounded fill is the heavier of the two loads that floating fill can put on a wire.
+Fill adds capacitance to every wire that it passes. The finish stage draws the fill into the final database, in memory only, as the wires of one grounded net, extracts the layout once more and writes the parasitics with the fill for both corners, scaled as the ECO stage scales its own (``final_filled_slow.spef`` and ``final_filled_fast.spef`` in the layout folder). The fill pieces float. A floating piece between a wire and its surroundings puts its capacitance to the wire in series with its capacitance to everything else, and that series pair is always smaller than the first capacitance taken straight to ground. Grounded fill is therefore the larger load that the fill can put on a wire, and it bounds setup. For hold the lighter load is the harder case, and the layout without fill bounds it from below, so hold is timed both ways. With the fill the wire capacitance of all nets rises by about 10%.
+
+``make fill-timing`` times func, shift and capture at both corners, setup and hold, and the port budgets of the functional mode, once on the parasitics without the fill and once on those with it. It fails on any negative slack with the fill, and it is among the own checks of ``make signoff``. The views of the block are written from the parasitics with the fill (Integration notes).
+
+The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% that it added to one net of the read-back path, so ``make fill-timing`` still judges the filled layout itself. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
+
+Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself. Fill in the DEF's FILLS section is read but not extracted, and fill drawn as the wires of a special net is extracted but fails sign-off's placement check and its check that every shape of the database is in the GDS, because the GDS holds the fill on the kit's fill datatype. ``make fill-timing`` is therefore the check of the filled block's timing in every mode.
 
 Power
 -----

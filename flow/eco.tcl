@@ -17,9 +17,18 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # read the route stage's parasitics, one set a corner
-foreach corner {slow fast} {
-  read_spef -name $corner $layout_dir/7_route_$corner.spef
-}
+# The slow corner's wires are read heavier by the fill allowance, so that setup
+# repair leaves room for the metal fill, which is drawn after this stage.
+set spef_file [open $layout_dir/7_route.spef]
+set nominal [read $spef_file]
+close $spef_file
+set scale [expr {[dict get $capacitance_scale slow] * $fill_allowance}]
+set allowance_spef [open $layout_dir/8_eco_allowance_slow.spef w]
+puts -nonewline $allowance_spef [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+close $allowance_spef
+unset nominal
+read_spef -name slow $layout_dir/8_eco_allowance_slow.spef
+read_spef -name fast $layout_dir/7_route_fast.spef
 
 # time every mode at both corners
 # Each mode gets a scene a corner before its constraints are read, so that the
@@ -181,9 +190,18 @@ if {!$hold_short && !$setup_short && $electrical == 0} {
     set scaled [open $layout_dir/8_eco_$corner.spef w]
     puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
     close $scaled
-    read_spef -name $corner $layout_dir/8_eco_$corner.spef
+    read_spef -name ${corner}_eco $layout_dir/8_eco_$corner.spef
   }
   unset nominal
+
+  # time every scene on the new parasitics
+  # A second read under a name already read leaves the timing as it was, so each
+  # scene is defined again on parasitics of a new name.
+  foreach {mode sdc} $mode_constraints {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef ${corner}_eco
+    }
+  }
   set changed 1
 }
 

@@ -200,6 +200,10 @@ set rcx_rules $platform/rcx_patterns.rules
 # sign-off's.
 set eco_hold_margin 0.02
 set eco_setup_margin 0.0
+# The fill adds 10.4% to the wire capacitance of all nets, and 28% to one net of
+# the read-back path. Setup is judged with the slow corner's wires 15% heavier,
+# and the fill check times the filled layout itself.
+set fill_allowance 1.15
 
 # fill, parasitics and GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -129,7 +129,7 @@ if {$view eq "abstract"} {
   }
   read_db $layout_dir/final.odb
   foreach corner {slow fast} {
-    read_spef -corner $corner $layout_dir/final_$corner.spef
+    read_spef -corner $corner $layout_dir/final_filled_$corner.spef
   }
 
   # resolve the mode's constraints on the routed block
@@ -210,12 +210,13 @@ if {$view eq "abstract"} {
   close $sdc_in
   close $sdc_out
   read_sdc $views_sdc
-  read_spef $layout_dir/final_$corner.spef
+  read_spef $layout_dir/final_filled_$corner.spef
 
   # write the timing model, and the parasitics with the functional one
+  # Both carry the metal fill, as the finish stage extracts it.
   write_timing_model -library_name $model_name -cell_name xpic $model_dir/$model_name.lib
   if {$mode eq "func"} {
-    file copy -force $layout_dir/final_$corner.spef $views_dir/xpic_$corner.spef
+    file copy -force $layout_dir/final_filled_$corner.spef $views_dir/xpic_$corner.spef
     puts [format "views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
       [worst_slack -max] [worst_slack -min]]
   } else {
