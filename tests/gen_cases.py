@@ -42,8 +42,9 @@ PILOT_OFFSET = xm.SAMPLE_LATENCY - xm.PILOT_LEAD
 
 class Case:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, folder=""):
         self.name = name
+        self.folder = folder
         self.rng = random.Random(seed)
         self.model = xm.XpicModel(CHANNELS)
         self.pre = []
@@ -111,12 +112,14 @@ class Case:
             record |= (int(early_valid) << EARLY_VALID_BIT) | (dem_data << DEM_SHIFT)
             stream_lines.append("%0*x" % (RECORD_DIGITS, record))
 
+        folder = os.path.join(CASES, self.folder)
+        os.makedirs(folder, exist_ok=True)
         for suffix, lines in (("pre", access_lines(self.pre)), ("stream", stream_lines),
                               ("post", access_lines(self.post))):
-            with open(os.path.join(CASES, "%s.%s.hex" % (self.name, suffix)), "w") as handle:
+            with open(os.path.join(folder, "%s.%s.hex" % (self.name, suffix)), "w") as handle:
                 handle.write("\n".join([HEADER] + lines) + "\n")
         print("  %s: %d pre, %d stream cycles, %d post"
-              % (self.name, len(self.pre), len(self.stream), len(self.post)))
+              % (os.path.join(self.folder, self.name), len(self.pre), len(self.stream), len(self.post)))
 
 
 # Array signals
@@ -215,22 +218,33 @@ def check_reset_values(case):
     case.read(xm.ADDR_AMPLITUDE, 0)
 
 
-def run_symbols(case, symbols, sample_of, pilot_every=1):
+def run_symbols(case, symbols, sample_of, pilot_every=1, pilot_all=False):
     # The pilot of the sample of cycle n is presented in cycle n + PILOT_OFFSET
     count = len(symbols)
     for cycle in range(count + PILOT_OFFSET):
         index = cycle - PILOT_OFFSET
         pilot_valid = 0 <= index < count and index % pilot_every == 0
         pilot = symbols[index] if pilot_valid else case.rng.randrange(16)
+
+        # Mark every sample as a pilot after the draw, so the samples stay those of pilot_every
+        if pilot_all and 0 <= index < count:
+            pilot_valid = True
+            pilot = symbols[index]
         if cycle < count:
             case.cycle(sample_of(symbols[cycle]), True, pilot, pilot_valid)
         else:
             case.cycle(case.noise_word(), False, pilot, pilot_valid)
 
 
-# Sustained traffic: one sample per cycle, pilots on every fourth sample
-def workload():
-    case = Case("workload", 101)
+# Sustained traffic: one sample per cycle, pilots on every fourth sample.
+# The power cases replay it with a pilot on every sample, adapting or frozen, and
+# keep the same converter data bit for bit. They go to folders of their own under
+# the bench's case name, since the bench prints its power window for that case only.
+POWER_CASES = (("power_pilot_every", 0), ("power_pilot_every_frozen", 1))
+
+
+def workload(folder="", pilot_all=False, control=0, step=8):
+    case = Case("workload", 101, folder)
     rng = case.rng
     check_reset_values(case)
 
@@ -245,17 +259,17 @@ def workload():
     pointing = 3
     case.write(xm.ADDR_POINTING, pointing)
     case.read(xm.ADDR_POINTING, pointing)
-    case.write(xm.ADDR_STEP, 8)
+    case.write(xm.ADDR_STEP, step)
     amplitude = 90
     case.write(xm.ADDR_AMPLITUDE, amplitude)
-    case.write(xm.ADDR_CONTROL, 0)
-    case.read(xm.ADDR_CONTROL, 0)
+    case.write(xm.ADDR_CONTROL, control)
+    case.read(xm.ADDR_CONTROL, control)
 
     rain = [[1.0, 0.18 * cmath.exp(0.9j)], [0.22 * cmath.exp(-0.4j), 0.95]]
     phases = steering_phases(angles[pointing])
     case.start_stream()
     symbols = [rng.randrange(16) for _ in range(4000)]
-    run_symbols(case, symbols, lambda bits: array_sample(rng, phases, errors, rain, 0.4, 0.03, bits), 4)
+    run_symbols(case, symbols, lambda bits: array_sample(rng, phases, errors, rain, 0.4, 0.03, bits), 4, pilot_all)
     case.end_stream()
     case.read_state()
     case.read(xm.ADDR_POINTING, pointing)
@@ -633,6 +647,9 @@ def main():
     for build in (workload, converge, tie, saturate, gaps, registers):
         print("generating %s" % build.__name__, flush=True)
         build()
+    for folder, control in POWER_CASES:
+        print("generating %s" % folder, flush=True)
+        workload(folder, True, control)
     return 0
 
 
