@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture fill-timing port-slack power-breakdown power-trial equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+.PHONY: all picture fill-timing port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
 
 all: finish
@@ -364,6 +364,36 @@ power-trial: $(POWER_TRIAL_STAGE)
 	grep -E '^(power_trial|Error)' $(POWER_TRIAL_DIR)/power.log; \
 	echo "power-trial: power report took $$(( $$(date +%s) - begin )) s"; \
 	if [ $$status -ne 0 ]; then echo "power-trial: FAIL (log in $(POWER_TRIAL_DIR))"; exit 1; fi
+
+# Power range of the final layout
+# Each folder of POWER_RANGE_CASES holds a case named workload, which the power
+# trial runs on the final layout as +test=workload, so that each run has the
+# bench's own window, into a folder of its own. The defaults are the workload and
+# the workload's traffic with a pilot on every sample, adapting and frozen.
+# POWER_RANGE_SPEF replaces the routed parasitics, for example with the sign-off's
+# typical extraction, and POWER_RANGE_CASES the folders, for a trial of a bad input.
+POWER_RANGE_CASES ?= tests/cases tests/cases/power_pilot_every tests/cases/power_pilot_every_frozen
+POWER_RANGE_SPEF ?=
+POWER_RANGE_DIR := $(BUILD)/power_range
+power_range_run = $(POWER_RANGE_DIR)/$(subst /,_,$1)
+
+# $(call power_range_trial,CASES)
+define power_range_trial
+	@echo "power-range: workload of $1"
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory power-trial POWER_TRIAL_STAGE=finish POWER_TRIAL_RUN="+test=workload +cases=$1" \
+	  POWER_TRIAL_DIR=$(call power_range_run,$1) POWER_TRIAL_SPEF=$(POWER_RANGE_SPEF) \
+	  || { echo "power-range: FAIL, the trial of $1 failed"; exit 1; }; \
+	echo "power-range: $1 took $$(( $$(date +%s) - begin )) s"
+
+endef
+
+power-range: finish
+	rm -rf $(POWER_RANGE_DIR)
+	mkdir -p $(POWER_RANGE_DIR)
+	$(foreach cases,$(POWER_RANGE_CASES),$(call power_range_trial,$(cases)))
+	$(PYTHON) scripts/power_range.py --period $(PERIOD) --table $(POWER_RANGE_DIR)/range.txt \
+	  $(foreach cases,$(POWER_RANGE_CASES),$(cases)=$(call power_range_run,$(cases)))
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 picture: finish
