@@ -318,3 +318,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.473
+   * - Power range on the layout of release 1.3, 4392247 (run record "Power range")
+     - power trial of the final layout at the typical corner: workload 206.11 mW (sign-off 206.19), pilot on every sample 233.86 mW adapting and 227.25 mW frozen, with sign-off's extraction
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.473
