@@ -142,7 +142,7 @@ eco: route
 # final layout is then extracted once more with the fill, for the timing check
 # and the views.
 finish: eco
-	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL) && $(LAYOUT) flow/fill_parasitics.tcl,$(LAYOUT_DIR)/final_filled_fast.spef)
+	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL) && $(LAYOUT) flow/fill_parasitics.tcl,$(FINAL_GDS))
 
 FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd output=$(FINAL_GDS) -rd work=$(LAYOUT_DIR)
 

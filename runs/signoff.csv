@@ -3,17 +3,17 @@ xpic,bench_lms_loop_cycles,7
 xpic,bench_throughput_pct,100
 xpic,bench_workload_end_ns,58522
 xpic,bench_workload_start_ns,33309
-xpic,cell_area_um2,1.47345e+06
+xpic,cell_area_um2,1.47346e+06
 xpic,core_area_um2,3.80596e+06
 xpic,die_area_um2,3.89762e+06
 xpic,excepted_endpoints,3304
 xpic,exceptions,18
-xpic,hold_slack_ns,0.090688
+xpic,hold_slack_ns,0.090701
 xpic,max_delays_ns,6.25
 xpic,output_msps,160
 xpic,period_ns,6.25
 xpic,power_mw,206.193
-xpic,setup_slack_ns,0.123238
+xpic,setup_slack_ns,0.468982
 xpic,synth_cells,95121
 xpic,timed_endpoints,45467
-xpic,wire_length_um,5.31314e+06
+xpic,wire_length_um,5.31315e+06
