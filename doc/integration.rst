@@ -22,13 +22,13 @@ Views
    * - ``xpic.lef``
      - Abstract: the notched outline as an OVERLAP polygon, the pins, and obstructions on Metal1 to Metal5 and TopMetal1 within the outline
    * - ``xpic_slow.lib``, ``xpic_fast.lib``
-     - Timing models at 1.08 V 125 C and 1.32 V -40 C in the functional mode, each written with only its corner loaded
+     - Timing models at 1.08 V 125 C and 1.32 V -40 C in the functional mode, each written with only its corner loaded, from the parasitics with the fill
    * - ``xpic_shift_slow.lib``, ``xpic_shift_fast.lib``
-     - Timing models of the same corners in the scan test modes, shift and capture, each written with only its corner loaded
+     - Timing models of the same corners in the scan test modes, shift and capture, each written with only its corner loaded, from the parasitics with the fill
    * - ``xpic.v``
      - Final netlist without fill cells
    * - ``xpic_slow.spef``, ``xpic_fast.spef``
-     - Extracted parasitics, capacitance 12% up for the slow corner and 12% down for the fast one
+     - Extracted parasitics with the metal fill as grounded wires, capacitance 12% up for the slow corner and 12% down for the fast one
    * - ``xpic_func.sdc``, ``xpic_shift.sdc``, ``xpic_capture.sdc``
      - The block's constraints of each mode, resolved on the routed block, for timing the netlist with its SPEF
 
@@ -108,7 +108,7 @@ Run on the block alone, the density deck meets every rule but three (run record 
      - 11.6%
      - 46.0%
 
-The densities are over the notched outline, as the finish stage of release 1.1 measured them (run record "Metal fill and density"). The block's timing views and SPEF come from the extraction without fill, which is the extraction that sign-off reads. With the fill extracted as grounded wires, the wire capacitance of all nets rose by 10.2%, the worst functional setup slack at the slow corner fell by 0.179 ns, to +0.146 ns on the flow's extraction (a channel 9 product register, whose data path grew by 0.16 ns), and the next endpoints lost 0.03 to 0.08 ns. The worst hold slack at the fast corner rose by 0.013 ns. Allow for these differences when you time the block at the chip with views of the unfilled block.
+The densities are over the notched outline, as the finish stage of release 1.1 measured them (run record "Metal fill and density"). From release 1.4 the views carry the fill. The finish stage extracts the final layout with every fill piece drawn as a wire of one grounded net, which is the larger of the loads that floating fill can put on a wire, and the SPEF of both corners and the Liberty views of every mode and corner are written from that extraction. Time the block with them as they are. The fill adds about 10% to the wire capacitance of all nets. Sign-off's own timing is of the layout without fill, and ``make fill-timing`` times the filled block in every mode at both corners, with the port budgets (run record "Timing with the fill in every mode").
 
 Pins
 ----
