@@ -375,10 +375,11 @@ power-trial: $(POWER_TRIAL_STAGE)
 # Each folder of POWER_RANGE_CASES holds a case named workload, which the power
 # trial runs on the final layout as +test=workload, so that each run has the
 # bench's own window, into a folder of its own. The defaults are the workload and
-# the workload's traffic with a pilot on every sample, adapting and frozen.
+# the workload's traffic with a pilot on every sample, adapting at the workload's
+# step and at the largest, and frozen.
 # POWER_RANGE_SPEF replaces the routed parasitics, for example with the sign-off's
 # typical extraction, and POWER_RANGE_CASES the folders, for a trial of a bad input.
-POWER_RANGE_CASES ?= tests/cases tests/cases/power_pilot_every tests/cases/power_pilot_every_frozen
+POWER_RANGE_CASES ?= tests/cases tests/cases/power_pilot_every tests/cases/power_pilot_every_frozen tests/cases/power_pilot_every_step4
 POWER_RANGE_SPEF ?=
 POWER_RANGE_DIR := $(BUILD)/power_range
 power_range_run = $(POWER_RANGE_DIR)/$(subst /,_,$1)

@@ -237,10 +237,11 @@ def run_symbols(case, symbols, sample_of, pilot_every=1, pilot_all=False):
 
 
 # Sustained traffic: one sample per cycle, pilots on every fourth sample.
-# The power cases replay it with a pilot on every sample, adapting or frozen, and
-# keep the same converter data bit for bit. They go to folders of their own under
+# The power cases replay it with a pilot on every sample, adapting at the
+# workload's step or at the largest, or frozen, and keep the same converter data
+# bit for bit. They go to folders of their own under
 # the bench's case name, since the bench prints its power window for that case only.
-POWER_CASES = (("power_pilot_every", 0), ("power_pilot_every_frozen", 1))
+POWER_CASES = (("power_pilot_every", 0, 8), ("power_pilot_every_frozen", 1, 8), ("power_pilot_every_step4", 0, 4))
 
 
 def workload(folder="", pilot_all=False, control=0, step=8):
@@ -647,9 +648,9 @@ def main():
     for build in (workload, converge, tie, saturate, gaps, registers):
         print("generating %s" % build.__name__, flush=True)
         build()
-    for folder, control in POWER_CASES:
+    for folder, control, step in POWER_CASES:
         print("generating %s" % folder, flush=True)
-        workload(folder, True, control)
+        workload(folder, True, control, step)
     return 0
 
 
