@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all picture fill-timing port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+.PHONY: all picture fill-timing grade-paths port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
 
 all: finish
@@ -163,6 +163,24 @@ fill-timing: finish
 	done
 	$(PYTHON) scripts/fill_timing_table.py $(FILL_TIMING_DIR)/drawn.txt $(FILL_TIMING_DIR)/filled.txt \
 	  --hold-margin 0.02 --table $(FILL_TIMING_DIR)/table.rst
+
+# Failing paths at another sample period
+# The functional constraints are copied with the sample period, the clock's and
+# the crossing bounds', set to GRADE_PERIOD, and the final layout is timed at the
+# slow corner with its fill. The failing endpoints are then classed by unit and
+# path kind, and the period that the layout reaches is printed.
+GRADE_PERIOD ?= 5.68
+GRADE_DIR := $(BUILD)/grade
+grade-paths: finish
+	@mkdir -p $(GRADE_DIR)
+	sed 's/ 6\.25 / $(GRADE_PERIOD) /' constraints/xpic_func.sdc > $(GRADE_DIR)/xpic_func.sdc
+	@test "$$(grep -c ' $(GRADE_PERIOD) ' $(GRADE_DIR)/xpic_func.sdc)" = 5 || \
+	  { echo "grade-paths: FAIL, the constraints do not hold the sample period five times"; exit 1; }
+	GRADE_SDC=$(GRADE_DIR)/xpic_func.sdc GRADE_SPEF=$(LAYOUT_DIR)/final_filled_slow.spef GRADE_OUT=$(GRADE_DIR)/paths.txt \
+	  $(LAYOUT) scripts/grade_paths.tcl > $(GRADE_DIR)/paths.log 2>&1 || \
+	  { echo "grade-paths: FAIL (log in $(GRADE_DIR))"; exit 1; }
+	@grep '^grade_paths' $(GRADE_DIR)/paths.log
+	$(PYTHON) scripts/grade_classes.py $(GRADE_DIR)/paths.txt --period $(GRADE_PERIOD)
 
 # Hand-off views
 # flow/views.tcl writes one view a session into XPIC_VIEWS, named by XPIC_VIEW:

@@ -1,0 +1,79 @@
+Speed grade: the layout of release 1.4 at 5.68 ns
+=================================================
+
+A faster grade of the block would run the sample clock at 176 MHz, a period of 5.68 ns, with the same function, latency, outline and port budgets. This record times release 1.4's final layout at that period as it stands, with the fill counted as release 1.4 counts it, and classes the endpoints that fail.
+
+Method
+------
+
+``make grade-paths`` copies the functional constraints with the sample period set to ``GRADE_PERIOD`` (5.68 ns) in its five places: the clock and the crossing bounds of the clocks, the reset pins and the scan inputs. The port budgets stay in absolute time. A layout session times the final layout at the slow corner on the parasitics with the fill and lists the worst path to every failing endpoint, and ``scripts/grade_classes.py`` classes each path by its endpoint's unit and its start point. The run was made on the build of release 1.4's record run, whose final DEF the release run rebuilt byte for byte. ``make fill-timing`` with ``FILL_SDC`` set to the same copy, on a scratch build of the same layout (the same final DEF), gave the port budgets at 5.68 ns, and ``scripts/grade_paths.tcl`` on the parasitics without the fill gave the figures without it.
+
+Result
+------
+
+.. code-block:: text
+
+   grade_paths: setup WNS -0.393 ns with final_filled_slow.spef
+   grade_paths: 826 failing endpoints
+   class                                endpoints  worst ns   TNS ns   cells  main start points
+   channel product                            468    -0.394   -69.90  16-35   gen_channel[*].u_channel.sample_q[*] (395), gen_channel[*].u_channel.weight_q[*] (73)
+   beam-sum tree                               49    -0.372    -7.88  23-37   gen_channel[*].u_channel.cross_i[*] (12), gen_channel[*].u_channel.cross_q[*] (11)
+   canceller                                  105    -0.282    -9.22  14-27   u_lms.coefficient[*][*] (62), u_tree.s[*] (39)
+   LMS loop                                   199    -0.260   -25.44  16-34   u_regs.step[*] (173), u_lms.g_product[*].u_partial.rows_out[*] (10)
+   crossings                                    5    -0.129    -0.42  11-15   u_regs.u_handshake.held_addr[*] (3), u_regs.u_handshake.u_request_sync.second (2)
+   grade_classes: 826 failing endpoints, worst -0.394 ns at 5.68 ns, so the layout reaches 6.074 ns (164.6 MHz)
+
+The cells column is the number of cells on the paths, from the shortest to the longest. Without the fill, 548 endpoints fail, the worst by 0.309 ns (a channel product), so the layout without fill reaches 5.989 ns (167.0 MHz). The fill adds 278 failing endpoints, 166 of them in the canceller and the LMS loop.
+
+.. list-table:: By class, slow corner, 5.68 ns
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints, without the fill
+     - Worst, without the fill (ns)
+     - Failing endpoints, with the fill
+     - Worst, with the fill (ns)
+   * - Channel product
+     - 372
+     - -0.309
+     - 468
+     - -0.394
+   * - Beam-sum tree
+     - 38
+     - -0.288
+     - 49
+     - -0.372
+   * - Canceller
+     - 23
+     - -0.160
+     - 105
+     - -0.282
+   * - LMS loop
+     - 115
+     - -0.147
+     - 199
+     - -0.260
+   * - Crossings (register port read-back)
+     - 0
+     - 
+     - 5
+     - -0.129
+   * - SRAM read into the weight register
+     - 0
+     - 
+     - 0
+     - 
+   * - Converter inputs, pilot, demodulator outputs
+     - 0
+     - 
+     - 0
+     - 
+
+The port budgets keep positive slack at 5.68 ns with the fill: the converter inputs +0.068 ns (+0.182 ns without the fill), the demodulator outputs +0.407 ns and the pilot +1.424 ns, at the slow corner. Hold does not depend on the period and keeps its +0.110 ns. Most failing channel products start at the sample registers and end at the product registers, and most failing LMS loop paths start at the step register, whose value sets the shift of the update. The beam-sum tree's failing paths start at the channels' product registers.
+
+What was not checked
+--------------------
+
+- Only the functional mode at the slow corner was timed. The test modes keep the 160 MHz grade's constraints and were not timed here.
+- The causes of each class and the measures against them are not in this record.
+- Sign-off did not time the layout at 5.68 ns. Its own figure at 6.25 ns, +0.469 ns without the fill, would put the layout near 5.78 ns by its extraction.
