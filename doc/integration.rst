@@ -5,7 +5,7 @@ The block is handed to chip integration as one hard macro, ``xpic``, in its notc
 
 Every figure below names the run that measured it. The runs are recorded under ``runs/``. Release 1.0 is the release run of commit ff4061a with the abstract trial that followed it on the released views (Release 1.0, and Abstract trial, Released layout). The clean-build sign-off of commit db0c6e6 built the same layout and gave the same main figures (Clean-build sign-off). The timing views of the test modes were written later from the same layout (Test-mode views).
 
-Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one. Release 1.2 keeps the layout and the RTL of release 1.1 and changes only the sign-off configuration, which no longer runs the kit's density deck as part of the block's verdict (Release 1.2). Release 1.3 keeps the floorplan, the pins, the supply grid and the fill of release 1.2, and adds clock gates that bring the block's power on the workload from 247.0 to 206.2 mW at the typical corner (Power recovery). Its layout was placed and routed again, so its views were written again. The abstract's pins and outline, and the Liberty views' pins, are the same as before. The Metal1 obstructions, which follow the cells, the timing arcs and the SPEF changed with the layout. The abstract trial of release 1.3 matched every port arc of its views with the layout's own timing within 4.8 ps at the slow corner and 2.8 ps at the fast one, so integrate with release 1.3's views (Release 1.3). An output pin's capacitance in the views is the block's wire to that pin, and release 1.3's ``cfg_rdata[0]`` carries 17.0 fF of it, where release 1.2's carried 1.7 fF: let your timer add it to the pin's load. The port slacks of the README's table are those of release 1.3.
+Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. Its placement holds the spare cells, and its GDS the fill, so its timing, IR drop and power moved a little (Release 1.1). Pin positions, stripes and keep-outs below hold for both releases. Where a figure below names release 1.0 and release 1.1 measured it again, the run record of release 1.1 gives the new one. Release 1.2 keeps the layout and the RTL of release 1.1 and changes only the sign-off configuration, which no longer runs the kit's density deck as part of the block's verdict (Release 1.2). Release 1.3 keeps the floorplan, the pins, the supply grid and the fill of release 1.2, and adds clock gates that bring the block's power on the workload from 247.0 to 206.2 mW at the typical corner (Power recovery). Its layout was placed and routed again, so its views were written again. The abstract's pins and outline, and the Liberty views' pins, are the same as before. The Metal1 obstructions, which follow the cells, the timing arcs and the SPEF changed with the layout. The abstract trial of release 1.3 matched every port arc of its views with the layout's own timing within 4.8 ps at the slow corner and 2.8 ps at the fast one, so integrate with release 1.3's views (Release 1.3). An output pin's capacitance in the views is the block's wire to that pin, and release 1.3's ``cfg_rdata[0]`` carries 17.0 fF of it, where release 1.2's carried 1.7 fF: let your timer add it to the pin's load. Release 1.4 keeps release 1.3's floorplan, pins, supply grid, fill and power, and upsizes five cells of the test-mode reset path so that the block meets its timing with the fill counted. Its views are written from the extraction with the fill, and its abstract trial matched every port arc of them with the filled layout's own timing within 3.4 ps at the slow corner and 2.9 ps at the fast one, so integrate with release 1.4's views (Release 1.4). The port slacks of the README's table are those of release 1.4, without and with the fill.
 
 Views
 -----
@@ -208,6 +208,27 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
    * - Left for the chip's grid down to its TopMetal2 straps, of the 3% per rail
      - about 2.8%
      - from the rows above
+
+Power
+-----
+
+Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the block draws 206.2 mW at the typical corner (1.20 V, 25 C), and that is the figure of the power goal. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on release 1.4's final layout with the workload's converter data, by ``make power-range`` with sign-off's typical extraction (run record "Power range").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Power at the typical corner
+   * - Workload: pilot on one sample in four, loop adapting at a step of 2^-8
+     - 206.1 mW (sign-off 206.2 mW)
+   * - Pilot on every sample, loop adapting at a step of 2^-8
+     - 233.9 mW
+   * - Pilot on every sample, loop adapting at a step of 2^-4, the largest
+     - 241.2 mW
+   * - Pilot on every sample, freeze set from reset
+     - 227.3 mW
+
+Freeze stops the coefficient updates but not the error path, which runs whenever pilots arrive. With freeze set from reset the coefficients stay at the identity matrix, whose products hardly switch, so a loop frozen on adapted coefficients can draw up to about the adapting figure. No run measured that case. The SRAM reads, 79.4 mW, are in every figure. No figure counts glitches, the register port was idle in each run, and only the typical corner was measured. The figures are of the layout without fill, as sign-off measures it. With the fill extracted as grounded wires, the flow's own extraction adds 2.4 to 3.5 mW to each (209.3 mW on the workload, 245.7 mW at the largest step).
 
 Clocks
 ------

@@ -59,7 +59,7 @@ The same run showed that the ECO stage's final report and its figures had been t
      - +0.093
      - +0.110
 
-The repaired layout is that of the flow at commit 229479c, run in a scratch build. With the fill the worst test-mode path is now the re-read flag of channel 1 (+0.508 ns drawn, +0.192 ns filled), and the worst functional path is still a channel 1 product register (``cross_v_i[13]``, +0.176 ns filled). Every port budget keeps at least +0.110 ns with the fill (converter input hold at the fast corner), and the largest loss of a budget is that of the register port outputs, 0.266 ns of their +10.048 ns.
+The repaired layout is that of the flow at commit 229479c, run in a scratch build, and the record and release runs of release 1.4 rebuilt the same final DEF byte for byte and gave the same table (run record "Release 1.4"). With the fill the worst test-mode path is now the re-read flag of channel 1 (+0.508 ns drawn, +0.192 ns filled), and the worst functional path is still a channel 1 product register (``cross_v_i[13]``, +0.176 ns filled). Every port budget keeps at least +0.110 ns with the fill (converter input hold at the fast corner), and the largest loss of a budget is that of the register port outputs, 0.266 ns of their +10.048 ns.
 
 Sign-off and the fill
 ---------------------

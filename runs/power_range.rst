@@ -150,10 +150,41 @@ A pilot on every sample costs 27.75 mW, close to the 28.65 mW that the error pat
 
 Freeze saved 6.61 mW (6.69 mW on the flow's extraction), and 6.03 mW of it is the canceller's logic and its buffers. Because freeze is set from reset, the coefficients stay at the identity matrix (C12 and C21 zero), whose products hardly switch. The locked testbench resets the block before a case and writes registers only before and after its stream, so it cannot freeze the loop on adapted coefficients. A loop frozen after adapting would keep the canceller's logic switching as in the adapting case, so do not budget on the frozen figure.
 
+Release 1.4 and the fill
+------------------------
+
+Release 1.4 upsized five cells of release 1.3's layout (run record "Timing with the fill in every mode"). ``make power-range`` ran again on its final layout, the build of the record run whose DEF the release run rebuilt, with the case of the largest step added to its cases (commit 24edaf3). It read three sets of parasitics: sign-off's typical extraction from the record run, the flow's own extraction, and the flow's extraction with the fill drawn as grounded wires (``final_filled.spef``, which the finish stage writes).
+
+.. list-table:: Final layout of release 1.4, typical corner, mW
+   :header-rows: 1
+
+   * - Case
+     - Sign-off's extraction
+     - Flow's extraction
+     - Flow's extraction with the fill
+   * - Workload, pilot on one sample in four
+     - 206.11 (sign-off 206.19)
+     - 206.85
+     - 209.28
+   * - Pilot on every sample, adapting at 2^-8
+     - 233.86
+     - 234.79
+     - 238.03
+   * - Pilot on every sample, adapting at 2^-4
+     - 241.23
+     - 242.20
+     - 245.65
+   * - Pilot on every sample, frozen
+     - 227.25
+     - 228.11
+     - 231.19
+
+The figures without the fill equal those of release 1.3 to within 0.01 mW. The fill adds 2.4 to 3.5 mW, of which 0.7 to 0.9 mW is in the clock network. Grounded fill is the larger load, so these are upper figures. The power goal is judged by sign-off, whose extraction has no fill, and sign-off itself read 208.36 mW on the workload of release 1.3's layout in a trial with the fill in the DEF (run record "Timing with the fill in every mode").
+
 Step size
 ---------
 
-The power cases keep the workload's step of 2^-8. The same generator wrote two more cases into the build folder (``workload(folder, True, 0, step)`` with steps 2^-5 and 2^-4), and ``make power-range`` ran them with ``POWER_RANGE_CASES``, once with each extraction. The residual is the model's, over the last 1,000 outputs against the pilot reference.
+The first two power cases keep the workload's step of 2^-8. The same generator wrote two more cases into the build folder (``workload(folder, True, 0, step)`` with steps 2^-5 and 2^-4), and ``make power-range`` ran them with ``POWER_RANGE_CASES``, once with each extraction, on release 1.3's layout. The case at 2^-4 is now committed as tests/cases/power_pilot_every_step4 and is among the defaults of ``make power-range``. The residual is the model's, over the last 1,000 outputs against the pilot reference.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +231,7 @@ What was not measured
 ---------------------
 
 - Glitch power. The simulation has no delays, and sign-off's has none either. With a pilot on every sample the multiplier trees of the LMS update switch on every cycle, so their glitching grows with them.
-- The fill's capacitance, which neither extraction holds.
+- The fill's capacitance on release 1.3's layout. On release 1.4's it was read as grounded wires, above.
 - Corners other than the typical one.
 - Frozen operation on adapted coefficients, as above.
 - Traffic on the register port. The port was idle in every window, so neither pointing changes, which end the weight registers' hold, nor SRAM loads were measured.

@@ -326,3 +326,59 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - not run
      - not run
      - 1.473
+   * - Fill check in every mode on release 1.3's layout, f513d3c (run record "Timing with the fill in every mode")
+     - own checks with the fill: FAIL, shift and capture setup -0.201 ns on the reset path with the fill, func +0.177 ns
+     - +0.057 (flow, test modes)
+     - 0
+     - +0.092 (flow)
+     - 0
+     - 0
+     - 1.473
+   * - Sign-off with the fill in the DEF, release 1.3's layout (run record "Timing with the fill in every mode")
+     - sign-off groups under their own --out: FILLS not extracted; as a special net shift and capture setup -0.140 ns, placement, drc and lvs FAIL
+     - -0.140
+     - not read
+     - +0.117
+     - 0
+     - not counted
+     - 1.473
+   * - ECO with the fill allowance, 229479c's flow in a scratch build (run record "Timing with the fill in every mode")
+     - routed, ECO (five cells upsized) and filled; fill check PASS, +0.176 ns func and +0.192 ns shift and capture with the fill; abstract trial PASS
+     - +0.261 (flow)
+     - 0
+     - +0.093 (flow)
+     - 0
+     - 0
+     - 1.473
+   * - Record run of release 1.4, 36f7cbb's flow (run record "Release 1.4")
+     - clean-build sign-off with the record: every group PASS but faults, which the finish stage's new output marker broke and which passed 14 of 14 once mended (bcd2fed)
+     - +0.469
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473
+   * - Power range on the layout of release 1.4, 24edaf3 (run record "Power range")
+     - power trial of the final layout at the typical corner with sign-off's extraction: workload 206.11 mW, pilot on every sample 233.86 mW, at the largest step 241.23 mW, frozen 227.25 mW; 2.4 to 3.5 mW more with the fill
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.473
+   * - Release 1.4's layout at 5.68 ns, 8bd9846 (run record "Speed grade: the layout of release 1.4 at 5.68 ns")
+     - timing of the final layout with the fill at a 5.68 ns sample period: 826 failing endpoints, reaches 6.074 ns (164.6 MHz)
+     - -0.394 (flow, with the fill)
+     - -112.86
+     - not run
+     - not run
+     - not run
+     - 1.473
+   * - Release 1.4, b932ea4 (run record "Release 1.4")
+     - release sign-off: SIGNOFF PASS, record 20 of 20, power goal met; fill check PASS in every mode (+0.176 ns func, +0.192 ns shift and capture with the fill); abstract trial PASS on the filled views; density record PASS; both antenna decks 0 markers
+     - +0.469
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473

@@ -4,33 +4,33 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.3 of the block, on commit 2c3c11d. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending and with the new power goal met, and `make views`, `make abstract-trial` and `make density-record` passed on the same build (run record "Release 1.3"). A first release run, of commit e749877, gave the same layout and verdict, but its abstract trial failed on `cfg_rdata[0]`: the trial's reader of the Liberty model took the next bus's own capacitance, zero, for that pin's 17 fF, and commit 2c3c11d mends the reader. Release 1.3's views are the ones to integrate.
+This is release 1.4 of the block, on commit b932ea4. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, gave SIGNOFF PASS with nothing pending, and `make views`, `make abstract-trial`, `make density-record` and both antenna decks passed on the same layout (run record "Release 1.4"). Release 1.4's views are the ones to integrate.
 
-Release 1.3 recovers power at the same function, clock and targets. On the workload at the typical corner the block now draws 206.2 mW against a goal of at most 210 mW, down from 247.0 mW in releases 1.1 and 1.2 (run record "Power recovery"). The SRAMs, which read every cycle as the specification requires, draw 79.4 mW of it. Two measures of the plan's section "Power" made the saving:
+Release 1.4 times the block as it is delivered, with its metal fill, at the same function, clock, targets and power goal as release 1.3:
 
-- The registers of the LMS error path that only the update reads (the delayed beam sums, the pilot term, the error, the gradient's partial products and the gradient) take their clock through gates enabled by the pipeline's valid and pilot flags, so with pilots on one sample in four the update's logic switches on a quarter of the cycles. It saved 28.65 mW at the clock tree stage.
-- The SRAM wrappers' write data registers are clocked only for a load, and each weight register holds through a re-read of the address read the cycle before. It saved 12.94 mW.
+- `make fill-timing`, one of the own checks of `make signoff`, times func, shift and capture at both corners, setup and hold, and the port budgets, on the final layout's parasitics and on those with the fill, and fails on any negative slack with the fill. The fill is extracted as grounded metal, the larger load that floating fill can put on a wire (Design plan, section "Metal fill"). On release 1.3 it failed shift and capture at -0.201 ns, on the test-mode reset path into the weight memories' re-read flags, which the fill slowed by 0.26 ns. The ECO stage now judges setup with the wires 15% heavier, which upsized five cells on that path. With the fill, the worst setup slack is +0.176 ns in func and +0.192 ns in shift and capture, the worst hold slack +0.110 ns, and every port budget keeps at least +0.110 ns (run record "Timing with the fill in every mode").
+- The views carry the fill. The SPEF of both corners and the Liberty of every mode and corner are written from the extraction with the fill, and the abstract trial compares them with the filled layout's own timing.
+- Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself, and its extractor skips a DEF's fill section. Fill drawn as the wires of a special net is extracted, but it then fails sign-off's placement check and its check that the GDS holds every shape of the database, because the GDS keeps the fill on the kit's fill datatype. `make fill-timing` is the check of the filled block.
+- The block's power ranges from 206.2 mW on the workload (a pilot on one sample in four) to 233.9 mW with a pilot on every sample while the loop adapts, and 241.2 mW at the largest step, at the typical corner, on release 1.4's final layout with sign-off's extraction (run record "Power range"). The fill adds 2.4 to 3.5 mW to each figure by the flow's extraction. The power goal stays on the workload.
 
-The testbench, the model, the vectors, the workload, the corners, the clock and every port budget are those of release 1.2, and every port stays bit-exact (bench and routed-netlist equivalence). The loop keeps its seven registers. The worst setup slack fell from +0.201 to +0.123 ns (shift and capture) and the worst hold slack from +0.116 to +0.091 ns. The views keep their pins and outline, and their timing arcs changed with the layout (Integration notes). `make clock-gates` checks every new gate edge by edge, since the gates save power only and cannot be seen at the ports.
+Release 1.3 (commit 2c3c11d) recovered power with clock gates on the LMS error path and the SRAM wrappers, from 247.0 to 206.2 mW on the workload (run record "Power recovery"). Release 1.2 (commit c211f16) is the layout of release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands.
 
-Release 1.2 (commit c211f16) is the same layout as release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands. The block's drc check runs the kit's main deck on the filled GDS, which holds the fill to its filler rules (Design plan, section "Metal fill"). In release 1.3's density record every density and filler rule passed but those three (run record "Release 1.3").
-
-To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, then `make views` and `make abstract-trial`, and for release 1.2 `make density-record`: release 1.2 is commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0", "Release 1.1" and "Release 1.2").
+To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, then `make views` and `make abstract-trial`, and from release 1.2 on `make density-record`: release 1.3 is commit 2c3c11d, release 1.2 commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0" to "Release 1.3"). The views of releases 1.0 to 1.3 were written from the extraction without fill.
 
 ## Targets
 
-Figures are from the clean-build record run of release 1.3, whose figures its release run matched within the record check's bounds (run records "Power recovery" and "Release 1.3"), unless another run is named. Port slacks come from `make port-slack` in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
+Figures are from the clean-build record run of release 1.4, whose figures its release run matched within the record check's bounds (run record "Release 1.4"), unless another run is named. Slack with the fill comes from `make fill-timing` and port slacks from `make port-slack`, in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack +0.444 ns in func; +0.123 ns in shift and capture |
-| Hold | slow and fast corners, every mode | +0.091 ns at the fast corner (+0.125 ns in func), +0.402 ns at the slow, in every mode |
+| Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack in sign-off +0.469 ns in func, +0.596 ns in shift and capture; with the fill +0.176 ns in func, +0.192 ns in shift and capture |
+| Hold | slow and fast corners, every mode | in sign-off +0.091 ns at the fast corner (+0.125 ns in func), +0.402 ns at the slow, in every mode; with the fill +0.110 ns at the fast corner and +0.391 ns at the slow |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off |
-| Converter inputs | input delay 2.2 ns | setup +0.752 ns (adc_data[293]), hold +0.090 ns (adc_data[159]) |
-| Pilot input | input delay 2.8 ns | setup +2.018 ns (pilot_data[0]), hold +0.104 ns (pilot_valid) |
-| Demodulator outputs | output delay 3.1 ns | setup +1.197 ns (dem_early_valid), hold +0.112 ns (dem_data[45]) |
-| Register port inputs | input delay 8 ns on clk_cfg | setup +7.800 ns (cfg_req), hold +0.131 ns (cfg_wdata[23]) |
-| Register port outputs | output delay 8 ns on clk_cfg | setup +10.047 ns (cfg_rdata[1]), hold +0.191 ns (cfg_ack) |
+| Converter inputs | input delay 2.2 ns | setup +0.752 ns (adc_data[293]), hold +0.093 ns (adc_data[159]); with the fill +0.638 and +0.110 ns |
+| Pilot input | input delay 2.8 ns | setup +2.018 ns (pilot_data[0]), hold +0.105 ns (pilot_valid); with the fill +1.994 and +0.131 ns |
+| Demodulator outputs | output delay 3.1 ns | setup +1.197 ns (dem_early_valid), hold +0.139 ns (dem_data[45]); with the fill +0.977 and +0.148 ns |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +7.800 ns (cfg_req), hold +0.131 ns (cfg_wdata[23]); with the fill +7.588 and +0.146 ns |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +10.047 ns (cfg_rdata[1]), hold +0.191 ns (cfg_ack); with the fill +9.781 and +0.216 ns |
 | Port registers | within 500 ps of the mean clock arrival | 81 ps at the slow corner (clk_smp) |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) |
@@ -43,18 +43,19 @@ Figures are from the clean-build record run of release 1.3, whose figures its re
 | TopMetal2 | empty, TM2.bR spacing | no TopMetal2 shape |
 | DRC and LVS | clean, no waiver | LVS clean; DRC 0 markers of the main deck with its filler rules |
 | Density | the kit's density deck, a record for the chip | every rule met but TM2.c, AFil.g2 and M2Fil.h, which the chip closes (Activ 36.0%, Metal1 to Metal5 36.8 to 46.5%, TopMetal1 31.3%, TopMetal2 0%) |
-| Power | at most 210 mW on the workload at the typical corner (goal of release 1.3) | 206.2 mW, of which the SRAM reads 79.4 mW |
+| Power | at most 210 mW on the workload at the typical corner (goal of release 1.3) | 206.2 mW, of which the SRAM reads 79.4 mW; 233.9 mW with a pilot on every sample and 241.2 mW at the largest step (run record "Power range") |
 
 ## What is closed and what is open
 
 These weak points remain and are written down in the run records:
 
-- The power saving rests on the workload, with pilots on one sample in four and a fixed pointing index. With a pilot on every sample, the error path's gates would open every cycle.
+- The power goal is met on the workload, with pilots on one sample in four and a fixed pointing index. With a pilot on every sample the error path's gates open every cycle and the block draws 233.9 to 241.2 mW (run record "Power range"). Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
-- The timing views and sign-off's timing do not see the fill. With the fill extracted as grounded metal, the worst functional setup slack fell by 0.179 ns on the flow's extraction and stayed positive (run record "Metal fill and density").
+- Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by a mean of 15% on the wires and does not see the fill itself.
+- Without the fill, the port figures of `make fill-timing`, which times six scenes in a session, differ from those of `make port-slack` by up to 0.08 ns, and the cause was not looked into (run record "Release 1.4").
 - The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules (run record "Release 1.2").
-- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.3's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about 50 minutes (run record "Antenna deck").
+- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.4's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about 50 minutes (run record "Antenna deck").
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
@@ -66,9 +67,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 16 minutes, the last 658 s on commit 501991c.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 18 minutes, the last 1,059 s on commit 36f7cbb while other runs shared the machine.
 
-`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill, four-state reset simulation, the channel weight hold test, the clock gate test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
+`make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
 `make density-record` runs the drc check of the sign-off command with the kit's density deck and extra rules on the filled GDS, from signoff/xpic_density.toml and into a folder of its own, so that it never decides the block's verdict. It tabulates every density and filler rule, and fails if any rule but TM2.c, AFil.g2 and M2Fil.h fails. It takes about an hour and is run for a release.
 
@@ -78,6 +79,8 @@ It checks that the tools are installed, runs the model's tests, regenerates the 
 
 The placement stage adds clusters of spare gates and flip-flops for metal-only fixes (Design plan, section "Spare cells"). `make spare-trial` wires three of them into nearby nets on a scratch copy of the final database and routes them incrementally, with every cell held, to show that they can be reached. The released layout keeps them unused.
 
+`make power-range` runs the power trial on the final layout for the workload and for three cases of the same traffic with a pilot on every sample (adapting at the workload's step and at the largest, and frozen), and prints their power at the typical corner. `POWER_RANGE_SPEF` gives it other parasitics, such as sign-off's typical extraction (run record "Power range").
+
 `make power-trial` reports the block's power at the typical corner on the workload before routing, so that a power measure can be judged at placement or clock tree. `POWER_TRIAL_STAGE` names the stage (`place`, `cts`, the default, or `finish`). The trial runs the workload on that stage's netlist, records the activity over the bench's workload window, and reads it into the stage's database with the flow's parasitics. On release 1.1 it gave 225.9 mW at the clock tree stage and 226.3 mW on the final layout, against 247.0 mW in sign-off, whose power report also counts the flip-flops' unconditioned clock pin tables (run record "Power trial").
 
 ## Hand-off views
@@ -85,7 +88,7 @@ The placement stage adds clusters of spare gates and flip-flops for metal-only f
     make views
     make abstract-trial
 
-`make views` builds into `build/xpic/views/` the GDS, the LEF abstract in the notched outline, Liberty at the slow and fast corners for the functional mode and for the scan test modes (one session a corner and mode), the netlist, SPEF at both corners, and resolved SDC for func, shift and capture. `make abstract-trial` reads the abstract and the Liberty views as the chip would, in a die of its own: it places the block, probes the notch, routes to every pin, feeds the supply only where TopMetal2 straps would cross, and compares every port arc of the views with the layout's own timing in each mode. The register map is in the Interface and behaviour page and its model in model/xpic_model.py. The Integration notes tell the chip team how to place, feed, clock, reset and test the block.
+`make views` builds into `build/xpic/views/` the GDS, the LEF abstract in the notched outline, Liberty at the slow and fast corners for the functional mode and for the scan test modes (one session a corner and mode), the netlist, SPEF at both corners, and resolved SDC for func, shift and capture. The SPEF and Liberty views carry the metal fill, extracted as grounded wires. `make abstract-trial` reads the abstract and the Liberty views as the chip would, in a die of its own: it places the block, probes the notch, routes to every pin, feeds the supply only where TopMetal2 straps would cross, and compares every port arc of the views with the layout's own timing in each mode. The register map is in the Interface and behaviour page and its model in model/xpic_model.py. The Integration notes tell the chip team how to place, feed, clock, reset and test the block.
 
 ## Layout of the repository
 
