@@ -177,7 +177,7 @@ Inside each column, the registers of each pipeline stage stand in bit-ordered sl
 Layout stages
 -------------
 
-The layout is built in stages, each a script in flow/ that starts from the database of the stage before it: floorplan (with scan replacement and the power grid), placement (with the slice placement), clock tree, routing, ECO, and finish (fill and GDS). From the clock tree on, every stage times the functional mode at the slow and fast corners. The clock tree and ECO stages also time shift and capture at both corners, so that hold is repaired in every mode that sign-off checks. The clock tree stage repairs setup in the functional mode only, because the test modes run at 40 ns.
+The layout is built in stages, each a script in flow/ that starts from the database of the stage before it: floorplan (with scan replacement and the power grid), placement (with the slice placement), clock tree, routing, ECO, and finish (fill, GDS and the extraction with the fill). From the clock tree on, every stage times the functional mode at the slow and fast corners. The clock tree and ECO stages also time shift and capture at both corners, so that hold is repaired in every mode that sign-off checks. The clock tree stage repairs setup in the functional mode only, because the test modes run at 40 ns.
 
 The ECO stage works on the routed database with the parasitics extracted from it. Where a mode misses the ECO stage's hold margin (0.02 ns) at either corner, or misses setup, slew or capacitance, the stage repairs hold first and the rest after it. Setup at the slow corner is judged with the fill's allowance (section "Metal fill"). It places the new and resized cells with every other cell locked, routes the touched nets again and extracts once more. A routed layout that meets every margin passes through unchanged, and the log says so. Finish takes the ECO stage's database, and CI holds the ECO stage's figures, the worst slack over the three modes, to the open items. You can run the stage alone with ``make eco``.
 
