@@ -148,18 +148,23 @@ FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd outpu
 
 # Timing with the fill counted
 # Every mode is timed at both corners, once with the final layout's own
-# parasitics and once with those of the fill, a session each, with the port
-# budgets of the functional mode. The check fails on any negative slack with the
-# fill. FILL_SDC replaces the functional constraints, for a trial of a bad input.
+# parasitics and once with those of the fill, a session a corner each, with the
+# port budgets of the functional mode. The check fails on any negative slack with
+# the fill. FILL_SDC replaces the functional constraints, for a trial of a bad
+# input.
 FILL_TIMING_DIR := $(BUILD)/fill_timing
 FILL_SDC ?=
 fill-timing: finish
 	@mkdir -p $(FILL_TIMING_DIR)
 	@for parasitics in drawn filled; do \
-	  XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_PARASITICS=$$parasitics XPIC_FILL_SDC=$(FILL_SDC) \
-	    $(LAYOUT) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$$parasitics.log 2>&1 || \
-	    { echo "fill-timing: FAIL, the $$parasitics session stopped (log in $(FILL_TIMING_DIR))"; exit 1; }; \
-	  grep '^fill_timing:' $(FILL_TIMING_DIR)/$$parasitics.log; \
+	  rm -f $(FILL_TIMING_DIR)/$$parasitics.txt; \
+	  for corner in slow fast; do \
+	    XPIC_FILL_TIMING=$(FILL_TIMING_DIR) XPIC_PARASITICS=$$parasitics XPIC_CORNER=$$corner XPIC_FILL_SDC=$(FILL_SDC) \
+	      $(LAYOUT) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$${parasitics}_$$corner.log 2>&1 || \
+	      { echo "fill-timing: FAIL, the $$parasitics session at the $$corner corner stopped (log in $(FILL_TIMING_DIR))"; exit 1; }; \
+	    grep '^fill_timing:' $(FILL_TIMING_DIR)/$${parasitics}_$$corner.log; \
+	    cat $(FILL_TIMING_DIR)/$${parasitics}_$$corner.txt >> $(FILL_TIMING_DIR)/$$parasitics.txt; \
+	  done; \
 	done
 	$(PYTHON) scripts/fill_timing_table.py $(FILL_TIMING_DIR)/drawn.txt $(FILL_TIMING_DIR)/filled.txt \
 	  --hold-margin 0.02 --table $(FILL_TIMING_DIR)/table.rst

@@ -5,21 +5,21 @@ set_thread_count $threads
 set work $::env(XPIC_FILL_TIMING)
 file mkdir $work
 
-# read one set of parasitics for both corners
-# XPIC_PARASITICS is drawn (the final layout's own) or filled. The scenes are
-# set up as the ECO stage sets them, so that the port budgets find the mean
-# clock arrival of their own scene.
+# read one set of parasitics at one corner
+# XPIC_PARASITICS is drawn (the final layout's own) or filled. The port delays
+# count from the register nearest the mean clock arrival, and a session with
+# both corners picks that register at one corner for both, which moved the slow
+# corner's port figures by up to 0.08 ns. Each corner therefore runs alone.
 set parasitics $::env(XPIC_PARASITICS)
-foreach lib [concat $slow_libs $fast_libs] {
+set corner $::env(XPIC_CORNER)
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $layout_dir/final.odb
-foreach corner {slow fast} {
-  if {$parasitics eq "filled"} {
-    read_spef -name $corner $layout_dir/final_filled_$corner.spef
-  } else {
-    read_spef -name $corner $layout_dir/final_$corner.spef
-  }
+if {$parasitics eq "filled"} {
+  read_spef -name $corner $layout_dir/final_filled_$corner.spef
+} else {
+  read_spef -name $corner $layout_dir/final_$corner.spef
 }
 set ::clock_tree_built 1
 set constraints $mode_constraints
@@ -29,16 +29,14 @@ if {[info exists ::env(XPIC_FILL_SDC)] && $::env(XPIC_FILL_SDC) ne ""} {
 set scenes {}
 foreach {mode sdc} $constraints {
   set_mode $mode
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
-    lappend scenes ${mode}_$corner
-  }
+  define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
+  lappend scenes ${mode}_$corner
   read_sdc -mode $mode $sdc
   set_propagated_clock [all_clocks]
 }
 
 # write the worst slack and the worst endpoints of each scene
-set report [open $work/$parasitics.txt w]
+set report [open $work/${parasitics}_$corner.txt w]
 foreach scene $scenes {
   foreach {side check} {max setup min hold} {
     set worst [worst_slack -$side -scene $scene]
@@ -55,7 +53,7 @@ foreach scene $scenes {
 
 # write the worst path of each port budget in the functional scenes
 # A budget whose ports start or end no path is written as missing.
-foreach scene {func_slow func_fast} {
+foreach scene func_$corner {
   foreach {budget direction ports} {
     converter_inputs from {adc_data[*] adc_valid}
     pilot_inputs from {pilot_data[*] pilot_valid}
@@ -78,9 +76,9 @@ foreach scene {func_slow func_fast} {
 close $report
 
 # show the worst setup path of each mode with the fill
-if {$parasitics eq "filled"} {
+if {$parasitics eq "filled" && $corner eq "slow"} {
   foreach mode {func shift capture} {
     report_checks -path_delay max -scenes ${mode}_slow -fields {capacitance slew}
   }
 }
-puts "fill_timing: $parasitics done"
+puts "fill_timing: $parasitics $corner done"
