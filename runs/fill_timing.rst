@@ -105,10 +105,21 @@ Views with the fill
 
 The views are now written from the extraction with the fill: the SPEF of both corners and the Liberty of func, shift and capture at both corners. ``make abstract-trial`` compares every port arc of them with the filled layout's own timing. On the repaired layout of the scratch build every mode passed at both corners, the worst arc within 3.4 ps at the slow corner and 2.9 ps at the fast one (``cfg_req`` setup).
 
+A session a corner
+------------------
+
+The check first timed both corners in one session, as the ECO stage does. Its port figures without the fill then differed from those of ``make port-slack`` by up to 0.08 ns (demodulator output setup at the slow corner, +1.117 against +1.197 ns). A session that held the slow corner alone gave +1.197 ns: the port delays count from the register nearest the mean clock arrival, and with both corners loaded that register is chosen at one corner for both. The check now runs a session a corner (commit b36ec09). On release 1.4's layout its figures without the fill equal those of ``make port-slack``, its worst slacks by mode and corner are unchanged but for the functional and test-mode hold with the fill at the fast corner (+0.109 ns, from +0.110 ns), and the worst port budget with the fill is the converter inputs' hold at the fast corner, +0.109 ns. The demodulator outputs lose the most of their setup to the fill, 0.199 ns of +1.197 ns. The ECO stage still times both corners in one session, so its port figures at one corner can be off by as much.
+
 Bad inputs
 ----------
 
-The check's first run, on release 1.3's layout, is the failure above. ``FILL_SDC`` still replaces the functional constraints for a trial.
+The check's first run, on release 1.3's layout, is the failure above. In its form of a session a corner it was run once more with the functional constraints and a setup uncertainty of 0.40 ns in place of 0.19 ns (``FILL_SDC``), on release 1.4's layout, and failed as it should:
+
+.. code-block:: text
+
+   fill_timing: func_slow     setup   0.051  -0.034  -0.084  NEGATIVE
+   fill_timing: func_slow setup slack -0.034 ns with the fill
+   fill_timing: FAIL
 
 What was not checked
 --------------------

@@ -133,7 +133,34 @@ register_outputs     fast    setup  11.181  11.093  -0.088
 register_outputs     fast    hold    0.191   0.216  +0.024
 ===================  ======  =====  ======  ======  ======
 
-The test modes' worst path with the fill is the reset path into channel 1's re-read flag (+0.508 ns drawn, +0.192 ns filled), and the functional mode's is a channel 1 product register (``cross_v_i[13]``). The drawn port figures differ from those of ``make port-slack``, which times one corner a session, by up to 0.08 ns (demodulator output setup at the slow corner, +1.117 against +1.197 ns). The cause, most likely the register from which the port delays count in a session of six scenes, was not looked into. The check compares the filled figures with the drawn ones of the same kind of session, and the README quotes the filled port figures from it.
+The test modes' worst path with the fill is the reset path into channel 1's re-read flag (+0.508 ns drawn, +0.192 ns filled), and the functional mode's is a channel 1 product register (``cross_v_i[13]``). The drawn port figures of this run differ from those of ``make port-slack`` by up to 0.08 ns (demodulator output setup at the slow corner, +1.117 against +1.197 ns), because the check then timed both corners in one session and the port delays counted from a register chosen at one corner for both. After the release run the check was changed to a session a corner (commit b36ec09, run record "Timing with the fill in every mode"). On the same layout it passed again, its drawn port figures equal those of ``make port-slack``, and the README quotes its figures:
+
+===================  ======  =====  ======  ======  ======
+Budget               Corner  Check  Drawn   Filled  Change
+===================  ======  =====  ======  ======  ======
+converter_inputs     slow    setup   0.752   0.634  -0.118
+converter_inputs     slow    hold    0.402   0.456  +0.054
+pilot_inputs         slow    setup   2.018   1.990  -0.028
+pilot_inputs         slow    hold    0.446   0.531  +0.084
+demodulator_outputs  slow    setup   1.197   0.998  -0.199
+demodulator_outputs  slow    hold    0.450   0.475  +0.025
+register_inputs      slow    setup   7.800   7.589  -0.211
+register_inputs      slow    hold    0.417   0.465  +0.048
+register_outputs     slow    setup  10.047   9.780  -0.267
+register_outputs     slow    hold    0.592   0.644  +0.052
+converter_inputs     fast    setup   2.783   2.746  -0.036
+converter_inputs     fast    hold    0.093   0.109  +0.016
+pilot_inputs         fast    setup   2.741   2.737  -0.004
+pilot_inputs         fast    hold    0.105   0.131  +0.025
+demodulator_outputs  fast    setup   2.308   2.267  -0.041
+demodulator_outputs  fast    hold    0.139   0.149  +0.010
+register_inputs      fast    setup  10.217  10.152  -0.066
+register_inputs      fast    hold    0.131   0.146  +0.015
+register_outputs     fast    setup  11.181  11.093  -0.088
+register_outputs     fast    hold    0.191   0.216  +0.025
+===================  ======  =====  ======  ======  ======
+
+With the fill the worst hold slack at the fast corner is +0.109 ns in every mode in this form, and every other worst slack is as above.
 
 Sign-off's own timing is of the layout without fill, as the run record "Timing with the fill in every mode" explains.
 
@@ -201,4 +228,4 @@ What was not checked
 - Sign-off's timing does not see the fill, and ``make fill-timing`` models the fill as grounded metal only.
 - The antenna decks ran on the record run's merged GDS, which holds the same layout as the release build's.
 - The kit's extra rules and density deck ran only in ``make density-record``, not in the block's verdict.
-- The difference of up to 0.08 ns between the port figures of ``make fill-timing`` without the fill and those of ``make port-slack`` was not explained.
+- The ECO stage times both corners in one session, so its port figures at one corner can be up to 0.08 ns off, as the fill check's were.

@@ -8,7 +8,7 @@ This is release 1.4 of the block, on commit b932ea4. Its release run, `make sign
 
 Release 1.4 times the block as it is delivered, with its metal fill, at the same function, clock, targets and power goal as release 1.3:
 
-- `make fill-timing`, one of the own checks of `make signoff`, times func, shift and capture at both corners, setup and hold, and the port budgets, on the final layout's parasitics and on those with the fill, and fails on any negative slack with the fill. The fill is extracted as grounded metal, the larger load that floating fill can put on a wire (Design plan, section "Metal fill"). On release 1.3 it failed shift and capture at -0.201 ns, on the test-mode reset path into the weight memories' re-read flags, which the fill slowed by 0.26 ns. The ECO stage now judges setup with the wires 15% heavier, which upsized five cells on that path. With the fill, the worst setup slack is +0.176 ns in func and +0.192 ns in shift and capture, the worst hold slack +0.110 ns, and every port budget keeps at least +0.110 ns (run record "Timing with the fill in every mode").
+- `make fill-timing`, one of the own checks of `make signoff`, times func, shift and capture at both corners, setup and hold, and the port budgets, on the final layout's parasitics and on those with the fill, and fails on any negative slack with the fill. The fill is extracted as grounded metal, the larger load that floating fill can put on a wire (Design plan, section "Metal fill"). On release 1.3 it failed shift and capture at -0.201 ns, on the test-mode reset path into the weight memories' re-read flags, which the fill slowed by 0.26 ns. The ECO stage now judges setup with the wires 15% heavier, which upsized five cells on that path. With the fill, the worst setup slack is +0.176 ns in func and +0.192 ns in shift and capture, the worst hold slack +0.109 ns, and every port budget keeps at least +0.109 ns (run record "Timing with the fill in every mode").
 - The views carry the fill. The SPEF of both corners and the Liberty of every mode and corner are written from the extraction with the fill, and the abstract trial compares them with the filled layout's own timing.
 - Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself, and its extractor skips a DEF's fill section. Fill drawn as the wires of a special net is extracted, but it then fails sign-off's placement check and its check that the GDS holds every shape of the database, because the GDS keeps the fill on the kit's fill datatype. `make fill-timing` is the check of the filled block.
 - The block's power ranges from 206.2 mW on the workload (a pilot on one sample in four) to 233.9 mW with a pilot on every sample while the loop adapts, and 241.2 mW at the largest step, at the typical corner, on release 1.4's final layout with sign-off's extraction (run record "Power range"). The fill adds 2.4 to 3.5 mW to each figure by the flow's extraction. The power goal stays on the workload.
@@ -19,18 +19,18 @@ To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_F
 
 ## Targets
 
-Figures are from the clean-build record run of release 1.4, whose figures its release run matched within the record check's bounds (run record "Release 1.4"), unless another run is named. Slack with the fill comes from `make fill-timing` and port slacks from `make port-slack`, in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
+Figures are from the clean-build record run of release 1.4, whose figures its release run matched within the record check's bounds (run record "Release 1.4"), unless another run is named. Slack with the fill comes from `make fill-timing` (in its form of a session a corner, commit b36ec09) and port slacks from `make port-slack`, in the same build, on the flow's own extraction, setup at the slow corner and hold at the fast one.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sample clock | 160 MHz (6.25 ns) at 1.08 V, 125 C | setup slack in sign-off +0.469 ns in func, +0.596 ns in shift and capture; with the fill +0.176 ns in func, +0.192 ns in shift and capture |
-| Hold | slow and fast corners, every mode | in sign-off +0.091 ns at the fast corner (+0.125 ns in func), +0.402 ns at the slow, in every mode; with the fill +0.110 ns at the fast corner and +0.391 ns at the slow |
+| Hold | slow and fast corners, every mode | in sign-off +0.091 ns at the fast corner (+0.125 ns in func), +0.402 ns at the slow, in every mode; with the fill +0.109 ns at the fast corner and +0.391 ns at the slow |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off |
-| Converter inputs | input delay 2.2 ns | setup +0.752 ns (adc_data[293]), hold +0.093 ns (adc_data[159]); with the fill +0.638 and +0.110 ns |
-| Pilot input | input delay 2.8 ns | setup +2.018 ns (pilot_data[0]), hold +0.105 ns (pilot_valid); with the fill +1.994 and +0.131 ns |
-| Demodulator outputs | output delay 3.1 ns | setup +1.197 ns (dem_early_valid), hold +0.139 ns (dem_data[45]); with the fill +0.977 and +0.148 ns |
-| Register port inputs | input delay 8 ns on clk_cfg | setup +7.800 ns (cfg_req), hold +0.131 ns (cfg_wdata[23]); with the fill +7.588 and +0.146 ns |
-| Register port outputs | output delay 8 ns on clk_cfg | setup +10.047 ns (cfg_rdata[1]), hold +0.191 ns (cfg_ack); with the fill +9.781 and +0.216 ns |
+| Converter inputs | input delay 2.2 ns | setup +0.752 ns (adc_data[293]), hold +0.093 ns (adc_data[159]); with the fill +0.634 and +0.109 ns |
+| Pilot input | input delay 2.8 ns | setup +2.018 ns (pilot_data[0]), hold +0.105 ns (pilot_valid); with the fill +1.990 and +0.131 ns |
+| Demodulator outputs | output delay 3.1 ns | setup +1.197 ns (dem_early_valid), hold +0.139 ns (dem_data[45]); with the fill +0.998 and +0.149 ns |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +7.800 ns (cfg_req), hold +0.131 ns (cfg_wdata[23]); with the fill +7.589 and +0.146 ns |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +10.047 ns (cfg_rdata[1]), hold +0.191 ns (cfg_ack); with the fill +9.780 and +0.216 ns |
 | Port registers | within 500 ps of the mean clock arrival | 81 ps at the slow corner (clk_smp) |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) |
@@ -53,7 +53,7 @@ These weak points remain and are written down in the run records:
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by a mean of 15% on the wires and does not see the fill itself.
-- Without the fill, the port figures of `make fill-timing`, which times six scenes in a session, differ from those of `make port-slack` by up to 0.08 ns, and the cause was not looked into (run record "Release 1.4").
+- The ECO stage times both corners in one session, where the port delays count from a register chosen at one corner for both, so its port figures can be up to 0.08 ns off. `make port-slack` and `make fill-timing` time a corner a session (run record "Timing with the fill in every mode").
 - The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules (run record "Release 1.2").
 - The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.4's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about 50 minutes (run record "Antenna deck").
 - The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 18 minutes, the last 1,059 s on commit 36f7cbb while other runs shared the machine.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 18 minutes, the last 756 s on commit dcd0c51.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
