@@ -52,11 +52,11 @@ These weak points remain and are written down in the run records:
 - The power goal is met on the workload, with pilots on one sample in four and a fixed pointing index. With a pilot on every sample the error path's gates open every cycle and the block draws 233.9 to 241.2 mW (run record "Power range"). Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
-- Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by a mean of 15% on the wires and does not see the fill itself.
+- Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by taking the wires 15% heavier, above the fill's mean of 10.4%, and does not see the fill itself.
 - The ECO stage times both corners in one session, where the port delays count from a register chosen at one corner for both, so its port figures can be up to 0.08 ns off. `make port-slack` and `make fill-timing` time a corner a session (run record "Timing with the fill in every mode").
 - The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules (run record "Release 1.2").
-- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.4's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about 50 minutes (run record "Antenna deck").
-- The rtl check rests 1,344 of 23,720 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
+- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on release 1.4's GDS, but like the kit's deck it stays out of `make signoff` for its run time of about an hour (run record "Antenna deck").
+- The rtl check rests 1,344 of 23,750 compare points on random cycles. The project's own equivalence proof covers the routed netlist.
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz and with `clk_smp` slowed to 62.5 MHz.
 
 ## Building and checking
