@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 18 minutes, the last 756 s on commit dcd0c51.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF. On fresh clones it took 11 to 18 minutes, the last 824 s on commit da0d7be.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
