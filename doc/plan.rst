@@ -360,6 +360,47 @@ The SRAMs read every cycle, as the specification requires, so their 79.4 mW stay
 
 The hold buffers draw 0.16 mW and the 20 data nets of the largest switching power, the converter inputs from the west pins to the far columns, about 0.02 mW each, so neither is worth a measure. Measures 1 and 2 together should give about 40 mW, or about 207 mW. Built, they saved 28.65 and 12.94 mW at the clock tree stage, and the clean-build record run measured 206.19 mW, so measure 4 was not needed (run record "Power recovery").
 
+Speed grade
+-----------
+
+A faster grade would run the sample clock at 176 MHz (5.68 ns) with the same function, latencies, outline, pins, SRAMs, floorplan and supply grid. The port budgets stay in absolute time, the crossing bound of the functional mode becomes one period of the grade, and the test modes keep the constraints of the 160 MHz grade. The grade is planned here and not yet built.
+
+Release 1.4's layout, timed at 5.68 ns with its fill, fails at 826 endpoints, the worst by 0.394 ns, so it reaches 6.074 ns (run record "Speed grade: the layout of release 1.4 at 5.68 ns"). The worst path of each class was read at the slow corner with the fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack (ns)
+     - What the worst path shows
+     - Measure
+   * - Channel product
+     - -0.394
+     - The weight register (``sdfrbpq_1``) drives 52 fF with a clock-to-output of 0.56 ns, and a chain of three repair buffers takes 1.09 ns more before the product's gates. The product itself is about 18 cells (3.8 ns). The capture clock arrives 0.12 ns early after the pessimism removal.
+     - Time the flow at the grade's period, so that placement, clock tree and repair see these paths, and give the sample and weight registers a stronger drive or a duplicate near each half of the product.
+   * - Beam-sum tree
+     - -0.372
+     - A channel's product register (``co_q[3]``, ``sdfrbpq_1``) drives 180 fF to the tree at a slew of 1.13 ns, so its clock-to-output is 1.15 ns. The tree's adder after it is about 26 cells (4.2 ns).
+     - Upsize or buffer the product registers' outputs, which repair leaves alone while the path meets 6.25 ns.
+   * - Canceller
+     - -0.282
+     - A coefficient register drives 172 fF at 0.79 ns clock-to-output, and the canceller's product follows (about 23 cells).
+     - As for the product registers, and place the coefficient registers nearer the canceller's products.
+   * - LMS loop
+     - -0.260
+     - From the step register through the shift of the update into the accumulators, about 33 cells. The step register changes only on a register write.
+     - Sizing under the grade's constraints first. A pre-decoded step register would shorten the path by its decode, but it changes the RTL and must keep the cycle in which a written step takes effect, so it is reviewed before it is built.
+   * - Crossings
+     - -0.129
+     - The register port's read-back mux, from ``held_addr`` to ``readback`` under the crossing bound, runs through single-drive cells on 68 to 84 fF wires at slews of 0.8 to 1.1 ns.
+     - Sizing and buffering under the grade's crossing bound.
+   * - Converter inputs, pilot, demodulator outputs, SRAM reads
+     - +0.068 and more
+     - No endpoint fails. The converter inputs keep +0.068 ns with the fill.
+     - None. The converter inputs must be watched when the slices move.
+
+Every measure above but the pre-decoded step is a change of constraints and sizing that the flow's own repair makes once it times the grade's period, so the first attempt is one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
+
 Budgets
 -------
 
