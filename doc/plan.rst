@@ -399,7 +399,7 @@ Release 1.4's layout, timed at 5.68 ns with its fill, fails at 826 endpoints, th
      - No endpoint fails. The converter inputs keep +0.068 ns with the fill.
      - None. The converter inputs must be watched when the slices move.
 
-Every measure above but the pre-decoded step is a change of constraints and sizing that the flow's own repair makes once it times the grade's period, so the first attempt is one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
+Most of the measures above are sizing and buffering that the flow's own repair makes once it times the grade's period. The first attempt is therefore one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Duplicated sample and weight registers and the placement of the coefficient registers come next if that attempt falls short, and the pre-decoded step last. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
 
 Budgets
 -------
