@@ -30,20 +30,42 @@ Every own check passed, the fill check in every mode among them, and the sign-of
 
    fill_parasitics: wire capacitance of all nets 888.8 pF drawn, 981.0 pF with the fill (+10.37%)
    fill_timing: PASS
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 59 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 95 s
+   PASS  antenna      1 of 1 items passed, 147 s
+   PASS  bench        16 of 16 items passed, 187 s
+   PASS  grid         7 of 7 items passed, 202 s
+   PASS  crossings    8 of 8 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  equiv        6 of 6 items passed, 321 s
+   PASS  macros       7 of 7 items passed, 344 s
+   PASS  parasitics   3 of 3 items passed, 376 s
+   PASS  electrical   28 of 28 items passed, 379 s
    PASS  slack        57 of 57 items passed, 394 s
+   PASS  corners      15 of 15 items passed, 407 s
+   PASS  mutants      2 of 2 items passed, 456 s
    PASS  gatesim      24 of 24 items passed, 708 s
+   PASS  exceptions   3 of 3 items passed, 718 s
+   PASS  constrained  26 of 26 items passed, 719 s
+   PASS  clocks       24 of 24 items passed, 719 s
+   PASS  sdc          33 of 33 items passed, 776 s
    PASS  power        4 of 4 items passed, 1117 s
    PASS  rtl          7 of 7 items passed, 1201 s
+   PASS  routing      6 of 6 items passed, 1230 s
    PASS  ir           2 of 2 items passed, 1344 s
    PASS  lvs          10 of 10 items passed, 1688 s
    PASS  drc          3 of 3 items passed, 1780 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    PASS  faults       14 of 14 items passed, 351 s
    PASS  record       20 of 20 items passed, 0 s
    figures: ... power_mw=206.19 ... setup_slack_ns=0.46898 hold_slack_ns=0.090701 ... output_msps=160
    SIGNOFF PASS xpic: 31 passed; not applicable: frozen, rebuilt, levels
-
-The other groups (lock, design, placement, size, structure, antenna, bench, grid, crossings, coverage, equiv, macros, parasitics, electrical, corners, mutants, exceptions, constrained, clocks, sdc, routing) passed as well.
 
 .. list-table:: Sign-off's figures, without the fill
    :header-rows: 1
@@ -161,6 +183,30 @@ register_outputs     fast    hold    0.191   0.216  +0.025
 ===================  ======  =====  ======  ======  ======
 
 With the fill the worst hold slack at the fast corner is +0.109 ns in every mode in this form, and every other worst slack is as above.
+
+The endpoints that lose the most to the fill, among each scene's worst 2,000 with the fill (``build/xpic/fill_timing/table.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - Endpoint
+     - Without and with the fill (ns)
+   * - func, setup, slow
+     - ``u_regs.u_handshake.readback[7]``, the register port's read-back under the crossing bound
+     - +0.966 to +0.504
+   * - shift and capture, setup, slow
+     - ``u_regs.u_handshake.readback[7]``, then ``gen_channel[6].u_weight_ram.reread_q`` (reset path)
+     - +0.965 to +0.504, +0.814 to +0.391
+   * - every mode, setup, fast
+     - ``u_regs.u_handshake.readback[7]``
+     - +4.280 to +4.130
+   * - every mode, hold, slow
+     - ``gen_channel[4].u_weight_ram.data_q[4]`` (scan input)
+     - +0.485 to +0.454
+   * - every mode, hold, fast
+     - ``gen_channel[4].u_channel.sample_q[3]``
+     - +0.140 to +0.118
 
 Sign-off's own timing is of the layout without fill, as the run record "Timing with the fill in every mode" explains.
 
