@@ -399,7 +399,7 @@ Release 1.4's layout, timed at 5.68 ns with its fill, fails at 826 endpoints, th
      - No endpoint fails. The converter inputs keep +0.068 ns with the fill.
      - None. The converter inputs must be watched when the slices move.
 
-Most of the measures above are sizing and buffering that the flow's own repair makes once it times the grade's period. The first attempt is therefore one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Duplicated sample and weight registers and the placement of the coefficient registers come next if that attempt falls short, and the pre-decoded step last. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
+Most of the measures above are sizing and buffering that the flow's own repair makes once it times the grade's period. The first attempt is therefore one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Duplicated sample and weight registers and the placement of the coefficient registers come next if that attempt falls short, and the pre-decoded step last. A first trial of the flow at 5.68 ns met functional setup with the fill (+0.020 ns) but not the test-mode reset path (-0.092 ns), and its layout drew 213.8 mW on the workload at 160 MHz by the flow's extraction, 7.0 mW more than release 1.4, all of it in combinational cells (run record "Speed grade: the layout of release 1.4 at 5.68 ns"). The next attempt must win that power back, for example by synthesizing at 6.25 ns and repairing at 5.68 ns, or the grades take two builds. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
 
 Budgets
 -------

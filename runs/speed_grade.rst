@@ -71,9 +71,55 @@ The cells column is the number of cells on the paths, from the shortest to the l
 
 The port budgets keep positive slack at 5.68 ns with the fill: the converter inputs +0.068 ns (+0.182 ns without the fill), the demodulator outputs +0.407 ns and the pilot +1.424 ns, at the slow corner. Hold does not depend on the period and keeps its +0.110 ns. Most failing channel products start at the sample registers and end at the product registers, and most failing LMS loop paths start at the step register, whose value sets the shift of the update. The beam-sum tree's failing paths start at the channels' product registers.
 
+First trial: the flow at 5.68 ns
+--------------------------------
+
+The plan's first measure was tried in a scratch build: a worktree of commit 4f716e5 whose functional constraints had the sample period set to 5.68 ns in their five places, built from synthesis to the finish stage at four threads, then ``make fill-timing`` and ``make power-trial`` on the final layout. Synthesis to the ECO stage took 290 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 6.25 ns
+     - Trial, 5.68 ns
+   * - Synthesized cells
+     - 95,121
+     - 95,610
+   * - Placed cell area, utilization after the ECO stage
+     - 2,405,263 um2, 63%
+     - 2,497,092 um2, 66%
+   * - Setup at the slow corner after the clock tree, func
+     - +0.457 ns
+     - +0.318 ns
+   * - ECO stage, setup with the fill allowance: func, shift and capture
+     - +0.011, +0.508 ns after five cells upsized
+     - -0.125, -0.168 ns, and no repair kept
+   * - Setup at the slow corner, func, without and with the fill
+     - +0.261, +0.176 ns
+     - +0.075, +0.020 ns
+   * - Setup at the slow corner, shift and capture, without and with the fill
+     - +0.508, +0.192 ns
+     - +0.230, -0.092 ns
+   * - Hold at the fast corner with the fill
+     - +0.109 ns
+     - +0.103 ns
+   * - Worst port budget with the fill
+     - +0.109 ns
+     - +0.103 ns (converter input hold); converter input setup +0.378 ns
+   * - Workload power at 6.25 ns, flow's extraction
+     - 206.85 mW
+     - 213.80 mW
+   * - Workload power at 5.68 ns, flow's extraction
+     - not run
+     - 235.19 mW
+
+At 5.68 ns the flow's own repair closed the functional mode with the fill (+0.020 ns), so the channel products, the tree, the canceller and the LMS loop need no change of RTL for it. The fill check still failed, on the test-mode reset path into channel 2's re-read flag (-0.092 ns with the fill), the path that release 1.4 repaired. In this build the ECO stage's repair tried and took back every step (``Unable to repair all setup violations``), so the reset path needs a measure of its own, such as a buffer tree for the bypassed reset. The port budgets kept their slack.
+
+The cost is power. On the workload at 160 MHz the trial's layout drew 213.80 mW by the flow's extraction, against 206.85 mW for release 1.4 by the same method, and all of the 7.0 mW is in combinational cells (70.67 against 63.57 mW). Sign-off's extraction reads about 0.7 mW lower (run record "Power range"), so the layout would miss the 160 MHz grade's goal of 210 mW by about 3 mW. One layout for both grades therefore needs that power back, or the grades take two builds. The power at 5.68 ns was measured with the bench's clock at 5.68 ns (``+period_ns=5.68``), 235.19 mW over its window of 22,913 ns.
+
 What was not checked
 --------------------
 
 - Only the functional mode at the slow corner was timed. The test modes keep the 160 MHz grade's constraints and were not timed here.
-- The causes of each class and the measures against them are not in this record.
+- The trial's layout was not signed off, and its figures are the flow's own. Its constraints were edited in the scratch worktree and are not committed.
 - Sign-off did not time the layout at 5.68 ns. Its own figure at 6.25 ns, +0.469 ns without the fill, would put the layout near 5.78 ns by its extraction.
