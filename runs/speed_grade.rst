@@ -91,8 +91,8 @@ The plan's first measure was tried in a scratch build: a worktree of commit 4f71
    * - Setup at the slow corner after the clock tree, func
      - +0.457 ns
      - +0.318 ns
-   * - ECO stage, setup with the fill allowance: func, shift and capture
-     - +0.011, +0.508 ns after five cells upsized
+   * - ECO stage, setup with the fill allowance before repair: func, shift and capture
+     - -0.078, -0.363 ns, and five cells upsized
      - -0.125, -0.168 ns, and no repair kept
    * - Setup at the slow corner, func, without and with the fill
      - +0.261, +0.176 ns
