@@ -382,3 +382,11 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.473
+   * - Flow at 5.68 ns, 4f716e5 with the sample period edited, scratch build (run record "Speed grade: the layout of release 1.4 at 5.68 ns")
+     - routed, ECO and filled at 5.68 ns: func +0.020 ns with the fill, shift and capture -0.092 ns with the fill (reset path); 213.80 mW at 160 MHz and 235.19 mW at 176 MHz by the flow's extraction
+     - +0.075 (flow, func)
+     - 0
+     - +0.082 (flow)
+     - 0
+     - 0
+     - 1.50 (placed cell area 2,497,092 um2 with the SRAMs)
