@@ -389,4 +389,4 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - +0.082 (flow)
      - 0
      - 0
-     - 1.50 (placed cell area 2,497,092 um2 with the SRAMs)
+     - 1.565
