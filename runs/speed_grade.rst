@@ -85,7 +85,7 @@ The plan's first measure was tried in a scratch build: a worktree of commit 4f71
    * - Synthesized cells
      - 95,121
      - 95,610
-   * - Placed cell area, utilization after the ECO stage
+   * - Cell area with the SRAMs, utilization after the ECO stage
      - 2,405,263 um2, 63%
      - 2,497,092 um2, 66%
    * - Setup at the slow corner after the clock tree, func
