@@ -3,16 +3,36 @@
 include tools/tools.mk
 .DEFAULT_GOAL := all
 
+# Speed grades
+# GRADE selects the sample period, the build folder, the design description and
+# the sign-off configuration. The 160 MHz grade is the default, and the 176 MHz
+# grade is synthesized and laid out apart at 5.68 ns. The functional constraints
+# read the period from XPIC_SAMPLE_PERIOD, which every recipe gets.
+GRADE ?= 160
+grade_period.160 := 6.25
+grade_period.176 := 5.68
+SAMPLE_PERIOD := $(grade_period.$(GRADE))
+ifeq ($(SAMPLE_PERIOD),)
+$(error GRADE is 160 or 176, not $(GRADE))
+endif
+export XPIC_SAMPLE_PERIOD := $(SAMPLE_PERIOD)
+ifeq ($(GRADE),160)
 BUILD := build/xpic
+CONFIG := signoff/xpic.toml
+DESIGN := design.json
+else
+BUILD := build/xpic_$(GRADE)
+CONFIG := signoff/xpic_$(GRADE).toml
+DESIGN := designs/xpic_$(GRADE).json
+endif
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 VIEWS_DIR := $(BUILD)/views
 BENCH_DIR := $(BUILD)/bench
 STAMPS := $(BUILD)/stamps
-CONFIG := signoff/xpic.toml
 
 # Sources from the design description
-design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(*$1)')
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(*$1)')
 RTL := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
@@ -52,7 +72,7 @@ export XPIC_BUILD := $(BUILD)
 export XPIC_LAYOUT := $(LAYOUT_DIR)
 export XPIC_NETLIST := $(SYNTH_DIR)/xpic.v
 export XPIC_SDC := $(SYNTH_DIR)/xpic.sdc
-layout = $(foreach script,$1,$(LAYOUT) $(script) &&) true
+layout = $(foreach script,$1,XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) $(script) &&) true
 
 # Stage digests
 # A stage runs again only when the contents of its inputs or its command change,
@@ -71,10 +91,16 @@ define stage
 	fi
 endef
 
-.PHONY: all picture fill-timing grade-paths port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
+.PHONY: all grade-design-check ci-steps picture fill-timing grade-paths port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
 	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
 
 all: finish
+
+# Design description of the 176 MHz grade
+# designs/xpic_176.json is written from design.json by scripts/grade_design.py,
+# with the grade's sample period. The check fails when it is stale.
+grade-design-check:
+	$(PYTHON) scripts/grade_design.py design.json --period $(grade_period.176) --output designs/xpic_176.json --check
 
 # Reference model
 model-test:
@@ -117,7 +143,7 @@ function:
 # CHANNELS overrides the RTL's channel count for a trial size.
 CHANNELS ?=
 synth:
-	$(call stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,XPIC_CHANNELS=$(CHANNELS) $(SYNTH) $(SYNTH_DIR) $(RTL),$(SYNTH_DIR)/xpic.v)
+	$(call stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) XPIC_CHANNELS=$(CHANNELS) $(SYNTH) $(SYNTH_DIR) $(RTL),$(SYNTH_DIR)/xpic.v)
 
 # Layout stages
 floorplan: synth
@@ -170,7 +196,7 @@ fill-timing: finish
 	  --hold-margin 0.02 --table $(FILL_TIMING_DIR)/table.rst
 
 # Failing paths at another sample period
-# The functional constraints are copied with the sample period, the clock's and
+# The functional constraints are read with the sample period, the clock's and
 # the crossing bounds', set to GRADE_PERIOD, and the final layout is timed at the
 # slow corner with its fill. The failing endpoints are then classed by unit and
 # path kind, and the period that the layout reaches is printed.
@@ -178,10 +204,8 @@ GRADE_PERIOD ?= 5.68
 GRADE_DIR := $(BUILD)/grade
 grade-paths: finish
 	@mkdir -p $(GRADE_DIR)
-	sed 's/ 6\.25 / $(GRADE_PERIOD) /' constraints/xpic_func.sdc > $(GRADE_DIR)/xpic_func.sdc
-	@test "$$(grep -c ' $(GRADE_PERIOD) ' $(GRADE_DIR)/xpic_func.sdc)" = 5 || \
-	  { echo "grade-paths: FAIL, the constraints do not hold the sample period five times"; exit 1; }
-	GRADE_SDC=$(GRADE_DIR)/xpic_func.sdc GRADE_SPEF=$(LAYOUT_DIR)/final_filled_slow.spef GRADE_OUT=$(GRADE_DIR)/paths.txt \
+	XPIC_SAMPLE_PERIOD=$(GRADE_PERIOD) GRADE_PERIOD=$(GRADE_PERIOD) GRADE_SDC=constraints/xpic_func.sdc \
+	  GRADE_SPEF=$(LAYOUT_DIR)/final_filled_slow.spef GRADE_OUT=$(GRADE_DIR)/paths.txt \
 	  $(LAYOUT) scripts/grade_paths.tcl > $(GRADE_DIR)/paths.log 2>&1 || \
 	  { echo "grade-paths: FAIL (log in $(GRADE_DIR))"; exit 1; }
 	@grep '^grade_paths' $(GRADE_DIR)/paths.log
@@ -604,7 +628,7 @@ DENSITY_CHIP_RULES := TM2.c AFil.g2 M2Fil.h
 
 density-record: finish
 	@echo "density-record: drc with the density deck on $(FINAL_GDS)"
-	-$(SIGNOFF) run $(DENSITY_CONFIG) --only drc --out $(DENSITY_DIR) > $(BUILD)/density_record.log 2>&1
+	-$(SIGNOFF) run $(DENSITY_CONFIG) -D build=$(BUILD) --only drc --out $(DENSITY_DIR) > $(BUILD)/density_record.log 2>&1
 	@tail -n 1 $(BUILD)/density_record.log
 	$(PYTHON) scripts/density_record.py $(DENSITY_DIR) --chip-rules $(DENSITY_CHIP_RULES) --require-extra \
 	  --table $(BUILD)/density_rules.rst --fill-table $(BUILD)/fill_rules.rst
@@ -687,7 +711,18 @@ CI_STEPS = model-test cases-check rtl-lint channel-hold clock-gates antenna-prob
 CI_CHECKS.eco := route-check
 CI_TIMES := $(BUILD)/ci_times.txt
 
+# The 176 MHz grade's part checks its design description, runs its testbench at
+# 5.68 ns, and takes its own synthesis and layout through the same stage, with
+# the route check, the equivalence of the stage's netlist and the early sign-off.
+CI_GRADE_STEPS = grade-design-check function synth equiv floorplan $(CI_LAYOUT_STAGE) $(CI_CHECKS.$(CI_LAYOUT_STAGE)) equiv-final early
+CI_GRADE_FUNCTION := lock,design,bench
+
 ci:
+	$(MAKE) --no-print-directory ci-steps
+	$(MAKE) --no-print-directory ci-steps GRADE=176 CI_STEPS="$(CI_GRADE_STEPS)" FUNCTION_CHECKS=$(CI_GRADE_FUNCTION)
+	@echo "ci: pass"
+
+ci-steps:
 	@mkdir -p $(BUILD)
 	@: > $(CI_TIMES)
 	@for step in $(CI_STEPS); do \
@@ -698,7 +733,7 @@ ci:
 	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES); \
 	  if [ $$status -ne 0 ]; then echo "ci: $$step failed"; exit 1; fi; \
 	done
-	@echo "ci: pass"
+	@echo "ci: $(GRADE) MHz grade passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,16 @@
 # XPIC functional mode
 
+# Sample period of the speed grade
+# XPIC_SAMPLE_PERIOD selects the grade, 6.25 ns for 160 MHz unless set. The
+# crossing, reset and scan-input bounds below follow it.
+if {[info exists ::env(XPIC_SAMPLE_PERIOD)] && $::env(XPIC_SAMPLE_PERIOD) ne ""} {
+  set sample_period $::env(XPIC_SAMPLE_PERIOD)
+} else {
+  set sample_period 6.25
+}
+
 # Sample and configuration clocks
-create_clock -name clk_smp -period 6.25 [get_ports clk_smp]
+create_clock -name clk_smp -period $sample_period [get_ports clk_smp]
 create_clock -name clk_cfg -period 20.0 [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.19 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -57,15 +66,15 @@ set_output_delay {*}$config_edge -min 0.0 $register_outputs
 # asynchronous, with the crossing bound and no hold check. scan_out needs no
 # delay, because test_mode gates it low.
 set scan_inputs [get_ports {scan_in[*]}]
-set_max_delay 6.25 -ignore_clock_latency -from $scan_inputs
+set_max_delay $sample_period -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 
 # Clock crossings
 # The two clocks are asynchronous. Every path between them enters a two-flop
 # synchronizer or a word that is held stable while it crosses, so hold is
 # dropped and setup is bounded by one sample period instead.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
 
@@ -73,5 +82,5 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
 # Both reset pins are asynchronous and reach only reset synchronizers and the
 # ready-flag chains, so they get the crossing bound and no hold check.
 set reset_inputs [get_ports {rst_smp_n rst_cfg_n}]
-set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
+set_max_delay $sample_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 read_sdc $::env(GRADE_SDC)
 set_propagated_clock [all_clocks]
 
+# stop unless the constraints took the grade's period
+set period [get_property [get_clocks clk_smp] period]
+if {abs($period - $::env(GRADE_PERIOD)) > 1e-6} {
+  error "grade_paths: clk_smp has a period of $period ns, not $::env(GRADE_PERIOD) ns"
+}
+puts "grade_paths: clk_smp period $period ns"
+
 # list the worst path to every failing endpoint
 set worst [worst_slack -max]
 puts [format "grade_paths: setup WNS %.3f ns with %s" $worst [file tail $::env(GRADE_SPEF)]]

@@ -7,11 +7,13 @@ include = "signoff/xpic.limits.toml"
 design = "design.json"
 patience = 2
 
+# make density-record gives the grade's build folder with -D build=.
 [vars]
-layout = "build/xpic/layout"
+build = "build/xpic"
+layout = "$build/layout"
 
 [files]
-synth = "build/xpic/synth/xpic.v"
+synth = "$build/synth/xpic.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
