@@ -61,6 +61,38 @@ proc report_scenes {stage} {
   return $worst
 }
 
+# name the next drive of a cell's function, or nothing at the largest
+proc stronger_cell {cell} {
+  global dont_use
+  set master [get_property $cell ref_name]
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> function drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet ${function}_*] {
+    set name [get_property $lib_cell name]
+    if {$name in $dont_use || ![regexp "^${function}_(\\d+)\$" $name -> other]} {
+      continue
+    }
+    if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+# worst setup slack of each scene, and the total negative slack of all
+proc setup_figures {} {
+  global scenes
+  set figures {tns 0.0}
+  foreach scene $scenes {
+    dict set figures $scene [worst_slack -max -scene $scene]
+    dict set figures tns [expr {[dict get $figures tns] + [total_negative_slack -max -scene $scene]}]
+  }
+  return $figures
+}
+
 # count slew, capacitance and fanout misses
 proc electrical_misses {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -104,6 +136,74 @@ if {!$hold_short && !$setup_short && $electrical == 0} {
     # keep buffers, so the port buffers stay at the pins
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }
+
+  # upsize the slowest stage of each path that still fails
+  # The repair weighs area against the whole period and can refuse a path that
+  # one stronger cell would mend, such as the test-mode reset path into the re-read
+  # flags, which ends on a single-drive gate with a slow edge. A round takes the
+  # worst path to each failing endpoint in every scene and tries the next drive of
+  # the stage with the largest delay. A cell keeps it only if no scene's worst
+  # slack drops and the total negative slack shrinks, because a stronger input
+  # loads the stage before it. A round that keeps nothing ends the step.
+  set upsized 0
+  set upsized_cells {}
+  for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
+    if {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] >= 0} {
+      break
+    }
+    set chosen {}
+    foreach scene $scenes {
+      foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count $eco_upsize_paths \
+          -endpoint_path_count 1 -slack_max 0] {
+        set slowest ""
+        set longest 0.0
+        set previous ""
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set arrival [get_property $point arrival]
+          if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            set delay [expr {$arrival - $previous}]
+            if {$delay > $longest && [stronger_cell $cell] ne ""} {
+              set slowest $cell
+              set longest $delay
+            }
+          }
+          set previous $arrival
+        }
+        if {$slowest ne ""} {
+          dict set chosen [get_full_name $slowest] $slowest
+        }
+      }
+    }
+    set kept 0
+    dict for {name cell} $chosen {
+      set before [setup_figures]
+      set master [get_property $cell ref_name]
+      replace_cell $cell [stronger_cell $cell]
+      set after [setup_figures]
+      set keep [expr {[dict get $after tns] > [dict get $before tns] + 1e-4}]
+      foreach scene $scenes {
+        if {[dict get $after $scene] < [dict get $before $scene] - 1e-4} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        set inst [sta::sta_to_db_inst $cell]
+        dict set upsized_cells [$inst getName] [list $cell $master {*}[$inst getLocation]]
+        incr kept
+      } else {
+        replace_cell $cell $master
+      }
+    }
+    puts [format "eco: upsizing round %d, %d of %d cells kept, setup WNS %.3f ns" $round $kept [dict size $chosen] \
+      [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]]
+    incr upsized $kept
+    if {!$kept} {
+      break
+    }
+  }
+  puts "eco: $upsized cells upsized on failing paths"
   global_connect
 
   # find the new and resized cells
@@ -127,6 +227,28 @@ if {!$hold_short && !$setup_short && $electrical == 0} {
     }
   }
   detailed_placement
+
+  # take back an upsized cell that found no room near its place
+  # The legalizer moves a stronger cell that does not fit as far as the next free
+  # sites, and the longer wires then cost more than the drive gains.
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set taken_back 0
+  dict for {name entry} $upsized_cells {
+    lassign $entry cell master x y
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {hypot($placed_x - $x, $placed_y - $y) / $dbu}]
+    if {$moved > $eco_upsize_move} {
+      replace_cell $cell $master
+      $inst setLocation $x $y
+      dict unset touched $name
+      puts [format "eco: %s taken back, it moved %.1f um" $name $moved]
+      incr taken_back
+    }
+  }
+  if {$taken_back} {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

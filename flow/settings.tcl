@@ -200,6 +200,15 @@ set rcx_rules $platform/rcx_patterns.rules
 # sign-off's.
 set eco_hold_margin 0.02
 set eco_setup_margin 0.0
+
+# Setup misses that the repair leaves are upsized stage by stage, on the worst
+# 20 paths of each scene, for up to four rounds. An upsized cell that the legalizer
+# moves more than 25 um is taken back, since up to about seven rows of Metal2
+# (5 fF) the stronger drive still gains, and further moves seen were 42 and 87 um.
+set eco_upsize_rounds 4
+set eco_upsize_paths 20
+set eco_upsize_move 25.0
+
 # The fill adds 10.4% to the wire capacitance of all nets, and 28% to one net of
 # the read-back path. Setup is judged with the slow corner's wires 15% heavier,
 # and the fill check times the filled layout itself.
