@@ -363,7 +363,7 @@ The hold buffers draw 0.16 mW and the 20 data nets of the largest switching powe
 Speed grade
 -----------
 
-A faster grade would run the sample clock at 176 MHz (5.68 ns) with the same function, latencies, outline, pins, SRAMs, floorplan and supply grid. The port budgets stay in absolute time, the crossing bound of the functional mode becomes one period of the grade, and the test modes keep the constraints of the 160 MHz grade. The grade is planned here and not yet built.
+A faster grade runs the sample clock at 176 MHz (5.68 ns) with the same function, latencies, outline, pins, SRAMs, floorplan and supply grid. The port budgets stay in absolute time, the crossing bound of the functional mode becomes one period of the grade, and the test modes keep the constraints of the 160 MHz grade. The functional constraints take the period from ``XPIC_SAMPLE_PERIOD`` (6.25 ns unless set), and ``GRADE=176`` builds and signs off the faster grade in a build of its own.
 
 Release 1.4's layout, timed at 5.68 ns with its fill, fails at 826 endpoints, the worst by 0.394 ns, so it reaches 6.074 ns (run record "Speed grade: the layout of release 1.4 at 5.68 ns"). The worst path of each class was read at the slow corner with the fill:
 
@@ -399,7 +399,12 @@ Release 1.4's layout, timed at 5.68 ns with its fill, fails at 826 endpoints, th
      - No endpoint fails. The converter inputs keep +0.068 ns with the fill.
      - None. The converter inputs must be watched when the slices move.
 
-Most of the measures above are sizing and buffering that the flow's own repair makes once it times the grade's period. The first attempt is therefore one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed. Duplicated sample and weight registers and the placement of the coefficient registers come next if that attempt falls short, and the pre-decoded step last. A first trial of the flow at 5.68 ns met functional setup with the fill (+0.020 ns) but not the test-mode reset path (-0.092 ns), and its layout drew 213.8 mW on the workload at 160 MHz by the flow's extraction, 7.0 mW more than release 1.4, all of it in combinational cells (run record "Speed grade: the layout of release 1.4 at 5.68 ns"). The next attempt must win that power back, for example by synthesizing at 6.25 ns and repairing at 5.68 ns, or the grades take two builds. Sizing up costs area and power on the workload, which ``make power-trial`` measures at the clock tree stage before routing, and the 160 MHz grade must keep its goal of 210 mW on the same layout. Hold is not touched by the period, but upsized drivers can take hold slack from short paths, which the ECO stage repairs. Two builds are kept only if the faster grade costs the 160 MHz grade its power goal.
+Most of the measures above are sizing and buffering that the flow's own repair makes once it times the grade's period. The first choice was therefore one layout built at 5.68 ns and signed off under both clocks, as a part binned by speed, and two attempts at it were made (run record "Speed grade: the layout of release 1.4 at 5.68 ns"):
+
+1. Synthesis and layout at 5.68 ns met functional setup with the fill (+0.020 ns) without a change of RTL. The layout drew 213.8 mW on the workload at 160 MHz by the flow's extraction, 7.0 mW more than release 1.4 and all of it in combinational cells that synthesis sized for the shorter period. Sign-off's extraction reads about 0.7 mW lower, so the 160 MHz grade would miss its goal of 210 mW by about 3 mW.
+2. Synthesis at 6.25 ns and layout at 5.68 ns kept release 1.4's netlist and left the closing to the layout's repair. At the clock tree the layout drew 207.4 mW against release 1.4's 205.9 mW by the power trial, but the repair stopped short on the channel products (-0.072 ns after the tree, -0.099 ns after repair at global route), and the repaired global route overflowed by 2 tracks. With the repair allowed more area for each step of period, global route reached -0.020 ns but overflowed by 6 tracks at scattered Metal2 spots, so detailed routing was not started.
+
+The only layout that closes 5.68 ns costs the 160 MHz grade its power goal, so the grades take two builds. The 160 MHz grade keeps release 1.4's layout, which the constraints' period variable leaves byte for byte as it was. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its area is 3.8% larger, and its power is recorded as a figure of its own sign-off. No RTL change was needed, so the pre-decoded step register was not built and the design review gains no rows. The test-mode reset path into the re-read flags, which the grade's ECO repair would not mend, is closed by the ECO stage's upsizing step: it gives the slowest stage of each path that still fails the next drive of its cell, keeps a change only where no scene loses slack, and takes back a cell that legalization moved more than 25 um. Hold is not touched by the period, and the ECO stage repairs what upsized drivers take from short paths.
 
 Budgets
 -------

@@ -390,3 +390,19 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.565
+   * - Synthesis at 6.25 ns, layout at 5.68 ns, 4b8d251 with the period variable, scratch build (run record "Speed grade: the layout of release 1.4 at 5.68 ns")
+     - global route: overflow 2 after repair, detailed routing not started; 207.39 mW at the clock tree stage against 205.85 mW for release 1.4
+     - -0.099 (global route)
+     - -0.594
+     - +0.099 (global route)
+     - 2
+     - not run
+     - not counted
+   * - As above with repair at 4% of area for 1% of period (run record "Speed grade: the layout of release 1.4 at 5.68 ns")
+     - global route: overflow 6 after repair, detailed routing not started
+     - -0.020 (global route)
+     - -0.029
+     - +0.109 (global route)
+     - 6
+     - not run
+     - not counted

@@ -6,7 +6,7 @@ A faster grade of the block would run the sample clock at 176 MHz, a period of 5
 Method
 ------
 
-``make grade-paths`` copies the functional constraints with the sample period set to ``GRADE_PERIOD`` (5.68 ns) in its five places: the clock and the crossing bounds of the clocks, the reset pins and the scan inputs. The port budgets stay in absolute time. A layout session times the final layout at the slow corner on the parasitics with the fill and lists the worst path to every failing endpoint, and ``scripts/grade_classes.py`` classes each path by its endpoint's unit and its start point. The run was made on the build of release 1.4's record run, whose final DEF the release run rebuilt byte for byte. ``make fill-timing`` with ``FILL_SDC`` set to the same copy, on a scratch build of the same layout (the same final DEF), gave the port budgets at 5.68 ns, and ``scripts/grade_paths.tcl`` on the parasitics without the fill gave the figures without it.
+``make grade-paths`` reads the functional constraints with the sample period set to ``GRADE_PERIOD`` (5.68 ns) in its five places: the clock and the crossing bounds of the clocks, the reset pins and the scan inputs. (At the time of this run it copied them with the period edited, and the period now comes from ``XPIC_SAMPLE_PERIOD``.) The port budgets stay in absolute time. A layout session times the final layout at the slow corner on the parasitics with the fill and lists the worst path to every failing endpoint, and ``scripts/grade_classes.py`` classes each path by its endpoint's unit and its start point. The run was made on the build of release 1.4's record run, whose final DEF the release run rebuilt byte for byte. ``make fill-timing`` with ``FILL_SDC`` set to the same copy, on a scratch build of the same layout (the same final DEF), gave the port budgets at 5.68 ns, and ``scripts/grade_paths.tcl`` on the parasitics without the fill gave the figures without it.
 
 Result
 ------
@@ -116,6 +116,46 @@ The plan's first measure was tried in a scratch build: a worktree of commit 4f71
 At 5.68 ns the flow's own repair closed the functional mode with the fill (+0.020 ns), so the channel products, the tree, the canceller and the LMS loop need no change of RTL for it. The fill check still failed, on the test-mode reset path into channel 2's re-read flag (-0.092 ns with the fill), the path that release 1.4 repaired. In this build the ECO stage's repair tried and took back every step (``Unable to repair all setup violations``), so the reset path needs a measure of its own, such as a buffer tree for the bypassed reset. The port budgets kept their slack.
 
 The cost is power. On the workload at 160 MHz the trial's layout drew 213.80 mW by the flow's extraction, against 206.85 mW for release 1.4 by the same method, and all of the 7.0 mW is in combinational cells (70.67 against 63.57 mW). Sign-off's extraction reads about 0.7 mW lower (run record "Power range"), so the layout would miss the 160 MHz grade's goal of 210 mW by about 3 mW. One layout for both grades therefore needs that power back, or the grades take two builds. The power at 5.68 ns was measured with the bench's clock at 5.68 ns (``+period_ns=5.68``), 235.19 mW over its window of 22,913 ns.
+
+Second trial: synthesis at 6.25 ns, layout at 5.68 ns
+-----------------------------------------------------
+
+The second attempt at one layout for both grades kept release 1.4's synthesized netlist, which the period variable leaves byte for byte as it was, and laid it out with ``XPIC_SAMPLE_PERIOD`` at 5.68 ns, in a scratch build of commit 4b8d251 with the constraints' period variable. The power trial at the clock tree stage measured release 1.4's own build the same way for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Default repair
+     - Repair at 4% of area for 1% of period
+   * - Setup at the slow corner after the clock tree, func
+     - +0.457 ns at 6.25 ns
+     - -0.072 ns
+     - -0.059 ns
+   * - Cells resized by setup repair at the clock tree
+     - 
+     - 20,372 (10,627 up)
+     - 18,050 (10,008 up)
+   * - Global route, before repair: overflow, setup
+     - 0, met
+     - 0, -0.183 ns
+     - 3, -0.185 ns
+   * - Global route, after repair: overflow, setup
+     - 
+     - 2, -0.099 ns
+     - 6, -0.020 ns
+   * - Workload power at the clock tree stage, 6.25 ns
+     - 205.85 mW
+     - 207.39 mW
+     - not run
+
+The route stage starts detailed routing only with no overflow and setup within 0.05 ns, so neither build was routed. The layout's repair stopped on the channel products of channel 9 (``sample_q`` to ``cross_h_i`` and ``co_h_q``) where each further step cost more area than its price allowed (``RSZ-9933``). With a higher price it came within 0.020 ns, but the cells it added overflowed Metal2 by one or two tracks at six scattered gcells. The power trial shows the cost of closing in the layout is smaller than in synthesis (1.5 mW at the clock tree), but no layout of this kind routed.
+
+Two builds
+----------
+
+The only layout that closes 5.68 ns, the first trial's, costs the 160 MHz grade its power goal, so the grades take two builds (Design plan, section "Speed grade"). The 160 MHz grade keeps release 1.4's layout, and ``GRADE=176`` synthesizes and lays out the 176 MHz grade at 5.68 ns in ``build/xpic_176``. The first trial's test-mode reset path is mended by the ECO stage's upsizing step. The figures of the grade's build and its sign-off are in the run record "Release 1.5".
 
 What was not checked
 --------------------
