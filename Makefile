@@ -450,9 +450,10 @@ power-range: finish
 	  $(foreach cases,$(POWER_RANGE_CASES),$(cases)=$(call power_range_run,$(cases)))
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
+PICTURE := $(if $(filter 160,$(GRADE)),runs/layout.png,runs/layout_$(GRADE).png)
 picture: finish
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_DIR)/final.png openroad -no_splash -exit flow/picture.tcl
-	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 runs/layout.png
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 $(PICTURE)
 
 # Sign-off
 # The project's own checks run on the final layout first, then the sign-off
@@ -583,8 +584,14 @@ scan-shift: place
 
 # Floorplan, scan and slice checks on a layout database
 CHECK_DB ?= $(PLACE_DB)
+# The check allows the utilization to grow from the floorplan's 63% by the clock
+# tree, the repairs and the spares, 7 points in the 160 MHz grade. The 176 MHz
+# grade's repair at 5.68 ns takes 2.6 points more of the same core, so it is
+# allowed 8.
+utilization_growth.160 := 0.07
+utilization_growth.176 := 0.08
 check-floorplan: place
-	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_GROWTH=$(utilization_growth.$(GRADE)) $(LAYOUT) scripts/check_floorplan.tcl
 
 check-slices: place
 	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_slices.tcl

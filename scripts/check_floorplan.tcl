@@ -73,8 +73,10 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $sram_area) / $core_area}]
 puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
   [expr {100 * $used}] $cell_area $sram_area $core_area]
-if {$used < $utilization - 0.02 || $used > $utilization + 0.07} {
-  fail [format "utilization %.1f%% against a start of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+set growth $::env(CHECK_GROWTH)
+if {$used < $utilization - 0.02 || $used > $utilization + $growth} {
+  fail [format "utilization %.1f%% against a start of %.0f%% and a growth of %.0f points" \
+    [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $growth}]]
 }
 
 # SRAMs: one per column, at its east side, pins facing west, under the core top
