@@ -17,3 +17,21 @@ xpic,setup_slack_ns,0.468982
 xpic,synth_cells,95121
 xpic,timed_endpoints,45467
 xpic,wire_length_um,5.31315e+06
+xpic_176,bench_lms_loop_cycles,7
+xpic_176,bench_throughput_pct,100
+xpic_176,bench_workload_end_ns,55968
+xpic_176,bench_workload_start_ns,33055
+xpic_176,cell_area_um2,1.56531e+06
+xpic_176,core_area_um2,3.80596e+06
+xpic_176,die_area_um2,3.89762e+06
+xpic_176,excepted_endpoints,3306
+xpic_176,exceptions,18
+xpic_176,hold_slack_ns,0.118287
+xpic_176,max_delays_ns,11.93
+xpic_176,output_msps,176.056
+xpic_176,period_ns,5.68
+xpic_176,power_mw,234.432
+xpic_176,setup_slack_ns,0.291601
+xpic_176,synth_cells,95600
+xpic_176,timed_endpoints,45468
+xpic_176,wire_length_um,5.61591e+06
