@@ -404,7 +404,7 @@ Most of the measures above are sizing and buffering that the flow's own repair m
 1. Synthesis and layout at 5.68 ns met functional setup with the fill (+0.020 ns) without a change of RTL. The layout drew 213.8 mW on the workload at 160 MHz by the flow's extraction, 7.0 mW more than release 1.4 and all of it in combinational cells that synthesis sized for the shorter period. Sign-off's extraction reads about 0.7 mW lower, so the 160 MHz grade would miss its goal of 210 mW by about 3 mW.
 2. Synthesis at 6.25 ns and layout at 5.68 ns kept release 1.4's netlist and left the closing to the layout's repair. At the clock tree the layout drew 207.4 mW against release 1.4's 205.9 mW by the power trial, but the repair stopped short on the channel products (-0.072 ns after the tree, -0.099 ns after repair at global route), and the repaired global route overflowed by 2 tracks. With the repair allowed more area for each step of period, global route reached -0.020 ns but overflowed by 6 tracks at scattered Metal2 spots, so detailed routing was not started.
 
-The only layout that closes 5.68 ns costs the 160 MHz grade its power goal, so the grades take two builds. The 160 MHz grade keeps release 1.4's layout, which the constraints' period variable leaves byte for byte as it was. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its area is 3.8% larger, and its power is recorded as a figure of its own sign-off. No RTL change was needed, so the pre-decoded step register was not built and the design review gains no rows. The test-mode reset path into the re-read flags, which the grade's ECO repair would not mend, is closed by the ECO stage's upsizing step: it gives the slowest stage of each path that still fails the next drive of its cell, keeps a change only where no scene loses slack, and takes back a cell that legalization moved more than 25 um. Hold is not touched by the period, and the ECO stage repairs what upsized drivers take from short paths.
+The only layout that closes 5.68 ns costs the 160 MHz grade its power goal, so the grades take two builds. Sign-off's power check confirmed it on the 176 MHz grade's record build: 213.12 mW on the workload at 160 MHz, against 206.19 mW for release 1.4's layout (run record "Release 1.5"). The 160 MHz grade keeps release 1.4's layout, which the constraints' period variable leaves byte for byte as it was. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its cell area without the SRAMs is 6.2% larger (1.565 against 1.473 mm2), and its power is recorded as a figure of its own sign-off. No RTL change was needed, so the pre-decoded step register was not built and the design review gains no rows. The test-mode reset path into the re-read flags, which the grade's ECO repair would not mend, is closed by the ECO stage's upsizing step: it gives the slowest stage of each path that still fails the next drive of its cell, keeps a change only where no scene loses slack, and takes back a cell that legalization moved more than 25 um. Hold is not touched by the period, and the ECO stage repairs what upsized drivers take from short paths.
 
 Budgets
 -------

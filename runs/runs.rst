@@ -406,3 +406,27 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 6
      - not run
      - not counted
+   * - Record run of the 176 MHz grade, 2e100f4 (run record "Release 1.5")
+     - clean-build sign-off at 5.68 ns with the record: SIGNOFF PASS, 30 passed; fill check PASS (+0.019 ns func, +0.137 ns shift and capture with the fill); 234.43 mW at 176 MHz, and 213.12 mW at 160 MHz by sign-off's power check alone
+     - +0.292
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.565
+   * - Release 1.5, 160 MHz grade, 6e29eae (run record "Release 1.5")
+     - release sign-off: SIGNOFF PASS, 31 passed, every figure as release 1.4; fill check PASS; abstract trial PASS; density record PASS
+     - +0.469
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1.473
+   * - Release 1.5, 176 MHz grade, 32b2948 (run record "Release 1.5")
+     - release sign-off at 5.68 ns: SIGNOFF PASS, 31 passed, record 20 of 20; fill check PASS (+0.019 ns func, +0.137 ns shift and capture with the fill); abstract trial PASS; density record PASS and both antenna decks 0 markers on the development build's GDS of the same layout; 234.43 mW at 176 MHz
+     - +0.292
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.565
