@@ -10,7 +10,27 @@ Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. It
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/xpic/views/`` from a clean checkout, and ``make abstract-trial`` then reads them back as a chip would. ``make views-compare`` compares the test modes' own timing models, which decides the views of the test modes.
+The block comes in two speed grades with two layouts in the same outline. The 160 MHz grade is release 1.4's layout, and its views are those of release 1.4, written again by release 1.5 from the same layout. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its abstract has the same outline, pins and supply stripes as the 160 MHz grade's, and its SRAMs stand in the same places. Its cells, wires, timing arcs, SPEF, Metal1 obstructions and the pins' antenna figures are its own, so a chip integrates the views of one grade only and never mixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Built by
+     - Views
+     - ``clk_smp`` in func
+   * - 160 MHz
+     - ``make views``
+     - ``build/xpic/views/``
+     - 6.25 ns
+   * - 176 MHz
+     - ``make views GRADE=176``
+     - ``build/xpic_176/views/``
+     - 5.68 ns
+
+The file names and contents below are the same for both grades. The functional SDC of the 176 MHz grade holds its 5.68 ns period and crossing bound, and its test-mode SDC are those of the 160 MHz grade. The port budgets are the same in absolute time, so a chip that runs the 176 MHz grade's views at 6.25 ns meets every budget with more slack.
+
+``make views`` builds the hand-off views into the build folder from a clean checkout, and ``make abstract-trial`` then reads them back as a chip would. ``make views-compare`` compares the test modes' own timing models, which decides the views of the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +63,7 @@ The constraint files stand alone. Their port delays count from the block registe
      - Slow corner
      - Fast corner
    * - func
-     - 6.25 ns, 20 ns
+     - 6.25 ns (5.68 ns for the 176 MHz grade), 20 ns
      - 0, 0
      - ``xpic_slow.lib``
      - ``xpic_fast.lib``
@@ -227,6 +247,8 @@ Budget the block's supply for a pilot on every sample. On the testbench's worklo
      - 241.2 mW
    * - Pilot on every sample, freeze set from reset
      - 227.3 mW
+
+The 176 MHz grade draws 234.4 mW on the same workload at 176 MHz, and its layout draws 213.1 mW at 160 MHz, by sign-off's power check (run record "Release 1.5"). The range with pilots on every sample was measured on the 160 MHz grade only. Dynamic power grows with the clock, so budget the 176 MHz grade's other cases at the 160 MHz grade's figures times 176/160, plus what its larger cells draw (about 7 mW on the workload at 160 MHz).
 
 Freeze stops the coefficient updates but not the error path, which runs whenever pilots arrive. With freeze set from reset the coefficients stay at the identity matrix, whose products hardly switch, so a loop frozen on adapted coefficients can draw up to about the adapting figure. No run measured that case. The SRAM reads, 79.4 mW, are in every figure. No figure counts glitches, the register port was idle in each run, and only the typical corner was measured. The figures are of the layout without fill, as sign-off measures it. With the fill extracted as grounded wires, the flow's own extraction adds 2.4 to 3.5 mW to each (209.3 mW on the workload, 245.7 mW at the largest step).
 
