@@ -6,7 +6,7 @@ Release 1.5 offers the block in two speed grades of the same RTL, function and l
 What changed
 ------------
 
-- The functional constraints take the sample period from ``XPIC_SAMPLE_PERIOD``, 6.25 ns unless set, for the clock and for the crossing, reset and scan-input bounds. ``GRADE=176`` sets 5.68 ns, the build folder ``build/xpic_176``, the design description designs/xpic_176.json (generated from design.json) and the sign-off configuration signoff/xpic_176.toml. Both grades' configurations include the same locked limits and a common part, signoff/xpic_common.toml. Only the 160 MHz grade has the power goal of 210 mW.
+- The functional constraints take the sample period from ``XPIC_SAMPLE_PERIOD``, 6.25 ns unless set, for the clock and for the crossing, reset and scan-input bounds. ``GRADE=176`` sets 5.68 ns, the build folder ``build/xpic_176``, the design description designs/xpic_176.json (generated from design.json) and the sign-off configuration signoff/xpic_176.toml. ``make grade-design-check`` compares the description with a fresh generation, and it failed on a copy whose period read 5.69 ns. Both grades' configurations include the same locked limits and a common part, signoff/xpic_common.toml. Only the 160 MHz grade has the power goal of 210 mW.
 - The ECO stage upsizes the slowest stage of each path that its repair leaves failing, keeps a cell only where no scene's worst slack drops and the total negative slack shrinks, and takes back a cell that legalization moved more than 25 um. In the 176 MHz grade's build the repair took back every step on the test-mode reset path into channel 2's re-read flag (-0.168 ns with the fill allowance), which ends on a ``nor4_1`` with a 0.75 ns edge. The upsizing step kept five cells, two of which legalization moved 42 and 87 um and which were then taken back, and brought shift and capture setup without the fill from +0.230 to +0.506 ns, and with the fill from -0.092 to +0.137 ns. The 160 MHz grade's repair leaves no miss, so the step does not run there.
 - The floorplan check allows the 176 MHz grade 8 points of utilization growth over the starting 63%, against 7 for the 160 MHz grade. Both start at 63.0% (their synthesized cell areas differ by 0.03%), and the 176 MHz grade's final layout stands at 70.4% of the notched core, against 67.8%. With 7 points the check failed it, as it fails it again with ``utilization_growth.176=0.07`` on the command line.
 - CI runs the 176 MHz grade's design description check, bench, synthesis, equivalence, layout through the ECO stage, route check, equivalence of the ECO stage's netlist and early sign-off after the 160 MHz grade's steps.

@@ -6,7 +6,7 @@ A faster grade of the block would run the sample clock at 176 MHz, a period of 5
 Method
 ------
 
-``make grade-paths`` reads the functional constraints with the sample period set to ``GRADE_PERIOD`` (5.68 ns) in its five places: the clock and the crossing bounds of the clocks, the reset pins and the scan inputs. (At the time of this run it copied them with the period edited, and the period now comes from ``XPIC_SAMPLE_PERIOD``.) The port budgets stay in absolute time. A layout session times the final layout at the slow corner on the parasitics with the fill and lists the worst path to every failing endpoint, and ``scripts/grade_classes.py`` classes each path by its endpoint's unit and its start point. The run was made on the build of release 1.4's record run, whose final DEF the release run rebuilt byte for byte. ``make fill-timing`` with ``FILL_SDC`` set to the same copy, on a scratch build of the same layout (the same final DEF), gave the port budgets at 5.68 ns, and ``scripts/grade_paths.tcl`` on the parasitics without the fill gave the figures without it.
+``make grade-paths`` reads the functional constraints with the sample period set to ``GRADE_PERIOD`` (5.68 ns) in its five places: the clock and the crossing bounds of the clocks, the reset pins and the scan inputs. (At the time of this run it copied them with the period edited. The period now comes from ``XPIC_SAMPLE_PERIOD``, and the same run on release 1.5's build of the 160 MHz grade, commit 8a70129, gave the same 826 failing endpoints and -0.393 ns. The script stops unless ``clk_smp`` takes the period, and with the variable forced to 6.25 ns it stopped with ``clk_smp has a period of 6.250000 ns, not 5.68 ns``.) The port budgets stay in absolute time. A layout session times the final layout at the slow corner on the parasitics with the fill and lists the worst path to every failing endpoint, and ``scripts/grade_classes.py`` classes each path by its endpoint's unit and its start point. The run was made on the build of release 1.4's record run, whose final DEF the release run rebuilt byte for byte. ``make fill-timing`` with ``FILL_SDC`` set to the same copy, on a scratch build of the same layout (the same final DEF), gave the port budgets at 5.68 ns, and ``scripts/grade_paths.tcl`` on the parasitics without the fill gave the figures without it.
 
 Result
 ------
