@@ -66,7 +66,7 @@ Every own check passed, and the sign-off command gave SIGNOFF PASS with nothing 
    figures: ... power_mw=206.19 period_ns=6.25 setup_slack_ns=0.46898 hold_slack_ns=0.090701 ... output_msps=160
    SIGNOFF PASS xpic: 31 passed; not applicable: frozen, rebuilt, levels
 
-Every figure equals release 1.4's. ``make fill-timing``, among the own checks, passed in every mode (``fill_parasitics: wire capacitance of all nets 888.8 pF drawn, 981.0 pF with the fill (+10.37%)``), on the flow's extraction (ns):
+Every figure equals release 1.4's, so the grade's rows of runs/signoff.csv, recorded for release 1.4, were not recorded again, and the record check passed 20 of 20 against them. ``make fill-timing``, among the own checks, passed in every mode (``fill_parasitics: wire capacitance of all nets 888.8 pF drawn, 981.0 pF with the fill (+10.37%)``), on the flow's extraction (ns):
 
 Worst slack by mode and corner (ns)
 
