@@ -36,6 +36,12 @@ Units
    * - ``xpic_regs``
      - Register map, SRAM load and coefficient read-back
      -
+   * - ``xpic_mbist``
+     - The memory test's sequencer, beside the register map
+     -
+   * - ``xpic_mbist_channel``
+     - One per channel: the memory test's command stage, pattern decode, compare and result
+     -
    * - ``xpic_cdc_handshake``, ``xpic_sync``, ``xpic_reset_sync``, ``xpic_clock_gate``
      - The register port's crossing, synchronizers, reset synchronizers and clock gates (sg13g2_slgcp_1)
      -
@@ -85,7 +91,7 @@ Each channel has one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um). A wor
 
 At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clocks are taken early from the tree to give the read path margin. In the routed layout they lead the mean arrival at the registers by 0.80 to 0.86 ns at the slow corner and by 0.34 to 0.40 ns at the fast corner (clock tree stage of the run record "First routed layout").
 
-A_BM is tied high, so a whole 64-bit word is written at once from the staging register. The BIST inputs are tied inactive and A_DLY is tied to 1. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
+A_BM is tied high, so a whole 64-bit word is written at once from the staging register. A_DLY is tied to 1. The BIST port serves the memory test (section "Memory test"), with A_BIST_BM tied high and A_BIST_CLK on the net of A_CLK. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
 
 The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, and the early SRAM clock gives back part of that. The clock tree stage therefore measures the hold slack of every SRAM input and puts an sg13g2_dlygate4sd3_1 in front of each input under 0.2 ns, round by round. In release 1.1 that took 740 cells on 750 inputs, and each strip keeps room for them.
 
@@ -139,6 +145,153 @@ Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the fu
      - 40 ns
      - 0
      - 1
+
+Memory test
+-----------
+
+The ten weight SRAMs hold 163,840 bits in 0.93 mm2, almost a quarter of the core, and a stored bit is otherwise seen only through the weighting and the canceller. A built-in memory test therefore runs a march algorithm through each SRAM's own BIST port, at speed on ``clk_smp``, under control of the register port. A test program starts it with one register write and reads back a pass flag, the failing channels and, for each failing channel, the first failing entry and bit.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- once for each of seven data backgrounds. With D the background and ~D its inverse, March C- is the six elements below, each applied to every entry in the order given before the next element starts. One operation is issued in every cycle, so an element of two operations takes 512 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Element
+     - Operations
+     - Address order
+   * - M0
+     - write D
+     - ascending
+   * - M1
+     - read D, write ~D
+     - ascending
+   * - M2
+     - read ~D, write D
+     - ascending
+   * - M3
+     - read D, write ~D
+     - descending
+   * - M4
+     - read ~D, write D
+     - descending
+   * - M5
+     - read D
+     - ascending
+
+A word holds 64 bits written together, so a single solid background never sets two bits of one word to opposite values and cannot sensitize a coupling fault between them. Backgrounds 1 to 6 set bit i of the word to bit b - 1 of i, which gives 0xAAAA_AAAA_AAAA_AAAA, 0xCCCC..., 0xF0F0..., 0xFF00..., 0xFFFF_0000... and 0xFFFF_FFFF_0000_0000. Any two bits of a word differ in at least one of them, and with D and ~D each such pair is written as 01 and as 10 and read back in both states. Background 0, all zeros, runs last, so a good memory ends with every word at zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault class
+     - How the test detects it
+   * - Stuck-at 0 and 1
+     - Every cell is written and read as 0 and as 1 (M1 and M2)
+   * - Transition up and down
+     - Every cell is written from 0 to 1 and from 1 to 0 and then read (M1 to M4)
+   * - Address decoder
+     - The ascending and descending elements with a read before each write, the standard March C- argument: two addresses that reach one word, or one address that reaches none or two, show a wrong word at the read of one of them
+   * - Coupling between cells of different words (state, idempotent and inversion)
+     - March C- detects every unlinked fault of these kinds between any two words, in either address order
+   * - Coupling between bits of one word
+     - Backgrounds 1 to 6 put every pair of bits of a word in opposite states, and background 0 in equal states, each in both polarities. A state coupling fault between two bits of a word is detected. An idempotent coupling fault whose aggressor and victim are written in the same cycle is detected where the aggressor's write leaves the victim at the wrong value for the next read, which holds for every pair under at least one background
+   * - Data retention, linked faults, faults of the functional port's own input stage
+     - Not detected. The BIST port shares the decoder, the array and A_DOUT with the functional port, but not its input pins
+
+The run is 7 x 10 x 256 = 17,920 operations. With the entry, the pipeline to the far channel and the exit it takes ``MBIST_CYCLES`` = 17,922 + CHANNELS + 5 = 17,937 cycles of ``clk_smp`` at ten channels, 112.1 us at 160 MHz and 101.9 us at 176 MHz. The clock of the register port does not enter this count.
+
+Structure
+~~~~~~~~~
+
+A sequencer, ``xpic_mbist``, sits in the register block beside ``xpic_regs``. It holds the background, the element, the address and the phase of the operation, and issues one command a cycle: select (the run is active), access, write, address, background, polarity and flip. The command passes west along the SRAM row through one register stage in each channel, ``xpic_mbist_channel``, starting at the east end, so channel c sees it CHANNELS - c cycles after the sequencer issues it. No channel carries 64-bit data. Each channel decodes the background and polarity into the 64-bit word beside its SRAM's pins.
+
+Each channel's ``xpic_mbist_channel`` holds the command stage, the pattern decode, the compare and the channel's result. The compare uses the weight register, which already takes A_DOUT with no logic in front, so the read path keeps its single register. A read issued at the wrapper's BIST registers at edge t reaches the SRAM at edge t + 1 and the weight register at edge t + 2, and the compare registers its outcome at edge t + 3 from a copy of the read's background, polarity, flip and address delayed by the same count. The first mismatch of a run in a channel records that channel's failure, the read's entry and the lowest failing bit of the word, and later mismatches only keep the failure set. The flip marks a read whose expected bit is inverted on purpose, so that the fail path can be exercised on good memories (see below).
+
+The sequencer and the per-channel logic are placed by query. The command stage and the result registers of each channel stand at the south end of its strip, beside the SRAM's lowest pins, and the pattern decode and the compare stand beside the weight register's slices. The sequencer and the test's control and status registers stand in the register block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cycle (edges after the start edge S)
+     - Command
+     - Notes
+   * - S and S + 1
+     - select only
+     - The wrappers switch to the BIST port with no access around the change
+   * - S + 2 to S + 17,921
+     - one operation each
+     - Backgrounds 1 to 6, then 0; M0 to M5 in each
+   * - S + 17,922
+     - select falls
+     - The far channel sees it CHANNELS cycles later, and its wrapper returns to the functional port
+   * - S + 17,922 + CHANNELS + 5
+     - done
+     - Every weight register again holds the word at POINTING, and the result of every channel is final
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+Three registers of the map serve the test. The Interface and behaviour page gives their fields and the outcome of every access that meets a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Address
+     - Register
+     - Use
+   * - 0x005
+     - MBIST_CONTROL
+     - Start, and the fail-path fields: enable, channel, entry and bit
+   * - 0x006
+     - MBIST_STATUS
+     - Busy, done, pass and one failed flag for each channel
+   * - 0x020 + c
+     - MBIST_RESULT_c
+     - Channel c's failure, first failing entry and lowest failing bit of that read
+
+A start while the test runs is ignored. While it runs, the status reads busy and nothing else, and the results read 0, so that no read depends on how far the run has come. Both resets stop a run and clear the test's state, and the SRAM contents are then undefined.
+
+Fail path
+~~~~~~~~~
+
+The compare and the result registers must be exercised without a defective memory. With the fail-path enable set at the start, every read of the chosen entry in the chosen channel expects the chosen bit inverted. On a good memory the run then fails, and the status must name that channel, with that entry and bit as its first failure, while every other channel passes. The sequencer sets the command's flip for each operation on the chosen entry, and each channel applies it only if it is the chosen one, from a decoded enable that the register block holds stable during the run. The flip leaves the data written unchanged.
+
+Clocking
+~~~~~~~~
+
+A_BIST_CLK is tied to the same leaf net of the ``clk_smp`` tree as the SRAM's A_CLK, so both clock pins of an SRAM are sinks of one net, arrive together and keep the early SRAM clock of the functional port. The kit's Liberty times A_DOUT from A_CLK alone, and the BIST port's inputs against A_BIST_CLK with the functional port's figures, so the read path that the compare uses keeps the margin of the functional read, and the BIST inputs need the same hold delay as the functional ones.
+
+Mode change at the SRAM
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's datasheet allows no read or write in the cycle before and the cycle after A_BIST_EN changes. The wrapper enforces this by itself, whatever its inputs do, so that neither a reset nor the sequencer's timing can break it. It has three registers for the mode: ``select_q`` takes the command's select, ``bist_select_q`` takes ``select_q`` and drives A_BIST_EN, and A_BIST_MEN is driven by a register set only when the command, ``select_q`` and ``bist_select_q`` are all high. The functional A_MEN is set only when all three are low. A_BIST_EN therefore changes only after two edges at which neither enable was set, and no enable is set at the edge after. ``bist_select_q`` has no reset and follows ``select_q``, which clears from the sample domain's synchronously asserted reset, so a reset in mid-run ends the BIST mode by the same sequence. An assertion in the wrapper checks at every edge that the edge before and the edge after a change of A_BIST_EN see A_MEN and A_BIST_MEN low. None of these registers has an asynchronous reset, so no SRAM input moves between clock edges, as for the functional port.
+
+Ports during a run
+~~~~~~~~~~~~~~~~~~
+
+From the start edge until done, the block treats every converter sample as invalid, so ``dem_valid`` and ``dem_early_valid`` are low for those samples, ``dem_data`` holds and no coefficient updates. The weight registers change during the run, so the mask starts at the start edge, before any BIST read reaches them. After a passing run every SRAM word is zero, and the weights of every channel are zero until the test program loads them again. A load commit during a run is dropped, and every other register access acts as it does outside a run.
+
+Clock gating
+~~~~~~~~~~~~
+
+Outside a run the test logic does not switch. Each channel's command stage, compare pipeline and result registers sit behind one clock gate enabled while the command's select or a read in the compare pipeline is present, and the sequencer's counters behind one enabled while it is busy. The result registers hold their values after the run because nothing else clocks them. The wrapper's mode and BIST port registers are the only test registers clocked in every cycle, five in each channel, about 0.3 mW on the workload by the figures of the section "Power".
+
+Test modes
+~~~~~~~~~~
+
+The test logic's flip-flops are scan flip-flops on the chains like any other. In shift and capture, ``test_mode`` forces A_BIST_EN and A_BIST_MEN low at the wrapper's output, so the BIST port is never selected by a scan pattern, and sign-off's test modes see them as constants.
+
+Area
+~~~~
+
+Estimated before the RTL: each channel has about 78 flip-flops (the command stage 16, the wrapper's BIST registers 17, the compare pipeline 28, the result 15, the gate enable 2) and about 350 gates (pattern decode 130, compare and lowest-bit encoder 170, the rest 50). The sequencer, the control and status registers and the read-back multiplexer add about 60 flip-flops and 500 gates. At about 55 um2 a scan flip-flop and 9 um2 a gate, that is about 0.083 mm2 in all, and the BIST inputs add up to 750 hold delay cells (about 0.011 mm2) at the clock tree stage. The outline stays as it was sized for the release without the test, at a starting utilization of 63.0%. With the estimate the starting utilization in the same outline becomes about 65.3%.
 
 Floorplan
 ---------
