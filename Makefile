@@ -160,8 +160,14 @@ route: cts
 
 # The ECO stage repairs what routing left in any mode, and passes the routed
 # layout on unchanged when every mode meets its margins.
+# The ECO stage runs a session a step, each at one corner: hold repair at the
+# fast corner, setup, slew and capacitance at the slow corner, hold again, then
+# the timing of the result at each corner.
+ECO_STEPS := repair_fast_1 repair_slow_2 repair_fast_3 judge_slow judge_fast
+eco_steps = $(foreach step,$(ECO_STEPS),XPIC_ECO_STEP=$(step) XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) flow/eco.tcl &&) true
+
 eco: route
-	$(call stage,eco,$(STAMPS)/route.digest $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(call layout,$(ECO_SCRIPTS)),$(ECO_DB))
+	$(call stage,eco,$(STAMPS)/route.digest $(ECO_SCRIPTS) $(FLOW_SETTINGS) $(CONSTRAINTS),$(eco_steps),$(ECO_DB))
 
 # Fill runs the kit's own fill procedures on the merged GDS, then a second pass
 # of its own where the kit's fixed grid left room, and lists the metal fill. The

@@ -3,11 +3,31 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-# read the libraries and the routed design
-foreach lib [concat $slow_libs $fast_libs] {
+# pick the step and its corner
+# Each session holds one corner, because the port budgets count from the mean
+# clock arrival at the registers, and with two corners loaded one register is
+# chosen as the reference for both. The steps repair hold at the fast corner,
+# then setup, slew and capacitance at the slow corner, then hold again, and the
+# last two steps only time the result at each corner.
+set step $::env(XPIC_ECO_STEP)
+if {![regexp {^(repair|judge)_(slow|fast)(?:_(\d))?$} $step -> kind corner number]} {
+  error "eco: unknown step $step"
+}
+set source 8_eco
+if {$kind eq "repair"} {
+  set source 7_route
+  if {$number > 1} {
+    set source 8_eco_[expr {$number - 1}]
+  }
+  set target 8_eco_$number
+}
+puts "eco: step $step reads $source"
+
+# read the libraries of the corner and the layout
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_db $layout_dir/7_route.odb
+read_db $layout_dir/$source.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_layer_adjustment {
@@ -16,49 +36,194 @@ foreach {layer share} $route_layer_adjustment {
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# read the route stage's parasitics, one set a corner
-# The slow corner's wires are read heavier by the fill allowance, so that setup
-# repair leaves room for the metal fill, which is drawn after this stage.
-set spef_file [open $layout_dir/7_route.spef]
-set nominal [read $spef_file]
-close $spef_file
-set scale [expr {[dict get $capacitance_scale slow] * $fill_allowance}]
-set allowance_spef [open $layout_dir/8_eco_allowance_slow.spef w]
-puts -nonewline $allowance_spef [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-close $allowance_spef
-unset nominal
-read_spef -name slow $layout_dir/8_eco_allowance_slow.spef
-read_spef -name fast $layout_dir/7_route_fast.spef
+# read the corner's parasitics
+# For the repair the slow corner's wires are read heavier by the fill allowance,
+# so that setup repair leaves room for the metal fill, which is drawn after this
+# stage. The figures are of the layout as extracted.
+proc corner_spef {name corner allowance} {
+  global layout_dir capacitance_scale fill_allowance
+  set spef_file [open $layout_dir/$name.spef]
+  set nominal [read $spef_file]
+  close $spef_file
+  set scale [dict get $capacitance_scale $corner]
+  if {$allowance && $corner eq "slow"} {
+    set scale [expr {$scale * $fill_allowance}]
+  }
+  set path $layout_dir/${name}_eco_$corner.spef
+  set scaled [open $path w]
+  puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $scaled
+  return $path
+}
+read_spef -name $corner [corner_spef $source $corner [expr {$kind eq "repair"}]]
 
-# time every mode at both corners
-# Each mode gets a scene a corner before its constraints are read, so that the
-# port budgets find the mean clock arrival in every scene.
+# time every mode at the corner
 set ::clock_tree_built 1
 set scenes {}
 foreach {mode sdc} $mode_constraints {
   set_mode $mode
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
-    lappend scenes ${mode}_$corner
-  }
+  define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef $corner
+  lappend scenes ${mode}_$corner
   read_sdc -mode $mode $sdc
   set_propagated_clock [all_clocks]
 }
 set_mode func
 
 # report setup and hold in every scene, and return the worst of each side
-proc report_scenes {stage} {
+proc report_scenes {label} {
   global scenes
   set worst {setup 1e9 hold 1e9}
   foreach scene $scenes {
     set setup [worst_slack -max -scene $scene]
     set hold [worst_slack -min -scene $scene]
-    puts [format "%s: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $stage $scene \
+    puts [format "%s: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $scene \
       $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
     dict set worst setup [expr {min([dict get $worst setup], $setup)}]
     dict set worst hold [expr {min([dict get $worst hold], $hold)}]
   }
   return $worst
+}
+
+# count slew, capacitance and fanout misses
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}
+}
+
+# read the router's figures of a layout
+proc route_figures {name} {
+  global layout_dir
+  set routed [open $layout_dir/$name.route]
+  set figures [string trim [read $routed]]
+  close $routed
+  return $figures
+}
+
+if {$kind eq "judge"} {
+  # report every mode at the corner
+  report_scenes "eco: $corner corner"
+  foreach scene $scenes {
+    report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
+  }
+  if {$corner eq "slow"} {
+    report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [electrical_misses]
+  puts "eco: $electrical slew, capacitance and fanout misses at the $corner corner"
+
+  # write the corner's figures
+  set figures [open $layout_dir/8_eco_$corner.figures w]
+  set slacks {max {} min {}}
+  foreach scene $scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    dict lappend slacks max $setup
+    dict lappend slacks min $hold
+    puts $figures [format "%s_setup_wns %.3f" $scene $setup]
+    puts $figures [format "%s_hold_wns %.3f" $scene $hold]
+  }
+  if {$corner eq "slow"} {
+    puts $figures [format "setup_wns_slow %.3f" [tcl::mathfunc::min {*}[dict get $slacks max]]]
+  }
+  puts $figures [format "hold_wns_%s %.3f" $corner [tcl::mathfunc::min {*}[dict get $slacks min]]]
+  puts $figures "electrical_misses_$corner $electrical"
+  close $figures
+
+  # join both corners into the figures that CI holds to the open items
+  # The corner figures are the worst over the modes, and each scene follows.
+  if {$corner eq "fast"} {
+    set joined {}
+    foreach name {slow fast} {
+      set part [open $layout_dir/8_eco_$name.figures]
+      foreach line [split [string trim [read $part]] \n] {
+        dict set joined [lindex $line 0] [lindex $line 1]
+      }
+      close $part
+    }
+    set figures [open $layout_dir/8_eco.figures w]
+    puts $figures [route_figures 8_eco]
+    foreach name {setup_wns_slow hold_wns_fast hold_wns_slow} {
+      puts $figures "$name [dict get $joined $name]"
+    }
+    foreach {mode sdc} $mode_constraints {
+      foreach name {slow fast} {
+        foreach side {setup hold} {
+          set key ${mode}_${name}_${side}_wns
+          puts $figures "$key [dict get $joined $key]"
+        }
+      }
+    }
+    close $figures
+  }
+  puts "eco: step $step done"
+  exit
+}
+
+# judge the layout at this corner
+set worst [report_scenes "eco: $step before"]
+set electrical [electrical_misses]
+puts "eco: $electrical slew, capacitance and fanout misses"
+set hold_short [expr {[dict get $worst hold] < $eco_hold_margin}]
+set setup_short [expr {$corner eq "slow" && [dict get $worst setup] < $eco_setup_margin}]
+
+# pass the layout through where it meets every margin
+# The last repair step also writes the stage's layout.
+set outputs [list $target]
+if {$number == 3} {
+  lappend outputs 8_eco
+}
+proc write_outputs {from} {
+  global layout_dir outputs
+  foreach name $outputs {
+    if {$name eq $from} {
+      continue
+    }
+    foreach suffix {.odb .def .v .spef _slow.spef _fast.spef .route} {
+      file copy -force $layout_dir/$from$suffix $layout_dir/$name$suffix
+    }
+  }
+}
+if {$source eq "7_route"} {
+  # give the routed layout its router figures under the ECO's naming
+  set routed [open $layout_dir/7_route.figures]
+  set lines {}
+  foreach line [split [string trim [read $routed]] \n] {
+    if {[lindex $line 0] in {router_violations unrouted_nets antenna_violations}} {
+      lappend lines $line
+    }
+  }
+  close $routed
+  set route_file [open $layout_dir/7_route.route w]
+  puts $route_file [join $lines \n]
+  close $route_file
+}
+if {!$hold_short && !$setup_short && $electrical == 0} {
+  write_outputs $source
+  puts "eco: step $step finds every margin met at the $corner corner, so the layout passes through unchanged"
+  exit
+}
+
+# note each cell and its master ahead of the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair hold, then slew and capacitance, then setup
+global_route -start_incremental
+if {$hold_short} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+if {[electrical_misses] > 0} {
+  repair_design
+}
+if {$corner eq "slow"} {
+  set setup_slacks [lmap scene $scenes {worst_slack -max -scene $scene}]
+  if {[tcl::mathfunc::min {*}$setup_slacks] < $eco_setup_margin} {
+    # keep buffers, so the port buffers stay at the pins
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  }
 }
 
 # name the next drive of a cell's function, or nothing at the largest
@@ -93,267 +258,184 @@ proc setup_figures {} {
   return $figures
 }
 
-# count slew, capacitance and fanout misses
-proc electrical_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}
-}
-
-# judge the routed layout
-set worst [report_scenes "eco: routed"]
-set electrical [electrical_misses]
-puts "eco: $electrical slew, capacitance and fanout misses"
-set hold_short [expr {[dict get $worst hold] < $eco_hold_margin}]
-set setup_short [expr {[dict get $worst setup] < $eco_setup_margin}]
-
-if {!$hold_short && !$setup_short && $electrical == 0} {
-  # write the routed layout through unchanged
-  foreach suffix {.odb .def .v .spef _slow.spef _fast.spef} {
-    file copy -force $layout_dir/7_route$suffix $layout_dir/8_eco$suffix
+# upsize the slowest stage of each path that still fails
+# The repair weighs area against the whole period and can refuse a path that
+# one stronger cell would mend, such as the test-mode reset path into the re-read
+# flags, which ends on a single-drive gate with a slow edge. A round takes the
+# worst path to each failing endpoint in every scene and tries the next drive of
+# the stage with the largest delay. A cell keeps it only if no scene's worst
+# slack drops and the total negative slack shrinks, because a stronger input
+# loads the stage before it. A round that keeps nothing ends the step.
+set upsized 0
+set upsized_cells {}
+for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
+  if {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] >= 0} {
+    break
   }
-  set routed [open $layout_dir/7_route.figures]
-  set route_figures [read $routed]
-  close $routed
-  set changed 0
-  puts "eco: every mode meets its margins, so the routed layout is written through unchanged"
-} else {
-  # note each cell and its master ahead of the repair
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # repair hold first, then slew and capacitance, then setup
-  global_route -start_incremental
-  if {$hold_short} {
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
-  if {[electrical_misses] > 0} {
-    repair_design
-  }
-  set setup_slacks [lmap scene $scenes {worst_slack -max -scene $scene}]
-  if {[tcl::mathfunc::min {*}$setup_slacks] < $eco_setup_margin} {
-    # keep buffers, so the port buffers stay at the pins
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-  }
-
-  # upsize the slowest stage of each path that still fails
-  # The repair weighs area against the whole period and can refuse a path that
-  # one stronger cell would mend, such as the test-mode reset path into the re-read
-  # flags, which ends on a single-drive gate with a slow edge. A round takes the
-  # worst path to each failing endpoint in every scene and tries the next drive of
-  # the stage with the largest delay. A cell keeps it only if no scene's worst
-  # slack drops and the total negative slack shrinks, because a stronger input
-  # loads the stage before it. A round that keeps nothing ends the step.
-  set upsized 0
-  set upsized_cells {}
-  for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
-    if {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] >= 0} {
-      break
-    }
-    set chosen {}
-    foreach scene $scenes {
-      foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count $eco_upsize_paths \
-          -endpoint_path_count 1 -slack_max 0] {
-        set slowest ""
-        set longest 0.0
-        set previous ""
-        foreach point [get_property $path points] {
-          set pin [get_property $point pin]
-          set arrival [get_property $point arrival]
-          if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-            set cell [get_cells -of_objects $pin]
-            set delay [expr {$arrival - $previous}]
-            if {$delay > $longest && [stronger_cell $cell] ne ""} {
-              set slowest $cell
-              set longest $delay
-            }
+  set chosen {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count $eco_upsize_paths \
+        -endpoint_path_count 1 -slack_max 0] {
+      set slowest ""
+      set longest 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          set cell [get_cells -of_objects $pin]
+          set delay [expr {$arrival - $previous}]
+          if {$delay > $longest && [stronger_cell $cell] ne ""} {
+            set slowest $cell
+            set longest $delay
           }
-          set previous $arrival
         }
-        if {$slowest ne ""} {
-          dict set chosen [get_full_name $slowest] $slowest
-        }
+        set previous $arrival
+      }
+      if {$slowest ne ""} {
+        dict set chosen [get_full_name $slowest] $slowest
       }
     }
-    set kept 0
-    dict for {name cell} $chosen {
-      set before [setup_figures]
-      set master [get_property $cell ref_name]
-      replace_cell $cell [stronger_cell $cell]
-      set after [setup_figures]
-      set keep [expr {[dict get $after tns] > [dict get $before tns] + 1e-4}]
-      foreach scene $scenes {
-        if {[dict get $after $scene] < [dict get $before $scene] - 1e-4} {
-          set keep 0
-        }
-      }
-      if {$keep} {
-        set inst [sta::sta_to_db_inst $cell]
-        dict set upsized_cells [$inst getName] [list $cell $master {*}[$inst getLocation]]
-        incr kept
-      } else {
-        replace_cell $cell $master
+  }
+  set kept 0
+  dict for {name cell} $chosen {
+    set before [setup_figures]
+    set master [get_property $cell ref_name]
+    replace_cell $cell [stronger_cell $cell]
+    set after [setup_figures]
+    set keep [expr {[dict get $after tns] > [dict get $before tns] + 1e-4}]
+    foreach scene $scenes {
+      if {[dict get $after $scene] < [dict get $before $scene] - 1e-4} {
+        set keep 0
       }
     }
-    puts [format "eco: upsizing round %d, %d of %d cells kept, setup WNS %.3f ns" $round $kept [dict size $chosen] \
-      [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]]
-    incr upsized $kept
-    if {!$kept} {
-      break
-    }
-  }
-  puts "eco: $upsized cells upsized on failing paths"
-  global_connect
-
-  # find the new and resized cells
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      dict set touched $name $inst
-    }
-  }
-  puts "eco: [dict size $touched] new or resized cells"
-
-  # place only the new and resized cells
-  # Every other placed cell is locked for the legalizer and freed after it, so
-  # slice registers, SRAMs and routed neighbours keep their places.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-
-  # take back an upsized cell that found no room near its place
-  # The legalizer moves a stronger cell that does not fit as far as the next free
-  # sites, and the longer wires then cost more than the drive gains.
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set taken_back 0
-  dict for {name entry} $upsized_cells {
-    lassign $entry cell master x y
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] placed_x placed_y
-    set moved [expr {hypot($placed_x - $x, $placed_y - $y) / $dbu}]
-    if {$moved > $eco_upsize_move} {
+    if {$keep} {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set upsized_cells [$inst getName] [list $cell $master {*}[$inst getLocation]]
+      incr kept
+    } else {
       replace_cell $cell $master
-      $inst setLocation $x $y
-      dict unset touched $name
-      puts [format "eco: %s taken back, it moved %.1f um" $name $moved]
-      incr taken_back
     }
   }
-  if {$taken_back} {
-    detailed_placement
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # drop the wires of every net on a touched cell and route them again
-  set nets {}
-  dict for {name inst} $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $nets] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $layout_dir/8_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-
-  # count router markers, antennas and unrouted nets
-  set violations 0
-  if {[file exists $layout_dir/8_eco_drc.rpt]} {
-    set drc [open $layout_dir/8_eco_drc.rpt]
-    while {[gets $drc line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr violations
-      }
-    }
-    close $drc
-  }
-  set antennas [check_antennas -report_file $layout_dir/8_eco_antenna.rpt]
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  set route_figures "router_violations $violations\nunrouted_nets $unrouted\nantenna_violations $antennas\n"
-  puts "eco: $violations router violations, $antennas antenna violations, $unrouted unrouted nets"
-
-  write_db $layout_dir/8_eco.odb
-  write_def $layout_dir/8_eco.def
-  write_verilog $layout_dir/8_eco.v
-
-  # extract again and scale the capacitance for each corner
-  # Extraction drops the router's patches from the database, so it follows the
-  # write.
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $layout_dir/8_eco.spef
-  set spef_file [open $layout_dir/8_eco.spef]
-  set nominal [read $spef_file]
-  close $spef_file
-  foreach {corner scale} $capacitance_scale {
-    set scaled [open $layout_dir/8_eco_$corner.spef w]
-    puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $scaled
-    read_spef -name ${corner}_eco $layout_dir/8_eco_$corner.spef
-  }
-  unset nominal
-
-  # time every scene on the new parasitics
-  # A second read under a name already read leaves the timing as it was, so each
-  # scene is defined again on parasitics of a new name.
-  foreach {mode sdc} $mode_constraints {
-    foreach corner {slow fast} {
-      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs] -spef ${corner}_eco
-    }
-  }
-  set changed 1
-}
-
-# report every mode at both corners
-report_scenes "eco: final"
-foreach scene $scenes {
-  report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
-}
-report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-# write the figures that CI holds to the open items
-# The corner figures are the worst over the modes, and each scene follows.
-set figures [open $layout_dir/8_eco.figures w]
-foreach line [split [string trim $route_figures] \n] {
-  if {[lindex $line 0] in {router_violations unrouted_nets antenna_violations}} {
-    puts $figures $line
+  puts [format "eco: upsizing round %d, %d of %d cells kept, setup WNS %.3f ns" $round $kept [dict size $chosen] \
+    [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]]
+  incr upsized $kept
+  if {!$kept} {
+    break
   }
 }
-foreach {name side corner} {setup_wns_slow max slow hold_wns_fast min fast hold_wns_slow min slow} {
-  set slacks {}
-  foreach {mode sdc} $mode_constraints {
-    lappend slacks [worst_slack -$side -scene ${mode}_$corner]
+puts "eco: $upsized cells upsized on failing paths"
+global_connect
+
+# find the new and resized cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set touched $name $inst
   }
-  puts $figures [format "%s %.3f" $name [tcl::mathfunc::min {*}$slacks]]
 }
-foreach scene $scenes {
-  puts $figures [format "%s_setup_wns %.3f" $scene [worst_slack -max -scene $scene]]
-  puts $figures [format "%s_hold_wns %.3f" $scene [worst_slack -min -scene $scene]]
+puts "eco: [dict size $touched] new or resized cells"
+
+# place only the new and resized cells
+# Every other placed cell is locked for the legalizer and freed after it, so
+# slice registers, SRAMs and routed neighbours keep their places.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-close $figures
-puts "eco: done, layout [expr {$changed ? {changed} : {unchanged}}]"
+detailed_placement
+
+# take back an upsized cell that found no room near its place
+# The legalizer moves a stronger cell that does not fit as far as the next free
+# sites, and the longer wires then cost more than the drive gains.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set taken_back 0
+dict for {name entry} $upsized_cells {
+  lassign $entry cell master x y
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] placed_x placed_y
+  set moved [expr {hypot($placed_x - $x, $placed_y - $y) / $dbu}]
+  if {$moved > $eco_upsize_move} {
+    replace_cell $cell $master
+    $inst setLocation $x $y
+    dict unset touched $name
+    puts [format "eco: %s taken back, it moved %.1f um" $name $moved]
+    incr taken_back
+  }
+}
+if {$taken_back} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# drop the wires of every net on a touched cell and route them again
+set nets {}
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/${target}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# count router markers, antennas and unrouted nets
+set violations 0
+if {[file exists $layout_dir/${target}_drc.rpt]} {
+  set drc [open $layout_dir/${target}_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+}
+set antennas [check_antennas -report_file $layout_dir/${target}_antenna.rpt]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set route_file [open $layout_dir/$target.route w]
+puts $route_file "router_violations $violations\nunrouted_nets $unrouted\nantenna_violations $antennas"
+close $route_file
+puts "eco: $violations router violations, $antennas antenna violations, $unrouted unrouted nets"
+
+write_db $layout_dir/$target.odb
+write_def $layout_dir/$target.def
+write_verilog $layout_dir/$target.v
+
+# extract again and scale the capacitance for each corner
+# Extraction drops the router's patches from the database, so it follows the
+# write.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $layout_dir/$target.spef
+set spef_file [open $layout_dir/$target.spef]
+set nominal [read $spef_file]
+close $spef_file
+foreach {name scale} $capacitance_scale {
+  set scaled [open $layout_dir/${target}_$name.spef w]
+  puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $scaled
+}
+unset nominal
+write_outputs $target
+puts "eco: step $step done, layout changed"
