@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set needed [expr {($cell_area + $sram_area) / $utilization}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2 (%d), core needed %.0f um2" \
-  $cell_area $sram_area [llength $srams] $needed]
+set needed [expr {($outline_cell_area + $sram_area) / $utilization}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2 (%d), core sized for %.0f um2 of cells, %.0f um2" \
+  $cell_area $sram_area [llength $srams] $outline_cell_area $needed]
 
 # solve the notched outline for that core
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
@@ -84,8 +84,10 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 set core_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, core %.2f x %.2f um" \
   $die_width $die_height $notch_width $notch_height $core_width $core_height]
-puts [format "floorplan: notched core %.0f um2, utilization %.1f%%" \
-  $core_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
+set start_utilization [expr {($cell_area + $sram_area) / $core_area}]
+puts [format "floorplan: notched core %.0f um2, utilization %.1f%% at the outline's sizing, %.1f%% with this netlist" \
+  $core_area [expr {100.0 * ($outline_cell_area + $sram_area) / $core_area}] [expr {100.0 * $start_utilization}]]
+
 
 # make tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -260,7 +262,7 @@ puts "floorplan: [llength $placed_pins] pins placed"
 # record the layout numbers for later stages
 set figures [open $layout_dir/floorplan.figures w]
 foreach name {channels column_pitch die_width die_height notch_width notch_height core_left core_bottom core_right core_top
-    core_notch_x core_notch_y core_area cell_area sram_area sram_bottom sram_width sram_height
+    core_notch_x core_notch_y core_area cell_area sram_area start_utilization sram_bottom sram_width sram_height
     sram_row_right band_top band_bottom} {
   puts $figures [list $name [set $name]]
 }

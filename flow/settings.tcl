@@ -38,6 +38,10 @@ set aspect_ratio 1.15
 set notch_width_share 0.2
 set notch_height_share [expr {1.0 / 3.0}]
 set utilization 0.63
+# The outline is sized for release 1.5's synthesized cells at their scan size,
+# at the starting utilization above, and stays as it was. The memory test's
+# cells go into the same outline, so the netlist's own start is higher.
+set outline_cell_area 1300896.0
 set core_margin 12.0
 set site CoreSite
 set site_width 0.48

@@ -73,10 +73,14 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $sram_area) / $core_area}]
 puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
   [expr {100 * $used}] $cell_area $sram_area $core_area]
+# compare with the floorplan's start
+# The start counts the synthesized cells at their scan size in the fixed outline.
+set start $start_utilization
+puts [format "check_floorplan: start %.1f%% with this netlist" [expr {100 * $start}]]
 set growth $::env(CHECK_GROWTH)
-if {$used < $utilization - 0.02 || $used > $utilization + $growth} {
-  fail [format "utilization %.1f%% against a start of %.0f%% and a growth of %.0f points" \
-    [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $growth}]]
+if {$start < $utilization - 0.02 || $used < $start - 0.02 || $used > $start + $growth} {
+  fail [format "utilization %.1f%% against a start of %.1f%% and a growth of %.0f points" \
+    [expr {100 * $used}] [expr {100 * $start}] [expr {100 * $growth}]]
 }
 
 # SRAMs: one per column, at its east side, pins facing west, under the core top
