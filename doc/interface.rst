@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-The XPIC block takes ten dual-polarized subarray channels from the converter bank, weights each channel with a 2x2 complex matrix read from its own SRAM, sums the channels into a co-polar and a cross-polar beam, and removes the remaining cross-polar interference with an adaptive 2x2 complex canceller. The canceller coefficients adapt by LMS against a QPSK pilot reference from the demodulator. A request/acknowledge register port on its own clock loads the SRAMs and sets and reads the controls.
+The XPIC block takes ten dual-polarized subarray channels from the converter bank, weights each channel with a 2x2 complex matrix read from its own SRAM, sums the channels into a co-polar and a cross-polar beam, and removes the remaining cross-polar interference with an adaptive 2x2 complex canceller. The canceller coefficients adapt by LMS against a QPSK pilot reference from the demodulator. A request/acknowledge register port on its own clock loads the SRAMs, sets and reads the controls, and runs a built-in test of the SRAMs.
 
 This page is the specification that the testbench and the reference model are written from. Every number that verification needs is given here once.
 
@@ -186,7 +186,7 @@ The real and imaginary parts are separate accumulators, each handled as above.
 
 As an example of the tie, take k = 15 and a gradient of exactly 2^-8 (g = 1024). Then 2^-k·g is half an accumulator LSB, d = (1024 + 1024) >> 11 = 1, and the accumulator falls by 1. For g = -1024, d = (-1024 + 1024) >> 11 = 0 and the accumulator does not change. Negating before rounding would give the opposite result in both cases.
 
-All four coefficients update together, on the cycle whose sample was valid at the port, whose pilot was valid, and while freeze is clear. After reset the accumulators hold the identity: the real parts of C_11 and C_22 hold 2^22 (coefficient 1024), all other parts hold 0.
+All four coefficients update together, on the cycle whose sample was valid at the port and taken (a memory test run drops samples, see section "Memory test"), whose pilot was valid, and while freeze is clear. After reset the accumulators hold the identity: the real parts of C_11 and C_22 hold 2^22 (coefficient 1024), all other parts hold 0.
 
 Pipeline and latencies
 ----------------------
@@ -218,7 +218,7 @@ The pipeline advances every cycle and never stalls. Cycle n below is the cycle i
 
 The register stages of a sample are the input register, the product register and the contribution register in each channel, three stages of the beam-sum tree (the last holds s), then L1 to L3 of the canceller (L3 holds y and e) and the output register. The pilot register is loaded in the cycle the sample enters L1. The update then passes L4 and L5 (gradient), L6 (accumulator) and L7 (coefficient register). A sample that enters L1 in cycle t is multiplied by the coefficients held in cycle t, which include the updates from every sample that entered L1 in cycle t - 7 or earlier, valid and pilot permitting.
 
-``dem_data`` and ``dem_valid`` are registered. ``dem_data`` changes only in a cycle with ``dem_valid`` high, and otherwise holds the last sample. ``dem_valid`` is high exactly once for each cycle in which ``adc_valid`` was high, ``SAMPLE_LATENCY`` cycles later. The throughput is one sample in every cycle.
+``dem_data`` and ``dem_valid`` are registered. ``dem_data`` changes only in a cycle with ``dem_valid`` high, and otherwise holds the last sample. ``dem_valid`` is high exactly once for each cycle in which ``adc_valid`` was high, ``SAMPLE_LATENCY`` cycles later, except for the samples that a memory test run drops. The throughput is one sample in every cycle.
 
 The demodulator should place each pilot by ``dem_early_valid``. It is high in cycle n + 4 for a valid sample presented in cycle n, two cycles before the pilot is due, so a gap in the converters' samples is seen before the pilot for the sample after it is launched. A pilot presented with ``pilot_valid`` high in a cycle whose sample is invalid causes no update.
 
@@ -342,13 +342,85 @@ Addresses count 32-bit words, and all 12 address bits are decoded, so no registe
      - RO
      - 0
      - Imaginary accumulator of C_(i+1)(j+1), sign-extended from 24 bits
+   * - 0x030
+     - MBIST_CONTROL
+     - [0]
+     - W
+     - 0
+     - Start. A write with this bit set starts a memory test run when none is running. It reads as 0
+   * -
+     -
+     - [8]
+     - RW
+     - 0
+     - Inject enable. The run started by the same write expects the chosen bit inverted in every read of the chosen entry of the chosen channel
+   * -
+     -
+     - [15:12]
+     - RW
+     - 0x0
+     - Inject channel. Values CHANNELS to 15 select no channel
+   * -
+     -
+     - [23:16]
+     - RW
+     - 0x00
+     - Inject entry
+   * -
+     -
+     - [29:24]
+     - RW
+     - 0x00
+     - Inject bit of the 64-bit word
+   * - 0x031
+     - MBIST_STATUS
+     - [0]
+     - RO
+     - 0
+     - Busy. Set from the start until the run ends. While it is set the register reads 0x0000_0001
+   * -
+     -
+     - [1]
+     - RO
+     - 0
+     - Done. Set when a run ends, cleared by the next start
+   * -
+     -
+     - [2]
+     - RO
+     - 0
+     - Pass. Set when a run ends with no channel failed
+   * -
+     -
+     - [16 + c]
+     - RO
+     - 0
+     - Channel c failed in the last run, c = 0 to CHANNELS - 1 ([25:16] for ten channels)
+   * - 0x050 + c
+     - MBIST_RESULT_c
+     - [0]
+     - RO
+     - 0
+     - Channel c, c = 0 to CHANNELS - 1, failed in the last run. Reads 0 while a run is busy, like the fields below
+   * -
+     -
+     - [15:8]
+     - RO
+     - 0x00
+     - Entry of the first failing read of channel c
+   * -
+     -
+     - [21:16]
+     - RO
+     - 0x00
+     - Lowest failing bit of that read
 
-Every write to CONTROL sets freeze from bit 0, a restart included, so a write of 0x2 restarts and clears freeze, and a write of 0x3 restarts with freeze kept. The staging register has no reset, so LOAD_LOW and LOAD_HIGH are undefined until they are written, and they keep their value through both resets. The SRAM word layout is {w_xv, w_xh, w_cv, w_ch}, each component {imaginary, real}, so bits 7:0 hold the real part of w_ch and bits 63:56 the imaginary part of w_xv. The SRAM contents are undefined after power-up and are kept through both resets. For any sequence of transfers the reference model gives the read data (``transfers``) and the state the sequence sets (``register_state``), SRAM contents included.
+Every write to CONTROL sets freeze from bit 0, a restart included, so a write of 0x2 restarts and clears freeze, and a write of 0x3 restarts with freeze kept. The staging register has no reset, so LOAD_LOW and LOAD_HIGH are undefined until they are written, and they keep their value through both resets. The SRAM word layout is {w_xv, w_xh, w_cv, w_ch}, each component {imaginary, real}, so bits 7:0 hold the real part of w_ch and bits 63:56 the imaginary part of w_xv. The SRAM contents are undefined after power-up and are kept through both resets, except that ``rst_smp_n`` during a memory test run leaves them undefined. Every address that the table does not list is unmapped, so the addresses from 0x050 + CHANNELS up are unmapped. For any sequence of transfers the reference model gives the read data (``transfers``) and the state the sequence sets (``register_state``), SRAM contents and the memory test included. You give it the number of ``clk_smp`` cycles between accesses, and a wait of any number of cycles between two of them, so that its transfers meet a memory test run at the edges where they meet it in the block.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
 
-Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A read returns the state just before edge W. Two accesses are at least six ``clk_smp`` edges apart, because each passes the synchronizers in both directions, so the effects of two transfers below never overlap.
+Each register access takes effect at one ``clk_smp`` edge W, between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A read returns the state just before edge W. Two accesses are at least six ``clk_smp`` edges apart, because each passes the synchronizers in both directions, so the effects of two transfers below never overlap. A memory test run is the exception, since it lasts over many transfers.
 
 - **Two transfers to one register.** They take effect in the order of their handshakes. A read returns the value of every write acknowledged before its request, and a register written twice holds the later value.
 - **Staging and commit.** A commit stores the staged word as it stands at its edge W. LOAD_LOW and LOAD_HIGH can be written in either order, and a write to them after a commit was acknowledged does not change what that commit stored. Two commits to one channel and entry leave the later word.
@@ -358,6 +430,153 @@ Each register access takes effect at one ``clk_smp`` edge W, between the rise of
 - **Freeze set or cleared with updates in flight.** Freeze is applied at the accumulator stage (L6). An update that reaches L6 at or after edge W + 1 of a freeze write obeys the new value; updates already in L4 and L5 are dropped when freeze is set and applied when it is cleared. Samples keep flowing either way.
 - **Restart.** The accumulators take the identity at edge W + 1. An update that reaches L6 at that edge is lost; later updates apply on top of the identity unless freeze is set. To restart cleanly, set freeze, write restart, then clear freeze.
 - **STEP and AMPLITUDE.** A STEP write applies to every update that reaches L6 at or after edge W + 1, and an AMPLITUDE write to every error whose L2 stage is loaded at or after edge W + 1. Set them with freeze set if no update may use a mix.
+- **Memory test run.** A run lasts from the edge S of its start to its done edge E. A transfer whose edge W lies in S + 1 to E meets the run, and its outcome is given in section "Memory test". It depends only on W, never on how far the run has come.
+
+Memory test
+-----------
+
+The block tests its weight SRAMs by itself. One write of MBIST_CONTROL starts a run, which applies a march algorithm to every SRAM at once through the SRAM's BIST port, one operation in every ``clk_smp`` cycle. The block passes no samples while the test runs. At the end MBIST_STATUS gives a pass flag and one failed flag for each channel, and MBIST_RESULT_c gives the first failure of channel c. A passing run leaves every SRAM word at zero, so you load the weights again after it.
+
+Algorithm
+~~~~~~~~~
+
+The run applies March C- with seven data backgrounds, in the order D_1 to D_6 and then D_0. Bit i of D_b (i = 0 to 63) is bit b - 1 of i for b = 1 to 6, and D_0 is zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Background
+     - Word
+   * - D_1 to D_3
+     - 0xAAAA_AAAA_AAAA_AAAA, 0xCCCC_CCCC_CCCC_CCCC, 0xF0F0_F0F0_F0F0_F0F0
+   * - D_4 to D_6
+     - 0xFF00_FF00_FF00_FF00, 0xFFFF_0000_FFFF_0000, 0xFFFF_FFFF_0000_0000
+   * - D_0
+     - 0x0000_0000_0000_0000
+
+For each background D, with ~D its inverse, the six elements below run in turn, and each element goes through all 256 entries in its address order before the next one starts. Where an element has two operations, the read and the write of one entry take consecutive cycles, the read first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Element
+     - Operations on each entry
+     - Address order
+   * - M0
+     - write D
+     - ascending
+   * - M1
+     - read D, write ~D
+     - ascending
+   * - M2
+     - read ~D, write D
+     - ascending
+   * - M3
+     - read D, write ~D
+     - descending
+   * - M4
+     - read ~D, write D
+     - descending
+   * - M5
+     - read D
+     - ascending
+
+A background takes 2,560 operations and the run 17,920, with no gap between them. Each read is compared with the word it expects, D or ~D. The first mismatch of a run in a channel sets that channel's failed flag and records the entry of that read and the lowest bit in which the word read differs from the word expected. Later mismatches leave the result as it is. Background 0 runs last, so a good memory ends with every word at zero.
+
+Run timing
+~~~~~~~~~~
+
+S is the access edge W of the MBIST_CONTROL write that starts the run. The run ends at the done edge E = S + ``MBIST_CYCLES``, with
+
+    ``MBIST_CYCLES`` = 17,922 + CHANNELS + 5 = 17,937 ``clk_smp`` cycles at ten channels,
+
+which is 112.1 us at 160 MHz. Edges S and S + 1 switch the SRAMs to the BIST port, and edges S + 2 to S + 17,921 carry one operation each. The command that ends the run is issued at S + 17,922, reaches channel 0, the farthest, CHANNELS edges later, and five edges after that channel 0 is back on its functional port with its weight register loaded. ``clk_cfg`` does not enter the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - What happens
+   * - S
+     - The start write is performed. MBIST_STATUS becomes busy, and the results and the failed flags clear
+   * - S + 1 to E
+     - The sample presented in the cycle that ends at each of these edges is dropped
+   * - E
+     - Busy clears, done sets and pass sets if no channel failed. The results are final, and the weight register of every channel holds the SRAM word at POINTING
+   * - E + 1 on
+     - Samples are taken as before, weighted with the words that the run left in the SRAMs
+
+Between S and E the SRAM contents and the weight registers are undefined. A read of MBIST_STATUS or MBIST_RESULT_c returns the state just before its edge W, like any read, so a read with S < W <= E returns busy (0x0000_0001) and results of 0, and a read with W >= E + 1 returns the outcome.
+
+Ports during a run
+~~~~~~~~~~~~~~~~~~
+
+The block treats each of the ``MBIST_CYCLES`` dropped samples as if ``adc_valid`` had been low. ``dem_valid`` is low for them ``SAMPLE_LATENCY`` cycles later and ``dem_early_valid`` ``EARLY_LEAD`` cycles before that, ``dem_data`` holds the last output, and no coefficient updates from them. A pilot presented for a dropped sample is ignored. With ``adc_valid`` high in every cycle, exactly ``MBIST_CYCLES`` consecutive samples are therefore missing at ``dem_data``. The samples presented in the cycle ending at S and before pass normally, and their updates are applied after S as usual. From then on the coefficients and accumulators keep their values until the run ends, unless a restart reloads them.
+
+The first sample taken after the run, presented in the cycle ending at E + 1, is weighted with the SRAM word at the pointing index. After a passing run that word is zero in every channel, so the block outputs zero until you load weights again. A POINTING write during the run acts at W + 3 as usual, so that sample uses the index of the last POINTING write with W <= E - 2.
+
+After a passing run every word of every SRAM is zero. After a run that fails on a defective memory the contents of that SRAM are undefined. After a run stopped by ``rst_smp_n`` the contents of every SRAM are undefined.
+
+Requests that meet a run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer is acknowledged as usual. A transfer whose edge W lies in S + 1 to E has this outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Outcome
+   * - LOAD_COMMIT
+     - Dropped. No SRAM entry is written, during the run or after it. A commit with W >= E + 1 writes as usual, and one with W < S has written its entry before the run starts
+   * - LOAD_LOW, LOAD_HIGH
+     - Written as usual. The staged word is kept for a commit after the run
+   * - POINTING
+     - Written as usual, and the weights change at W + 3 as far as the run lets them show (see above)
+   * - STEP, AMPLITUDE, CONTROL
+     - Written as usual. No update happens from a dropped sample. A restart reloads the identity at W + 1
+   * - MBIST_CONTROL write
+     - No effect. A second start is ignored and the inject fields keep the values of the running start
+   * - MBIST_CONTROL read
+     - The inject fields of the running start, with [0] at 0
+   * - MBIST_STATUS read
+     - 0x0000_0001
+   * - MBIST_RESULT_c read
+     - 0
+   * - Every other read
+     - As outside a run, the coefficients and accumulators included
+
+Fail path
+~~~~~~~~~
+
+The inject fields let you exercise the compare and the result registers on good memories. When the start write also sets inject enable, every read of the inject entry in the inject channel expects the word with the inject bit inverted. The data written are not changed. On good memories the run then fails in that channel alone, at the first read of that entry (M1 of D_1), and the results are:
+
+- MBIST_STATUS = 0x2 with bit 16 + channel set, pass clear
+- MBIST_RESULT_channel = 1 + 256 · entry + 65,536 · bit
+- MBIST_RESULT of every other channel = 0
+
+For example, a start with MBIST_CONTROL = 0x115A_3101 (bit 17, entry 0x5A, channel 3) gives MBIST_STATUS = 0x0008_0002 and MBIST_RESULT_3 = 0x0011_5A01. An inject channel of CHANNELS to 15 flips no read, and the run passes (MBIST_STATUS = 0x0000_0006). Inject has no effect on the data written, so the SRAMs end at zero in both cases.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+A test program runs the memory test as follows:
+
+1. Write MBIST_CONTROL with bit 0 set (0x0000_0001, or with the inject fields).
+2. Read MBIST_STATUS until done (bit 1) is set. The run takes about 5,600 ``clk_cfg`` cycles at 50 MHz, and the register reads 0x0000_0001 until then.
+3. Read pass (bit 2). If it is clear, read MBIST_RESULT_c of each channel whose failed flag is set.
+4. Load the weights of every entry in use again through LOAD_LOW, LOAD_HIGH and LOAD_COMMIT, and write POINTING. Restart the coefficients if the canceller must adapt from the identity.
+
+Reset during a run
+~~~~~~~~~~~~~~~~~~
+
+``rst_smp_n``, alone or with ``rst_cfg_n``, stops a run. Busy, done, pass, the failed flags, the results and the MBIST_CONTROL fields clear, each SRAM returns to its functional port with no read or write around the change, and the SRAM contents are undefined. After the reset you start the test again or load every entry in use. ``rst_cfg_n`` alone does not stop a run. The run ends at E as it would have, and you read its outcome after the reset.
+
+A start write cut by a reset has the outcome that the table of phases in section "Resets" gives. With ``rst_smp_n`` a run that it started stops like any other, and when the start is issued again after the reset it starts a new run. After ``rst_cfg_n`` alone, a start that is performed and then issued again starts one run, at its first performance, because the second performance meets the run busy.
 
 Resets
 ------
@@ -373,12 +592,12 @@ Each reset is asserted asynchronously and released through two flip-flops of its
      - Clears
    * - ``rst_smp_n``
      - 4 ``clk_smp`` cycles
-     - The valid pipeline (so ``dem_valid`` and ``dem_early_valid`` are low from the assertion until new samples pass), the output register, POINTING, STEP, CONTROL, AMPLITUDE, the accumulators and coefficients (to the identity), the SRAM control, and the sample side of the handshake. Not the staging register, the read-back word, the SRAM contents or the data pipeline, whose values are not used until a valid sample passes
+     - The valid pipeline (so ``dem_valid`` and ``dem_early_valid`` are low from the assertion until new samples pass), the output register, POINTING, STEP, CONTROL, AMPLITUDE, the accumulators and coefficients (to the identity), the SRAM control, the memory test (a run stops, and MBIST_CONTROL, MBIST_STATUS and the results clear) and the sample side of the handshake. Not the staging register, the read-back word, the SRAM contents (undefined after a reset that stops a run) or the data pipeline, whose values are not used until a valid sample passes
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
-     - The configuration side of the handshake and ``cfg_ack``. Not the held address, write flag and write data, nor ``cfg_rdata``'s register
+     - The configuration side of the handshake and ``cfg_ack``. Not the held address, write flag and write data, nor ``cfg_rdata``'s register. A memory test run continues to its end
 
-The registers that drive the SRAM inputs and every register in front of them (the load control, the write strobe, the address select and POINTING) are cleared by a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never changes an SRAM input between clock edges, and an SRAM write either completes with the committed word at the committed entry or does not happen.
+The registers that drive the SRAM inputs and every register in front of them (the load control, the write strobe, the address select and POINTING) are cleared by a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never changes an SRAM input between clock edges, and an SRAM write either completes with the committed word at the committed entry or does not happen. The same reset ends a memory test run at a clock edge, and each SRAM leaves its BIST port with no read or write in the cycle before or after the change. The minimum lengths in the table hold for a reset in mid-run too.
 
 No request is taken while the sample domain is in reset, and the only acknowledge that can reach ``cfg_ack`` after ``rst_smp_n`` asserts is that of an access performed before it. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The outcome of a transfer cut by a reset depends on its phase:
 
@@ -407,7 +626,7 @@ A reset of the sample domain also clears what completed writes set in POINTING, 
 Scan and test
 -------------
 
-``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
+``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. It also holds the SRAMs' BIST port inactive, so that no scan pattern reads or writes through it. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
 
 Verification notes
 ------------------
@@ -442,6 +661,12 @@ The testbench checks the register map in its regs run. The run first writes and 
    * - COEF_ij, ACC_ij_RE, ACC_ij_IM
      - regs (no effect)
      - regs, every vector case
+   * - MBIST_CONTROL
+     - regs (inject fields, start clear)
+     - regs, gaps (reads 0)
+   * - MBIST_STATUS, MBIST_RESULT_c
+     - regs (no effect)
+     - regs, and gaps (MBIST_RESULT_0, reads 0)
 
 No register or field is left unexercised. The following is not checked by any run:
 

@@ -561,7 +561,8 @@ def test_transfer_limits():
     model = xm.XpicModel(8)
     for sequence, gap, error in (([read(xm.ADDR_ID)], xm.MIN_TRANSFER_GAP - 1, ValueError),
                                  ([read(xm.ADDR_LOAD_LOW)], xm.TRANSFER_GAP, xm.ModelError),
-                                 ([(3, xm.ADDR_ID, 0)], xm.TRANSFER_GAP, ValueError)):
+                                 ([(4, xm.ADDR_ID, 0)], xm.TRANSFER_GAP, ValueError),
+                                 ([(xm.TRANSFER_WAIT, 0, -1)], xm.TRANSFER_GAP, ValueError)):
         try:
             model.transfers(sequence, gap)
         except error:
@@ -581,6 +582,323 @@ def test_transfer_coefficients():
     assert adapted == [(state.coef[0][1] & 0xFFFF) << 16 | (state.coef[0][0] & 0xFFFF), state.acc[0][0] & 0xFFFFFFFF]
     values = model.transfers([write(xm.ADDR_CONTROL, 3), read(xm.ADDR_COEF), read(xm.ADDR_ACC)])
     assert values[1:] == [0x400, xm.ACC_ONE]
+
+
+# Memory test
+MBIST_CHANNEL = 3
+MBIST_ENTRY = 0x5A
+MBIST_BIT = 17
+INJECT = (MBIST_BIT << 24) | (MBIST_ENTRY << 16) | (MBIST_CHANNEL << 12) | 0x100
+
+
+class FaultyMemory:
+
+    def __init__(self, read_fault=None, write_alias=None):
+        self.words = [0x0123456789ABCDEF] * xm.SRAM_ENTRIES
+        self.read_fault = read_fault
+        self.write_alias = write_alias or {}
+
+    def __getitem__(self, entry):
+        word = self.words[entry]
+        return word if self.read_fault is None else self.read_fault(entry, word)
+
+    def __setitem__(self, entry, word):
+        self.words[self.write_alias.get(entry, entry)] = word
+
+
+def test_mbist_algorithm():
+    operations = list(xm.march_operations())
+    assert len(operations) == xm.MBIST_OPERATIONS == 17920
+    assert xm.mbist_cycles(10) == 17937
+    assert xm.mbist_cycles(4) == 17931
+    words = [xm.background_word(b) for b in xm.MBIST_BACKGROUNDS]
+    assert words == [0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0, 0xFF00FF00FF00FF00,
+                     0xFFFF0000FFFF0000, 0xFFFFFFFF00000000, 0], [hex(w) for w in words]
+    per_background = 2560
+    assert operations[0] == (1, True, False, 0)
+    assert operations[255] == (1, True, False, 255)
+    assert operations[256:258] == [(1, False, False, 0), (1, True, True, 0)]
+    assert operations[256 + 2 * 512] == (1, False, False, 255)
+    assert operations[256 + 3 * 512 + 1] == (1, True, False, 255)
+    assert operations[per_background - 1] == (1, False, False, 255)
+    assert operations[6 * per_background] == (0, True, False, 0)
+    assert operations[-1] == (0, False, False, 255)
+
+    # Good memory ends with every word at zero
+    memory = [None] * xm.SRAM_ENTRIES
+    assert xm.march(memory) == 0
+    assert memory == [0] * xm.SRAM_ENTRIES
+
+
+def test_mbist_detects_faults():
+    # Bit 5 of entry 37 stuck at 1: first seen at M2 of background 1, expecting 0
+    stuck = FaultyMemory(lambda entry, word: word | (1 << 5) if entry == 37 else word)
+    assert xm.march(stuck) == 1 | (37 << 8) | (5 << 16)
+
+    # Bit 0 of entry 200 stuck at 0: D_1 has bit 0 at 0, ~D_1 at 1, so M2 of background 1 fails
+    low = FaultyMemory(lambda entry, word: word & ~1 if entry == 200 else word)
+    assert xm.march(low) == 1 | (200 << 8)
+
+    # Writes to entry 11 land in entry 10: the read of 10 in M1 finds ~D written through 11
+    alias = FaultyMemory(write_alias={11: 10})
+    result = alias.words
+    outcome = xm.march(alias)
+    assert outcome & 1 and (outcome >> 8) & 0xFF in (10, 11), hex(outcome)
+    assert result[11] == 0x0123456789ABCDEF
+
+    # Bit 9 follows bit 8 on every write: only backgrounds that set the two apart see it
+    def short(entry, word):
+        return word & ~(1 << 9) | ((word >> 8) & 1) << 9
+    coupled = FaultyMemory(short)
+    outcome = xm.march(coupled)
+    assert outcome == 1 | (0 << 8) | (9 << 16), hex(outcome)
+
+    # A flip makes a good memory fail at the chosen entry and bit
+    memory = [None] * xm.SRAM_ENTRIES
+    assert xm.march(memory, 0xFF, 63) == 1 | (0xFF << 8) | (63 << 16)
+    assert memory == [0] * xm.SRAM_ENTRIES
+
+
+def test_mbist_outcome():
+    for channels in (4, 8, 10):
+        status, results, cycles = xm.mbist_outcome(channels)
+        assert status == xm.MBIST_DONE | xm.MBIST_PASS
+        assert results == [0] * channels
+        assert cycles == 17922 + channels + 5
+    status, results, _ = xm.mbist_outcome(10, INJECT)
+    assert status == xm.MBIST_DONE | (1 << (16 + MBIST_CHANNEL)), hex(status)
+    assert results[MBIST_CHANNEL] == 0x115A01
+    assert results[:MBIST_CHANNEL] + results[MBIST_CHANNEL + 1:] == [0] * 9
+
+    # Inject enable clear, or a channel beyond the last, passes
+    assert xm.mbist_outcome(10, INJECT & ~0x100)[0] == 0x6
+    for channels, channel in ((10, 10), (10, 15), (8, 8), (4, 9)):
+        control = INJECT & ~0xF000 | (channel << 12)
+        assert xm.mbist_outcome(channels, control)[:2] == (0x6, [0] * channels), (channels, channel)
+    control = INJECT & ~0xF000 | (9 << 12)
+    assert xm.mbist_outcome(10, control)[0] == 0x2 | (1 << 25)
+
+
+# Addresses that the register checks of release 1.5 expect to be unmapped
+RELEASE_UNMAPPED = (0x005, 0x006, 0x007, 0x00B, 0x00C, 0x00F, 0x014, 0x017, 0x020, 0x021, 0x040,
+                    0x041, 0x081, 0x100, 0x101, 0x201, 0x401, 0x410, 0x7FF, 0x801, 0x802, 0x804,
+                    0x808, 0x818, 0xFFF)
+
+
+def test_mbist_register_addresses():
+    assert (xm.ADDR_MBIST_CONTROL, xm.ADDR_MBIST_STATUS, xm.ADDR_MBIST_RESULT) == (0x030, 0x031, 0x050)
+
+    # Every unmapped address of release 1.5 reads 0 and ignores writes, a start included
+    model = xm.XpicModel(10)
+    for address in RELEASE_UNMAPPED:
+        model.write(address, 0xFFFFFFFF)
+        model.idle(6)
+        assert model.read(address) == 0, hex(address)
+    assert model.mbist_start is None
+    assert model.read(xm.ADDR_MBIST_CONTROL) == 0
+
+    # The memory test answers at its own addresses only
+    model.write(0x030, INJECT)
+    model.idle(6)
+    mapped = {0x030: INJECT}
+    for address in range(0x022, 0x070):
+        assert model.read(address) == mapped.get(address, 0), hex(address)
+    model.write(0x030, INJECT | 0x1)
+    model.idle(xm.mbist_cycles(10) + 1)
+    mapped[0x031] = 0x2 | (1 << (16 + MBIST_CHANNEL))
+    mapped[0x050 + MBIST_CHANNEL] = 0x115A01
+    for address in range(0x022, 0x070):
+        assert model.read(address) == mapped.get(address, 0), hex(address)
+    for address in RELEASE_UNMAPPED:
+        assert model.read(address) == 0, hex(address)
+
+
+def loaded_model(channels=10, entry=4):
+    model = xm.XpicModel(channels)
+    setup(model, channel_zero_only(model, ONE_CHANNEL), entry=entry, freeze=True)
+    model.idle(20)
+    return model
+
+
+def test_mbist_run_at_the_ports():
+    model = loaded_model()
+    sample = xm.pack_sample((64, 0), (0, 0))
+    before = run(model, [(sample, True, 0, False)] * 20)
+    assert xm.unpack_output(before[-1][0]) == ((32, 0), (0, 0))
+
+    # The start is performed at the edge ending the last cycle run
+    start = model.cycles
+    model.write(xm.ADDR_MBIST_CONTROL, 0x1)
+    cycles = xm.mbist_cycles(10)
+    outputs = run(model, [(sample, True, 0, False)] * (cycles + 30))
+    valid = [index for index, out in enumerate(outputs) if out[1]]
+    early = [index for index, out in enumerate(outputs) if out[2]]
+
+    # The sample captured at S still passes, those of S + 1 to E do not
+    latency = xm.SAMPLE_LATENCY
+    lead = latency - xm.EARLY_LEAD
+    assert valid[:latency + 1] == list(range(latency)) + [cycles + latency]
+    assert len(valid) == len(outputs) - cycles
+    assert early[:lead + 1] == list(range(lead)) + [cycles + lead]
+    held = [out[0] for out in outputs[latency:cycles + latency]]
+    assert held == [before[-1][0]] * cycles
+
+    # Weights of zero after a passing run
+    assert all(outputs[index][0] == 0 for index in valid[latency:])
+    state = model.register_state()
+    assert state.sram == tuple({entry: 0 for entry in range(xm.SRAM_ENTRIES)} for _ in range(10))
+    assert state.mbist_status == 0x6 and state.mbist_results == (0,) * 10
+    assert model.mbist_start == start
+
+
+def test_mbist_status_edges():
+    model = loaded_model()
+    model.write(xm.ADDR_MBIST_CONTROL, INJECT | 0x1)
+    assert model.read(xm.ADDR_MBIST_CONTROL) == INJECT
+    cycles = xm.mbist_cycles(10)
+    model.idle(1)
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0x1
+    assert [model.read(xm.ADDR_MBIST_RESULT + c) for c in range(10)] == [0] * 10
+    model.idle(cycles - 1)
+    # A read at E still sees busy, one at E + 1 sees the results
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0x1
+    assert model.read(xm.ADDR_MBIST_RESULT + MBIST_CHANNEL) == 0
+    model.idle(1)
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0x2 | (1 << (16 + MBIST_CHANNEL))
+    assert model.read(xm.ADDR_MBIST_RESULT + MBIST_CHANNEL) == 0x115A01
+    assert model.read(xm.ADDR_MBIST_RESULT + 10) == 0
+    assert model.read(xm.ADDR_MBIST_CONTROL) == INJECT
+
+    # A second run clears the results at its start and passes without inject
+    model.idle(10)
+    model.write(xm.ADDR_MBIST_CONTROL, 0xFFFFFFFE & ~0x100)
+    assert model.read(xm.ADDR_MBIST_CONTROL) == 0x3FFFF000
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0x2 | (1 << (16 + MBIST_CHANNEL))
+    model.idle(10)
+    model.write(xm.ADDR_MBIST_CONTROL, 0xFFFFFFFF & ~0x100)
+    model.idle(cycles + 1)
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0x6
+    assert model.read(xm.ADDR_MBIST_RESULT + MBIST_CHANNEL) == 0
+
+
+def test_mbist_requests_during_run():
+    model = loaded_model(entry=4)
+    cycles = xm.mbist_cycles(10)
+    word = xm.pack_weights((100, 0), ZERO, ZERO, (100, 0))
+    model.write(xm.ADDR_MBIST_CONTROL, 0x1)
+    model.idle(100)
+
+    # Second start and field writes change nothing
+    model.write(xm.ADDR_MBIST_CONTROL, INJECT | 0x1)
+    assert model.read(xm.ADDR_MBIST_CONTROL) == 0
+    end = model.mbist_end
+
+    # Staging acts, the commit is dropped, pointing acts
+    model.write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+    model.idle(6)
+    model.write(xm.ADDR_LOAD_HIGH, word >> 32)
+    model.idle(6)
+    model.write(xm.ADDR_LOAD_COMMIT, 7)
+    model.idle(6)
+    model.write(xm.ADDR_POINTING, 7)
+    model.idle(6)
+    assert model.read(xm.ADDR_LOAD_LOW) == word & 0xFFFFFFFF
+    assert model.read(xm.ADDR_POINTING) == 7
+
+    # Restart reloads the identity during the run
+    model.write(xm.ADDR_CONTROL, 0x3)
+    model.idle(6)
+    assert model.read(xm.ADDR_ACC) == xm.ACC_ONE
+    assert model.read(xm.ADDR_CONTROL) == 1
+
+    # A commit at E is dropped, one six edges later lands
+    model.idle(end - model.cycles)
+    model.write(xm.ADDR_LOAD_COMMIT, 6)
+    model.idle(6)
+    model.write(xm.ADDR_LOAD_COMMIT, 7)
+    model.idle(8)
+    assert model.mbist_end == end
+    state = model.register_state()
+    assert state.sram[0][6] == 0 and state.sram[0][7] == word
+    assert state.mbist_status == 0x6
+    sample = xm.pack_sample((64, 0), (0, 0))
+    outputs = run(model, [(sample, True, 0, False)] + [(0, False, 0, False)] * 12)
+    assert xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0]) == ((50, 0), (0, 0))
+
+
+def test_mbist_commit_edges():
+    # A commit is dropped at E and lands at E + 1
+    word = xm.pack_weights((100, 0), ZERO, ZERO, (100, 0))
+    landed = []
+    for offset in (0, 1):
+        model = loaded_model()
+        model.write(xm.ADDR_LOAD_LOW, word & 0xFFFFFFFF)
+        model.write(xm.ADDR_LOAD_HIGH, word >> 32)
+        model.idle(6)
+        model.write(xm.ADDR_MBIST_CONTROL, 0x1)
+        model.idle(model.mbist_end + offset - model.cycles)
+        model.write(xm.ADDR_LOAD_COMMIT, 9)
+        model.idle(8)
+        landed.append(model.register_state().sram[0][9])
+    assert landed == [0, word], landed
+
+
+def test_mbist_reset():
+    # rst_smp_n in mid-run stops it and leaves the SRAM undefined
+    model = loaded_model()
+    model.write(xm.ADDR_MBIST_CONTROL, INJECT | 0x1)
+    model.idle(5000)
+    model.reset_sample()
+    assert model.read(xm.ADDR_MBIST_CONTROL) == 0
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0
+    assert model.register_state().sram == ({},) * 10
+    model.idle(xm.mbist_cycles(10))
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0
+    try:
+        model.cycle(0, True, 0, False)
+        model.idle(2)
+    except xm.ModelError:
+        pass
+    else:
+        raise AssertionError("a reset in mid-run left the weights defined")
+
+    # After a finished run a reset clears the results and keeps the words
+    model = loaded_model()
+    model.write(xm.ADDR_MBIST_CONTROL, INJECT | 0x1)
+    model.idle(xm.mbist_cycles(10) + 1)
+    assert model.read(xm.ADDR_MBIST_STATUS) != 0
+    model.reset_sample()
+    assert model.read(xm.ADDR_MBIST_STATUS) == 0
+    assert model.read(xm.ADDR_MBIST_RESULT + MBIST_CHANNEL) == 0
+    assert model.register_state().sram[5] == {entry: 0 for entry in range(xm.SRAM_ENTRIES)}
+    outputs = run(model, [(replicate(model, (64, 0), (0, 0)), True, 0, False)] + [(0, False, 0, False)] * 12)
+    assert xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0]) == ((0, 0), (0, 0))
+
+
+def test_mbist_transfers():
+    # Start, poll, read the results and reload the weights, as a test program does
+    model = xm.XpicModel(10)
+    cycles = xm.mbist_cycles(10)
+    polls = 5
+    sequence = [write(xm.ADDR_MBIST_CONTROL, INJECT | 0x1)] + [read(xm.ADDR_MBIST_STATUS)] * polls
+    sequence += [(xm.TRANSFER_WAIT, 0, cycles + 1 - (polls + 1) * xm.TRANSFER_GAP)]
+    sequence += [read(xm.ADDR_MBIST_STATUS)] + [read(xm.ADDR_MBIST_RESULT + c) for c in range(11)]
+    sequence += [write(xm.ADDR_LOAD_LOW, ONE_CHANNEL & 0xFFFFFFFF), write(xm.ADDR_LOAD_HIGH, ONE_CHANNEL >> 32),
+                 write(xm.ADDR_LOAD_COMMIT, 0x0000)]
+    values = model.transfers(sequence)
+    assert values[1:polls + 1] == [0x1] * polls
+    assert values[polls + 1] is None
+    assert values[polls + 2] == 0x2 | (1 << (16 + MBIST_CHANNEL))
+    assert values[polls + 3:polls + 14] == [0x115A01 if c == MBIST_CHANNEL else 0 for c in range(11)]
+    state = model.register_state()
+    assert state.sram[0][0] == ONE_CHANNEL and state.sram[1][0] == 0
+    assert state.mbist_control == INJECT and state.mbist_results[MBIST_CHANNEL] == 0x115A01
+
+    # A read at E still finds the run busy
+    model = xm.XpicModel(10)
+    sequence = [write(xm.ADDR_MBIST_CONTROL, 0x1), (xm.TRANSFER_WAIT, 0, cycles - xm.TRANSFER_GAP),
+                read(xm.ADDR_MBIST_STATUS), read(xm.ADDR_MBIST_STATUS)]
+    assert model.transfers(sequence)[2:] == [0x1, 0x6]
 
 
 # Convergence from identity

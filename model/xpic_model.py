@@ -45,12 +45,16 @@ ADDR_LOAD_HIGH = 0x009
 ADDR_LOAD_COMMIT = 0x00A
 ADDR_COEF = 0x010
 ADDR_ACC = 0x018
+ADDR_MBIST_CONTROL = 0x030
+ADDR_MBIST_STATUS = 0x031
+ADDR_MBIST_RESULT = 0x050
 
 # Register port transfers
 # Two accesses are at least MIN_TRANSFER_GAP clk_smp edges apart, because each
 # passes the request and the acknowledge synchronizers in both directions.
 TRANSFER_WRITE = 1
 TRANSFER_READ = 2
+TRANSFER_WAIT = 3
 MIN_TRANSFER_GAP = 6
 TRANSFER_GAP = 24
 
@@ -72,6 +76,38 @@ GRADIENT_BITS = 30
 # Identity accumulators, {C11, C12, C21, C22} each (real, imaginary)
 ACC_ONE = 1 << 22
 IDENTITY = ((ACC_ONE, 0), (0, 0), (0, 0), (ACC_ONE, 0))
+
+# Memory test fields
+MBIST_START = 0x1
+MBIST_CONTROL_FIELDS = 0x3FFFF100
+MBIST_BUSY = 0x1
+MBIST_DONE = 0x2
+MBIST_PASS = 0x4
+MBIST_FAILED_SHIFT = 16
+WORD_BITS = 64
+WORD_MASK = (1 << WORD_BITS) - 1
+
+# March C- over seven backgrounds. Each element is its address order and its
+# operations, each (write, inverted).
+MBIST_BACKGROUNDS = (1, 2, 3, 4, 5, 6, 0)
+MARCH_ELEMENTS = (
+    (True, ((True, False),)),
+    (True, ((False, False), (True, True))),
+    (True, ((False, True), (True, False))),
+    (False, ((False, False), (True, True))),
+    (False, ((False, True), (True, False))),
+    (True, ((False, False),)),
+)
+MBIST_OPERATIONS = len(MBIST_BACKGROUNDS) * SRAM_ENTRIES * sum(len(ops) for _, ops in MARCH_ELEMENTS)
+
+# Edges from the start edge S. Select alone at S and S + 1, one operation at each
+# edge up to S + 17,921 and select dropped at S + 17,922. Channel 0 sees that
+# CHANNELS edges later, and its weight register holds the functional word
+# again five edges after that.
+MBIST_ENTRY_EDGES = 2
+MBIST_EXIT_EDGES = 5
+
+assert MBIST_OPERATIONS == 17920
 
 
 class ModelError(Exception):
@@ -218,8 +254,84 @@ def unpack_output(word):
     return (parts[0], parts[1]), (parts[2], parts[3])
 
 
+# Memory test
+def mbist_cycles(channels):
+    return MBIST_ENTRY_EDGES + MBIST_OPERATIONS + channels + MBIST_EXIT_EDGES
+
+
+def background_word(background):
+    if background == 0:
+        return 0
+    return sum(1 << i for i in range(WORD_BITS) if (i >> (background - 1)) & 1)
+
+
+def march_operations():
+    # Yield (background, write, inverted, address) in the order of the run
+    for background in MBIST_BACKGROUNDS:
+        for ascending, operations in MARCH_ELEMENTS:
+            addresses = range(SRAM_ENTRIES) if ascending else range(SRAM_ENTRIES - 1, -1, -1)
+            for address in addresses:
+                for write, inverted in operations:
+                    yield background, write, inverted, address
+
+
+def march(memory, flip_entry=None, flip_bit=0):
+    # Run the test on one memory, any object indexed by entry. Returns the
+    # result word: [0] failed, [15:8] first failing entry, [21:16] its lowest failing bit.
+    words = {background: background_word(background) for background in MBIST_BACKGROUNDS}
+    result = 0
+    for background, write, inverted, address in march_operations():
+        word = words[background] ^ (WORD_MASK if inverted else 0)
+        if write:
+            memory[address] = word
+            continue
+        read = memory[address]
+        if read is None:
+            raise ModelError("memory test reads entry %d before writing it" % address)
+        expected = word ^ (1 << flip_bit if address == flip_entry else 0)
+        mismatch = (read ^ expected) & WORD_MASK
+        if mismatch and not result:
+            bit = (mismatch & -mismatch).bit_length() - 1
+            result = 1 | (address << 8) | (bit << 16)
+    return result
+
+
+def mbist_fields(control):
+    # Inject enable, channel, entry and bit of an MBIST_CONTROL word
+    return bool(control >> 8 & 1), control >> 12 & 0xF, control >> 16 & 0xFF, control >> 24 & 0x3F
+
+
+def mbist_run(channels, control):
+    # Results and SRAM contents after a run on good memories
+    enable, channel, entry, bit = mbist_fields(control)
+    results = []
+    contents = []
+    for index in range(channels):
+        memory = [None] * SRAM_ENTRIES
+        flipped = enable and index == channel
+        results.append(march(memory, entry if flipped else None, bit))
+        contents.append(memory)
+    return results, contents
+
+
+def mbist_status(results):
+    status = MBIST_DONE
+    for channel, result in enumerate(results):
+        status |= (result & 1) << (MBIST_FAILED_SHIFT + channel)
+    if not status >> MBIST_FAILED_SHIFT:
+        status |= MBIST_PASS
+    return status
+
+
+def mbist_outcome(channels, control=0):
+    # MBIST_STATUS, the MBIST_RESULT_c words and MBIST_CYCLES of a run started by control
+    results, _ = mbist_run(channels, control)
+    return mbist_status(results), results, mbist_cycles(channels)
+
+
 class RegisterState:
-    __slots__ = ("pointing", "step", "freeze", "amplitude", "staging", "sram", "coef", "acc")
+    __slots__ = ("pointing", "step", "freeze", "amplitude", "staging", "sram", "coef", "acc",
+                 "mbist_control", "mbist_status", "mbist_results")
 
     def __init__(self, model):
         self.pointing = model.pointing
@@ -231,6 +343,10 @@ class RegisterState:
                           for path in model.paths)
         self.coef = model.coef
         self.acc = model.acc
+        self.mbist_control = model.mbist_control
+        self.mbist_status = model.mbist_status_after(model.cycles)
+        self.mbist_results = tuple(model.mbist_result_after(model.cycles, channel)
+                                   for channel in range(model.channels))
 
 
 class Stage:
@@ -264,10 +380,25 @@ class XpicModel:
         self.paths = [WeightPath() for _ in range(channels)]
         self.staging = [None, None]
         self.cycles = 0
+        self.mbist_start = None
+        self.mbist_end = None
         self.reset_sample()
 
     # Sample domain reset
     def reset_sample(self):
+        # Stop a memory test in progress, which leaves every SRAM word undefined
+        if self.mbist_end is not None and self.cycles < self.mbist_end:
+            for path in self.paths:
+                path.sram = [None] * SRAM_ENTRIES
+                path.read_data = None
+                path.weight = None
+        self.mbist_control = 0
+        self.mbist_start = None
+        self.mbist_end = None
+        self.mbist_final = None
+        self.mbist_status = 0
+        self.mbist_results = [0] * self.channels
+
         self.pointing = 0
         self.step = RESET_STEP
         self.freeze = bool(RESET_CONTROL & 1)
@@ -300,6 +431,13 @@ class XpicModel:
         outputs = (self.dem_data, self.dem_valid, self.early_valid)
         self.acc_held = self.acc
         self.coef_held = self.coef
+
+        # Drop the samples captured while the memory test runs, and end it at E
+        edge = self.cycles + 1
+        if self.mbist_busy_after(edge - 1):
+            adc_valid = False
+        if edge == self.mbist_end:
+            self.mbist_finish()
 
         # Take the control values seen at this edge
         step_used = self.step_line[-1] if self.step_line else self.step
@@ -447,11 +585,46 @@ class XpicModel:
         for _ in range(cycles):
             self.cycle(0, False, 0, False)
 
+    # Memory test state as held after an edge
+    def mbist_busy_after(self, edge):
+        return self.mbist_start is not None and self.mbist_start <= edge < self.mbist_end
+
+    def mbist_status_after(self, edge):
+        return MBIST_BUSY if self.mbist_busy_after(edge) else self.mbist_status
+
+    def mbist_result_after(self, edge, channel):
+        return 0 if self.mbist_busy_after(edge) else self.mbist_results[channel]
+
+    # Start at the access edge S, with the SRAM contents undefined until the end
+    def mbist_begin(self):
+        self.mbist_start = self.cycles
+        self.mbist_end = self.cycles + mbist_cycles(self.channels)
+        self.mbist_final = mbist_run(self.channels, self.mbist_control)
+        self.mbist_status = 0
+        self.mbist_results = [0] * self.channels
+        for path in self.paths:
+            path.sram = [None] * SRAM_ENTRIES
+
+    # Results and SRAM contents at the done edge E, before the SRAM reads of that edge
+    def mbist_finish(self):
+        results, contents = self.mbist_final
+        for path, memory in zip(self.paths, contents):
+            path.sram = list(memory)
+        self.mbist_results = list(results)
+        self.mbist_status = mbist_status(results)
+        self.mbist_final = None
+
     # Register port, acting at the edge between two cycle() calls
     def write(self, address, data):
         address &= 0xFFF
         data &= 0xFFFFFFFF
-        if address == ADDR_POINTING:
+        busy = self.mbist_busy_after(self.cycles - 1)
+        if address == ADDR_MBIST_CONTROL:
+            if not busy:
+                self.mbist_control = data & MBIST_CONTROL_FIELDS
+                if data & MBIST_START:
+                    self.mbist_begin()
+        elif address == ADDR_POINTING:
             self.pointing = data & 0xFF
         elif address == ADDR_STEP:
             self.step = data & 0xF
@@ -467,7 +640,7 @@ class XpicModel:
             self.staging[1] = data
         elif address == ADDR_LOAD_COMMIT:
             channel = (data >> 8) & 0xF
-            if channel < self.channels:
+            if channel < self.channels and not busy:
                 if None in self.staging:
                     word = None
                 else:
@@ -496,15 +669,28 @@ class XpicModel:
         if ADDR_ACC <= address < ADDR_ACC + 8:
             index = address - ADDR_ACC
             return self.acc_held[index // 2][index % 2] & 0xFFFFFFFF
+        if address == ADDR_MBIST_CONTROL:
+            return self.mbist_control
+        if address == ADDR_MBIST_STATUS:
+            return self.mbist_status_after(self.cycles - 1)
+        if ADDR_MBIST_RESULT <= address < ADDR_MBIST_RESULT + self.channels:
+            return self.mbist_result_after(self.cycles - 1, address - ADDR_MBIST_RESULT)
         return 0
 
     # A sequence of transfers (kind, address, data), one access every gap cycles.
-    # Returns the read data, None for a write.
+    # A wait (TRANSFER_WAIT, 0, cycles) adds that many clk_smp cycles before the
+    # next access. Returns the read data, None for a write or a wait.
     def transfers(self, sequence, gap=TRANSFER_GAP):
         if gap < MIN_TRANSFER_GAP:
             raise ValueError("accesses are at least %d clk_smp cycles apart" % MIN_TRANSFER_GAP)
         results = []
         for kind, address, data in sequence:
+            if kind == TRANSFER_WAIT:
+                if data < 0:
+                    raise ValueError("a wait of %d cycles" % data)
+                self.idle(data)
+                results.append(None)
+                continue
             if kind == TRANSFER_WRITE:
                 self.write(address, data)
                 results.append(None)

@@ -244,8 +244,11 @@ def run_symbols(case, symbols, sample_of, pilot_every=1, pilot_all=False):
 POWER_CASES = (("power_pilot_every", 0, 8), ("power_pilot_every_frozen", 1, 8), ("power_pilot_every_step4", 0, 4))
 
 
-def workload(folder="", pilot_all=False, control=0, step=8):
-    case = Case("workload", 101, folder)
+WORKLOAD_POINTING = 3
+
+
+def workload_setup(case, control=0, step=8):
+    # Load six pointing entries, select one and set the loop. Returns the sample source.
     rng = case.rng
     check_reset_values(case)
 
@@ -257,9 +260,8 @@ def workload(folder="", pilot_all=False, control=0, step=8):
         words = channel_weights(steering_phases(angle), errors, gain, identity)
         for channel, word in enumerate(words):
             case.load(channel, entry, word)
-    pointing = 3
-    case.write(xm.ADDR_POINTING, pointing)
-    case.read(xm.ADDR_POINTING, pointing)
+    case.write(xm.ADDR_POINTING, WORKLOAD_POINTING)
+    case.read(xm.ADDR_POINTING, WORKLOAD_POINTING)
     case.write(xm.ADDR_STEP, step)
     amplitude = 90
     case.write(xm.ADDR_AMPLITUDE, amplitude)
@@ -267,13 +269,54 @@ def workload(folder="", pilot_all=False, control=0, step=8):
     case.read(xm.ADDR_CONTROL, control)
 
     rain = [[1.0, 0.18 * cmath.exp(0.9j)], [0.22 * cmath.exp(-0.4j), 0.95]]
-    phases = steering_phases(angles[pointing])
+    phases = steering_phases(angles[WORKLOAD_POINTING])
+    return lambda bits: array_sample(rng, phases, errors, rain, 0.4, 0.03, bits)
+
+
+def workload(folder="", pilot_all=False, control=0, step=8):
+    case = Case("workload", 101, folder)
+    sample_of = workload_setup(case, control, step)
     case.start_stream()
-    symbols = [rng.randrange(16) for _ in range(4000)]
-    run_symbols(case, symbols, lambda bits: array_sample(rng, phases, errors, rain, 0.4, 0.03, bits), 4, pilot_all)
+    symbols = [case.rng.randrange(16) for _ in range(4000)]
+    run_symbols(case, symbols, sample_of, 4, pilot_all)
     case.end_stream()
     case.read_state()
-    case.read(xm.ADDR_POINTING, pointing)
+    case.read(xm.ADDR_POINTING, WORKLOAD_POINTING)
+    case.save()
+
+
+# Memory test under the workload's traffic, for its power. The start is the last
+# transfer before the stream, so the run drops the stream's first samples, and
+# the samples after it meet the zero weights that a passing run leaves. The
+# expected outputs take the start edge S as ACCESS_CYCLES + SETTLE_CYCLES edges
+# before the stream's first cycle, whose sample is captured at the edge after.
+MBIST_FOLDER = "power_mbist"
+MBIST_AFTER_SAMPLES = 200
+
+
+def mbist():
+    case = Case("mbist", 101, MBIST_FOLDER)
+    sample_of = workload_setup(case)
+    case.write(xm.ADDR_MBIST_CONTROL, xm.MBIST_START)
+    lead = case.model.cycles - case.model.mbist_start + SETTLE_CYCLES
+    case.start_stream()
+    symbols = [case.rng.randrange(16) for _ in range(xm.mbist_cycles(CHANNELS) + MBIST_AFTER_SAMPLES)]
+    run_symbols(case, symbols, sample_of, 4)
+    case.end_stream()
+
+    # Check the run: samples up to E dropped, zeros from the first one after it
+    first_taken = xm.mbist_cycles(CHANNELS) - lead
+    outputs = [index for index, record in enumerate(case.stream) if record[5]]
+    taken = sum(1 for record in case.stream[first_taken:] if record[1])
+    if outputs[:1] != [first_taken + xm.SAMPLE_LATENCY] or len(outputs) != taken or taken < MBIST_AFTER_SAMPLES:
+        raise AssertionError("mbist: outputs from stream cycle %s, %d outputs for %d samples after the run"
+                             % (outputs[:1], len(outputs), taken))
+    if any(case.stream[index][4] for index in outputs):
+        raise AssertionError("mbist: an output after the run is not zero")
+    if case.model.register_state().mbist_status != xm.MBIST_DONE | xm.MBIST_PASS:
+        raise AssertionError("mbist: the run did not pass")
+    print("  mbist: start %d edges before the stream, first sample taken in stream cycle %d, %d outputs"
+          % (lead, first_taken, len(outputs)))
     case.save()
 
 
@@ -651,6 +694,8 @@ def main():
     for folder, control, step in POWER_CASES:
         print("generating %s" % folder, flush=True)
         workload(folder, True, control, step)
+    print("generating %s" % MBIST_FOLDER, flush=True)
+    mbist()
     return 0
 
 
