@@ -212,7 +212,7 @@ A sequencer, ``xpic_mbist``, sits in the register block beside ``xpic_regs``. It
 
 Each channel's ``xpic_mbist_channel`` holds the command stage, the pattern decode, the compare and the channel's result. The compare uses the weight register, which already takes A_DOUT with no logic in front, so the read path keeps its single register. A read issued at the wrapper's BIST registers at edge t reaches the SRAM at edge t + 1 and the weight register at edge t + 2, and the compare registers its outcome at edge t + 3 from a copy of the read's background, polarity, flip and address delayed by the same count. The first mismatch of a run in a channel records that channel's failure, the read's entry and the lowest failing bit of the word, and later mismatches only keep the failure set. The flip marks a read whose expected bit is inverted on purpose, so that the fail path can be exercised on good memories (see below).
 
-The sequencer and the per-channel logic are placed by query. The command stage and the result registers of each channel stand at the south end of its strip, beside the SRAM's lowest pins, and the pattern decode and the compare stand beside the weight register's slices. The sequencer and the test's control and status registers stand in the register block.
+The sequencer and the per-channel logic are placed by query. Each channel's test logic is held to a region made of its column's strip and the band below the SRAM row under that column, so the compare and the wrapper's BIST registers settle in the strip beside the weight register and the BIST pins, and the command stage and the result can settle in the band, where the command passes from column to column without entering the strip openings. The strips were already filled to 27 to 31% at placement and 33 to 38% with the hold cells, against a cap of 40% that keeps room for those cells, so the whole of the channel's test logic would not fit in its strip. The sequencer is held to the area east of the SRAM row, under the register port, beside the control and status registers. The trial global route must show no overflow at the strip openings before the layout goes on.
 
 .. list-table::
    :header-rows: 1
@@ -246,17 +246,17 @@ Three registers of the map serve the test. The Interface and behaviour page give
    * - Address
      - Register
      - Use
-   * - 0x005
+   * - 0x030
      - MBIST_CONTROL
      - Start, and the fail-path fields: enable, channel, entry and bit
-   * - 0x006
+   * - 0x031
      - MBIST_STATUS
      - Busy, done, pass and one failed flag for each channel
-   * - 0x020 + c
+   * - 0x050 + c
      - MBIST_RESULT_c
      - Channel c's failure, first failing entry and lowest failing bit of that read
 
-A start while the test runs is ignored. While it runs, the status reads busy and nothing else, and the results read 0, so that no read depends on how far the run has come. Both resets stop a run and clear the test's state, and the SRAM contents are then undefined.
+A start while the test runs is ignored. While it runs, the status reads busy and nothing else, and the results read 0, so that no read depends on how far the run has come. A reset of the sample domain stops a run and clears the test's state, and the SRAM contents are then undefined. A reset of the configuration domain alone leaves the run going, and its status can be read once the port is out of reset.
 
 Fail path
 ~~~~~~~~~
@@ -266,7 +266,7 @@ The compare and the result registers must be exercised without a defective memor
 Clocking
 ~~~~~~~~
 
-A_BIST_CLK is tied to the same leaf net of the ``clk_smp`` tree as the SRAM's A_CLK, so both clock pins of an SRAM are sinks of one net, arrive together and keep the early SRAM clock of the functional port. The kit's Liberty times A_DOUT from A_CLK alone, and the BIST port's inputs against A_BIST_CLK with the functional port's figures, so the read path that the compare uses keeps the margin of the functional read, and the BIST inputs need the same hold delay as the functional ones.
+A_BIST_CLK is tied to the same leaf net of the ``clk_smp`` tree as the SRAM's A_CLK, so both clock pins of an SRAM are sinks of one net, arrive together and keep the early SRAM clock of the functional port. The tree builder may cluster the two pins apart, so the clock tree stage moves any A_BIST_CLK that it finds on another net to the net of its A_CLK and reports the arrival of both pins. The kit's Liberty times A_DOUT from A_CLK alone, and the BIST port's inputs against A_BIST_CLK with the functional port's figures, so the read path that the compare uses keeps the margin of the functional read, and the BIST inputs need the same hold delay as the functional ones. The clock tree stage pads them by the same rule. A_BIST_EN has no timing arc in the Liberty, so no check covers its path. The mode rule gives it two SRAM edges without an access, one on each side of a change, and its register stands in the strip a few microns from the pin, so it settles well inside the cycle.
 
 Mode change at the SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ From the start edge until done, the block treats every converter sample as inval
 Clock gating
 ~~~~~~~~~~~~
 
-Outside a run the test logic does not switch. Each channel's command stage, compare pipeline and result registers sit behind one clock gate enabled while the command's select or a read in the compare pipeline is present, and the sequencer's counters behind one enabled while it is busy. The result registers hold their values after the run because nothing else clocks them. The wrapper's mode and BIST port registers are the only test registers clocked in every cycle, five in each channel, about 0.3 mW on the workload by the figures of the section "Power".
+Outside a run the test logic does not switch. Each channel's command stage, compare pipeline and result registers sit behind one clock gate enabled while the command's select or a read in the compare pipeline is present, and the sequencer's counters behind one enabled while it is busy. The result registers hold their values after the run because nothing else clocks them. The wrapper's mode and BIST strobe registers are the only test registers clocked in every cycle, five in each channel, about 0.4 mW on the workload at about 8.7 uW each by the figures of the section "Power", and the new clock gates add about 0.1 mW. The BIST address and pattern registers sit behind a gate of their own that opens only for an access. A_BIST_WEN and A_BIST_REN return to 0 with the last access and clear with the reset, because the kit's Liberty charges A_BIST_CLK's edges whenever either is high, about 0.5 to 3.1 mW for ten SRAMs.
 
 Test modes
 ~~~~~~~~~~
@@ -291,7 +291,9 @@ The test logic's flip-flops are scan flip-flops on the chains like any other. In
 Area
 ~~~~
 
-Estimated before the RTL: each channel has about 78 flip-flops (the command stage 16, the wrapper's BIST registers 17, the compare pipeline 28, the result 15, the gate enable 2) and about 350 gates (pattern decode 130, compare and lowest-bit encoder 170, the rest 50). The sequencer, the control and status registers and the read-back multiplexer add about 60 flip-flops and 500 gates. At about 55 um2 a scan flip-flop and 9 um2 a gate, that is about 0.083 mm2 in all, and the BIST inputs add up to 750 hold delay cells (about 0.011 mm2) at the clock tree stage. The outline stays as it was sized for the release without the test, at a starting utilization of 63.0%. With the estimate the starting utilization in the same outline becomes about 65.3%.
+Estimated before the RTL, each channel has about 78 flip-flops (the command stage 16, the wrapper's BIST registers 17, the compare pipeline 28, the result 15, the gate enable 2) and about 350 gates (pattern decode 130, compare and lowest-bit encoder 170, the rest 50). The sequencer, the control and status registers and the read-back multiplexer add about 60 flip-flops and 500 gates. At 63.5 um2 a scan flip-flop (sg13g2_sdfrbpq_1) and 9 um2 a gate, that is about 0.089 mm2 in all, and the BIST inputs add up to 750 hold delay cells (about 0.011 mm2) at the clock tree stage. The outline stays as it was sized for the release without the test, at a starting utilization of 63.0%. With the estimate the starting utilization in the same outline becomes about 65.5%.
+
+The first synthesis added 825 flip-flops (78 a channel, 26 in the sequencer and 19 in the registers), 21 clock gates and 8,433 cells, 0.126 mm2 of cell area, half again the estimate. The two pattern decodes, the inject decode, the compare and the encoder take 500 to 600 gates a channel, and about 1,250 cells come from the multipliers that synthesis rebuilt around the compare's load on the weight register. That load also costs the weight-to-product path about 0.03 ns, which matters in the 176 MHz grade, whose worst functional path it was. The floorplan gives the starting utilization with this netlist, and the README's utilization row records it.
 
 Floorplan
 ---------
