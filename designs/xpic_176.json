@@ -6,6 +6,8 @@
     "rtl/xpic_reset_sync.sv",
     "rtl/xpic_cdc_handshake.sv",
     "rtl/xpic_weight_ram.sv",
+    "rtl/xpic_mbist_channel.sv",
+    "rtl/xpic_mbist.sv",
     "rtl/xpic_channel.sv",
     "rtl/xpic_beam_tree.sv",
     "rtl/xpic_csa.sv",
@@ -60,13 +62,13 @@
       "+test=tie",
       "+test=saturate",
       "+test=gaps",
-      "+test=regs",
-      "+test=pointing +seed=1",
-      "+test=pointing +seed=2",
-      "+test=reset_smp +seed=1",
+      "+test=regs +mbist=inject",
+      "+test=pointing +seed=1 +mbist=good",
+      "+test=pointing +seed=2 +mbist=requests",
+      "+test=reset_smp +seed=1 +mbist=reset",
       "+test=reset_smp +seed=4",
-      "+test=reset_cfg +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_cfg +seed=2 +mbist=reset",
+      "+test=reset_both +seed=3 +mbist=reset"
     ]
   },
   "spec": "doc/interface.rst",

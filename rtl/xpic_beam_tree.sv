@@ -6,6 +6,7 @@ module xpic_beam_tree #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   adc_valid,
+  input  logic                   mbist_busy,
   input  logic [72*CHANNELS-1:0] contrib,
   output logic [63:0]            s,
   output logic                   s_valid,
@@ -19,13 +20,15 @@ module xpic_beam_tree #(
   localparam int SUM_WIDTH = 18 + $clog2(CHANNELS);
 
   // Valid line, S0 to S2 in the channels, then T1 to T3
+  // Samples taken while the memory test runs are invalid, because the test
+  // changes the weight registers.
   logic [5:0] valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[4:0], adc_valid};
+      valid_q <= {valid_q[4:0], adc_valid & ~mbist_busy};
     end
   end
 

@@ -8,6 +8,7 @@ module xpic_channel #(
   input  logic [31:0] sample,
   input  logic [63:0] weight_in,
   input  logic        weight_hold,
+  output logic [63:0] weight,
   output logic [71:0] contrib
 );
 
@@ -37,6 +38,8 @@ module xpic_channel #(
   always_ff @(posedge weight_clk) begin
     weight_q <= weight_in;
   end
+
+  assign weight = weight_q;
 
   // Unpack samples and weights
   logic signed [7:0] h_i;

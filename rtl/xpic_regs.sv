@@ -3,30 +3,40 @@
 module xpic_regs #(
   parameter int CHANNELS = 10
 ) (
-  input  logic                clk_smp,
-  input  logic                rst_smp_n,
-  input  logic                rst_smp_sync_n,
-  input  logic                rst_smp_hold_n,
-  input  logic                clk_cfg,
-  input  logic                rst_cfg_n,
-  input  logic                rst_cfg_sync_n,
-  input  logic                test_mode,
-  input  logic                cfg_req,
-  input  logic                cfg_write,
-  input  logic [11:0]         cfg_addr,
-  input  logic [31:0]         cfg_wdata,
-  output logic                cfg_ack,
-  output logic [31:0]         cfg_rdata,
-  input  logic [95:0]         coef,
-  input  logic [191:0]        acc,
-  output logic [7:0]          pointing,
-  output logic [3:0]          step,
-  output logic                freeze,
-  output logic                restart,
-  output logic [11:0]         amplitude,
-  output logic [CHANNELS-1:0] load_strobe,
-  output logic [7:0]          load_entry,
-  output logic [63:0]         load_data
+  input  logic                   clk_smp,
+  input  logic                   rst_smp_n,
+  input  logic                   rst_smp_sync_n,
+  input  logic                   rst_smp_hold_n,
+  input  logic                   clk_cfg,
+  input  logic                   rst_cfg_n,
+  input  logic                   rst_cfg_sync_n,
+  input  logic                   test_mode,
+  input  logic                   cfg_req,
+  input  logic                   cfg_write,
+  input  logic [11:0]            cfg_addr,
+  input  logic [31:0]            cfg_wdata,
+  output logic                   cfg_ack,
+  output logic [31:0]            cfg_rdata,
+  input  logic [95:0]            coef,
+  input  logic [191:0]           acc,
+  output logic [7:0]             pointing,
+  output logic [3:0]             step,
+  output logic                   freeze,
+  output logic                   restart,
+  output logic [11:0]            amplitude,
+  output logic [CHANNELS-1:0]    load_strobe,
+  output logic [7:0]             load_entry,
+  output logic [63:0]            load_data,
+  output logic                   mbist_start,
+  output logic                   inject_enable,
+  output logic [7:0]             inject_entry,
+  output logic [5:0]             inject_bit,
+  output logic [CHANNELS-1:0]    inject_select,
+  input  logic                   mbist_busy,
+  input  logic                   mbist_done,
+  input  logic [CHANNELS-1:0]    mbist_failed,
+  input  logic [8*CHANNELS-1:0]  mbist_failed_entry,
+  input  logic [6*CHANNELS-1:0]  mbist_failed_bit
 );
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -39,6 +49,9 @@ module xpic_regs #(
   localparam logic [11:0] ADDR_LOAD_COMMIT = 12'h00A;
   localparam logic [11:0] ADDR_COEF = 12'h010;
   localparam logic [11:0] ADDR_ACC = 12'h018;
+  localparam logic [11:0] ADDR_MBIST_CONTROL = 12'h030;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h031;
+  localparam logic [11:0] ADDR_MBIST_RESULT = 12'h050;
   localparam logic [7:0]  CHANNEL_COUNT = 8'(CHANNELS);
   localparam logic [31:0] ID_VALUE = {16'h5850, CHANNEL_COUNT, 8'h01};
 
@@ -54,6 +67,7 @@ module xpic_regs #(
   logic                write_load_low;
   logic                write_load_high;
   logic                write_commit;
+  logic                write_mbist;
   logic [CHANNELS-1:0] commit_strobe;
 
   // Crossing from the register port
@@ -86,10 +100,12 @@ module xpic_regs #(
   assign write_load_low = access & access_write & (access_addr == ADDR_LOAD_LOW);
   assign write_load_high = access & access_write & (access_addr == ADDR_LOAD_HIGH);
   assign write_commit = access & access_write & (access_addr == ADDR_LOAD_COMMIT);
+  assign write_mbist = access & access_write & (access_addr == ADDR_MBIST_CONTROL) & ~mbist_busy;
 
   // Select the channel of a commit
+  // A commit that meets a memory test is dropped.
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_commit
-    assign commit_strobe[c] = write_commit & (access_wdata[11:8] == 4'(c));
+    assign commit_strobe[c] = write_commit & ~mbist_busy & (access_wdata[11:8] == 4'(c));
   end
 
   // Pointing and load control
@@ -142,6 +158,31 @@ module xpic_regs #(
     end
   end
 
+  // Memory test control
+  // A write while the test runs changes nothing. The run uses the fields of the
+  // write that starts it.
+  logic [3:0] inject_channel;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_sync_n) begin
+    if (!rst_smp_sync_n) begin
+      inject_enable <= 1'b0;
+      inject_channel <= '0;
+      inject_entry <= '0;
+      inject_bit <= '0;
+    end else if (write_mbist) begin
+      inject_enable <= access_wdata[8];
+      inject_channel <= access_wdata[15:12];
+      inject_entry <= access_wdata[23:16];
+      inject_bit <= access_wdata[29:24];
+    end
+  end
+
+  assign mbist_start = write_mbist & access_wdata[0];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_inject
+    assign inject_select[c] = inject_enable & (inject_channel == 4'(c));
+  end
+
   // Read multiplexer
   logic [1:0]  coef_index;
   logic [1:0]  acc_index;
@@ -183,6 +224,25 @@ module xpic_regs #(
     end
     if (access_addr[11:3] == ADDR_ACC[11:3]) begin
       read_data = {{8{acc_word[23]}}, acc_word};
+    end
+    if (access_addr == ADDR_MBIST_CONTROL) begin
+      read_data[8] = inject_enable;
+      read_data[15:12] = inject_channel;
+      read_data[23:16] = inject_entry;
+      read_data[29:24] = inject_bit;
+    end
+    if (access_addr == ADDR_MBIST_STATUS) begin
+      read_data[0] = mbist_busy;
+      read_data[1] = mbist_done;
+      read_data[2] = mbist_done & ~|mbist_failed;
+      read_data[16 +: CHANNELS] = mbist_busy ? '0 : mbist_failed;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (access_addr == ADDR_MBIST_RESULT + 12'(c) && !mbist_busy) begin
+        read_data[0] = mbist_failed[c];
+        read_data[15:8] = mbist_failed_entry[8*c +: 8];
+        read_data[21:16] = mbist_failed_bit[6*c +: 6];
+      end
     end
   end
 

@@ -25,6 +25,7 @@ module channel_hold_tb;
   logic [31:0] sample = '0;
   logic [63:0] weight_in = '0;
   logic weight_hold = 1'b0;
+  logic [63:0] weight;
   logic [71:0] contrib;
 
   xpic_channel dut (
@@ -33,6 +34,7 @@ module channel_hold_tb;
     .sample      (sample),
     .weight_in   (weight_in),
     .weight_hold (weight_hold),
+    .weight      (weight),
     .contrib     (contrib)
   );
 
@@ -127,6 +129,9 @@ module channel_hold_tb;
 
   // compare at the falling edge, between the register updates
   always @(negedge clk) begin
+    if (held_known) begin
+      check(weight === held_weight, $sformatf("cycle %0d: weight output %h, expected %h", cycle, weight, held_weight));
+    end
     if (expected_known[2]) begin
       compared++;
       if (expected_held[2])

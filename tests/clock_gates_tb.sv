@@ -313,23 +313,43 @@ module clock_gates_tb;
   logic [63:0] load_data = '0;
   logic [63:0] weight_out;
   logic        weight_hold;
+  logic        test_read;
+  logic [7:0]  test_read_address;
+  logic [2:0]  test_read_background;
+  logic        test_read_polarity;
 
+  // the memory test's command stays idle here
   xpic_weight_ram u_weight_ram (
-    .clk         (clk),
-    .rst_hold_n  (rst_hold_n),
-    .scan_en     (ram_scan_en),
-    .pointing    (pointing),
-    .load_strobe (load_strobe),
-    .load_entry  (load_entry),
-    .load_data   (load_data),
-    .weight_out  (weight_out),
-    .weight_hold (weight_hold)
+    .clk                  (clk),
+    .rst_hold_n           (rst_hold_n),
+    .scan_en              (ram_scan_en),
+    .test_mode            (1'b0),
+    .pointing             (pointing),
+    .load_strobe          (load_strobe),
+    .load_entry           (load_entry),
+    .load_data            (load_data),
+    .test_select          (1'b0),
+    .test_access          (1'b0),
+    .test_write           (1'b0),
+    .test_address         (8'h00),
+    .test_background      (3'd0),
+    .test_polarity        (1'b0),
+    .test_read            (test_read),
+    .test_read_address    (test_read_address),
+    .test_read_background (test_read_background),
+    .test_read_polarity   (test_read_polarity),
+    .weight_out           (weight_out),
+    .weight_hold          (weight_hold)
   );
 
   int unsigned data_rises = 0;
+  int unsigned bist_rises = 0;
 
   always @(posedge u_weight_ram.data_clk)
     data_rises++;
+
+  always @(posedge u_weight_ram.bist_clk)
+    bist_rises++;
 
   // reference of the SRAM
   // The wrapper registers each access at one edge and the SRAM performs it at
@@ -359,6 +379,8 @@ module clock_gates_tb;
   bit          ram_checking = 1'b0;
   bit          ram_edge_checked = 1'b0;
   int unsigned seen_data_rises = 0;
+  int unsigned seen_bist_rises = 0;
+  logic        expected_bist_open;
 
   // counts
   longint ram_cycles = 0;
@@ -408,6 +430,7 @@ module clock_gates_tb;
     expected_data_open = load_strobe | ram_scan_en;
     if (expected_data_open)
       expected_din = load_data;
+    expected_bist_open = ram_scan_en;
 
     // the access registered at this edge
     if (!rst_hold_n) begin
@@ -425,10 +448,13 @@ module clock_gates_tb;
 
   always @(negedge clk) begin
     int unsigned delta;
+    int unsigned bist_delta;
     logic [63:0] stored;
     #(CHECK_DELAY);
     delta = data_rises - seen_data_rises;
     seen_data_rises = data_rises;
+    bist_delta = bist_rises - seen_bist_rises;
+    seen_bist_rises = bist_rises;
     if (ram_edge_checked) begin
       ram_cycles++;
 
@@ -470,6 +496,8 @@ module clock_gates_tb;
 
       // the write data register moves only for a strobe
       check(delta == 32'(expected_data_open), gate_message("u_weight_ram.u_data_gate", delta, expected_data_open));
+      check(bist_delta == 32'(expected_bist_open), gate_message("u_weight_ram.u_bist_gate", bist_delta, expected_bist_open));
+      check(test_read === 1'b0, "a BIST read is flagged with the memory test idle");
       if (u_weight_ram.u_sram.A_DIN !== previous_din) begin
         data_changes++;
         check(expected_data_open, "A_DIN changed at an edge that follows no load strobe");
