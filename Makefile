@@ -92,7 +92,7 @@ define stage
 endef
 
 .PHONY: all grade-design-check ci-steps picture fill-timing grade-paths port-slack power-breakdown power-trial power-range equiv-final own-checks route-check model-test cases-check rtl-lint bench function synth $(STAGES) views views-compare abstract-trial signoff early equiv \
-	xstate xstate-netlist channel-hold clock-gates scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
+	xstate xstate-netlist channel-hold clock-gates mbist-faults scan-shift check-floorplan check-slices check-spares tm2-spacing tm2-free notch-windows density-record antenna-deck antenna-deck-run antenna-probe-check antenna-strict antenna-strict-probe-check spare-trial ci clean
 
 all: finish
 
@@ -373,6 +373,8 @@ power-breakdown:
 # and POWER_TRIAL_RUN the bench's run, for a trial of another input.
 POWER_TRIAL_STAGE ?= cts
 POWER_TRIAL_RUN ?= +test=workload
+# the run prints the activity window as FIGURE <window>_start_ns and _end_ns
+POWER_TRIAL_WINDOW ?= workload
 POWER_TRIAL_SPEF ?=
 POWER_TRIAL_DIR = $(BUILD)/power_trial/$(POWER_TRIAL_STAGE)
 POWER_TRIAL_SCOPE := power_trial_top.bench.dut
@@ -402,9 +404,9 @@ power-trial: $(POWER_TRIAL_STAGE)
 	echo "power-trial: whole run took $$(( $$(date +%s) - begin )) s"; \
 	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(POWER_TRIAL_DIR)/whole.log; then \
 	  echo "power-trial: FAIL, the run failed on the netlist (log in $(POWER_TRIAL_DIR))"; exit 1; fi
-	@start=$$(sed -n 's/^FIGURE workload_start_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
-	end=$$(sed -n 's/^FIGURE workload_end_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
-	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-trial: FAIL, the run printed no workload window"; exit 1; fi; \
+	@start=$$(sed -n 's/^FIGURE $(POWER_TRIAL_WINDOW)_start_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
+	end=$$(sed -n 's/^FIGURE $(POWER_TRIAL_WINDOW)_end_ns \([0-9][0-9]*\)$$/\1/p' $(POWER_TRIAL_DIR)/whole.log); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-trial: FAIL, the run printed no $(POWER_TRIAL_WINDOW) window"; exit 1; fi; \
 	echo "power-trial: activity from $$start to $$end ns"; \
 	begin=$$(date +%s); \
 	$(call SIM_FOUR_STATE,$(POWER_TRIAL_DIR)/files.f,power_trial_top) \
@@ -433,16 +435,19 @@ power-trial: $(POWER_TRIAL_STAGE)
 # POWER_RANGE_SPEF replaces the routed parasitics, for example with the sign-off's
 # typical extraction, and POWER_RANGE_CASES the folders, for a trial of a bad input.
 POWER_RANGE_CASES ?= tests/cases tests/cases/power_pilot_every tests/cases/power_pilot_every_frozen tests/cases/power_pilot_every_step4
+# The memory test case runs as +test=mbist_power, whose window is the run itself,
+# from the start edge to the done edge, with the workload's samples arriving.
+POWER_RANGE_MBIST ?= tests/cases/power_mbist
 POWER_RANGE_SPEF ?=
 POWER_RANGE_DIR := $(BUILD)/power_range
 power_range_run = $(POWER_RANGE_DIR)/$(subst /,_,$1)
 
 # $(call power_range_trial,CASES)
 define power_range_trial
-	@echo "power-range: workload of $1"
+	@echo "power-range: $(or $2,workload) of $1"
 	@begin=$$(date +%s); \
-	$(MAKE) --no-print-directory power-trial POWER_TRIAL_STAGE=finish POWER_TRIAL_RUN="+test=workload +cases=$1" \
-	  POWER_TRIAL_DIR=$(call power_range_run,$1) POWER_TRIAL_SPEF=$(POWER_RANGE_SPEF) \
+	$(MAKE) --no-print-directory power-trial POWER_TRIAL_STAGE=finish POWER_TRIAL_RUN="+test=$(or $2,workload) +cases=$1" \
+	  POWER_TRIAL_WINDOW=$(or $3,workload) POWER_TRIAL_DIR=$(call power_range_run,$1) POWER_TRIAL_SPEF=$(POWER_RANGE_SPEF) \
 	  || { echo "power-range: FAIL, the trial of $1 failed"; exit 1; }; \
 	echo "power-range: $1 took $$(( $$(date +%s) - begin )) s"
 
@@ -452,8 +457,9 @@ power-range: finish
 	rm -rf $(POWER_RANGE_DIR)
 	mkdir -p $(POWER_RANGE_DIR)
 	$(foreach cases,$(POWER_RANGE_CASES),$(call power_range_trial,$(cases)))
+	$(foreach cases,$(POWER_RANGE_MBIST),$(call power_range_trial,$(cases),mbist_power,mbist))
 	$(PYTHON) scripts/power_range.py --period $(PERIOD) --table $(POWER_RANGE_DIR)/range.txt \
-	  $(foreach cases,$(POWER_RANGE_CASES),$(cases)=$(call power_range_run,$(cases)))
+	  $(foreach cases,$(POWER_RANGE_CASES) $(POWER_RANGE_MBIST),$(cases)=$(call power_range_run,$(cases)))
 
 # Layout picture for the README, drawn by OpenROAD from the final DEF
 PICTURE := $(if $(filter 160,$(GRADE)),runs/layout.png,runs/layout_$(GRADE).png)
@@ -484,7 +490,7 @@ equiv-final: $(EQUIV_STAGE)
 	cd $$(realpath $(BUILD)) && $(EQUIV) $(notdir $(EQUIV_LAYOUT_DIR))/equiv.yaml
 
 own-checks: views
-	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate channel-hold clock-gates equiv-final
+	$(MAKE) --no-print-directory route-check tm2-spacing tm2-free notch-windows port-slack fill-timing xstate channel-hold clock-gates mbist-faults equiv-final
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-floorplan check-slices check-spares CHECK_DB=$(FINAL_DB)
@@ -569,6 +575,30 @@ clock-gates:
 	status=$$?; \
 	cat $(CLOCK_GATES_DIR)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -qx 'CLOCK GATES PASS' $(CLOCK_GATES_DIR)/run.log; then echo "clock-gates: failed"; exit 1; fi
+
+# Memory test against planted SRAM faults
+# The whole block runs with the project's own SRAM model in place of the kit's,
+# in four states, and the test plants one fault at a time in the memory of one
+# channel. A run passes when it exits cleanly and prints MBIST FAULTS PASS.
+# MBIST_FAULTS_FAULT names a patch in tests/faults/ for a trial of a bad input.
+# It is applied to a copy of the RTL file that the patch names, in the run's own
+# folder, and the run must fail.
+MBIST_FAULTS_FAULT ?=
+MBIST_FAULTS_DIR = $(BUILD)/mbist_faults/$(or $(MBIST_FAULTS_FAULT),rtl)
+MBIST_FAULTS_PATCHED = $(if $(MBIST_FAULTS_FAULT),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' tests/faults/$(MBIST_FAULTS_FAULT).patch))
+MBIST_FAULTS_SOURCES = $(foreach file,$(RTL),$(if $(filter $(file),$(MBIST_FAULTS_PATCHED)),$(MBIST_FAULTS_DIR)/$(notdir $(file)),$(file)))
+MBIST_FAULTS_CELLS = $(filter-out %_bm_bist.v,$(KIT_MODELS))
+
+mbist-faults:
+	$(if $(MBIST_FAULTS_FAULT),$(if $(filter $(RTL),$(MBIST_FAULTS_PATCHED)),,$(error tests/faults/$(MBIST_FAULTS_FAULT).patch changes no RTL file)))
+	rm -rf $(MBIST_FAULTS_DIR)
+	mkdir -p $(MBIST_FAULTS_DIR)
+	$(foreach file,$(MBIST_FAULTS_PATCHED),patch -s -o $$(realpath $(MBIST_FAULTS_DIR))/$(notdir $(file)) $(file) tests/faults/$(MBIST_FAULTS_FAULT).patch &&) true
+	printf '%s\n' $(MBIST_FAULTS_CELLS) $(MBIST_FAULTS_SOURCES) tests/mbist_sram_model.sv tests/mbist_faults_tb.sv > $(MBIST_FAULTS_DIR)/files.f
+	@$(call SIM_FOUR_STATE,$(MBIST_FAULTS_DIR)/files.f,mbist_faults_tb) > $(MBIST_FAULTS_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(MBIST_FAULTS_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'MBIST FAULTS PASS' $(MBIST_FAULTS_DIR)/run.log; then echo "mbist-faults: failed"; exit 1; fi
 
 # Scan shift through every chain
 # The chains are traced in the stitched netlist and must follow the order of the

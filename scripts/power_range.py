@@ -19,10 +19,14 @@ def window(path):
         text = open(path).read()
     except OSError:
         fail("%s is missing" % path)
-    figures = dict(re.findall(r"^FIGURE (workload_start_ns|workload_end_ns) (\d+)$", text, re.M))
-    if len(figures) != 2:
-        fail("%s gives no workload window" % path)
-    start, end = int(figures["workload_start_ns"]), int(figures["workload_end_ns"])
+    # the workload's window, or the memory test's for its own case
+    for name in ("workload", "mbist"):
+        figures = dict(re.findall(r"^FIGURE %s_(start|end)_ns (\d+)$" % name, text, re.M))
+        if len(figures) == 2:
+            break
+    else:
+        fail("%s gives no workload or memory test window" % path)
+    start, end = int(figures["start"]), int(figures["end"])
     if end <= start:
         fail("%s gives an empty window, %d to %d ns" % (path, start, end))
     return start, end

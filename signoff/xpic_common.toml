@@ -141,6 +141,12 @@ command = "make --no-print-directory GRADE=$grade clock-gates"
 says = "weight_hold is 0, expected 1 after a re-read"
 
 [[fault]]
+name = "mbist_compare_off"
+patch = "tests/faults/mbist_compare_off.patch"
+command = "make --no-print-directory GRADE=$grade mbist-faults"
+says = "stuck-at 0 in channel 0 at entry 00000017 bit 41: MISSED"
+
+[[fault]]
 name = "gate_changed"
 build = "make --no-print-directory -f tests/faults/faults.mk GRADE=$grade gate-changed"
 command = "make --no-print-directory GRADE=$grade equiv-final"

@@ -23,6 +23,36 @@ package xpic_bench_pkg;
   localparam logic [11:0] ADDR_ACC         = 12'h018;
   localparam logic [31:0] ID_VALUE         = {16'h5850, 8'(CHANNELS), 8'h01};
 
+  // memory test registers and run length
+  localparam logic [11:0] ADDR_MBIST_CONTROL = 12'h030;
+  localparam logic [11:0] ADDR_MBIST_STATUS  = 12'h031;
+  localparam logic [11:0] ADDR_MBIST_RESULT  = 12'h050;
+  localparam int          MBIST_CYCLES       = 17922 + CHANNELS + 5;
+
+  // MBIST_CONTROL word: start, inject enable, channel, entry and bit
+  function automatic logic [31:0] mbist_control(bit start, bit inject, int channel, int entry, int bit_index);
+    return {2'b00, 6'(bit_index), 8'(entry), 4'(channel), 3'b000, inject, 7'h00, start};
+  endfunction
+
+  // MBIST_CONTROL as read back: the stored fields, start reading 0
+  function automatic logic [31:0] mbist_control_read(logic [31:0] written);
+    return written & 32'h3FFF_F100;
+  endfunction
+
+  // MBIST_STATUS after a run: done, pass and one failed flag for each channel
+  function automatic logic [31:0] mbist_status_done(logic [CHANNELS-1:0] failed);
+    logic [31:0] status;
+    status = 32'h2;
+    status[2] = (failed == '0);
+    status[16 +: CHANNELS] = failed;
+    return status;
+  endfunction
+
+  // MBIST_RESULT_c of a channel that failed first at an entry and bit
+  function automatic logic [31:0] mbist_result(int entry, int bit_index);
+    return {10'h000, 6'(bit_index), 8'(entry), 7'h00, 1'b1};
+  endfunction
+
   typedef logic [64*CHANNELS-1:0] weight_set_t;
 
   // the 2x2 coefficients as eight 24-bit accumulators: {C11, C12, C21, C22} x {re, im}

@@ -1868,6 +1868,680 @@ module xpic_tb;
     check_all_registers("test mode after rst_cfg_n");
   endtask
 
+  // memory test
+
+  localparam int MBIST_POLL_CYCLES = 400;
+  localparam int MBIST_POLL_LIMIT = 80;
+  localparam int MBIST_AFTER_OUTPUTS = 16;
+
+  // dropped samples, counted from dem_valid and dem_early_valid at each falling clk_smp edge
+  bit watch_enable = 1'b0;
+  int watch_gaps;
+  int watch_gap;
+  int watch_longest;
+  int watch_early_gap;
+  int watch_early_longest;
+  int watch_inputs_invalid;
+  int watch_held_errors;
+  logic [47:0] watch_held;
+  int watch_after;
+  int watch_after_wrong;
+  longint watch_first_drop;
+  longint last_valid_cycle = -1;
+
+  function automatic void watch_start();
+    watch_gaps = 0;
+    watch_gap = 0;
+    watch_longest = 0;
+    watch_early_gap = 0;
+    watch_early_longest = 0;
+    watch_inputs_invalid = 0;
+    watch_held_errors = 0;
+    watch_held = '0;
+    watch_after = 0;
+    watch_after_wrong = 0;
+    watch_first_drop = -1;
+    watch_enable = 1'b1;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    if (dem_valid === 1'b1)
+      last_valid_cycle = smp_cycle;
+    if (watch_enable) begin
+      if (adc_valid !== 1'b1)
+        watch_inputs_invalid++;
+
+      // output samples after the gap carry the weights that the run left, all zero
+      if (dem_valid === 1'b1) begin
+        if (watch_gap > 0) begin
+          watch_gaps++;
+          watch_longest = (watch_gap > watch_longest) ? watch_gap : watch_longest;
+          watch_gap = 0;
+        end
+        if (watch_gaps > 0 && watch_after < MBIST_AFTER_OUTPUTS) begin
+          watch_after++;
+          if (dem_data !== 48'h0)
+            watch_after_wrong++;
+        end
+      end else begin
+        if (watch_gap == 0) begin
+          watch_held = dem_data;
+          if (watch_gaps == 0)
+            watch_first_drop = smp_cycle;
+        end else if (dem_data !== watch_held) begin
+          watch_held_errors++;
+        end
+        watch_gap++;
+      end
+
+      if (dem_early_valid === 1'b1) begin
+        watch_early_longest = (watch_early_gap > watch_early_longest) ? watch_early_gap : watch_early_longest;
+        watch_early_gap = 0;
+      end else begin
+        watch_early_gap++;
+      end
+    end
+  end
+
+  // the dropped samples of one completed run
+  task automatic watch_finish(input string what, output int dropped);
+    int waited;
+    waited = 0;
+    while (watch_after < MBIST_AFTER_OUTPUTS && waited < SAMPLE_LATENCY + 4 * MBIST_AFTER_OUTPUTS) begin
+      @(posedge clk_smp);
+      waited++;
+    end
+    watch_enable = 1'b0;
+    dropped = watch_longest;
+    check(watch_inputs_invalid == 0, $sformatf("%s: adc_valid low in %0d cycles of the count", what, watch_inputs_invalid));
+    check(watch_gaps == 1, $sformatf("%s: %0d gaps in dem_valid, expected one", what, watch_gaps));
+    check(watch_longest == MBIST_CYCLES,
+          $sformatf("%s: %0d samples dropped, expected MBIST_CYCLES = %0d", what, watch_longest, MBIST_CYCLES));
+    check(watch_early_longest == MBIST_CYCLES,
+          $sformatf("%s: dem_early_valid low for %0d samples, expected %0d", what, watch_early_longest, MBIST_CYCLES));
+    check(watch_held_errors == 0, $sformatf("%s: dem_data changed %0d times without dem_valid", what, watch_held_errors));
+    check(watch_after == MBIST_AFTER_OUTPUTS && watch_after_wrong == 0,
+          $sformatf("%s: %0d of the first %0d outputs after the run are not zero", what, watch_after_wrong, watch_after));
+    $display("xpic_tb: [%0t] %s: %0d samples dropped, then %0d outputs of the cleared weights", $realtime, what,
+             watch_longest, watch_after);
+  endtask
+
+  // registers of the test
+  logic [31:0] mbist_fields = '0;
+
+  task automatic check_mbist_results(input logic [CHANNELS-1:0] failed, input int entry, input int bit_index,
+                                     input string what);
+    for (int c = 0; c < CHANNELS; c++)
+      read_expect(ADDR_MBIST_RESULT + 12'(c), failed[c] ? mbist_result(entry, bit_index) : 32'h0,
+                  $sformatf("%s, MBIST_RESULT_%0d", what, c));
+    read_expect(ADDR_MBIST_RESULT + 12'(CHANNELS), 32'h0, $sformatf("%s, address after the last result", what));
+  endtask
+
+  task automatic mbist_start(input logic [31:0] control, input string what);
+    $display("xpic_tb: [%0t] %s: start, MBIST_CONTROL %h", $realtime, what, control);
+    reg_write(ADDR_MBIST_CONTROL, control);
+    mbist_fields = mbist_control_read(control);
+  endtask
+
+  // poll MBIST_STATUS, which reads busy alone until the run ends
+  task automatic mbist_wait(input string what, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    forever begin
+      read_value(ADDR_MBIST_STATUS, status);
+      if (status !== 32'h1)
+        break;
+      polls++;
+      if (polls > MBIST_POLL_LIMIT) begin
+        check(1'b0, $sformatf("%s: still busy after %0d polls", what, polls));
+        break;
+      end
+
+      // results read 0 until the end, also once a channel has failed
+      read_expect(ADDR_MBIST_RESULT + 12'(polls % CHANNELS), 32'h0,
+                  $sformatf("%s, MBIST_RESULT_%0d while busy", what, polls % CHANNELS));
+      wait_smp(MBIST_POLL_CYCLES);
+    end
+    $display("xpic_tb: [%0t] %s: MBIST_STATUS %h after %0d polls while busy", $realtime, what, status, polls);
+  endtask
+
+  // the reads that a run answers while busy
+  task automatic check_mbist_busy(input string what);
+    read_expect(ADDR_MBIST_STATUS, 32'h1, {what, ", status while busy"});
+    read_expect(ADDR_MBIST_CONTROL, mbist_fields, {what, ", MBIST_CONTROL while busy"});
+    for (int c = 0; c < CHANNELS; c += 3)
+      read_expect(ADDR_MBIST_RESULT + 12'(c), 32'h0, $sformatf("%s, MBIST_RESULT_%0d while busy", what, c));
+    read_expect(ADDR_MBIST_RESULT + 12'(CHANNELS - 1), 32'h0, {what, ", last MBIST_RESULT while busy"});
+  endtask
+
+  // stop the samples and empty the pipeline
+  task automatic mbist_quiet();
+    stimulus_queue.delete();
+    stimulus_mode = MODE_IDLE;
+    drain();
+  endtask
+
+  // valid samples in every cycle with the model's scoreboard off, for a run
+  // One random sample is repeated through the run to save simulation time. It is
+  // not zero, so the outputs show when the weights change.
+  task automatic mbist_traffic();
+    stimulus_t stimulus;
+    mbist_quiet();
+    check_model = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      stimulus.data[32*c +: 32] = random32();
+    stimulus.valid = 1'b1;
+    stimulus.pilot = 4'h0;
+    stimulus.pilot_valid = 1'b0;
+    stimulus.tag = -1;
+    repeat (MBIST_CYCLES + 2000)
+      stimulus_queue.push_back(stimulus);
+    valid_percent = 100;
+    pilot_percent = 0;
+    stimulus_mode = MODE_RANDOM;
+    wait_smp(SAMPLE_LATENCY + 30);
+    watch_start();
+  endtask
+
+  // every word is zero after a completed run
+  task automatic mbist_cleared(input string what);
+    mbist_quiet();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int e = 0; e < 256; e++)
+        sram_shadow[c][e] = '0;
+    current_set = entry_set(shadow_pointing);
+    check_model = 1'b1;
+  endtask
+
+  // adaptation against the bench model after a run
+  task automatic mbist_adaptation(input string what);
+    longint errors_before;
+    errors_before = errors;
+    stimulus_mode = MODE_IDLE;
+    drain();
+    check_model = 1'b1;
+    if (shadow_freeze)
+      reg_write(ADDR_CONTROL, 32'd0);
+    valid_percent = 90;
+    pilot_percent = 50;
+    stimulus_mode = MODE_RANDOM;
+    wait_smp(300);
+    stimulus_mode = MODE_IDLE;
+    drain();
+    wait_smp(LMS_LOOP + 4);
+    reg_write(ADDR_CONTROL, 32'd1);
+    while (pending_updates.size() > 0)
+      model_state = pending_updates.pop_front().state;
+    for (int index = 0; index < 4; index++) begin
+      read_expect(ADDR_COEF + 12'(index), coefficient_word(model_state, index), {what, ", adapted coefficient"});
+      read_expect(ADDR_ACC + 12'(2 * index), 32'(model_state.acc[index][0]), {what, ", adapted accumulator"});
+      read_expect(ADDR_ACC + 12'(2 * index + 1), 32'(model_state.acc[index][1]), {what, ", adapted accumulator"});
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] %s: outputs and coefficients of 300 adapting cycles match the bench model", $realtime, what);
+  endtask
+
+  // run on good memories, its length from the ports, then loads and traffic
+  task automatic mbist_good();
+    logic [31:0] status;
+    int dropped;
+    string what;
+    what = "mbist good";
+    stimulus_mode = MODE_IDLE;
+    drain();
+    read_expect(ADDR_MBIST_STATUS, 32'h0, {what, ", status before any run"});
+    read_expect(ADDR_MBIST_CONTROL, 32'h0, {what, ", MBIST_CONTROL reset"});
+    check_mbist_results('0, 0, 0, {what, ", before any run"});
+
+    mbist_traffic();
+    mbist_start(mbist_control(1'b1, 1'b0, 0, 0, 0), what);
+    check_mbist_busy(what);
+    mbist_wait(what, status);
+    check(status === mbist_status_done('0), $sformatf("%s: MBIST_STATUS %h, expected %h", what, status, mbist_status_done('0)));
+    check_mbist_results('0, 0, 0, what);
+    read_expect(ADDR_MBIST_CONTROL, 32'h0, {what, ", MBIST_CONTROL after the run"});
+    watch_finish(what, dropped);
+    check(watch_held !== 48'h0, {what, ": outputs were zero before the run, so the cleared weights go unseen"});
+    $display("FIGURE mbist_cycles %0d", dropped);
+
+    // words after the run, then loads and traffic
+    mbist_cleared(what);
+    probe_exact(8'd0, what);
+    probe_exact(8'd255, what);
+    preload(4);
+    current_set = entry_set(shadow_pointing);
+    for (int e = 0; e < 4; e++)
+      probe_exact(8'(e), {what, ", load after the run"});
+    reg_write(ADDR_POINTING, 32'd1);
+    reg_write(ADDR_AMPLITUDE, 32'd40);
+    reg_write(ADDR_STEP, 32'd3);
+    mbist_adaptation(what);
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    check(moment > $realtime, $sformatf("memory test: %0t already passed", moment));
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // requests that meet a run
+  task automatic mbist_requests();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [63:0] word;
+    bit completed;
+    int dropped;
+    realtime start_time;
+    realtime start_request;
+    realtime start_edge;
+    realtime tail_request;
+    realtime tail_acknowledge;
+    string what;
+    what = "mbist requests";
+
+    // coefficients away from the identity, so that a restart shows
+    stimulus_mode = MODE_IDLE;
+    drain();
+    check_model = 1'b1;
+    reg_write(ADDR_AMPLITUDE, 32'd40);
+    reg_write(ADDR_STEP, 32'd5);
+    reg_write(ADDR_CONTROL, 32'd0);
+    valid_percent = 100;
+    pilot_percent = 50;
+    stimulus_mode = MODE_RANDOM;
+    wait_smp(200);
+    stimulus_mode = MODE_IDLE;
+    drain();
+    wait_smp(LMS_LOOP + 4);
+    reg_write(ADDR_CONTROL, 32'd1);
+    while (pending_updates.size() > 0)
+      model_state = pending_updates.pop_front().state;
+    read_expect(ADDR_COEF, coefficient_word(model_state, 0), {what, ", coefficient before the run"});
+
+    mbist_traffic();
+    mbist_start(mbist_control(1'b1, 1'b0, 0, 0, 0), what);
+    start_time = acknowledge_time;
+    start_request = request_time;
+
+    // S from the first dropped sample, which is captured at S + 1
+    wait_smp(SAMPLE_LATENCY + 8);
+    check(watch_first_drop >= 0, {what, ": no sample dropped after the start"});
+    start_edge = smp_edge_time[slot(watch_first_drop - SAMPLE_LATENCY)];
+    check(start_edge > start_request && start_edge <= start_time,
+          $sformatf("%s: start edge at %0t, outside the transfer from %0t to %0t", what, start_edge, start_request, start_time));
+    check_mbist_busy(what);
+
+    // staging acts, commits are acknowledged and dropped
+    word = random_word(60);
+    reg_write(ADDR_LOAD_LOW, word[31:0]);
+    reg_write(ADDR_LOAD_HIGH, word[63:32]);
+    read_expect(ADDR_LOAD_LOW, word[31:0], {what, ", LOAD_LOW during the run"});
+    read_expect(ADDR_LOAD_HIGH, word[63:32], {what, ", LOAD_HIGH during the run"});
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_transfer(1'b1, ADDR_LOAD_COMMIT, {20'h0, 4'(c), 8'd7}, rdata, completed);
+      check(completed, $sformatf("%s: commit to channel %0d during the run not acknowledged", what, c));
+    end
+
+    // pointing, step, amplitude and control act
+    reg_write(ADDR_POINTING, 32'd9);
+    read_expect(ADDR_POINTING, 32'd9, {what, ", POINTING during the run"});
+    reg_write(ADDR_STEP, 32'd6);
+    read_expect(ADDR_STEP, 32'd6, {what, ", STEP during the run"});
+    reg_write(ADDR_AMPLITUDE, 32'h155);
+    read_expect(ADDR_AMPLITUDE, 32'h155, {what, ", AMPLITUDE during the run"});
+    reg_write(ADDR_CONTROL, 32'd3);
+    read_expect(ADDR_CONTROL, 32'd1, {what, ", CONTROL during the run"});
+    check_identity({what, ", restart during the run"});
+    reg_write(ADDR_CONTROL, 32'd0);
+    read_expect(ADDR_CONTROL, 32'd0, {what, ", CONTROL during the run"});
+    read_expect(ADDR_ID, ID_VALUE, {what, ", ID during the run"});
+
+    // a second start with fail-path fields is ignored
+    cfg_transfer(1'b1, ADDR_MBIST_CONTROL, mbist_control(1'b1, 1'b1, 1, 'h33, 5), rdata, completed);
+    check(completed, {what, ": second start not acknowledged"});
+    check_mbist_busy({what, ", after a second start"});
+
+    // commits late in the run: entry 200 before its last read, entry 3 after it
+    wait_until(start_time + smp_period * (MBIST_CYCLES - 300));
+    cfg_transfer(1'b1, ADDR_LOAD_COMMIT, {20'h0, 4'd4, 8'd200}, rdata, completed);
+    check(completed, {what, ": late commit to entry 200 not acknowledged"});
+    wait_until(start_time + smp_period * (MBIST_CYCLES - 160));
+    cfg_transfer(1'b1, ADDR_LOAD_COMMIT, {20'h0, 4'd5, 8'd3}, rdata, completed);
+    check(completed, {what, ": late commit to entry 3 not acknowledged"});
+    read_expect(ADDR_MBIST_STATUS, 32'h1, {what, ", status after the late commits"});
+
+    // a commit acknowledged just before E, when the nearest channel is back on its functional port
+    wait_until(start_edge + smp_period * (MBIST_CYCLES - 16));
+    cfg_transfer(1'b1, ADDR_LOAD_COMMIT, {20'h0, 4'(CHANNELS - 1), 8'd100}, rdata, completed);
+    tail_request = request_time;
+    tail_acknowledge = acknowledge_time;
+    check(completed, {what, ": commit at the end of the run not acknowledged"});
+
+    mbist_wait(what, status);
+    check(status === mbist_status_done('0), $sformatf("%s: MBIST_STATUS %h, expected %h", what, status, mbist_status_done('0)));
+    check_mbist_results('0, 0, 0, what);
+    read_expect(ADDR_MBIST_CONTROL, 32'h0, {what, ", MBIST_CONTROL keeps the first start's fields"});
+    watch_finish(what, dropped);
+
+    // dropped commits left their entries as the run did
+    mbist_cleared(what);
+    probe_exact(8'd7, {what, ", entry of the commits during the run"});
+    probe_exact(8'd200, {what, ", entry of the late commit"});
+    probe_exact(8'd3, {what, ", entry of the last commit"});
+    $display("xpic_tb: [%0t] %s: commit at the end of the run from %.1f to %.1f cycles after S", $realtime, what,
+             (tail_request - start_edge) / smp_period, (tail_acknowledge - start_edge) / smp_period);
+    if (tail_acknowledge < start_edge + smp_period * MBIST_CYCLES)
+      probe_exact(8'd100, {what, ", entry of the commit at the end of the run"});
+    else
+      $display("xpic_tb: %s: that commit may have met E, so its entry is not checked", what);
+
+    // the word staged during the run commits afterwards
+    reg_write(ADDR_POINTING, 32'd9);
+    reg_write(ADDR_LOAD_COMMIT, {20'h0, 4'd2, 8'd9});
+    probe_exact(8'd9, {what, ", word staged during the run"});
+
+    // step and amplitude written during the run, with freeze cleared then
+    reg_write(ADDR_POINTING, 32'd9);
+    mbist_adaptation(what);
+  endtask
+
+  // the fail path, and a start while busy
+  task automatic mbist_inject();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] control;
+    bit completed;
+    int dropped;
+    string what;
+    int channels [2];
+    int entries [2];
+    int bits [2];
+    channels = '{3, 12};
+    entries = '{'h5A, 'h20};
+    bits = '{37, 17};
+    preload(1);
+    for (int run = 0; run < 2; run++) begin
+      logic [CHANNELS-1:0] failed;
+      what = $sformatf("mbist fail path, channel %0d", channels[run]);
+      failed = '0;
+      if (channels[run] < CHANNELS)
+        failed[channels[run]] = 1'b1;
+      mbist_traffic();
+      control = mbist_control(1'b1, 1'b1, channels[run], entries[run], bits[run]);
+      mbist_start(control, what);
+      check_mbist_busy(what);
+
+      // a start while busy changes nothing
+      if (run == 0) begin
+        cfg_transfer(1'b1, ADDR_MBIST_CONTROL, mbist_control(1'b1, 1'b1, 6, 'h10, 2), rdata, completed);
+        check(completed, {what, ": start while busy not acknowledged"});
+        check_mbist_busy({what, ", after a start while busy"});
+      end
+
+      mbist_wait(what, status);
+      check(status === mbist_status_done(failed),
+            $sformatf("%s: MBIST_STATUS %h, expected %h", what, status, mbist_status_done(failed)));
+      check_mbist_results(failed, entries[run], bits[run], what);
+      read_expect(ADDR_MBIST_CONTROL, mbist_fields, {what, ", MBIST_CONTROL after the run"});
+      watch_finish(what, dropped);
+    end
+
+    // the flip leaves the written words as they are
+    mbist_cleared("mbist fail path");
+    probe_exact(8'h5A, "mbist fail path, injected entry");
+  endtask
+
+  // a reset in mid-run and the first access after it
+  task automatic mbist_reset(input int which, input real period);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit completed;
+    int dropped;
+    longint release_cycle;
+    string what;
+    what = (which == RESET_SMP) ? "mbist rst_smp_n" : (which == RESET_CFG) ? "mbist rst_cfg_n" : "mbist both resets";
+
+    // start from both resets, in functional mode
+    mbist_quiet();
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    wait_cfg(2);
+    test_mode = 1'b0;
+    restart_domains(period);
+    preload(1);
+
+    mbist_traffic();
+    mbist_start(mbist_control(1'b1, 1'b1, 15, 'h11, 9), what);
+    wait_smp(random_range(1500, 6000));
+    read_expect(ADDR_MBIST_STATUS, 32'h1, {what, ", status in mid-run"});
+
+    // the reset, and a read of the status in the first clk_cfg cycle after it ends
+    $display("xpic_tb: [%0t] %s: reset in mid-run", $realtime, what);
+    fork
+      reset_pulse(which, smp_period * 0.1 * random_range(1, 9), 4.0 * smp_period);
+      begin
+        if (which == RESET_SMP)
+          @(posedge rst_smp_n);
+        else
+          @(posedge rst_cfg_n);
+        release_cycle = smp_cycle;
+        cfg_transfer(1'b0, ADDR_MBIST_STATUS, 32'h0, rdata, completed);
+      end
+    join
+    expected = (which == RESET_CFG) ? 32'h1 : 32'h0;
+    check(completed && rdata === expected,
+          $sformatf("%s: first read after the reset gave MBIST_STATUS %h, expected %h", what, rdata, expected));
+
+    if (which == RESET_CFG) begin
+      // the run goes on to its end
+      read_expect(ADDR_MBIST_CONTROL, mbist_fields, {what, ", MBIST_CONTROL after the reset"});
+      mbist_wait(what, status);
+      check(status === mbist_status_done('0), $sformatf("%s: MBIST_STATUS %h, expected %h", what, status, mbist_status_done('0)));
+      check_mbist_results('0, 0, 0, what);
+      watch_finish(what, dropped);
+      mbist_cleared(what);
+      probe_exact(8'd0, what);
+      return;
+    end
+
+    // the run stopped and its state cleared
+    mbist_fields = '0;
+    read_expect(ADDR_MBIST_CONTROL, 32'h0, {what, ", MBIST_CONTROL after the reset"});
+    check_mbist_results('0, 0, 0, {what, ", after the reset"});
+    wait_smp(SAMPLE_LATENCY + 8);
+    watch_enable = 1'b0;
+    check(last_valid_cycle > release_cycle,
+          $sformatf("%s: no valid output since the reset ended at cycle %0d", what, release_cycle));
+
+    // the wrappers are back at the functional port
+    mbist_quiet();
+    preload(2);
+    check_model = 1'b1;
+    current_set = entry_set(shadow_pointing);
+    probe_exact(8'd0, {what, ", load after the reset"});
+    probe_exact(8'd1, {what, ", load after the reset"});
+  endtask
+
+  // phases of the memory test after a run's own checks
+  task automatic run_mbist_phase();
+    string phase;
+    real period;
+    longint errors_before;
+    if (!$value$plusargs("mbist=%s", phase))
+      return;
+    period = 6.25;
+    if ($value$plusargs("period_ns=%f", period))
+      ;
+    errors_before = errors;
+    $display("xpic_tb: [%0t] memory test phase %s", $realtime, phase);
+    case (phase)
+      "good": mbist_good();
+      "requests": mbist_requests();
+      "inject": begin
+        restart_domains(period);
+        mbist_inject();
+      end
+      "reset": begin
+        if (test_name == "reset_cfg")
+          mbist_reset(RESET_CFG, period);
+        else if (test_name == "reset_both")
+          mbist_reset(RESET_BOTH, period);
+        else
+          mbist_reset(RESET_SMP, period);
+      end
+      default: check(1'b0, {"unknown memory test phase ", phase});
+    endcase
+    $display("xpic_tb: [%0t] memory test phase %s done, %0d errors", $realtime, phase, errors - errors_before);
+  endtask
+
+  // memory test under the workload's traffic, for its power
+
+  localparam int MBIST_POWER_SETTLE = 8;
+
+  bit power_count_enable = 1'b0;
+  longint power_inputs = 0;
+  longint power_outputs = 0;
+
+  always @(negedge clk_smp) begin
+    if (power_count_enable && adc_valid === 1'b1)
+      power_inputs++;
+    if (power_count_enable && dem_valid === 1'b1)
+      power_outputs++;
+  end
+
+  // The stream's expected outputs assume the model's start edge, so only its
+  // stimulus is played, from the queue, and the run is judged at the ports.
+  task automatic test_mbist_power();
+    logic [ADC_BITS+63:0] setup_operations [$];
+    logic [ADC_BITS+63:0] start_operation [$];
+    stimulus_t stimulus;
+    bit found;
+    int last;
+    int waited;
+    int dropped;
+    longint end_cycle;
+    realtime start_request;
+    realtime start_acknowledge;
+    realtime start_edge;
+    realtime end_edge;
+    string base;
+    string what;
+    what = "mbist power";
+    base = {case_folder, "/mbist"};
+
+    // read the case
+    found = read_records({base, ".pre.hex"}, 48, pre_operations)
+          & read_records({base, ".stream.hex"}, ADC_BITS + 64, stream_records)
+          & read_records({base, ".post.hex"}, 48, post_operations);
+    check(found, $sformatf("case mbist: vector files missing in %s", case_folder));
+    check(stream_records.size() > 0, "case mbist: empty stream");
+    if (!found || stream_records.size() == 0)
+      return;
+    last = -1;
+    foreach (pre_operations[i]) begin
+      if (pre_operations[i][47:44] == 4'd0)
+        break;
+      last = i;
+    end
+    check(last >= 0, "case mbist: no pre operations");
+    if (last < 0)
+      return;
+    for (int i = 0; i < last; i++)
+      setup_operations.push_back(pre_operations[i]);
+    start_operation.push_back(pre_operations[last]);
+    $display("xpic_tb: [%0t] case mbist: %0d pre operations, %0d stream cycles, %0d post operations",
+             $realtime, last + 1, stream_records.size(), post_operations.size());
+
+    // set up as the workload does, all but the last transfer
+    stimulus_mode = MODE_IDLE;
+    check_model = 1'b0;
+    run_operations(setup_operations, "mbist pre");
+    wait_smp(2 * SAMPLE_LATENCY);
+    $display("xpic_tb: [%0t] case mbist: setup done, stream starts", $realtime);
+
+    // queue the stream and count what enters and leaves
+    foreach (stream_records[i]) begin
+      stimulus.data = stream_records[i][ADC_BITS-1:0];
+      stimulus.valid = stream_records[i][ADC_BITS];
+      stimulus.pilot = stream_records[i][ADC_BITS+7:ADC_BITS+4];
+      stimulus.pilot_valid = stream_records[i][ADC_BITS+8];
+      stimulus.tag = i;
+      stimulus_queue.push_back(stimulus);
+    end
+    power_inputs = 0;
+    power_outputs = 0;
+    power_count_enable = 1'b1;
+
+    // watch from the stream's first output, so adc_valid is high through the start transfer
+    waited = 0;
+    while (dem_valid !== 1'b1 && waited < 64) begin
+      @(posedge clk_smp);
+      waited++;
+    end
+    check(dem_valid === 1'b1, {what, ": no output from the stream before the start"});
+    wait_smp(MBIST_POWER_SETTLE);
+    watch_start();
+
+    // the last transfer starts the run
+    $display("xpic_tb: [%0t] %s: last transfer, %h", $realtime, what, pre_operations[last][47:0]);
+    run_operations(start_operation, "mbist start");
+    start_request = request_time;
+    start_acknowledge = acknowledge_time;
+
+    // S from the first dropped sample, which is captured at S + 1
+    wait_smp(SAMPLE_LATENCY + MBIST_POWER_SETTLE);
+    start_edge = -1.0;
+    check(watch_first_drop >= 0, {what, ": no sample dropped after the start transfer"});
+    if (watch_first_drop >= 0) begin
+      start_edge = smp_edge_time[slot(watch_first_drop - SAMPLE_LATENCY)];
+      check(start_edge > start_request && start_edge <= start_acknowledge,
+            $sformatf("%s: start edge at %0t, outside the transfer from %0t to %0t", what, start_edge,
+                      start_request, start_acknowledge));
+      $display("xpic_tb: [%0t] %s: start edge at %0t, transfer from %0t to %0t", $realtime, what, start_edge,
+               start_request, start_acknowledge);
+    end
+
+    // E from the first sample taken after the gap, which is captured at E + 1
+    // The register port stays idle until then, so that the window holds the run's
+    // activity and the samples' alone.
+    waited = 0;
+    while (watch_gaps == 0 && waited < MBIST_CYCLES + 4 * SAMPLE_LATENCY) begin
+      @(posedge clk_smp);
+      waited++;
+    end
+    end_edge = -1.0;
+    if (watch_gaps == 1 && watch_first_drop >= 0) begin
+      end_cycle = watch_first_drop + watch_longest - SAMPLE_LATENCY;
+      end_edge = smp_edge_time[slot(end_cycle)];
+    end
+    check(end_edge > start_edge && start_edge > 0.0, {what, ": dem_valid did not resume after the run"});
+    watch_finish(what, dropped);
+    if (watch_gaps > 0)
+      check(watch_held !== 48'h0, {what, ": outputs were zero before the run, so the cleared weights go unseen"});
+
+    // The window is rounded outwards, so that it holds both the start and the done edge.
+    if (start_edge > 0.0 && end_edge > start_edge) begin
+      $display("xpic_tb: [%0t] %s: done edge at %0t, %0d cycles after the start edge", $realtime, what, end_edge,
+               longint'((end_edge - start_edge) / smp_period));
+      $display("FIGURE mbist_start_ns %0d", longint'($floor(start_edge)));
+      $display("FIGURE mbist_end_ns %0d", longint'($ceil(end_edge)));
+    end
+
+    // every sample outside the run passes
+    drain();
+    power_count_enable = 1'b0;
+    $display("xpic_tb: [%0t] case mbist: stream done, %0d samples in, %0d out", $realtime, power_inputs, power_outputs);
+    check(power_outputs == power_inputs - MBIST_CYCLES,
+          $sformatf("%s: %0d outputs for %0d samples, expected %0d fewer", what, power_outputs, power_inputs,
+                    MBIST_CYCLES));
+
+    // outcome of the run
+    read_expect(ADDR_MBIST_STATUS, mbist_status_done('0), {what, ", MBIST_STATUS after the run"});
+    run_operations(post_operations, "mbist post");
+    $display("xpic_tb: [%0t] case mbist: post operations done", $realtime);
+  endtask
+
   // dispatch
 
   task automatic run_test();
@@ -1893,8 +2567,10 @@ module xpic_tb;
       "reset_smp": test_reset(RESET_SMP);
       "reset_cfg": test_reset(RESET_CFG);
       "reset_both": test_reset(RESET_BOTH);
+      "mbist_power": test_mbist_power();
       default: check(1'b0, {"unknown test ", test_name});
     endcase
+    run_mbist_phase();
   endtask
 
   initial begin : main
