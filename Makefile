@@ -159,10 +159,10 @@ route: cts
 	$(call stage,route,$(STAMPS)/cts.digest $(ROUTE_SCRIPTS) $(FLOW_SETTINGS),$(call layout,$(ROUTE_SCRIPTS)),$(ROUTE_DB))
 
 # The ECO stage repairs what routing left in any mode, and passes the routed
-# layout on unchanged when every mode meets its margins.
-# The ECO stage runs a session a step, each at one corner: hold repair at the
-# fast corner, setup, slew and capacitance at the slow corner, hold again, then
-# the timing of the result at each corner.
+# layout on unchanged when every mode meets its margins. It runs a session a
+# step, each at one corner: hold repair at the fast corner, setup, slew and
+# capacitance at the slow corner, hold again, then the timing of the result at
+# each corner.
 ECO_STEPS := repair_fast_1 repair_slow_2 repair_fast_3 judge_slow judge_fast
 eco_steps = $(foreach step,$(ECO_STEPS),XPIC_ECO_STEP=$(step) XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) flow/eco.tcl &&) true
 

@@ -29,6 +29,25 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance
 report_cts
 
+# put each SRAM's BIST clock on the net of its functional clock
+# The Liberty times A_DOUT from A_CLK alone, so a BIST clock on another leaf would
+# shift the memory test's reads away from the timed ones. The tree builder may
+# cluster the two pins apart.
+set moved 0
+foreach sram [[ord::get_db_block] getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  set clock_net [[$sram findITerm A_CLK] getNet]
+  set bist_clock [$sram findITerm A_BIST_CLK]
+  if {[$bist_clock getNet] ne $clock_net} {
+    $bist_clock disconnect
+    $bist_clock connect $clock_net
+    incr moved
+  }
+}
+puts "cts: $moved BIST clock pins moved to the net of their SRAM's A_CLK"
+
 # take the port budgets from the built tree
 # The constraints place port delays at the registers' mean clock arrival, which
 # exists only once the tree does, so they are read again.
@@ -53,7 +72,9 @@ proc report_sram_clocks {stage} {
     set mean [mean_clock_arrival clk_smp $corner]
     set offsets {}
     foreach sram [get_cells -hierarchical -filter "ref_name == $sram_cell"] {
-      lappend offsets [expr {$mean - [clock_arrival [get_pins [get_full_name $sram]/A_CLK] $corner]}]
+      foreach pin {A_CLK A_BIST_CLK} {
+        lappend offsets [expr {$mean - [clock_arrival [get_pins [get_full_name $sram]/$pin] $corner]}]
+      }
     }
     puts [format "%s: SRAM clocks lead the registers' mean (%.3f ns) by %.3f to %.3f ns at the %s corner" \
       $stage $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner]

@@ -32,6 +32,79 @@ foreach inst [$block getInsts] {
     $strip_right [expr {double([$box yMax]) / $dbu}]] -max_density $strip_max_density]
 }
 
+# thin the cells at the notch's inner corner
+# The converter inputs pass the corner going east and the clock and test nets
+# from the notch face going north, and with the memory test's cells the corner
+# overflowed at global route. A cap on cell density there keeps tracks free.
+lappend strip_blockages [create_blockage -region [list [expr {$core_notch_x - 100}] [expr {$core_notch_y - 160}] \
+  [expr {$core_notch_x + 260}] [expr {$core_notch_y + 220}]] -max_density $notch_corner_max_density]
+
+# place the memory test's BIST port registers and sequencer by name
+# Each wrapper's BIST registers drive the SRAM's BIST pins, which sit with its
+# control pins in the gap of the weight register's column, so they stand in rows
+# against the pin edge at the height of those pins, as the functional port's
+# registers do. The sequencer stands in rows under the north edge east of the
+# SRAM row, beside the register block. The command stages, the compare pipelines
+# and the results are left to the placer, which put them between their columns
+# and the register block with less overflow at global route than when they were
+# fixed in the strips.
+proc place_rows {insts left right top} {
+  global dbu row_height core_bottom site_width
+  set left [expr {ceil($left / $site_width) * $site_width}]
+  set x $left
+  set row [expr {int(floor(($top - $core_bottom) / $row_height)) - 1}]
+  foreach inst $insts {
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    if {$x + $width > $right} {
+      set x $left
+      incr row -1
+    }
+    $inst setOrient [expr {$row % 2 == 0 ? "R0" : "MX"}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + ceil($width / $site_width) * $site_width}]
+  }
+  return [expr {$top - ($core_bottom + $row * $row_height)}]
+}
+proc by_name {insts} {
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts
+}
+set test_flops {}
+foreach inst [$block getInsts] {
+  set name [register_name [$inst getName]]
+  if {[regexp {^gen_channel\[(\d+)\]\.u_weight_ram\.(select_q|bist_\w+_q)(\[|$)} $name -> channel]} {
+    dict lappend test_flops $channel $inst
+  } elseif {[regexp {^u_mbist\.} $name]} {
+    dict lappend test_flops sequencer $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} {
+    continue
+  }
+  regexp {gen_channel\[(\d+)\]} [register_name [$inst getName]] -> channel
+  if {![dict exists $test_flops $channel]} {
+    error "place: no BIST register of the memory test in channel $channel"
+  }
+  set heights {}
+  foreach pin {A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR[0] A_BIST_ADDR[7]} {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend heights [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  }
+  set flops [by_name [dict get $test_flops $channel]]
+  set right [expr {double([[$inst getBBox] xMin]) / $dbu - $sram_halo}]
+  set width [expr {double([[[lindex $flops 0] getMaster] getWidth]) / $dbu}]
+  set top [expr {([tcl::mathfunc::max {*}$heights] + [tcl::mathfunc::min {*}$heights]) / 2 \
+    + [llength $flops] / 4.0 * $row_height}]
+  place_rows $flops [expr {$right - 2 * $width - $site_width}] $right $top
+  puts [format "place: channel %d's %d BIST port registers at the SRAM's BIST pins, %.1f to %.1f um" \
+    $channel [llength $flops] [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]]
+}
+set flops [by_name [dict get $test_flops sequencer]]
+set left [expr {$sram_row_right + $sram_halo}]
+set depth [place_rows $flops $left [expr {$left + $test_sequencer_width}] $core_top]
+puts [format "place: the memory test's sequencer, %d flops, in %.1f um under the north edge" [llength $flops] $depth]
+
 # place around the fixed slices
 global_placement -density $place_density -timing_driven -routability_driven
 puts "place: first global placement done"

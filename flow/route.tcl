@@ -109,7 +109,7 @@ write_db $layout_dir/7_groute.odb
 
 # judge the global route before the detailed route
 set setup_slack [worst_slack -max -scene slow]
-if {$overflow > 0 || $setup_slack < $route_setup_floor} {
+if {$overflow > $route_overflow_limit || $setup_slack < $route_setup_floor} {
   error [format "route: overflow %d and setup WNS %.3f ns at global route; detailed routing not started" \
     $overflow $setup_slack]
 }

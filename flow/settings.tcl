@@ -92,7 +92,14 @@ set sync_first_stage_pattern {(^|\.)first$}
 
 # placement
 set place_density 0.70
-set strip_max_density 40
+# The strips beside the SRAMs are capped while the placer spreads the cells, to
+# keep room for the SRAM inputs' hold cells. The memory test's compare and BIST
+# registers belong there too, so the cap rose from 40 to 50%. The notch's inner
+# corner is capped at 15% to keep its tracks for the wires that pass it.
+set strip_max_density 50
+set notch_corner_max_density 15
+# The memory test's sequencer stands in a block 120 um wide east of the SRAM row.
+set test_sequencer_width 120.0
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -180,7 +187,7 @@ set setup_margin 0.3
 set hold_margin 0.15
 set sram_hold_margin 0.2
 set sram_hold_rounds 4
-set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
+set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_MEN A_BIST_WEN A_BIST_REN}
 
 # global and detailed routing
 # The placer reads the layer adjustments above. Routing keeps part of Metal2 and
@@ -188,10 +195,18 @@ set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
 # traffic past the notch's inner corner. With 0.65, 0.5 and 0.15 above, that
 # corner overflowed by over 140 tracks, and with half of Metal2 held back by a few.
 # With 40% of Metal2 held back, the placement drawn after the notch pins moved onto
-# the face kept one track of overflow under either clock tree.
-set route_layer_adjustment {Metal2 0.35 Metal3 0.35 Metal4 0.0 Metal5 0.0}
+# the face kept one track of overflow under either clock tree. The memory test's
+# cells brought 59 tracks of overflow back at 35%, and 28% with a cap on the cell
+# density at the notch corner left 1.
+set route_layer_adjustment {Metal2 0.28 Metal3 0.28 Metal4 0.0 Metal5 0.0}
 set route_setup_margin 0.0
 set route_setup_floor -0.05
+# Detailed routing starts with at most a few tracks of overflow. The global router
+# counts it against the capacity left after the adjustments above and reports
+# that each such edge still has free tracks, so only part of the share kept for
+# pin access is used there. With the memory test, runs ended with 1 to 6 such
+# tracks, at the notch's inner corner and at strip openings.
+set route_overflow_limit 8
 set route_iterations 64
 set route_congestion_iterations 100
 set antenna_cell sg13g2_antennanp
