@@ -148,3 +148,85 @@ The measures of the plan's section "Power" add clock gates, so before they were 
      - low
      - Corrected
      - This plan
+
+Review of the memory test
+-------------------------
+
+The memory test of release 1.6 changes the architecture, so before its RTL one reader who had no part in it got only the requirements and the plan with its section "Memory test", together with the SRAM's datasheet, Liberty and model, and worked cases through it. The rows below are its findings and what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The strips stood at 27 to 31% after placement and 33 to 38% with the hold cells, against a cap of 40%. The whole of a channel's test logic in its strip, about 8,100 um2, takes them to 41 to 47% at placement and over 50% with the BIST inputs' hold cells
+     - high
+     - Only the compare, the pattern decode and the wrapper's BIST registers are meant for the strip. The placement stage puts the BIST registers by name at the BIST pins and the sequencer beside the register block, and leaves the command stages, compare pipelines and results to the placer. The strips' density cap during placement rose from 40 to 50%
+     - Placement and global route trials of run record "Memory test layout"; ``make check-slices`` and ``make check-floorplan`` on each grade's final layout
+   * - M2
+     - The command chain, the results and the fail-path wires add about 55 crossings to each strip opening, which already overflowed at one stage of the floorplan
+     - medium
+     - The layout goes on only with no overflow at global route. The trials overflowed at the notch's inner corner rather than at the openings, and a density cap of 15% there during placement and routing layer adjustments of 0.25 on Metal2 and Metal3 cleared it
+     - Global route overflow in run record "Memory test layout"
+   * - M3
+     - The re-read hold kept the weight register closed through the whole run while POINTING held, so a good memory would fail at the first read of M1
+     - medium
+     - The functional read, write and re-read registers are forced low while the test owns the port, and the weight register takes every word
+     - Bench run ``pointing`` seed 1 with ``+mbist=good`` (every SRAM passes); ``make clock-gates``
+   * - M4
+     - Result registers behind a clock gate that opens only during a run could not be cleared by ``rst_smp_n``
+     - medium
+     - Each channel's gate also opens while the synchronized reset is asserted, and the registers behind it clear synchronously
+     - Bench runs ``reset_smp`` seed 1 and ``reset_both`` seed 3 with ``+mbist=reset`` (status and results read 0 after the reset); ``make xstate``
+   * - M5
+     - With A_BIST_MEN's register set from its inputs alone, the edge at which the reset reaches the wrapper could still start a BIST access, just before A_BIST_EN falls
+     - medium
+     - A_BIST_MEN, A_BIST_WEN and A_BIST_REN clear from the synchronized reset at the same edge as the mode register
+     - The wrapper's assertion on the edges around a change of A_BIST_EN, active in every bench run and in ``make mbist-faults``
+   * - M6
+     - A reset of the configuration domain alone stopped a run of the sample domain, against the rule that a reset of one domain leaves the other running
+     - medium
+     - Only ``rst_smp_n`` stops a run. The specification's reset table says so
+     - Bench run ``reset_cfg`` seed 2 with ``+mbist=reset`` (the run ends after exactly 17,937 cycles and passes)
+   * - M7
+     - Seventeen wrapper registers a channel were counted as clocked in every cycle, about 1.5 mW, and a BIST strobe left high would charge A_BIST_CLK's edges, 0.5 to 3.1 mW for ten SRAMs
+     - medium
+     - Only the five mode and strobe registers are clocked in every cycle. The address and pattern registers sit behind a gate that opens for an access, and the strobes fall with the last access and clear with the reset
+     - Sign-off's power check on the workload at 160 MHz against the goal of 210 mW (run record "Release 1.6")
+   * - M8
+     - A_BIST_EN has no timing arc in the Liberty, so no check covers its path
+     - low
+     - The plan gives the reason that no constraint is needed: two SRAM edges without an access around each change, and a register a few microns from the pin
+     - The wrapper's assertion on the access-free edges
+   * - M9
+     - The tree builder may put A_BIST_CLK on another leaf than A_CLK, which nothing reported
+     - low
+     - The clock tree stage moves any such pin to the net of its A_CLK and reports the arrival of both pins
+     - Clock tree stage log of each build (it moved one or two pins in the trial layouts)
+   * - M10
+     - A scan flip-flop is 63.5 um2, not 55, so the estimate was 0.089 mm2 and the start 65.5%. The requirement's 63% cannot hold in the fixed outline
+     - low
+     - The plan gives the corrected estimate and the synthesized figure. The README's utilization row gives both starts, and the floorplan check bounds growth from the netlist's own start
+     - ``make check-floorplan`` on each grade's final layout
+   * - M11
+     - A write of MBIST_CONTROL during a run could change the fail-path fields in mid-run, and an inject channel of CHANNELS or more was not specified
+     - low
+     - A write during a run has no effect. An inject channel with no channel behind it flips nothing, and the run passes
+     - Bench runs ``regs`` with ``+mbist=inject`` (a start while busy carries other fields; channel 12 passes) and ``pointing`` seed 2 with ``+mbist=requests``
+   * - M12
+     - After a run cut by ``rst_smp_n``, the first valid samples could be weighted with a pattern word
+     - low
+     - The specification says that the SRAM contents and the weights are undefined after a cut run until the weights are loaded again
+     - Bench runs with ``+mbist=reset`` load and read back entries after the reset
+   * - M13
+     - The compare loads each bit of the weight register, about 0.03 ns on the weight-to-product path, which was the 176 MHz grade's worst functional path
+     - low
+     - The plan names the path, and the 176 MHz grade is synthesized and laid out again with the compare
+     - Sign-off ``slack`` of the 176 MHz grade's release run
+
+The reader also worked through and found sound the run length of 17,937 cycles, the two select-only cycles of the entry, the A_BIST_EN rule at entry, at exit and under each reset, the valid mask, the March C- elements and backgrounds and the fault classes claimed for them, the BIST port's Liberty figures, the test modes, the register accesses that meet a run, and the rule that no transfer is taken while the sample domain is in reset.

@@ -424,6 +424,24 @@ Each reset is asserted asynchronously and released through two flip-flops of its
 
 At power-up, hold both resets low with both clocks running for their minimum lengths, then release them in either order. You may raise ``cfg_req`` in the first ``clk_cfg`` cycle after ``rst_cfg_n`` ends. A request made while the sample domain is still in reset is held, and ``cfg_ack`` rises once that domain is ready. A reset of the sample domain clears POINTING, STEP, CONTROL and AMPLITUDE, so write them again after it.
 
+Memory test
+-----------
+
+The block tests its ten weight SRAMs by itself, through each SRAM's BIST port, at the full rate of ``clk_smp``. A production test program runs it through the register port alone, with no scan and no access to the SRAM pins. The Interface and behaviour page, section "Memory test", gives every register field and edge. The test runs March C- with seven data backgrounds and finds stuck-at, transition and address faults, and coupling faults between words and between the bits of a word (Design plan, section "Memory test").
+
+1. Bring the block out of reset in the functional mode (``test_mode`` and ``scan_en`` low) with ``clk_smp`` and ``clk_cfg`` running. Converter samples may keep arriving, since the block drops them during the run.
+2. Write 0x0000_0001 to MBIST_CONTROL (0x030).
+3. Poll MBIST_STATUS (0x031). It reads 0x0000_0001 while the test runs.
+4. When done (bit 1) is set, read pass (bit 2). A good block returns 0x0000_0006.
+5. On a failure, bits 16 to 25 name the failing channels, and MBIST_RESULT_c (0x050 + c) gives the first failing entry of channel c in bits 15:8 and the lowest failing bit of that word in bits 21:16.
+6. Load the weights of every pointing entry in use again, write POINTING, and restart the coefficients, because a passing run leaves every SRAM word at zero and the block outputs zero until then.
+
+A run takes 17,937 cycles of ``clk_smp``, 112.1 us at 160 MHz and 101.9 us at 176 MHz, plus the register transfers around it. It works at any ``clk_smp`` up to the grade's frequency and at any ``clk_cfg`` that the register port allows, since the count is in ``clk_smp`` cycles. Run it at the grade's frequency to test the SRAMs at speed.
+
+To see the fail path work on a good block, write the inject fields with the start: MBIST_CONTROL = 0x115A_3101 must return MBIST_STATUS = 0x0008_0002 and MBIST_RESULT_3 = 0x0011_5A01.
+
+A reset of the sample domain stops a run and leaves the SRAM contents undefined. A reset of the configuration domain alone lets the run finish. In shift and capture the BIST port is held off by ``test_mode``, so a scan pattern never selects it.
+
 Scan
 ----
 

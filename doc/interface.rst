@@ -662,11 +662,13 @@ The testbench checks the register map in its regs run. The run first writes and 
      - regs (no effect)
      - regs, every vector case
    * - MBIST_CONTROL
-     - regs (inject fields, start clear)
-     - regs, gaps (reads 0)
+     - pointing seed 1 and seed 2, regs and the reset runs, each in its memory test phase (start, and inject fields in regs, reset_cfg and pointing seed 2)
+     - the same phases
    * - MBIST_STATUS, MBIST_RESULT_c
-     - regs (no effect)
-     - regs, and gaps (MBIST_RESULT_0, reads 0)
+     - (read only)
+     - the same phases, before, during and after a run
+
+The memory test phases follow each run's own checks, selected by ``+mbist``: a good run in pointing seed 1 (status, results and the run length of 17,937 dropped samples measured at the ports, then loads and adaptation against the model), requests meeting a run in pointing seed 2, the fail path in regs, ``rst_smp_n``, ``rst_cfg_n`` and both in mid-run in the three reset runs, each with a read in the first ``clk_cfg`` cycle after the reset ends, and a start while busy in regs and pointing seed 2. The bench prints ``FIGURE mbist_cycles``. The bench's SRAMs are the kit's model, which has no defect, so a failure on a real defect is shown by ``make mbist-faults`` instead, outside the testbench: the whole block with an SRAM model of the project's own, in which stuck-at, transition, address and coupling faults are planted one at a time in different channels, and each must be reported at its channel, entry and bit.
 
 No register or field is left unexercised. The following is not checked by any run:
 
