@@ -16,6 +16,13 @@ ifeq ($(SAMPLE_PERIOD),)
 $(error GRADE is 160 or 176, not $(GRADE))
 endif
 export XPIC_SAMPLE_PERIOD := $(SAMPLE_PERIOD)
+# The 176 MHz grade is synthesized for 5.45 ns, 4% under its period. With the
+# memory test's compare on the weight register, its channel products ended the
+# ECO stage 0.10 to 0.48 ns short when synthesized for 5.68 ns. The grade has no
+# power goal, so the faster and larger logic costs nothing that is held to a limit.
+synth_period.160 := 6.25
+synth_period.176 := 5.45
+SYNTH_PERIOD := $(synth_period.$(GRADE))
 ifeq ($(GRADE),160)
 BUILD := build/xpic
 CONFIG := signoff/xpic.toml
@@ -143,7 +150,7 @@ function:
 # CHANNELS overrides the RTL's channel count for a trial size.
 CHANNELS ?=
 synth:
-	$(call stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) XPIC_CHANNELS=$(CHANNELS) $(SYNTH) $(SYNTH_DIR) $(RTL),$(SYNTH_DIR)/xpic.v)
+	$(call stage,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl,XPIC_SAMPLE_PERIOD=$(SYNTH_PERIOD) XPIC_CHANNELS=$(CHANNELS) $(SYNTH) $(SYNTH_DIR) $(RTL),$(SYNTH_DIR)/xpic.v)
 
 # Layout stages
 floorplan: synth

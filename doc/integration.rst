@@ -445,7 +445,7 @@ A reset of the sample domain stops a run and leaves the SRAM contents undefined.
 Scan
 ----
 
-There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of the released layout's placed netlist (Release 1.0).
+There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of release 1.6's placed netlist, the same in both grades. The memory test's 825 flip-flops lie on chains 0 to 6 with the rest of the sample domain.
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +453,17 @@ There are eight chains, each in one clock domain. Shift and capture run at 25 MH
    * - Chains
      - Clock
      - Flip-flops in each
-   * - 0, 1, 2, 4, 5
+   * - 0, 2, 4
      - ``clk_smp``
-     - 978
-   * - 3, 6
+     - 1,097
+   * - 1, 3, 5, 6
      - ``clk_smp``
-     - 979
+     - 1,098
    * - 7
      - ``clk_cfg``
      - 88
 
-A full load therefore takes 979 shift cycles, 39.2 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
+A full load therefore takes 1,098 shift cycles, 43.9 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
 
 1. Assert both resets, then raise ``test_mode``. Change ``test_mode`` only while both resets are low, because it switches the flip-flops' reset from the synchronizers to the pins.
 2. Release both resets. They act at once in test mode, with no synchronizer delay.
