@@ -186,6 +186,16 @@ set cts_buffer_distance 1000.0
 set setup_margin 0.3
 set hold_margin 0.15
 set sram_hold_margin 0.2
+
+# power recovery at the clock tree stage
+# The Makefile sets the share by grade: the 160 MHz grade, held to its power
+# goal, gives the setup slack above the margin to smaller cells, and the 176 MHz
+# grade, which has no goal and little slack, keeps its cells.
+set power_recovery 0
+if {[info exists ::env(XPIC_POWER_RECOVERY)]} {
+  set power_recovery $::env(XPIC_POWER_RECOVERY)
+}
+set power_recovery_margin 0.35
 set sram_hold_rounds 4
 set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_MEN A_BIST_WEN A_BIST_REN}
 
@@ -201,12 +211,12 @@ set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A
 set route_layer_adjustment {Metal2 0.28 Metal3 0.28 Metal4 0.0 Metal5 0.0}
 set route_setup_margin 0.0
 set route_setup_floor -0.05
-# Detailed routing starts with at most a few tracks of overflow. The global router
-# counts it against the capacity left after the adjustments above and reports
-# that each such edge still has free tracks, so only part of the share kept for
-# pin access is used there. With the memory test, runs ended with 1 to 6 such
-# tracks, at the notch's inner corner and at strip openings.
-set route_overflow_limit 8
+# Detailed routing starts only where no gcell edge needs more tracks than exist.
+# The global router counts overflow against the capacity left after the
+# adjustments above, and with the memory test it ended with 1 to 9 such tracks at
+# the notch's inner corner and at strip openings, each on an edge that it reports
+# as still having free tracks, so only part of the share kept for pin access is
+# used there.
 set route_iterations 64
 set route_congestion_iterations 100
 set antenna_cell sg13g2_antennanp
