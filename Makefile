@@ -23,12 +23,6 @@ export XPIC_SAMPLE_PERIOD := $(SAMPLE_PERIOD)
 synth_period.160 := 6.25
 synth_period.176 := 5.45
 SYNTH_PERIOD := $(synth_period.$(GRADE))
-# The 160 MHz grade recovers power at the clock tree stage (Design plan, section
-# "Power", measure 4), where the memory test's cells and longer wires took the
-# workload to 214.35 mW against its goal of 210 mW.
-power_recovery.160 := 100
-power_recovery.176 := 0
-POWER_RECOVERY := $(power_recovery.$(GRADE))
 ifeq ($(GRADE),160)
 BUILD := build/xpic
 CONFIG := signoff/xpic.toml
@@ -85,7 +79,7 @@ export XPIC_BUILD := $(BUILD)
 export XPIC_LAYOUT := $(LAYOUT_DIR)
 export XPIC_NETLIST := $(SYNTH_DIR)/xpic.v
 export XPIC_SDC := $(SYNTH_DIR)/xpic.sdc
-layout = $(foreach script,$1,XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) XPIC_POWER_RECOVERY=$(POWER_RECOVERY) $(LAYOUT) $(script) &&) true
+layout = $(foreach script,$1,XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) $(script) &&) true
 
 # Stage digests
 # A stage runs again only when the contents of its inputs or its command change,

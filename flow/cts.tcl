@@ -125,12 +125,6 @@ estimate_parasitics -placement
 # keep buffers, so the port buffers of placement stay at the pins
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
-# give setup slack above the margin to smaller cells
-if {$power_recovery > 0} {
-  repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
-  puts [format "cts: power recovery, setup at slow WNS %.3f ns" [worst_slack -max -scene slow]]
-}
-
 # add the test modes at both corners
 # Shift and capture join after setup repair, which then spends its margin on the
 # functional paths alone. Hold repair covers the scan inputs and the chains

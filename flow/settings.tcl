@@ -186,16 +186,6 @@ set cts_buffer_distance 1000.0
 set setup_margin 0.3
 set hold_margin 0.15
 set sram_hold_margin 0.2
-
-# power recovery at the clock tree stage
-# The Makefile sets the share by grade: the 160 MHz grade, held to its power
-# goal, gives the setup slack above the margin to smaller cells, and the 176 MHz
-# grade, which has no goal and little slack, keeps its cells.
-set power_recovery 0
-if {[info exists ::env(XPIC_POWER_RECOVERY)]} {
-  set power_recovery $::env(XPIC_POWER_RECOVERY)
-}
-set power_recovery_margin 0.35
 set sram_hold_rounds 4
 set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_MEN A_BIST_WEN A_BIST_REN}
 

@@ -13,12 +13,13 @@ from power_defaults import scan  # noqa: E402
 
 SAMPLE_PERIOD_S = 6.25e-9
 UNITS = [f"channel {c}" for c in range(10)] + [
-    "tree", "canceller", "lms", "register block", "output", "reset", "test"]
+    "tree", "canceller", "lms", "register block", "memory test", "output", "reset", "test"]
 UNIT_LABELS = {
     "tree": "beam-sum tree (u_tree)",
     "canceller": "canceller (u_canceller)",
     "lms": "error and LMS update (u_lms)",
     "register block": "register block (u_regs, weight RAM wrappers)",
+    "memory test": "memory test (u_mbist, gen_channel[*].u_mbist)",
     "output": "output (u_output)",
     "reset": "reset synchronizers",
     "test": "scan outputs",
@@ -150,11 +151,13 @@ def register_class(name):
 
 
 def unit_of(name):
-    match = re.match(r"gen_channel\[(\d+)\]\.(u_channel|u_weight_ram)\.", name)
+    match = re.match(r"gen_channel\[(\d+)\]\.(u_channel|u_weight_ram|u_mbist)\.", name)
     if match:
-        return f"channel {match.group(1)}" if match.group(2) == "u_channel" else "register block"
+        return {"u_channel": f"channel {match.group(1)}", "u_weight_ram": "register block",
+                "u_mbist": "memory test"}[match.group(2)]
     for prefix, unit in (("u_tree.", "tree"), ("u_canceller.", "canceller"), ("u_lms.", "lms"),
-                         ("u_regs.", "register block"), ("u_output.", "output"), ("u_reset_", "reset")):
+                         ("u_regs.", "register block"), ("u_mbist.", "memory test"), ("u_output.", "output"),
+                         ("u_reset_", "reset")):
         if name.startswith(prefix):
             return unit
     return None
