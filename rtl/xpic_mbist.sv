@@ -41,10 +41,17 @@ module xpic_mbist #(
   logic [TAIL_WIDTH-1:0] tail;
   logic                  finish;
   logic                  gate_enable;
+  logic                  reset_q;
 
   // Clock gate of the counters
   // It also opens in reset, because the registers behind it clear synchronously.
-  assign gate_enable = busy | start | ~rst_hold_n;
+  // It opens from a registered copy of the reset, so that the reset reaches only
+  // flip-flops, one edge later, while it is still held.
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_hold_n;
+  end
+
+  assign gate_enable = busy | start | reset_q;
 
   xpic_clock_gate u_test_gate (
     .clk         (clk),

@@ -34,13 +34,19 @@ module xpic_mbist_channel (
 
   // Clock gate
   // The gate also opens in reset, because every register behind it clears
-  // synchronously.
+  // synchronously. It opens from a registered copy of the reset, so that the
+  // reset reaches only flip-flops, one edge later, while it is still held.
   logic test_clk;
   logic gate_enable;
+  logic reset_q;
   logic read_first_q;
   logic read_second_q;
 
-  assign gate_enable = ~rst_hold_n | select_in | select | test_read | read_first_q | read_second_q;
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_hold_n;
+  end
+
+  assign gate_enable = reset_q | select_in | select | test_read | read_first_q | read_second_q;
 
   xpic_clock_gate u_test_gate (
     .clk         (clk),
