@@ -648,7 +648,7 @@ check-spares: place
 # unless an open item lists them. The ECO stage writes the figures of the layout
 # that finish takes.
 route-check: eco
-	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)/8_eco.figures signoff/pending
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)/8_eco.figures signoff/pending $(basename $(notdir $(CONFIG)))
 
 # TopMetal2 wide-line spacing in the final layout
 tm2-spacing: finish

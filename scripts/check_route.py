@@ -6,12 +6,12 @@ import sys
 
 # Figure, the limit it must meet, and the open-item key that may cover a miss
 RULES = [
-    ("router_violations", lambda value: value == 0, "xpic:routing"),
-    ("unrouted_nets", lambda value: value == 0, "xpic:routing"),
-    ("antenna_violations", lambda value: value == 0, "xpic:antenna"),
-    ("setup_wns_slow", lambda value: value >= 0, "xpic:slack"),
-    ("hold_wns_fast", lambda value: value >= 0, "xpic:slack"),
-    ("hold_wns_slow", lambda value: value >= 0, "xpic:slack"),
+    ("router_violations", lambda value: value == 0, "routing"),
+    ("unrouted_nets", lambda value: value == 0, "routing"),
+    ("antenna_violations", lambda value: value == 0, "antenna"),
+    ("setup_wns_slow", lambda value: value >= 0, "slack"),
+    ("hold_wns_fast", lambda value: value >= 0, "slack"),
+    ("hold_wns_slow", lambda value: value >= 0, "slack"),
 ]
 
 
@@ -78,10 +78,11 @@ def covered(key, pending):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_route.py FIGURES PENDING")
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_route.py FIGURES PENDING NAME")
     figures = read_figures(sys.argv[1])
     pending = read_pending(sys.argv[2])
+    name_prefix = sys.argv[3] + ":"
 
     # count the unrouted nets in the stage's own DEF too
     # The route stage counts them in its database. The DEF beside the figures is
@@ -96,7 +97,8 @@ def main():
     if "unrouted_nets" in figures:
         figures["unrouted_nets"] = max(figures["unrouted_nets"], len(unrouted))
     failures = 0
-    for name, meets, key in RULES:
+    for name, meets, check in RULES:
+        key = name_prefix + check
         if name not in figures:
             print(f"check_route: FAIL {name} missing from {sys.argv[1]}")
             failures += 1
