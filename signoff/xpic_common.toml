@@ -92,7 +92,7 @@ needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def"]
 name = "scan_flops_swapped"
 build = "make --no-print-directory -f tests/faults/faults.mk GRADE=$grade scan-flops-swapped"
 command = "make --no-print-directory GRADE=$grade scan-shift 'SCAN_NETLIST=$(FINAL_NETLIST)'"
-says = "at position 481 (979 flops traced, 979 listed)"
+says = "at position 481 (1099 flops traced, 1099 listed)"
 needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def", "$build/layout/final.v"]
 
 [[fault]]
