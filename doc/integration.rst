@@ -232,6 +232,8 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
 Power
 -----
 
+With the memory test of release 1.6, which is not yet signed off, the 160 MHz grade's layout draws 214.07 mW on the workload by sign-off's power check, over the goal below (run record "Release 1.6"). Until release 1.6 is signed off, integrate release 1.5's views, which have no memory test. The figures below are those of releases 1.4 and 1.5.
+
 Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the block draws 206.2 mW at the typical corner (1.20 V, 25 C), and that is the figure of the power goal. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on release 1.4's final layout with the workload's converter data, by ``make power-range`` with sign-off's typical extraction (run record "Power range").
 
 .. list-table::
@@ -442,10 +444,12 @@ To see the fail path work on a good block, write the inject fields with the star
 
 A reset of the sample domain stops a run and leaves the SRAM contents undefined. A reset of the configuration domain alone lets the run finish. In shift and capture the BIST port is held off by ``test_mode``, so a scan pattern never selects it.
 
+The power of a run has not been measured yet. ``make power-range`` holds a case for it (tests/cases/power_mbist, the workload's samples arriving through a whole run), which was not run on the layout of this state. Outside a run the test's logic is clock gated, and its registers draw 0.54 mW on the workload by sign-off's power check.
+
 Scan
 ----
 
-There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of release 1.6's placed netlist, the same in both grades. The memory test's 825 flip-flops lie on chains 0 to 6 with the rest of the sample domain.
+There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of release 1.6's placed netlist, the same in both grades. The memory test's 836 flip-flops lie on chains 0 to 6 with the rest of the sample domain.
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +457,17 @@ There are eight chains, each in one clock domain. Shift and capture run at 25 MH
    * - Chains
      - Clock
      - Flip-flops in each
-   * - 0, 2, 4
+   * - 0 to 5
      - ``clk_smp``
-     - 1,097
-   * - 1, 3, 5, 6
+     - 1,099
+   * - 6
      - ``clk_smp``
-     - 1,098
+     - 1,100
    * - 7
      - ``clk_cfg``
      - 88
 
-A full load therefore takes 1,098 shift cycles, 43.9 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
+A full load therefore takes 1,100 shift cycles, 44.0 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
 
 1. Assert both resets, then raise ``test_mode``. Change ``test_mode`` only while both resets are low, because it switches the flip-flops' reset from the synchronizers to the pins.
 2. Release both resets. They act at once in test mode, with no synchronizer delay.

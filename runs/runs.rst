@@ -430,3 +430,67 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.565
+   * - Memory test, first layout of 2b96d9f with regions for the test's flops, 160 MHz grade (run record "Memory test layout")
+     - global route: the regions acted as fences and emptied the strips and the register block; stopped
+     - -8.246 (global route)
+     - -5021.960
+     - -1.074 (global route)
+     - 75,898
+     - not run
+     - not counted
+   * - Memory test, test flops pulled into their areas after placement (run record "Memory test layout")
+     - global route: overflow 235 after repair, detailed routing not started
+     - -0.769 (global route)
+     - -10.318
+     - +0.102 (global route)
+     - 235
+     - not run
+     - not counted
+   * - Memory test, BIST registers and sequencer placed by name, caps at the strips and the notch corner, 5a098d7 (run record "Memory test layout")
+     - global route: overflow 1, setup met without repair
+     - +0.060 (global route)
+     - 0
+     - +0.058 (global route)
+     - 1
+     - not run
+     - not counted
+   * - Development build of 5a098d7, 160 MHz grade (run records "Memory test layout" and "Release 1.6")
+     - routed, ECO and fill: own checks PASS (fill check +0.141 ns func, +0.072 ns shift and capture with the fill); sign-off's power check 214.35 mW on the workload, over the goal of 210 mW
+     - +0.249
+     - 0
+     - +0.101
+     - 1
+     - 0
+     - 1.647
+   * - Development build of 1ff7557, 176 MHz grade synthesized for 5.68 ns (run record "Release 1.6")
+     - ECO: the channel products ended 0.476 ns short
+     - -0.476 (ECO stage)
+     - -8.510
+     - +0.095 (ECO stage)
+     - 5
+     - 0
+     - not counted
+   * - 176 MHz grade synthesized for 5.45 ns, route judged by the tracks that exist (run record "Release 1.6")
+     - ECO: setup met by the flow's extraction without fill
+     - +0.022 (ECO stage)
+     - 0
+     - +0.110 (ECO stage)
+     - 9 over the adjusted capacity, 0 beyond the tracks
+     - 0
+     - not counted
+   * - Development build of 1208dd4 with the flow of 68f94e1, 160 MHz grade (run record "Release 1.6")
+     - whole sign-off with the record: SIGNOFF FAIL, 28 passed, goals open (214.07 mW), faults failed on one expected message that the longer scan chains changed; own checks PASS (fill check +0.067 ns func, -0.0000 ns shift and capture with the fill)
+     - +0.112
+     - 0
+     - +0.120
+     - 1
+     - 0
+     - 1.645
+   * - Development build of 1208dd4 with the flow of 68f94e1, 176 MHz grade (run record "Release 1.6")
+     - ECO stage and fill: -0.210 ns func by the flow's extraction, -0.234 ns with the fill; sign-off's slack check -0.055 ns (open); 238.79 mW at 176 MHz by sign-off
+     - -0.210 (ECO stage)
+     - -5.910
+     - +0.099 (ECO stage)
+     - 9 over the adjusted capacity, 0 beyond the tracks
+     - 0
+     - 1.696

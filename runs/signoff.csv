@@ -1,37 +1,39 @@
 name,figure,value
 xpic,bench_lms_loop_cycles,7
+xpic,bench_mbist_cycles,17937
 xpic,bench_throughput_pct,100
 xpic,bench_workload_end_ns,58522
 xpic,bench_workload_start_ns,33309
-xpic,cell_area_um2,1.47346e+06
+xpic,cell_area_um2,1.64507e+06
 xpic,core_area_um2,3.80596e+06
 xpic,die_area_um2,3.89762e+06
-xpic,excepted_endpoints,3304
+xpic,excepted_endpoints,4680
 xpic,exceptions,18
-xpic,hold_slack_ns,0.090701
+xpic,hold_slack_ns,0.120065
 xpic,max_delays_ns,6.25
 xpic,output_msps,160
 xpic,period_ns,6.25
-xpic,power_mw,206.193
-xpic,setup_slack_ns,0.468982
-xpic,synth_cells,95121
-xpic,timed_endpoints,45467
-xpic,wire_length_um,5.31315e+06
+xpic,power_mw,214.072
+xpic,setup_slack_ns,0.111945
+xpic,synth_cells,103416
+xpic,timed_endpoints,51353
+xpic,wire_length_um,6.93789e+06
 xpic_176,bench_lms_loop_cycles,7
+xpic_176,bench_mbist_cycles,17937
 xpic_176,bench_throughput_pct,100
 xpic_176,bench_workload_end_ns,55968
 xpic_176,bench_workload_start_ns,33055
-xpic_176,cell_area_um2,1.56531e+06
+xpic_176,cell_area_um2,1.69547e+06
 xpic_176,core_area_um2,3.80596e+06
 xpic_176,die_area_um2,3.89762e+06
-xpic_176,excepted_endpoints,3306
+xpic_176,excepted_endpoints,4680
 xpic_176,exceptions,18
-xpic_176,hold_slack_ns,0.118287
+xpic_176,hold_slack_ns,0.12491
 xpic_176,max_delays_ns,11.93
 xpic_176,output_msps,176.056
 xpic_176,period_ns,5.68
-xpic_176,power_mw,234.432
-xpic_176,setup_slack_ns,0.291601
-xpic_176,synth_cells,95600
-xpic_176,timed_endpoints,45468
-xpic_176,wire_length_um,5.61591e+06
+xpic_176,power_mw,238.792
+xpic_176,setup_slack_ns,-0.055414
+xpic_176,synth_cells,105018
+xpic_176,timed_endpoints,51353
+xpic_176,wire_length_um,7.02102e+06
