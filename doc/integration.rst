@@ -444,7 +444,7 @@ To see the fail path work on a good block, write the inject fields with the star
 
 A reset of the sample domain stops a run and leaves the SRAM contents undefined. A reset of the configuration domain alone lets the run finish. In shift and capture the BIST port is held off by ``test_mode``, so a scan pattern never selects it.
 
-The power of a run has not been measured yet. ``make power-range`` holds a case for it (tests/cases/power_mbist, the workload's samples arriving through a whole run), which was not run on the layout of this state. Outside a run the test's logic is clock gated, and its registers draw 0.54 mW on the workload by sign-off's power check.
+During a run the 160 MHz grade draws 228.4 mW at the typical corner with the workload's samples still arriving, against 214.7 mW on the workload itself, both by ``make power-range`` on the flow's extraction of the development build of release 1.6 (sign-off's power check gives 214.07 mW for the workload). The SRAMs draw 87.8 mW in the test against 79.4 mW, and the clock network 19.5 mW against 15.1 mW, because every weight register and the test's own registers are clocked in every cycle of a run. The 176 MHz grade's run was not measured; budget it at the 160 MHz grade's figure times 176/160. Outside a run the test's logic is clock gated, and its registers draw 0.54 mW on the workload by sign-off's power check.
 
 Scan
 ----

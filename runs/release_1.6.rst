@@ -85,4 +85,12 @@ Both misses stand in signoff/pending. The inject fields change only while no run
 What was not run
 ----------------
 
-No release run of either grade, and no run from a clean checkout: every figure above comes from the development builds. The 176 MHz grade's sign-off ran only its design, bench, size, placement, routing, power, slack, timing constraint and crossings checks, so its drc, lvs, antenna, ir, gatesim, coverage, mutants, equiv, rtl, structure, clocks, electrical and corners checks were not run on this netlist. ``make views``, ``make abstract-trial``, ``make density-record``, ``make power-range`` with the memory test case and both antenna decks were not run on the new GDS, so the memory test's power during a run is not measured. The bench's memory test phases ran on the RTL in the bench runs, and on the synthesized and routed netlists in the 160 MHz grade's gate-level simulation check.
+No release run of either grade, and no run from a clean checkout: every figure above comes from the development builds. The 176 MHz grade's sign-off ran only its design, bench, size, placement, routing, power, slack, timing constraint and crossings checks, so its drc, lvs, antenna, ir, gatesim, coverage, mutants, equiv, rtl, structure, clocks, electrical and corners checks were not run on this netlist. ``make views``, ``make abstract-trial``, ``make density-record`` and both antenna decks were not run on the new GDS. ``make power-range`` ran only the workload and the memory test case, on the 160 MHz grade's final development build with the flow's extraction:
+
+.. code-block:: text
+
+   power_range: case folder              from ns    to ns  cycles sequential  combinat.    clock    macro  total mW
+   power_range: tests/cases                 33309    58522    4034     51.975     68.232   15.076   79.416    214.70
+   power_range: tests/cases/power_mbist     33484   145591   17937     52.816     68.355   19.459   87.771    228.40
+
+The memory test's window is its run from the start edge to the done edge, 17,937 cycles, with the workload's samples arriving. The cases with a pilot on every sample were not run. The bench's memory test phases ran on the RTL in the bench runs, and on the synthesized and routed netlists in the 160 MHz grade's gate-level simulation check.

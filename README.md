@@ -36,7 +36,7 @@ Figures are from the development builds of commit 1208dd4 with the flow of commi
 | Port registers | within 500 ps of the mean clock arrival | 93 ps at the slow corner (clk_smp) | not measured on this build |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s | 100%, 176 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) | 7 |
-| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz; ten planted faults of six kinds found (`make mbist-faults`) | 101.9 us at 176 MHz |
+| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz, 228.4 mW during a run by `make power-range`; ten planted faults of six kinds found (`make mbist-faults`) | 101.9 us at 176 MHz |
 | Outline | die area at most 3,900,000 um2 | 2117.28 x 1840.86 um with a 423.36 x 612.36 um notch, 3,897,616 um2, as in release 1.5 | the same outline |
 | Starting utilization | 63% | 63.0% at the outline's sizing for release 1.5's cells; 66.5% with the memory test in the same outline; 72.7% on the final layout (`make check-floorplan`) | 66.9% with the memory test, synthesized for 5.45 ns; 74.1% on the final layout, within its 8 points |
 | Static IR drop | 3% per rail | 0.37% on the worse rail (VSS), fed over the block's TopMetal1 pins | not measured on this build |
@@ -55,11 +55,11 @@ Open, and listed in signoff/pending (run record "Release 1.6"):
 
 - The 160 MHz grade draws 214.07 mW on the workload against its goal of 210 mW. On the first build (214.35 mW) the memory test's own registers draw 0.54 mW; the rest of the 8.15 mW over release 1.5 lies in repair buffers (+4.64 mW), the clock tree (+1.06 mW) and logic, in a layout with 30% more wire. The layout tool's power recovery changed no cell in the flow's sessions, and smaller setup margins at the clock tree stage left no slack for the fill.
 - The 176 MHz grade misses functional setup: on the final build -0.210 ns by the flow's extraction, -0.234 ns with the fill, on the channel products, and -0.055 ns by sign-off on a path from the memory test's inject bit field. An earlier build, whose netlist differed by eleven flip-flops, reached +0.022 ns without the fill and -0.060 ns with it. Its `make signoff` stops at the fill check. Synthesis for 5.45 ns and more upsizing in the ECO stage did not close it.
-- No release run of 1.6 was made, and views, abstract trial, density record, power range and the antenna decks were not run on the memory test's layout. The 160 MHz grade's whole sign-off ran once on the final development build, not from a clean checkout, and passed every check but the open power goal and one planted fault's expected message, which was then mended; the 176 MHz grade's ran only the checks named in the table below.
+- No release run of 1.6 was made, and views, abstract trial, density record and the antenna decks were not run on the memory test's layout. The 160 MHz grade's whole sign-off ran once on the final development build, not from a clean checkout, and passed every check but the open power goal and one planted fault's expected message, which was then mended; the 176 MHz grade's ran only the checks named in the table below.
 
 These weak points remain and are written down in the run records:
 
-- The memory test's power during a run is not measured. The memory test case of `make power-range` exists but was not run on a layout.
+- The memory test's power during a run, 228.4 mW, was measured by `make power-range` on the flow's extraction only, not by sign-off, and in the 160 MHz grade only.
 - The starting utilization is 66.5% (66.9% in the 176 MHz grade) in the outline that was sized for 63.0% with release 1.5's cells, because the outline stays fixed. The floorplan check bounds the growth from that start.
 - The memory test's fault detection is shown with an SRAM model of the project's own (`make mbist-faults`); the bench's SRAMs are the kit's model, which has no defect. Retention faults, linked faults and faults of the functional port's own input stage are not detected by the algorithm (Design plan, section "Memory test").
 - The route stage starts detailed routing when global route's overflow stays within the tracks that exist, taking each edge's capacity back by the largest layer adjustment; the edges that the global router reports are aggregated over layers, so this bound is the optimistic one, and the detailed router's own count of violations decides (run record "Memory test layout").
