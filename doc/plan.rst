@@ -212,7 +212,7 @@ A sequencer, ``xpic_mbist``, sits in the register block beside ``xpic_regs``. It
 
 Each channel's ``xpic_mbist_channel`` holds the command stage, the pattern decode, the compare and the channel's result. The compare uses the weight register, which already takes A_DOUT with no logic in front, so the read path keeps its single register. A read issued at the wrapper's BIST registers at edge t reaches the SRAM at edge t + 1 and the weight register at edge t + 2, and the compare registers its outcome at edge t + 3 from a copy of the read's background, polarity, flip and address delayed by the same count. The first mismatch of a run in a channel records that channel's failure, the read's entry and the lowest failing bit of the word, and later mismatches only keep the failure set. The flip marks a read whose expected bit is inverted on purpose, so that the fail path can be exercised on good memories (see below).
 
-The test logic is placed by query where it meets its fixed ends. Each wrapper's BIST registers drive the SRAM's BIST pins, which lie with the control pins in the gap of the weight register's column, so the placement stage puts them in rows against the pin edge at the height of those pins, as the functional port's registers stand. The sequencer is put in rows under the north edge east of the SRAM row, beside the register block and under the register port. The compare stands beside the weight register because it reads it. The command stages, the compare pipelines and the results are left to the placer. Fixing them in the strips, or pulling them into their columns after placement, gave more overflow at global route (run record "Memory test layout"). The trial global route must show no overflow at the strip openings before the layout goes on.
+The test logic is placed by query where it meets its fixed ends. Each wrapper's BIST registers drive the SRAM's BIST pins, which lie with the control pins in the gap of the weight register's column, so the placement stage puts them in rows against the pin edge at the height of those pins, as the functional port's registers stand. The sequencer is put in rows under the north edge east of the SRAM row, beside the register block and under the register port. The compare stands beside the weight register because it reads it. The command stages, the compare pipelines and the results are left to the placer. Fixing them in the strips, or pulling them into their columns after placement, gave more overflow at global route (run record "Memory test layout"). Detailed routing starts only where global route needs no more tracks than exist at the strip openings and elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ From the start edge until done, the block treats every converter sample as inval
 Clock gating
 ~~~~~~~~~~~~
 
-Outside a run the test logic does not switch. Each channel's command stage, compare pipeline and result registers sit behind one clock gate enabled while the command's select or a read in the compare pipeline is present, and the sequencer's counters behind one enabled while it is busy. The result registers hold their values after the run because nothing else clocks them. The wrapper's mode and BIST strobe registers are the only test registers clocked in every cycle, five in each channel, about 0.4 mW on the workload at about 8.7 uW each by the figures of the section "Power", and the new clock gates add about 0.1 mW. The BIST address and pattern registers sit behind a gate of their own that opens only for an access. A_BIST_WEN and A_BIST_REN return to 0 with the last access and clear with the reset, because the kit's Liberty charges A_BIST_CLK's edges whenever either is high, about 0.5 to 3.1 mW for ten SRAMs.
+Outside a run the test logic does not switch. Each channel's command stage, compare pipeline and result registers sit behind one clock gate enabled while the command's select or a read in the compare pipeline is present, and the sequencer's counters behind one enabled while it is busy. Both gates also open in reset, from a flip-flop that takes the synchronized reset, so that the registers behind them clear synchronously while the reset itself reaches only flip-flops. The result registers hold their values after the run because nothing else clocks them. The wrapper's mode and BIST strobe registers are the only test registers clocked in every cycle, five in each channel, about 0.4 mW on the workload at about 8.7 uW each by the figures of the section "Power", and the new clock gates add about 0.1 mW. The BIST address and pattern registers sit behind a gate of their own that opens only for an access. A_BIST_WEN and A_BIST_REN return to 0 with the last access and clear with the reset, because the kit's Liberty charges A_BIST_CLK's edges whenever either is high, about 0.5 to 3.1 mW for ten SRAMs.
 
 Test modes
 ~~~~~~~~~~
