@@ -11,6 +11,8 @@ The design on this branch is release 1.6 in progress: release 1.5 with the memor
 | 160 MHz | 6.25 ns | `make signoff` | every own check passes; the whole sign-off run gives SIGNOFF FAIL, 28 passed, with the power goal open and the scan fault's expected message out of date (mended, and the faults check passed again on its own); power goal missed, 214.07 mW against 210 mW |
 | 176 MHz | 5.68 ns | `make signoff GRADE=176` | -0.210 ns in func at the ECO stage and -0.234 ns with the fill, so `make signoff GRADE=176` stops at its fill check; sign-off's slack check fails by 0.055 ns (listed in signoff/pending) |
 
+![Routed layout, 176 MHz grade](runs/layout_176.png)
+
 The last signed-off release is 1.5, without the memory test: commit 6e29eae for the 160 MHz grade and 32b2948 for the 176 MHz grade, each SIGNOFF PASS from a clean checkout by `make signoff SIGNOFF_FLAGS=--release` (run record "Release 1.5"). Both grades keep the outline, pins, SRAMs, floorplan, supply grid, spares, fill and slice placement, the port budgets in absolute time, the uncertainties and the corners. The 176 MHz grade is synthesized for 5.45 ns and laid out at 5.68 ns in a build of its own (`build/xpic_176`), because the one layout that closes 5.68 ns draws more than the 160 MHz grade's power goal at 160 MHz (Design plan, section "Speed grade"). Its functional constraints bound the clock crossings by its own period, and its test modes keep the 160 MHz grade's constraints. Integrate the views of one grade (Integration notes, section Views).
 
 Each grade's timing is also checked with its metal fill by `make fill-timing`, one of the own checks of `make signoff`, in func, shift and capture at both corners and on every port budget. Sign-off's own timing is of the layout without fill, because its extractor skips a DEF's fill section, and fill drawn as a special net fails its placement and GDS checks (run record "Timing with the fill in every mode"). The views carry the fill.
