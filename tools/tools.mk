@@ -11,7 +11,9 @@ LINT_FLAGS = $(addprefix --ours ,$(KIT_MODELS))
 # it. CI pins 4; a local run may raise LAYOUT_THREADS, and repeats only at the
 # same count.
 LAYOUT_THREADS ?= 4
-LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
+# The flow scripts read the tool's own settings from the hook file.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT = XPIC_LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # Simulation
 SIM = poppy verilate --binary --timing -Wno-fatal --build-jobs 4
