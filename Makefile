@@ -58,7 +58,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # all read flow/settings.tcl. The scripts find the netlist, the constraints and
 # the layout folder in the variables below, and write their databases there.
 STAGES := floorplan place cts route eco finish
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/slices.tcl flow/place.tcl
 CTS_SCRIPTS := flow/cts.tcl

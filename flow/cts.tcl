@@ -21,6 +21,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+layout_hook clock_tree
+
 # build one tree per clock
 # IHP's fanout limit of 8 binds the clock nets too, so no leaf drives more. The
 # tree builder balances the registers and clocks the SRAMs early where the read

@@ -221,6 +221,7 @@ if {[electrical_misses] > 0} {
 if {$corner eq "slow"} {
   set setup_slacks [lmap scene $scenes {worst_slack -max -scene $scene}]
   if {[tcl::mathfunc::min {*}$setup_slacks] < $eco_setup_margin} {
+    layout_hook eco_setup
     # keep buffers, so the port buffers stay at the pins
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }

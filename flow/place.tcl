@@ -106,6 +106,7 @@ set depth [place_rows $flops $left [expr {$left + $test_sequencer_width}] $core_
 puts [format "place: the memory test's sequencer, %d flops, in %.1f um under the north edge" [llength $flops] $depth]
 
 # place around the fixed slices
+layout_hook placement
 global_placement -density $place_density -timing_driven -routability_driven
 puts "place: first global placement done"
 

@@ -4,6 +4,11 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# settings beyond OpenROAD's commands, for the stages that call layout_hook
+if {[info exists ::env(XPIC_LAYOUT_HOOKS)]} {
+  source [file join $repo $::env(XPIC_LAYOUT_HOOKS)]
+}
 # Take the technology and cell views of the flow platform, which sign-off reads the layout with.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
@@ -91,7 +96,10 @@ set clock_ports {clk_smp clk_cfg}
 set sync_first_stage_pattern {(^|\.)first$}
 
 # placement
-set place_density 0.70
+# At a target of 0.70 the placer spread the memory test's netlist evenly over the
+# core, which left the channel logic apart from its registers and the wire 30%
+# longer than in release 1.5. At 0.78 the cells gather around their registers.
+set place_density 0.78
 # The strips beside the SRAMs are capped while the placer spreads the cells, to
 # keep room for the SRAM inputs' hold cells. The memory test's compare and BIST
 # registers belong there too, so the cap rose from 40 to 50%. The notch's inner
