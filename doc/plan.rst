@@ -212,7 +212,7 @@ A sequencer, ``xpic_mbist``, sits in the register block beside ``xpic_regs``. It
 
 Each channel's ``xpic_mbist_channel`` holds the command stage, the pattern decode, the compare and the channel's result. The compare uses the weight register, which already takes A_DOUT with no logic in front, so the read path keeps its single register. A read issued at the wrapper's BIST registers at edge t reaches the SRAM at edge t + 1 and the weight register at edge t + 2, and the compare registers its outcome at edge t + 3 from a copy of the read's background, polarity, flip and address delayed by the same count. The first mismatch of a run in a channel records that channel's failure, the read's entry and the lowest failing bit of the word, and later mismatches only keep the failure set. The flip marks a read whose expected bit is inverted on purpose, so that the fail path can be exercised on good memories (see below).
 
-The test logic is placed by query where it meets its fixed ends. Each wrapper's BIST registers drive the SRAM's BIST pins, which lie with the control pins in the gap of the weight register's column, so the placement stage puts them in rows against the pin edge at the height of those pins, as the functional port's registers stand. The sequencer is put in rows under the north edge east of the SRAM row, beside the register block and under the register port. The compare stands beside the weight register because it reads it. The command stages, the compare pipelines and the results are left to the placer. Fixing them in the strips, or pulling them into their columns after placement, gave more overflow at global route (run record "Memory test layout"). Detailed routing starts only where global route needs no more tracks than exist at the strip openings and elsewhere.
+The test logic is placed by query where it meets its fixed ends. Each wrapper's BIST registers drive the SRAM's BIST pins, which lie with the control pins in the gap of the weight register's column, so the placement stage puts them in rows against the pin edge at the height of those pins, as the functional port's registers stand. The sequencer is put in rows under the north edge east of the SRAM row, beside the register block and under the register port. The compare stands beside the weight register because it reads it. The command stages, the compare pipelines and the results are left to the placer. Fixing them in the strips, or pulling them into their columns after placement, gave more overflow at global route (run record "Memory test layout"). Detailed routing starts only where global route needs no more tracks than exist at the strip openings and elsewhere. With the test's cells in the same outline, the placer's target density is 0.78, so that the cells gather around their registers instead of spreading evenly over the core, and placement and the clock tree stage's repairs price power as well as area (run record "Power closure of release 1.6").
 
 .. list-table::
    :header-rows: 1

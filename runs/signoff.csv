@@ -4,20 +4,20 @@ xpic,bench_mbist_cycles,17937
 xpic,bench_throughput_pct,100
 xpic,bench_workload_end_ns,58522
 xpic,bench_workload_start_ns,33309
-xpic,cell_area_um2,1.64507e+06
+xpic,cell_area_um2,1.62883e+06
 xpic,core_area_um2,3.80596e+06
 xpic,die_area_um2,3.89762e+06
 xpic,excepted_endpoints,4680
 xpic,exceptions,18
-xpic,hold_slack_ns,0.120065
+xpic,hold_slack_ns,0.093823
 xpic,max_delays_ns,6.25
 xpic,output_msps,160
 xpic,period_ns,6.25
-xpic,power_mw,214.072
-xpic,setup_slack_ns,0.111945
+xpic,power_mw,207.629
+xpic,setup_slack_ns,0.305427
 xpic,synth_cells,103416
 xpic,timed_endpoints,51353
-xpic,wire_length_um,6.93789e+06
+xpic,wire_length_um,6.4211e+06
 xpic_176,bench_lms_loop_cycles,7
 xpic_176,bench_mbist_cycles,17937
 xpic_176,bench_throughput_pct,100
