@@ -23,17 +23,17 @@ xpic_176,bench_mbist_cycles,17937
 xpic_176,bench_throughput_pct,100
 xpic_176,bench_workload_end_ns,55968
 xpic_176,bench_workload_start_ns,33055
-xpic_176,cell_area_um2,1.69547e+06
+xpic_176,cell_area_um2,1.66673e+06
 xpic_176,core_area_um2,3.80596e+06
 xpic_176,die_area_um2,3.89762e+06
 xpic_176,excepted_endpoints,4680
 xpic_176,exceptions,18
-xpic_176,hold_slack_ns,0.12491
+xpic_176,hold_slack_ns,0.094456
 xpic_176,max_delays_ns,11.93
 xpic_176,output_msps,176.056
 xpic_176,period_ns,5.68
-xpic_176,power_mw,238.792
-xpic_176,setup_slack_ns,-0.055414
+xpic_176,power_mw,231.922
+xpic_176,setup_slack_ns,-0.074202
 xpic_176,synth_cells,105018
 xpic_176,timed_endpoints,51353
-xpic_176,wire_length_um,7.02102e+06
+xpic_176,wire_length_um,6.73595e+06
