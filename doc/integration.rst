@@ -10,7 +10,7 @@ Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. It
 Views
 -----
 
-The block comes in two speed grades with two layouts in the same outline. The 160 MHz grade is release 1.4's layout, and its views are those of release 1.4, written again by release 1.5 from the same layout. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its abstract has the same outline, pins and supply stripes as the 160 MHz grade's, and its SRAMs stand in the same places. Its cells, wires, timing arcs, SPEF, Metal1 obstructions and the pins' antenna figures are its own, so a chip integrates the views of one grade only and never mixes them.
+The block comes in two speed grades with two layouts in the same outline. Release 1.6 adds the memory test and lays both grades out again. Its 160 MHz grade is signed off (commit 73de19e), and its views passed the abstract trial within 3.2 ps of the layout's own timing, so integrate them (run record "Release 1.6"). Its 176 MHz grade misses 5.68 ns by 0.074 ns in sign-off and is not signed off. A chip that needs 176 MHz integrates release 1.5's 176 MHz views (commit 32b2948), which have no memory test, or release 1.6's at a period of 5.754 ns or more. In release 1.5 the 160 MHz grade was release 1.4's layout, and its views were those of release 1.4, written again by release 1.5 from the same layout. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its abstract has the same outline, pins and supply stripes as the 160 MHz grade's, and its SRAMs stand in the same places. Its cells, wires, timing arcs, SPEF, Metal1 obstructions and the pins' antenna figures are its own, so a chip integrates the views of one grade only and never mixes them.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +105,8 @@ The die is 2117.28 x 1840.86 um, with a notch of 423.36 x 612.36 um at the south
 From release 1.1 the block is delivered filled below TopMetal2. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1, and Activ and GatPoly fill where no cell stands, from the kit's fill procedures and a second pass of the block's own (Design plan, section "Metal fill"). From release 1.2 the block is signed off with the kit's main deck on the filled GDS. That run holds the fill to the main deck's filler rules, which are the spacing of Activ and GatPoly fill to devices, contacts and wells (AFil.c, AFil.c1, AFil.d, AFil.e, AFil.j, GFil.d, GFil.e, GFil.i) and the largest width and the spacing to drawn metal of the metal fill (M1Fil.a2 to M5Fil.a2, M1Fil.c to M5Fil.c, TM1Fil.a1, TM1Fil.c, TM2Fil.a1, TM2Fil.c). The fill's own width and spacing rules, which are among the kit's extra rules, and the kit's density deck run on the same GDS at each release in a record of their own (``make density-record``).
 
 Run on the block alone, the density deck meets every rule but three (run record "DRC with the kit's extra rules", section "Release 1.1, filled", on the layout that release 1.2 keeps). TM2.c reads 0% TopMetal2 against a global minimum of 25%, because TopMetal2 holds no shape of the block. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck's report of that window gives 35.3% Activ and 36.8% Metal2 over the block's part, against a minimum of 25%, but the deck counts the notch as empty. Your TopMetal2 straps and fill over the block and your clock synthesizer in the notch count in these three rules, so your run of the density deck on the merged chip is the one that closes them. Fill TopMetal2 over the block with your own straps and fill. Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. Over the block's part alone, the windows that reach into the notch hold 35.1 to 38.5% Activ and 31.2 to 37.5% Metal2, and at least 25% of every metal layer.
+
+Release 1.6's 160 MHz grade fails three more rules of the density deck, and they are open (run record "Release 1.6"). Metal2 covers 34.85% of the whole layout against the global minimum of 35% (M2.j), because the memory test's placement draws less Metal2 and the fill does not make it up. Metal3 and Metal4 cover 41.7% and 41.4% of the block's part of the window (0, 0) to (800, 800) um, which the deck, counting the notch as empty, reads under 25% (M3Fil.h, M4Fil.h). Your fill outside the outline counts toward M2.j, and your clock synthesizer in the notch toward the two window rules, but do not count on either: run the density deck on the merged chip. The 176 MHz grade of release 1.6 fails M2.j (34.13%) and M5Fil.h (41.7% over the block's part of the same window) in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +234,7 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
 Power
 -----
 
-With the memory test of release 1.6, which is not yet signed off, the 160 MHz grade's layout draws 214.07 mW on the workload by sign-off's power check, over the goal below (run record "Release 1.6"). Until release 1.6 is signed off, integrate release 1.5's views, which have no memory test. The figures below are those of releases 1.4 and 1.5.
-
-Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the block draws 206.2 mW at the typical corner (1.20 V, 25 C), and that is the figure of the power goal. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on release 1.4's final layout with the workload's converter data, by ``make power-range`` with sign-off's typical extraction (run record "Power range").
+Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the 160 MHz grade of release 1.6 draws 207.6 mW at the typical corner (1.20 V, 25 C) by sign-off's power check, and that is the figure of the power goal. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on the final layout of release 1.6's 160 MHz grade with the workload's converter data, by ``make power-range`` on the flow's own extraction without the fill, which reads 0.7 mW above sign-off on the workload (run record "Release 1.6").
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +242,19 @@ Budget the block's supply for a pilot on every sample. On the testbench's worklo
    * - Traffic
      - Power at the typical corner
    * - Workload: pilot on one sample in four, loop adapting at a step of 2^-8
-     - 206.1 mW (sign-off 206.2 mW)
+     - 208.3 mW (sign-off 207.6 mW)
    * - Pilot on every sample, loop adapting at a step of 2^-8
-     - 233.9 mW
+     - 235.9 mW
    * - Pilot on every sample, loop adapting at a step of 2^-4, the largest
-     - 241.2 mW
+     - 243.7 mW
    * - Pilot on every sample, freeze set from reset
-     - 227.3 mW
+     - 228.6 mW
+   * - A memory test run, with the workload's samples arriving
+     - 222.4 mW
 
-The 176 MHz grade draws 234.4 mW on the same workload at 176 MHz, and its layout draws 213.1 mW at 160 MHz, by sign-off's power check (run record "Release 1.5"). The range with pilots on every sample was measured on the 160 MHz grade only. Dynamic power grows with the clock, so budget the 176 MHz grade's other cases at the 160 MHz grade's figures times 176/160, plus what its larger cells draw (about 7 mW on the workload at 160 MHz).
+The 176 MHz grade of release 1.6 draws 231.9 mW on the same workload at 176 MHz by sign-off's power check (run record "Release 1.6"). The range with pilots on every sample was measured on the 160 MHz grade only. Dynamic power grows with the clock, so budget the 176 MHz grade's other cases at the 160 MHz grade's figures times 176/160, plus what its larger cells draw (about 7 mW on the workload at 160 MHz in release 1.5, run record "Release 1.5").
 
-Freeze stops the coefficient updates but not the error path, which runs whenever pilots arrive. With freeze set from reset the coefficients stay at the identity matrix, whose products hardly switch, so a loop frozen on adapted coefficients can draw up to about the adapting figure. No run measured that case. The SRAM reads, 79.4 mW, are in every figure. No figure counts glitches, the register port was idle in each run, and only the typical corner was measured. The figures are of the layout without fill, as sign-off measures it. With the fill extracted as grounded wires, the flow's own extraction adds 2.4 to 3.5 mW to each (209.3 mW on the workload, 245.7 mW at the largest step).
+Freeze stops the coefficient updates but not the error path, which runs whenever pilots arrive. With freeze set from reset the coefficients stay at the identity matrix, whose products hardly switch, so a loop frozen on adapted coefficients can draw up to about the adapting figure. No run measured that case. The SRAM reads, 79.4 mW, are in every figure. No figure counts glitches, the register port was idle in each run, and only the typical corner was measured. The figures are of the layout without fill, as sign-off measures it. On release 1.4's layout the fill, extracted as grounded wires, added 2.4 to 3.5 mW to each case in the flow's own extraction (run record "Power range"). Release 1.6's cases were not measured with the fill.
 
 Clocks
 ------
@@ -444,7 +446,7 @@ To see the fail path work on a good block, write the inject fields with the star
 
 A reset of the sample domain stops a run and leaves the SRAM contents undefined. A reset of the configuration domain alone lets the run finish. In shift and capture the BIST port is held off by ``test_mode``, so a scan pattern never selects it.
 
-During a run the 160 MHz grade draws 228.4 mW at the typical corner with the workload's samples still arriving, against 214.7 mW on the workload itself, both by ``make power-range`` on the flow's extraction of the development build of release 1.6 (sign-off's power check gives 214.07 mW for the workload). The SRAMs draw 87.8 mW in the test against 79.4 mW, and the clock network 19.5 mW against 15.1 mW, because every weight register and the test's own registers are clocked in every cycle of a run. The 176 MHz grade's run was not measured; budget it at the 160 MHz grade's figure times 176/160. Outside a run the test's logic is clock gated, and its registers draw 0.54 mW on the workload by sign-off's power check.
+During a run the 160 MHz grade draws 222.4 mW at the typical corner with the workload's samples still arriving, against 208.3 mW on the workload itself, both by ``make power-range`` on the flow's extraction of release 1.6's final layout (sign-off's power check gives 207.6 mW for the workload). The SRAMs draw 87.8 mW in the test against 79.4 mW, and the clock network 18.1 mW against 14.1 mW, because every weight register and the test's own registers are clocked in every cycle of a run. The 176 MHz grade's run was not measured; budget it at the 160 MHz grade's figure times 176/160. Outside a run the test's logic is clock gated, and its 836 flip-flops and 21 clock gates draw 0.81 mW on the workload by sign-off's instance powers.
 
 Scan
 ----

@@ -111,7 +111,7 @@ The flow is shared by both grades. On the 176 MHz grade's netlist of commit 1208
      - -0.196
      - -1.763
 
-The worst paths are the channel products, 27 cells deep, and the beam-sum tree after detailed routing. A clock tree stage repair at the layout tool's high effort, on top of the kept flow, reached +0.050 ns at global route and -0.565 ns after detailed routing, on the tree's low sums, and was not taken further.
+The worst paths are the channel products and, after detailed routing, the beam-sum tree. A clock tree stage repair at the layout tool's high effort, on top of the kept flow, reached +0.050 ns at global route and -0.565 ns after detailed routing, on the tree's low sums, and was not taken further.
 
 Not checked
 -----------

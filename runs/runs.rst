@@ -494,3 +494,67 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 9 over the adjusted capacity, 0 beyond the tracks
      - 0
      - 1.696
+   * - Target density 0.78, 160 MHz grade, netlist of 1208dd4 (run record "Power closure of release 1.6")
+     - ECO stage: -0.031 ns at the default period price, +0.056 ns at 20; power trial 209.00 mW at the clock tree stage
+     - +0.056 (ECO stage)
+     - 0
+     - +0.089 (ECO stage)
+     - 0
+     - 0
+     - not counted
+   * - Target density 0.78 with power priced in placement and the clock tree stage, 160 MHz grade (run record "Power closure of release 1.6")
+     - ECO stage and fill: +0.240 ns func, +0.196 ns with the fill; power trial 208.29 mW on the final layout
+     - +0.240 (ECO stage)
+     - 0
+     - +0.053 (ECO stage, shift)
+     - 0
+     - 0
+     - not counted
+   * - The same flow, 176 MHz grade (run record "Power closure of release 1.6")
+     - ECO stage: -0.196 ns func by the flow's extraction
+     - -0.196 (ECO stage)
+     - -1.763
+     - +0.092 (ECO stage)
+     - 0
+     - 0
+     - not counted
+   * - Target density 0.85, 176 MHz grade (run record "Release 1.6")
+     - global route: 14 tracks of overflow after repair and -0.070 ns, so detailed routing was not started
+     - -0.070 (global route)
+     - -0.264
+     - not run
+     - 14
+     - not run
+     - not counted
+   * - Record run of the 160 MHz grade, dd62e02 (run record "Release 1.6")
+     - whole sign-off with the record: SIGNOFF PASS, 30 passed; own checks PASS (fill check +0.196 ns func, +0.108 ns shift and capture); 207.63 mW
+     - +0.305
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 1.629
+   * - Record run of the 176 MHz grade, dd62e02 (run record "Release 1.6")
+     - whole sign-off with the record: SIGNOFF FAIL, 28 passed, slack open (-0.074 ns), faults could not copy the project on a full disk and passed 15 of 15 when run again alone; fill check FAIL (-0.218 ns func, -0.008 ns shift and capture); 231.92 mW at 176 MHz
+     - -0.074
+     - -0.434
+     - +0.094
+     - 0
+     - 0
+     - 1.667
+   * - Release 1.6, 160 MHz grade, 73de19e (run record "Release 1.6")
+     - release sign-off: SIGNOFF PASS, 31 passed, every figure as the record run; fill check PASS; abstract trial PASS; density record FAIL on M2.j (34.85%), M3Fil.h and M4Fil.h; both antenna decks 0 markers
+     - +0.305
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 1.629
+   * - Release 1.6, 176 MHz grade, c72549f (run record "Release 1.6")
+     - release sign-off: SIGNOFF FAIL, 30 passed, slack failed on the listed miss; fill check FAIL on the listed miss; abstract trial PASS; density record FAIL on M2.j (34.13%) and M5Fil.h; both antenna decks 0 markers
+     - -0.074
+     - -0.434
+     - +0.094
+     - 0
+     - 0
+     - 1.667

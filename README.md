@@ -4,75 +4,75 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout, 160 MHz grade](runs/layout.png)
 
-The design on this branch is release 1.6 in progress: release 1.5 with the memory test. It is not signed off. The 160 MHz grade closes timing in every mode with and without its fill but draws 214.07 mW on the workload by sign-off's power check, over its goal of 210 mW, and the 176 MHz grade misses functional setup, by 0.234 ns with its fill on the final build. Both misses stand in signoff/pending, and no release run of 1.6 was made (run record "Release 1.6").
+Release 1.6 adds the memory test to release 1.5. Its 160 MHz grade is signed off: SIGNOFF PASS from a clean checkout in the record run of commit dd62e02 and in the release run of commit 73de19e, at 207.63 mW on the workload against the goal of 210 mW. Its 176 MHz grade misses functional setup on the channel products by 0.074 ns in sign-off, so it reaches 5.754 ns (173.8 MHz), and that miss stands in its pending list. The density record, run apart from the sign-off, fails in both grades on Metal2's global density and on the window over the notch, which is open as well (run record "Release 1.6").
 
 | Grade | Sample clock | Build | State of release 1.6 |
 |---|---|---|---|
-| 160 MHz | 6.25 ns | `make signoff` | every own check passes; the whole sign-off run gives SIGNOFF FAIL, 28 passed, with the power goal open and the scan fault's expected message out of date (mended, and the faults check passed again on its own); power goal missed, 214.07 mW against 210 mW |
-| 176 MHz | 5.68 ns | `make signoff GRADE=176` | -0.210 ns in func at the ECO stage and -0.234 ns with the fill, so `make signoff GRADE=176` stops at its fill check; sign-off's slack check fails by 0.055 ns (listed in signoff/pending) |
+| 160 MHz | 6.25 ns | `make signoff` | signed off: SIGNOFF PASS in the release run of commit 73de19e, every own check passing |
+| 176 MHz | 5.68 ns | `make signoff GRADE=176` | not signed off: setup -0.074 ns in sign-off and -0.218 ns with the fill by the flow's extraction, listed in signoff/pending; every other check passes |
 
 ![Routed layout, 176 MHz grade](runs/layout_176.png)
 
-The last signed-off release is 1.5, without the memory test: commit 6e29eae for the 160 MHz grade and 32b2948 for the 176 MHz grade, each SIGNOFF PASS from a clean checkout by `make signoff SIGNOFF_FLAGS=--release` (run record "Release 1.5"). Both grades keep the outline, pins, SRAMs, floorplan, supply grid, spares, fill and slice placement, the port budgets in absolute time, the uncertainties and the corners. The 176 MHz grade is synthesized for 5.45 ns and laid out at 5.68 ns in a build of its own (`build/xpic_176`), because the one layout that closes 5.68 ns draws more than the 160 MHz grade's power goal at 160 MHz (Design plan, section "Speed grade"). Its functional constraints bound the clock crossings by its own period, and its test modes keep the 160 MHz grade's constraints. Integrate the views of one grade (Integration notes, section Views).
+Integrate release 1.6's 160 MHz grade. A chip that needs the 176 MHz grade takes release 1.5's, commit 32b2948, which is signed off at 5.68 ns but has no memory test, or release 1.6's at 5.754 ns. Release 1.5 is commit 6e29eae for the 160 MHz grade and 32b2948 for the 176 MHz grade, each SIGNOFF PASS from a clean checkout by `make signoff SIGNOFF_FLAGS=--release` (run record "Release 1.5"). Both grades keep the outline, pins, SRAMs, floorplan, supply grid, spares, fill and slice placement, the port budgets in absolute time, the uncertainties and the corners. The 176 MHz grade is synthesized for 5.45 ns and laid out at 5.68 ns in a build of its own (`build/xpic_176`), because the one layout that closes 5.68 ns draws more than the 160 MHz grade's power goal at 160 MHz (Design plan, section "Speed grade"). Its functional constraints bound the clock crossings by its own period, and its test modes keep the 160 MHz grade's constraints. Integrate the views of one grade (Integration notes, section Views).
 
 Each grade's timing is also checked with its metal fill by `make fill-timing`, one of the own checks of `make signoff`, in func, shift and capture at both corners and on every port budget. Sign-off's own timing is of the layout without fill, because its extractor skips a DEF's fill section, and fill drawn as a special net fails its placement and GDS checks (run record "Timing with the fill in every mode"). The views carry the fill.
 
-Release 1.5 (commits 6e29eae and 32b2948) added the 176 MHz grade. Release 1.4 (commit b932ea4) timed the block with its fill in every mode and wrote the views from the extraction with the fill. Release 1.3 (commit 2c3c11d) recovered power with clock gates on the LMS error path and the SRAM wrappers, from 247.0 to 206.2 mW on the workload (run record "Power recovery"). Release 1.2 (commit c211f16) is the layout of release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands.
+Release 1.6 (commit 73de19e for the 160 MHz grade) added the memory test and a placement that brought the 160 MHz grade back under its power goal (run record "Power closure of release 1.6"). The 176 MHz grade's release run of commit c72549f failed on its listed setup miss alone. Release 1.5 (commits 6e29eae and 32b2948) added the 176 MHz grade. Release 1.4 (commit b932ea4) timed the block with its fill in every mode and wrote the views from the extraction with the fill. Release 1.3 (commit 2c3c11d) recovered power with clock gates on the LMS error path and the SRAM wrappers, from 247.0 to 206.2 mW on the workload (run record "Power recovery"). Release 1.2 (commit c211f16) is the layout of release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands.
 
-To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (with `GRADE=176` for that grade of release 1.5), then `make views` and `make abstract-trial`, and from release 1.2 on `make density-record`: release 1.5 is commit 6e29eae (160 MHz) and 32b2948 (176 MHz), release 1.4 commit b932ea4, release 1.3 commit 2c3c11d, release 1.2 commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0" to "Release 1.5"). The views of releases 1.0 to 1.3 were written from the extraction without fill.
+To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (with `GRADE=176` for that grade of release 1.5), then `make views` and `make abstract-trial`, and from release 1.2 on `make density-record`: release 1.6 is commit 73de19e (160 MHz), release 1.5 is commit 6e29eae (160 MHz) and 32b2948 (176 MHz), release 1.4 commit b932ea4, release 1.3 commit 2c3c11d, release 1.2 commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0" to "Release 1.6"). The views of releases 1.0 to 1.3 were written from the extraction without fill.
 
 ## Targets
 
-Figures are from the development builds of commit 1208dd4 with the flow of commit 68f94e1, which are not signed off (run record "Release 1.6"): sign-off figures from the 160 MHz grade's whole sign-off run with the record and the 176 MHz grade's run of the size, placement, bench, routing, power, slack, timing constraint and crossings checks, and slack with the fill from `make fill-timing` and port slacks from `make port-slack`, among the own checks of the same builds, on the flow's own extraction, setup at the slow corner and hold at the fast one. Release 1.5's signed-off figures are in run record "Release 1.5".
+Figures are from the record runs of commit dd62e02, each from a clean checkout: sign-off figures from the whole sign-off of each grade, slack with the fill from `make fill-timing` and port slacks from `make port-slack`, among the own checks of the same builds, on the flow's own extraction, setup at the slow corner and hold at the fast one (run record "Release 1.6"). The 160 MHz grade's release run of commit 73de19e built the same layout. Release 1.5's figures are in run record "Release 1.5".
 
 | Target | Specification | 160 MHz grade | 176 MHz grade |
 |---|---|---|---|
-| Sample clock | 160 MHz (6.25 ns), or 176 MHz (5.68 ns) in the faster grade, at 1.08 V, 125 C | setup slack in sign-off +0.112 ns; by the flow's extraction +0.153 ns in func, +0.297 ns in shift and capture; with the fill +0.067 ns in func, -0.0000 ns (printed as zero) in shift and capture | missed: -0.210 ns in func by the flow's extraction, -0.234 ns with the fill, +0.074 ns in shift and capture with the fill; sign-off -0.055 ns on a path from the inject bit field (listed in signoff/pending) |
-| Hold | slow and fast corners, every mode | in sign-off +0.120 ns; by the flow's extraction +0.112 ns at the fast corner, +0.350 ns at the slow, in every mode; with the fill +0.108 and +0.308 ns | by the flow's extraction +0.099 ns at the fast corner, +0.299 ns at the slow; sign-off +0.125 ns |
+| Sample clock | 160 MHz (6.25 ns), or 176 MHz (5.68 ns) in the faster grade, at 1.08 V, 125 C | setup slack in sign-off +0.365 ns in func, +0.305 ns in shift and capture; by the flow's extraction +0.241 ns in func, +0.350 ns in shift and capture; with the fill +0.196 ns and +0.108 ns | missed: -0.074 ns in func in sign-off, best period 5.754 ns; by the flow's extraction -0.196 ns in func, -0.218 ns with the fill; shift and capture +0.358 ns, -0.008 ns with the fill (listed in signoff/pending) |
+| Hold | slow and fast corners, every mode | in sign-off +0.094 ns; by the flow's extraction +0.089 ns in func and +0.053 ns in shift and capture at the fast corner, +0.298 ns at the slow; with the fill +0.109 and +0.383 ns | in sign-off +0.094 ns; by the flow's extraction +0.092 ns at the fast corner, +0.388 ns at the slow; with the fill +0.107 and +0.402 ns |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off | the same |
-| Converter inputs | input delay 2.2 ns | setup +0.749 ns (adc_data[310]), hold +0.112 ns (adc_data[132]) | setup +0.318 ns (adc_data[315]), hold +0.100 ns (adc_data[126]) |
-| Pilot input | input delay 2.8 ns | setup +1.882 ns (pilot_valid), hold +0.221 ns (pilot_data[1]) | setup +1.154 ns (pilot_data[3]), hold +0.204 ns (pilot_valid) |
-| Demodulator outputs | output delay 3.1 ns | setup +1.781 ns (dem_data[5]), hold +0.126 ns (dem_data[46]) | setup +0.949 ns (dem_data[45]), hold +0.144 ns (dem_data[0]) |
-| Register port inputs | input delay 8 ns on clk_cfg | setup +8.649 ns (cfg_req), hold +0.142 ns (cfg_addr[7]) | setup +8.243 ns (cfg_req), hold +0.139 ns (cfg_wdata[11]) |
-| Register port outputs | output delay 8 ns on clk_cfg | setup +10.427 ns (cfg_rdata[8]), hold +0.180 ns (cfg_rdata[0]) | setup +10.851 ns (cfg_rdata[7]), hold +0.178 ns (cfg_rdata[2]) |
-| Port registers | within 500 ps of the mean clock arrival | 93 ps at the slow corner (clk_smp) | not measured on this build |
+| Converter inputs | input delay 2.2 ns | setup +0.687 ns (adc_data[304]), hold +0.092 ns (adc_data[118]) | setup +0.358 ns (adc_data[303]), hold +0.092 ns (adc_data[133]) |
+| Pilot input | input delay 2.8 ns | setup +1.925 ns (pilot_valid), hold +0.089 ns (pilot_data[2]) | setup +1.265 ns (pilot_valid), hold +0.185 ns (pilot_data[1]) |
+| Demodulator outputs | output delay 3.1 ns | setup +1.116 ns (dem_data[47]), hold +0.130 ns (dem_valid) | setup +1.054 ns (dem_data[45]), hold +0.142 ns (dem_data[3]) |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +8.464 ns (cfg_req), hold +0.146 ns (cfg_wdata[10]) | setup +9.368 ns (cfg_req), hold +0.126 ns (cfg_wdata[26]) |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +10.723 ns (cfg_rdata[30]), hold +0.182 ns (cfg_rdata[3]) | setup +10.799 ns (cfg_rdata[6]), hold +0.176 ns (cfg_rdata[3]) |
+| Port registers | within 500 ps of the mean clock arrival | 76 ps (sign-off's port skew) | 174 ps |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s | 100%, 176 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) | 7 |
-| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz, 228.4 mW during a run by `make power-range`; ten planted faults of six kinds found (`make mbist-faults`) | 101.9 us at 176 MHz |
+| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz, 222.4 mW during a run by `make power-range`; ten planted faults of six kinds found (`make mbist-faults`) | 17,937 cycles, 101.9 us at 176 MHz; the same ten faults found |
 | Outline | die area at most 3,900,000 um2 | 2117.28 x 1840.86 um with a 423.36 x 612.36 um notch, 3,897,616 um2, as in release 1.5 | the same outline |
-| Starting utilization | 63% | 63.0% at the outline's sizing for release 1.5's cells; 66.5% with the memory test in the same outline; 72.7% on the final layout (`make check-floorplan`) | 66.9% with the memory test, synthesized for 5.45 ns; 74.1% on the final layout, within its 8 points |
-| Static IR drop | 3% per rail | 0.37% on the worse rail (VSS), fed over the block's TopMetal1 pins | not measured on this build |
-| Cells | about 105,000 planned | 103,416 synthesized at ten channels; cell area without SRAMs 1.645 mm2 | 105,018 synthesized at 5.45 ns; cell area without SRAMs 1.696 mm2 |
+| Starting utilization | 63% | 63.0% at the outline's sizing for release 1.5's cells; 66.5% with the memory test in the same outline; 72.2% on the final layout (`make check-floorplan`) | 66.9% with the memory test, synthesized for 5.45 ns; 73.3% on the final layout |
+| Static IR drop | 3% per rail | 0.54% on the worse rail, fed over the block's TopMetal1 pins | 0.21% |
+| Cells | about 105,000 planned | 103,416 synthesized at ten channels; cell area without SRAMs 1.629 mm2 | 105,018 synthesized at 5.45 ns; cell area without SRAMs 1.667 mm2 |
 | SRAMs | 256x64, one a channel | ten RM_IHPSG13_1P_256x64_c2_bm_bist | the same, in the same places |
 | Slice placement | every channel and tree register in its slice after routing | 3,352 registers, all in their slices on the final layout | all in their slices |
 | TopMetal2 | empty, TM2.bR spacing | no TopMetal2 shape | no TopMetal2 shape |
-| DRC and LVS | clean, no waiver | sign-off drc (590 rules of the main deck) and lvs PASS on the development build | not run on this build |
-| Antennas | the kit's deck | sign-off's antenna check PASS (0 nets); the kit's deck and the layer-by-layer copy not run on this GDS | not run on this build |
-| Density | the kit's density deck, a record for the chip | not run on this GDS | not run on this build |
-| Power | at most 210 mW on the workload at the typical corner for the 160 MHz grade | missed: 214.07 mW by sign-off (listed in signoff/pending) | 238.79 mW at 176 MHz by sign-off, recorded without a goal |
+| DRC and LVS | clean, no waiver | sign-off drc (main deck) and lvs PASS | sign-off drc and lvs PASS |
+| Antennas | the kit's deck | sign-off's antenna check PASS; the kit's deck and the layer-by-layer copy 0 markers | sign-off's antenna check PASS; the kit's deck and the layer-by-layer copy 0 markers |
+| Density | the kit's density deck, a record for the chip | fails M2.j (Metal2 34.85% of the layout against 35%) and M3Fil.h and M4Fil.h on the notch window, besides the three chip rules (listed in signoff/pending) | fails M2.j (34.13%) and M5Fil.h on the notch window, besides the three chip rules |
+| Power | at most 210 mW on the workload at the typical corner for the 160 MHz grade | 207.63 mW by sign-off | 231.92 mW at 176 MHz by sign-off, recorded without a goal |
 
 ## What is closed and what is open
 
 Open, and listed in signoff/pending (run record "Release 1.6"):
 
-- The 160 MHz grade draws 214.07 mW on the workload against its goal of 210 mW. On the first build (214.35 mW) the memory test's own registers draw 0.54 mW; the rest of the 8.15 mW over release 1.5 lies in repair buffers (+4.64 mW), the clock tree (+1.06 mW) and logic, in a layout with 30% more wire. The layout tool's power recovery changed no cell in the flow's sessions, and smaller setup margins at the clock tree stage left no slack for the fill.
-- The 176 MHz grade misses functional setup: on the final build -0.210 ns by the flow's extraction, -0.234 ns with the fill, on the channel products, and -0.055 ns by sign-off on a path from the memory test's inject bit field. An earlier build, whose netlist differed by eleven flip-flops, reached +0.022 ns without the fill and -0.060 ns with it. Its `make signoff` stops at the fill check. Synthesis for 5.45 ns and more upsizing in the ECO stage did not close it.
-- No release run of 1.6 was made, and views, abstract trial, density record and the antenna decks were not run on the memory test's layout. The 160 MHz grade's whole sign-off ran once on the final development build, not from a clean checkout, and passed every check but the open power goal and one planted fault's expected message, which was then mended; the 176 MHz grade's ran only the checks named in the table below.
+- The 176 MHz grade misses functional setup: -0.074 ns in sign-off on channel 4's products (13 endpoints), -0.196 ns by the flow's extraction and -0.218 ns with the fill, and -0.008 ns with the fill in shift and capture on the test-mode reset path into channel 1's re-read flag. Its `make signoff GRADE=176` stops at the fill check. Part of the product logic stands in the south band, away from its registers' slices, and drives long wires to them. Synthesis for 5.45 ns, more upsizing and a higher period price in the ECO stage, the power closure's placement, and a high-effort clock tree repair did not close it, and the RTL is frozen for this release but for the memory test.
+- The density record fails in both grades on rules that release 1.5 passed: Metal2 covers 34.85% of the layout (34.13% in the 176 MHz grade) against the global minimum of 35% (M2.j), because the new placement draws less Metal2 and the fill does not make it up, and Metal3 and Metal4 (Metal5 in the 176 MHz grade) fail the window over the notch, which the deck counts as empty. The density deck is not part of the sign-off verdict. A denser fill needs a new release run and was not made.
 
 These weak points remain and are written down in the run records:
 
-- The memory test's power during a run, 228.4 mW, was measured by `make power-range` on the flow's extraction only, not by sign-off, and in the 160 MHz grade only.
+- The 160 MHz grade's power keeps 2.4 mW of margin under its goal, from a placement at a target density of 0.78 and the layout tool's pricing of power, whose power test drives the inputs at random instead of the workload (run record "Power closure of release 1.6").
+- The memory test's power during a run, 222.4 mW, was measured by `make power-range` on the flow's extraction only, not by sign-off, and in the 160 MHz grade only.
 - The starting utilization is 66.5% (66.9% in the 176 MHz grade) in the outline that was sized for 63.0% with release 1.5's cells, because the outline stays fixed. The floorplan check bounds the growth from that start.
 - The memory test's fault detection is shown with an SRAM model of the project's own (`make mbist-faults`); the bench's SRAMs are the kit's model, which has no defect. Retention faults, linked faults and faults of the functional port's own input stage are not detected by the algorithm (Design plan, section "Memory test").
 - The route stage starts detailed routing when global route's overflow stays within the tracks that exist, taking each edge's capacity back by the largest layer adjustment; the edges that the global router reports are aggregated over layers, so this bound is the optimistic one, and the detailed router's own count of violations decides (run record "Memory test layout").
-- The 176 MHz grade's power has no goal. Its layout would draw more than 210 mW at 160 MHz, so a chip that needs the 160 MHz grade's power must take that grade's views.
-- The power goal is met on the workload only in release 1.5. With a pilot on every sample the error path's gates open every cycle and release 1.4's layout drew 233.9 to 241.2 mW (run record "Power range"). Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
+- The 176 MHz grade's power has no goal. Release 1.5's layout of it drew 213.1 mW at 160 MHz, and release 1.6's was not measured at 160 MHz, so a chip that needs the 160 MHz grade's power must take that grade's views.
+- The power goal is met on the workload only. With a pilot on every sample the error path's gates open every cycle, and release 1.6's 160 MHz grade draws 228.6 to 243.7 mW by the flow's extraction (run record "Release 1.6"). Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by taking the wires 15% heavier, above the fill's mean of 10.4%, and does not see the fill itself.
 - The ECO stage repairs and judges one corner a session, so its port figures count from that corner's own mean clock arrival. Its hold repair at the fast corner does not see setup at the slow corner, which the following step repairs, and the last step repairs hold again.
-- The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS, and they found nothing but the three chip rules on release 1.5 (run record "Release 1.2").
-- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on the GDS of release 1.4 or of release 1.5's 176 MHz grade, but like the kit's deck it stays out of `make signoff` for its run time of about an hour (run record "Antenna deck").
+- The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS. They found nothing but the three chip rules on release 1.5 (run record "Release 1.2"), and on release 1.6 they find the fill short of the density rules above.
+- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on the GDS of release 1.4, of release 1.5's 176 MHz grade or of either grade of release 1.6, but like the kit's deck it stays out of `make signoff` for its run time of about an hour (run record "Antenna deck").
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz (176 MHz for the faster grade) and with `clk_smp` slowed to 62.5 MHz.
 
 ## Building and checking
@@ -89,7 +89,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, and in 1,842 s on commit 1c0c122, both over the half hour that CI aims at; the memory test doubled the cycles that the bench simulates.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, in 1,842 s on commit 1c0c122, and in 2,149 s on commit dd62e02, each over the half hour that CI aims at; the memory test doubled the cycles that the bench simulates.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, the memory test against planted SRAM faults, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
