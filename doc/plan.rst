@@ -460,7 +460,7 @@ From release 1.1 the block is delivered filled, so that the density of every win
 
 The first pass runs the kit's own fill procedures from the installed kit (``filler.py`` with its Metal, TopMetal, and Activ and GatPoly macros). They fill only inside a seal ring, so a frame on the seal ring layer, 1.5 um inside the notched outline, stands in for one during the run and is removed afterwards. The kit's no-fill layers are set so that TopMetal2 stays empty for the chip and the SRAMs receive no fill below Metal5. No device shape may lie over a cell, so the front-end fill runs on a copy in which every cell is replaced by a no-fill box 1.1 um larger than the cell, the kit's largest front-end fill spacing. Activ and GatPoly fill therefore lands only in the core margin and in the gaps between the SRAMs.
 
-The kit's squares stand on one fixed grid, and on this block they leave Metal1 to Metal5 under the kit's global density minimum of 35% (the run record "Metal fill and density" has the figures). The second pass, in flow/fill.py, takes the space that is still open, 0.42 um from every drawn shape and every kit square (MFil.c and MFil.b), cuts it with a grid of slots so that no piece is wider than the kit's maximum of 5 um, and keeps the pieces that are at least 1 um wide (MFil.a1). The slots are 0.42 um wide on a 5 um grid on Metal1 to Metal4, and 0.6 um wide on a 4 um grid on Metal5, where the open space is largest and full use would pass the global maximum of 60%.
+The kit's squares stand on one fixed grid, and on this block they leave Metal1 to Metal5 under the kit's global density minimum of 35% (the run record "Metal fill and density" has the figures). The second pass, in flow/fill.py, takes the space that is still open, 0.42 um from every drawn shape and every kit square (MFil.c and MFil.b), cuts it with a grid of slots so that no piece is wider than the kit's maximum of 5 um, and keeps the pieces that are at least 1 um wide (MFil.a1). The slots are 0.42 um wide on a 5 um grid on Metal1 to Metal4, and 0.6 um wide on a 4 um grid on Metal5, where the open space is largest and full use would pass the global maximum of 60%. On release 1.6's shorter wiring this leaves Metal2 at 34.1 to 34.9% of the layout, under the global minimum, and the window over the notch short on Metal3 to Metal5, so the fill of Metal2 and of the area above the notch must be made denser in the next layout (run record "Release 1.6").
 
 The density rules measure over the boundary shape, so the finish stage also draws the notched outline on the boundary layer (189/0). TopMetal2 is left empty.
 

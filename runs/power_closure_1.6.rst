@@ -87,6 +87,8 @@ The build of the kept flow gave, before sign-off:
 
 The shift and capture modes, whose worst path with the fill was at -0.0000 ns on the build of commit 1208dd4, now keep 0.108 ns.
 
+Sign-off's record run of the same layout read 207.63 mW, +0.305 ns of setup and 6.42 m of wire (run record "Release 1.6"). The shorter wire has a cost: Metal2 now covers 34.85% of the layout, under the density deck's global minimum of 35%, and the window over the notch holds less Metal3 and Metal4, so the density record fails where release 1.5's passed.
+
 176 MHz grade
 -------------
 
