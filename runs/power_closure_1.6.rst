@@ -6,7 +6,7 @@ With the memory test, the 160 MHz grade's development build of commit 1208dd4 dr
 Cause
 -----
 
-The routed wire had grown from 5.35 m in release 1.5 to 6.98 m, 30% for 8.7% more cells. Global placement showed the same growth before any repair (4.54 against 5.95 m of HPWL), so the repair buffers and the larger clock tree followed from the placement. The placer's target density was 0.70, and with the memory test's cells in the same outline the least feasible density rose from 0.53 to 0.62 (``GPL-1004``). The placer then spread the cells nearly evenly over the core. Nets whose centres lay south of the channel band rose from 30,002 to 39,263, because channel logic was pushed out of the band, and the LMS and canceller swapped places against the floorplan of the plan, the LMS moving to the east column and the canceller to the south band.
+The routed wire had grown from 5.35 m in release 1.5 to 6.98 m, 30% for 8.7% more cells. Global placement showed the same growth before any repair (4.54 against 5.95 m of HPWL), so the repair buffers and the larger clock tree followed from the placement. The placer's target density was 0.70, and with the memory test's cells in the same outline the least feasible density rose from 0.53 to 0.62. The placer then spread the cells nearly evenly over the core. Nets whose centres lay south of the channel band rose from 30,002 to 39,263, because channel logic was pushed out of the band, and the LMS and canceller swapped places against the floorplan of the plan, the LMS moving to the east column and the canceller to the south band.
 
 The caps of the strips and of the notch corner were not the cause. Release 1.5's placement settings (strips at 40%, no notch cap) gave 6.01 m of HPWL after detailed placement, against 6.20 m with the present caps and 4.77 m in release 1.5. Fixing the LMS accumulators and coefficients in the south band and the canceller's outputs at the east edge for the first placement restored the plan's arrangement, but not the wire (5.64 against 5.59 m of HPWL at the same density), and was not kept.
 
@@ -72,7 +72,7 @@ Trials
      - 206.45
      - kept: 208.29 mW on the final layout, ECO stage +0.240 ns
 
-The kept flow (commits 0e4d131 and a8310fc) places at a target density of 0.78. The layout tool's own settings for power and period are set in a hook file of the tools folder, which placement and the clock tree stage call: a power test with random inputs, with the reset and test ports held by the tool, and a price of power that has the placer line registers up for their clock. In the trial this cut the clock pins' and the repair buffers' power at the same setup. The ECO stage's setup repair now prices the period at 20% of area for 1% of period. At the default price it stopped after a few resized cells with the slack unclaimed (``RSZ-9933``), and the build at 0.78 ended the ECO stage at -0.031 ns with it and at +0.056 ns without it.
+The kept flow (commits 0e4d131 and a8310fc) places at a target density of 0.78. The layout tool's own settings for power and period are set in a hook file of the tools folder, which placement and the clock tree stage call: a power test with random inputs, with the reset and test ports held by the tool, and a price of power that has the placer line registers up for their clock. In the trial this cut the clock pins' and the repair buffers' power at the same setup. The ECO stage's setup repair now prices the period at 20% of area for 1% of period. At the default price it stopped after a few resized cells with the slack unclaimed, as its log said, and the build at 0.78 ended the ECO stage at -0.031 ns with it and at +0.056 ns without it.
 
 The build of the kept flow gave, before sign-off:
 

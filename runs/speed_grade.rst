@@ -150,7 +150,7 @@ The second attempt at one layout for both grades kept release 1.4's synthesized 
      - 207.39 mW
      - not run
 
-The route stage starts detailed routing only with no overflow and setup within 0.05 ns, so neither build was routed. The layout's repair stopped on the channel products of channel 9 (``sample_q`` to ``cross_h_i`` and ``co_h_q``) where each further step cost more area than its price allowed (``RSZ-9933``). With a higher price it came within 0.020 ns, but the cells it added overflowed Metal2 by one or two tracks at six scattered gcells. The power trial shows the cost of closing in the layout is smaller than in synthesis (1.5 mW at the clock tree), but no layout of this kind routed.
+The route stage starts detailed routing only with no overflow and setup within 0.05 ns, so neither build was routed. The layout's repair stopped on the channel products of channel 9 (``sample_q`` to ``cross_h_i`` and ``co_h_q``) where each further step cost more area than its price allowed. With a higher price it came within 0.020 ns, but the cells it added overflowed Metal2 by one or two tracks at six scattered gcells. The power trial shows the cost of closing in the layout is smaller than in synthesis (1.5 mW at the clock tree), but no layout of this kind routed.
 
 Two builds
 ----------
