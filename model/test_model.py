@@ -327,6 +327,24 @@ def test_sample_reset():
     assert xm.unpack_output(outputs[xm.SAMPLE_LATENCY][0]) == ((30, 0), (0, 0))
 
 
+
+def test_sample_reset_weights():
+    # POINTING resets to 0 and the SRAMs keep their words, so the first sample after
+    # the reset is weighted with entry 0 and not with the entry in use before it
+    model = xm.XpicModel(8)
+    for channel in range(model.channels):
+        load_entry(model, channel, 0, xm.pack_weights((64, 0), ZERO, ZERO, (64, 0)))
+        load_entry(model, channel, 2, xm.pack_weights((32, 0), ZERO, ZERO, (32, 0)))
+    model.write(xm.ADDR_POINTING, 2)
+    model.idle(8)
+    sample = replicate(model, (64, 0), (0, 0))
+    outputs = run(model, [(sample, True, 0, False)] * 20)
+    assert xm.unpack_output(outputs[-1][0])[0][0] == 8 * 16
+    model.reset_sample()
+    outputs = run(model, [(sample, True, 0, False)] * 20)
+    values = [xm.unpack_output(out[0])[0][0] for out in outputs if out[1]]
+    assert values == [8 * 32] * (20 - xm.SAMPLE_LATENCY)
+
 # Weight registers
 def pointing_switch(write_after, commit, channels=8):
     model = xm.XpicModel(channels)

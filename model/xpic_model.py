@@ -408,10 +408,14 @@ class XpicModel:
         self.step_line = [RESET_STEP] * (STEP_DELAY - 1)
         self.amplitude_line = [0] * (AMPLITUDE_DELAY - 1)
         self.freeze_line = [self.freeze] * (FREEZE_DELAY - 1)
+        # Read entry 0 through the reset, so the weights hold its word at the release
         for path in self.paths:
             path.address = 0
             path.write = False
             path.hold = False
+            word = path.sram[0]
+            path.read_data = None if word is None else unpack_weights(word)
+            path.weight = path.read_data
 
         self.input_stage = Stage()
         self.channel_stages = [Stage() for _ in range(CHANNEL_STAGES - 1)]

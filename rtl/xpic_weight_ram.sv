@@ -66,12 +66,16 @@ module xpic_weight_ram (
   // word, so the weight register holds through it as through a write. Around
   // a memory test the functional port stays idle and the weight register takes
   // every word, so the first read after the test loads it.
+  // In reset the port keeps reading the pointing entry, which POINTING's reset
+  // makes entry 0, so the weight register holds that word when the first sample
+  // after the reset arrives. A read stopped in reset would leave the old entry's
+  // word on A_DOUT for the first samples.
   always_ff @(posedge clk) begin
     if (!rst_hold_n) begin
-      address_q <= '0;
-      enable_q <= 1'b0;
+      address_q <= pointing;
+      enable_q <= ~test_busy;
       write_q <= 1'b0;
-      read_q <= 1'b0;
+      read_q <= ~test_busy;
       reread_q <= 1'b0;
       weight_hold <= 1'b0;
     end else begin

@@ -353,9 +353,9 @@ module clock_gates_tb;
 
   // reference of the SRAM
   // The wrapper registers each access at one edge and the SRAM performs it at
-  // the next. A strobe writes load_data to load_entry, any other cycle reads the
-  // pointing index, and a reset leaves the SRAM idle. The channel's weight
-  // register is modelled too: it takes A_DOUT at every edge with weight_hold low.
+  // the next. A strobe writes load_data to load_entry, and any other cycle, a
+  // reset included, reads the pointing index. The channel's weight register is
+  // modelled too: it takes A_DOUT at every edge with weight_hold low.
   typedef enum logic [1:0] {IDLE, READ, WRITE} access_kind;
 
   access_kind  pending_kind = IDLE;
@@ -367,6 +367,10 @@ module clock_gates_tb;
   access_kind  previous_kind = IDLE;
   logic [7:0]  previous_address;
   access_kind  kind_before = IDLE;
+  bit          pending_reset = 1'b1;
+  bit          current_reset = 1'b1;
+  bit          previous_reset = 1'b1;
+  bit          reset_before = 1'b1;
   logic [63:0] memory [256];
   logic [63:0] expected_dout;
   logic [63:0] latest_read;
@@ -408,6 +412,7 @@ module clock_gates_tb;
     current_kind = pending_kind;
     current_address = pending_address;
     current_data = pending_data;
+    current_reset = pending_reset;
     latest_read_before = latest_read;
     if (current_kind == WRITE)
       memory[current_address] = current_data;
@@ -418,13 +423,16 @@ module clock_gates_tb;
 
     // weight_hold after this edge
     // It is high after a write, and after a read that repeats the read of the
-    // edge before at the same address. A reset clears it.
-    expected_hold = rst_hold_n && (current_kind == WRITE ||
+    // edge before at the same address. A reset clears it, and a read registered
+    // in reset never holds.
+    expected_hold = rst_hold_n && !current_reset && (current_kind == WRITE ||
                                    (current_kind == READ && previous_kind == READ &&
                                     current_address == previous_address));
     kind_before = previous_kind;
+    reset_before = previous_reset;
     previous_kind = current_kind;
     previous_address = current_address;
+    previous_reset = current_reset;
 
     // the write data register opens for a strobe only
     expected_data_open = load_strobe | ram_scan_en;
@@ -433,9 +441,8 @@ module clock_gates_tb;
     expected_bist_open = ram_scan_en;
 
     // the access registered at this edge
-    if (!rst_hold_n) begin
-      pending_kind = IDLE;
-    end else if (load_strobe) begin
+    pending_reset = !rst_hold_n;
+    if (load_strobe && rst_hold_n) begin
       pending_kind = WRITE;
       pending_address = load_entry;
       pending_data = load_data;
@@ -467,7 +474,7 @@ module clock_gates_tb;
       end else if (current_kind == READ && rst_hold_n) begin
         if (kind_before == WRITE)
           reads_after_write++;
-        else if (kind_before == IDLE)
+        else if (reset_before)
           reads_after_reset++;
         else
           new_reads++;
