@@ -23,6 +23,11 @@ module xpic_cdc_handshake (
 
   logic        sample_ready_chain;
   logic        sample_ready;
+  logic        sample_ready_delayed;
+  logic        sample_open;
+  logic        ready_echo;
+  logic        ready_echo_sync;
+  logic        withdrawal_seen;
   logic        acknowledge_sync;
   logic        config_ready_chain;
   logic        config_ready;
@@ -64,12 +69,29 @@ module xpic_cdc_handshake (
     .q     (acknowledge_sync)
   );
 
+  // Open the port one edge after the ready flag
+  // A reset of the sample domain can end before its flag falls here, so a request
+  // may still be raised after the reset began. Closing the port one edge later keeps
+  // the request and its echo low together for two edges at least, which the sample
+  // side needs to see before it takes a request again.
+  always_ff @(posedge clk_cfg or negedge rst_cfg_sync_n) begin
+    if (!rst_cfg_sync_n) begin
+      sample_ready_delayed <= 1'b0;
+      ready_echo <= 1'b0;
+    end else begin
+      sample_ready_delayed <= sample_ready;
+      ready_echo <= sample_open;
+    end
+  end
+
+  assign sample_open = sample_ready & sample_ready_delayed;
+
   // Accept and complete a transfer
   // A new request waits for the acknowledge of the last one to fall, so the held
   // words never change while the sample side may still read them. Nothing is
   // accepted in reset either, since sample_ready is cleared with this side.
-  assign accept = cfg_req & ~pending & ~cfg_ack & ~acknowledge_sync & sample_ready;
-  assign complete = pending & acknowledge_sync & sample_ready;
+  assign accept = cfg_req & ~pending & ~cfg_ack & ~acknowledge_sync & sample_open;
+  assign complete = pending & acknowledge_sync & sample_open;
 
   // Hold the request words
   always_ff @(posedge clk_cfg) begin
@@ -82,17 +104,15 @@ module xpic_cdc_handshake (
 
   // Raise, withdraw and reissue the request
   // The request is withdrawn whenever the sample domain is not ready, also after
-  // cfg_ack, and is raised again only for a transfer still pending. It then stays
-  // low for longer than the sample domain's reset, so the sample side always sees
-  // it low before it takes another request.
+  // cfg_ack, and is raised again only for a transfer still pending.
   always_comb begin
     request_next = 1'b0;
     if (accept || complete) begin
       request_next = 1'b1;
     end else if (pending) begin
-      request_next = sample_ready;
+      request_next = sample_open;
     end else if (cfg_ack) begin
-      request_next = request & sample_ready & cfg_req;
+      request_next = request & sample_open & cfg_req;
     end
   end
 
@@ -146,11 +166,21 @@ module xpic_cdc_handshake (
     .q     (request_sync)
   );
 
+  // Echo of the open port into the sample domain
+  xpic_sync #(
+    .RESET ("none")
+  ) u_ready_echo_sync (
+    .clk   (clk_smp),
+    .rst_n (1'b1),
+    .d     (ready_echo),
+    .q     (ready_echo_sync)
+  );
+
   // Perform the access
-  // A request that is up when the sample domain enters reset is never performed
-  // afterwards: the side waits to see the request low first, and it takes that low
-  // in reset too, since the configuration side withdraws its request while the
-  // sample domain is not ready.
+  // After its reset the sample side takes no request until it has seen the
+  // configuration side close the port and then the request low. A request seen
+  // before that may have been raised after the reset began, and the configuration
+  // side will withdraw it and issue it again, so taking it would perform it twice.
   assign access = request_sync & ~acknowledge & idle_seen & config_ready;
   assign access_write = held_write;
   assign access_addr = held_addr;
@@ -159,10 +189,12 @@ module xpic_cdc_handshake (
   always_ff @(posedge clk_smp) begin
     if (!rst_smp_hold_n) begin
       acknowledge <= 1'b0;
-      idle_seen <= ~request_sync;
+      withdrawal_seen <= 1'b0;
+      idle_seen <= 1'b0;
     end else begin
       acknowledge <= access | (acknowledge & request_sync & config_ready);
-      idle_seen <= idle_seen | ~request_sync;
+      withdrawal_seen <= withdrawal_seen | ~ready_echo_sync;
+      idle_seen <= idle_seen | (~request_sync & (withdrawal_seen | ~ready_echo_sync));
     end
   end
 

@@ -55,8 +55,8 @@ reason = "asynchronous reset pins, released through two-flop reset synchronizers
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_handshake.request", "u_regs.u_handshake.acknowledge"]
-reason = "four-phase request and acknowledge, each level through a two-flop synchronizer"
+from = ["u_regs.u_handshake.request", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.ready_echo"]
+reason = "four-phase request and acknowledge, and the configuration side's open port echoed to the sample side after its reset, each level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
