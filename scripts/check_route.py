@@ -9,10 +9,16 @@ RULES = [
     ("router_violations", lambda value: value == 0, "routing"),
     ("unrouted_nets", lambda value: value == 0, "routing"),
     ("antenna_violations", lambda value: value == 0, "antenna"),
-    ("setup_wns_slow", lambda value: value >= 0, "slack"),
-    ("hold_wns_fast", lambda value: value >= 0, "slack"),
-    ("hold_wns_slow", lambda value: value >= 0, "slack"),
 ]
+
+# Slack of each mode and corner, keyed as the sign-off command names its items
+MODES = ["func", "shift", "capture"]
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+for mode in MODES:
+    for corner, corner_name in CORNERS.items():
+        for side in ("setup", "hold"):
+            RULES.append((f"{mode}_{corner}_{side}_wns", lambda value: value >= 0,
+                          f"slack:{side}/{mode}/{corner_name}"))
 
 
 def read_figures(path):
@@ -73,8 +79,11 @@ def read_pending(path):
 
 
 def covered(key, pending):
-    # A row covers its own key and every item below it
-    return any(row == key or row.startswith(key + ":") for row in pending)
+    # A row covers its own key and every item below it, never a wider key
+    for row in pending:
+        if key == row or key.startswith(row + ":"):
+            return row
+    return None
 
 
 def main():
@@ -107,9 +116,9 @@ def main():
         if meets(value):
             print(f"check_route: pass {name} {value:g}")
         elif covered(key, pending):
-            print(f"check_route: open {name} {value:g}, listed under {key}")
+            print(f"check_route: open {name} {value:g}, listed under {covered(key, pending)}")
         else:
-            print(f"check_route: FAIL {name} {value:g}, not listed in {sys.argv[2]}")
+            print(f"check_route: FAIL {name} {value:g}, not listed in {sys.argv[2]} ({key})")
             failures += 1
     if failures:
         sys.exit(1)

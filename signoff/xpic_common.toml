@@ -117,6 +117,13 @@ says = "FAIL unrouted_nets 1, not listed in signoff/pending"
 needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def"]
 
 [[fault]]
+name = "hold_miss_unlisted"
+build = "make --no-print-directory -f tests/faults/faults.mk GRADE=$grade hold-miss-unlisted"
+command = "make --no-print-directory GRADE=$grade route-check"
+says = "FAIL func_fast_hold_wns -0.3, not listed in signoff/pending"
+needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def", "$build/layout/8_eco.figures"]
+
+[[fault]]
 name = "reset_misses_register"
 patch = "tests/faults/reset_misses_register.patch"
 command = "make --no-print-directory GRADE=$grade xstate"

@@ -5,7 +5,7 @@
 include Makefile
 
 .PHONY: slice-register-moved scan-flops-swapped tm2-pair-close metal2-fill-stripped pin-on-wrong-edge net-unrouted gate-changed \
-	spare-taken antenna-probe
+	spare-taken antenna-probe hold-miss-unlisted
 
 # move a slice register one slice east
 slice-register-moved:
@@ -43,3 +43,8 @@ spare-taken:
 antenna-probe:
 	mkdir -p $(ANTENNA_DIR)
 	$(PYTHON) tests/faults/antenna_probe.py 300 $(ANTENNA_PROBE)
+
+# give the route check's figures a hold miss at the fast corner
+hold-miss-unlisted:
+	sed -i 's/^func_fast_hold_wns .*/func_fast_hold_wns -0.300/' $(LAYOUT_DIR)/8_eco.figures
+	grep -q '^func_fast_hold_wns -0.300$$' $(LAYOUT_DIR)/8_eco.figures
