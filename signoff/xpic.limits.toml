@@ -1,7 +1,7 @@
 # XPIC block: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000
+cells = 105000
 
 [limits]
 ir_drop_pct = 3
