@@ -1724,6 +1724,8 @@ module xpic_tb;
     if (which == RESET_SMP) begin
       sweep_commit_resets();
       hold_request_through_reset();
+      first_samples_after_reset("rst_smp_n, first samples");
+      sweep_restart_resets();
     end
     if (which == RESET_BOTH)
       test_mode_resets();
@@ -1809,9 +1811,252 @@ module xpic_tb;
       $display("xpic_tb: [%0t] rst_smp_n: held requests not taken again", $realtime);
   endtask
 
+  // first samples after rst_smp_n, which must use entry 0 whatever POINTING held
+  // The bench's own monitor judges every cycle from the assertion on, because the
+  // scoreboard skips the cycles next to a reset. The pin rises between two clk_smp
+  // edges, and the first sample is taken at the third edge after it, or at the first
+  // in test mode, where the synchronizers are bypassed.
+  localparam int FIRST_OUTPUTS = 8;
+
+  task automatic first_samples_after_reset(input string what);
+    stimulus_t stimulus;
+    logic [47:0] expected;
+    logic [47:0] stale;
+    real phase;
+    int first_edge;
+    int last_edge;
+    int tries;
+    int outputs;
+    bit expect_valid;
+    bit expect_early;
+    bit scoreboard;
+    longint errors_before;
+    errors_before = errors;
+    first_edge = test_mode ? 1 : 3;
+    last_edge = first_edge + SAMPLE_LATENCY + FIRST_OUTPUTS - 1;
+    stimulus_mode = MODE_IDLE;
+    drain();
+    scoreboard = check_model;
+    check_model = 1'b0;
+
+    // entries 0 and 2 differ in every channel
+    for (int c = 0; c < CHANNELS; c++)
+      while (sram_shadow[c][2] === sram_shadow[c][0])
+        load_word(c, 8'd2, random_word(60));
+
+    // one sample whose output tells the two entries apart
+    tries = 0;
+    do begin
+      for (int c = 0; c < CHANNELS; c++)
+        stimulus.data[32*c +: 32] = random32();
+      expected = expected_output(entry_set(8'd0), stimulus.data, identity_state());
+      stale = expected_output(entry_set(8'd2), stimulus.data, identity_state());
+      tries++;
+    end while (expected === stale && tries < 16);
+    check(expected !== stale, $sformatf("%s: entries 0 and 2 give the same output %h", what, expected));
+
+    // POINTING 2, then the sample in every cycle
+    reg_write(ADDR_POINTING, 32'd2);
+    stimulus.valid = 1'b1;
+    stimulus.pilot = 4'h0;
+    stimulus.pilot_valid = 1'b0;
+    stimulus.tag = -1;
+    repeat (2 * SAMPLE_LATENCY + last_edge + 16)
+      stimulus_queue.push_back(stimulus);
+    wait_smp(SAMPLE_LATENCY + 4);
+    $display("xpic_tb: [%0t] %s: POINTING 2, rst_smp_n low for 4 cycles, entry 0 expected from edge %0d",
+             $realtime, what, first_edge);
+
+    // rst_smp_n low for exactly four cycles, both edges between clk_smp edges
+    phase = 0.3 + 0.05 * random_range(0, 5);
+    @(posedge clk_smp);
+    #(phase * smp_period);
+    rst_smp_n = 1'b0;
+    clear_shadow_after_smp_reset();
+    current_set = entry_set(8'd0);
+    #((0.8 - phase) * smp_period);
+
+    // outputs late in each cycle, the cycle named by the edge that ends it, counted from the rise
+    outputs = 0;
+    for (int cycle_end = -3; cycle_end <= last_edge; cycle_end++) begin
+      if (cycle_end > -3) begin
+        @(posedge clk_smp);
+        if (cycle_end == 1) begin
+          #(phase * smp_period);
+          rst_smp_n = 1'b1;
+          #((0.8 - phase) * smp_period);
+        end else begin
+          #(0.8 * smp_period);
+        end
+      end
+      expect_valid = (cycle_end >= first_edge + SAMPLE_LATENCY);
+      expect_early = (cycle_end >= first_edge + SAMPLE_LATENCY - EARLY_LEAD);
+      check(dem_valid === expect_valid,
+            $sformatf("%s: dem_valid %b in the cycle that ends at edge %0d after the rise of rst_smp_n, expected %b",
+                      what, dem_valid, cycle_end, expect_valid));
+      check(dem_early_valid === expect_early,
+            $sformatf("%s: dem_early_valid %b in the cycle that ends at edge %0d after the rise of rst_smp_n, expected %b",
+                      what, dem_early_valid, cycle_end, expect_early));
+      if (dem_valid === 1'b1) begin
+        outputs++;
+        check(dem_data === expected,
+              $sformatf("%s: output %0d after the reset, sample of edge %0d, is %h, expected %h of entry 0%s",
+                        what, outputs, cycle_end - SAMPLE_LATENCY, dem_data, expected,
+                        (dem_data === stale) ? " (it is entry 2's)" : ""));
+      end
+    end
+
+    // end the samples and hand back to the scoreboard
+    stimulus_queue.delete();
+    drain();
+    check_model = scoreboard;
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] %s: %0d outputs from edge %0d on, every one of entry 0", $realtime, what,
+               outputs, first_edge);
+  endtask
+
+  // restart writes cut by a four-cycle rst_smp_n, swept over the request
+  // With STEP and AMPLITUDE at their reset values and freeze cleared, the outputs leave
+  // the identity output within a few samples of a restart, so a second performance of
+  // one write shows as a return to it. A read of CONTROL goes just before each write,
+  // so that the write may be taken an edge late, and its value checks the write before.
+  // A write acknowledged before the sample side is ready again was performed before the
+  // reset, which clears it, so its outputs must stay at the identity output. The next
+  // point's reset ends each point and clears the sample domain.
+  localparam int RESTART_POINTS = 34;
+  localparam real RESTART_STEP = 2.1;
+  localparam int RESTART_SAMPLES = 200;
+
+  bit restart_watch = 1'b0;
+  logic [47:0] restart_identity;
+  int restart_outputs;
+  int restart_away;
+  int restart_returns;
+  int restart_first_return;
+
+  always @(negedge clk_smp)
+    if (restart_watch && dem_valid === 1'b1) begin
+      restart_outputs++;
+      if (dem_data !== restart_identity) begin
+        restart_away++;
+      end else if (restart_away > 0) begin
+        if (restart_returns == 0)
+          restart_first_return = restart_outputs;
+        restart_returns++;
+      end
+    end
+
+  function automatic void judge_restart_point(int point, real offset, bit completed, bit acknowledged_before);
+    string where;
+    where = $sformatf("rst_smp_n: restart point %0d, reset %.2f ns from cfg_req", point, offset);
+    check(completed, {where, ": write of CONTROL did not complete"});
+    check(restart_outputs > 0, {where, ": no output after the reset"});
+    if (acknowledged_before)
+      check(restart_away == 0, $sformatf("%s: write acknowledged before the reset ended, but %0d outputs left the identity output",
+                                         where, restart_away));
+    else
+      check(restart_away > 0, $sformatf("%s: %0d outputs, none away from the identity output %h, so the write took no effect",
+                                        where, restart_outputs, restart_identity));
+    check(restart_returns == 0, $sformatf("%s: output %0d of %0d back at the identity output after leaving it, so the restart was performed again",
+                                          where, restart_first_return, restart_outputs));
+  endfunction
+
+  task automatic sweep_restart_resets();
+    stimulus_t stimulus;
+    logic [31:0] rdata;
+    bit completed;
+    bit write_completed;
+    bit acknowledged_before;
+    bit last_completed;
+    bit last_acknowledged;
+    real first_offset;
+    real offset;
+    real last_offset;
+    int after_reset;
+    bit scoreboard;
+    longint errors_before;
+    errors_before = errors;
+    first_offset = 0.35 - cfg_period;
+    $display("xpic_tb: [%0t] rst_smp_n: restart writes cut at %0d offsets from %.2f to %.2f ns of cfg_req",
+             $realtime, RESTART_POINTS, first_offset, first_offset + RESTART_STEP * (RESTART_POINTS - 1));
+
+    // w_ch = w_xv = 127/128 at entry 0 in every channel
+    stimulus_mode = MODE_IDLE;
+    drain();
+    scoreboard = check_model;
+    check_model = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      load_word(c, 8'd0, 64'h007F_0000_0000_007F);
+    stimulus.valid = 1'b1;
+    stimulus.pilot_valid = 1'b1;
+    stimulus.tag = -1;
+    after_reset = 0;
+    acknowledged_before = 1'b0;
+    write_completed = 1'b0;
+    offset = 0.0;
+
+    for (int point = 0; point <= RESTART_POINTS; point++) begin
+      // read CONTROL, back to back with the write that follows
+      cfg_transfer(1'b0, ADDR_CONTROL, 32'h0, rdata, completed);
+      if (point > 0)
+        check(completed && rdata === {31'h0, acknowledged_before},
+              $sformatf("rst_smp_n: restart point %0d: CONTROL read %h, expected %h", point - 1, rdata,
+                        {31'h0, acknowledged_before}));
+      if (point == RESTART_POINTS)
+        break;
+
+      // write restart with freeze clear, and the reset at the point's offset from cfg_req
+      last_completed = write_completed;
+      last_acknowledged = acknowledged_before;
+      last_offset = offset;
+      fork
+        cfg_transfer(1'b1, ADDR_CONTROL, 32'h2, rdata, write_completed);
+        begin
+          #(cfg_period + first_offset + RESTART_STEP * point);
+          if (point > 0)
+            judge_restart_point(point - 1, last_offset, last_completed, last_acknowledged);
+          for (int part = 0; part < 4; part++)
+            stimulus.data[8*part +: 8] = ((random32() & 32'h1) != 0) ? 8'h81 : 8'h7F;
+          for (int c = 1; c < CHANNELS; c++)
+            stimulus.data[32*c +: 32] = stimulus.data[31:0];
+          stimulus.pilot = 4'(random32());
+          stimulus_queue.delete();
+          repeat (RESTART_SAMPLES)
+            stimulus_queue.push_back(stimulus);
+          restart_identity = expected_output(entry_set(8'd0), stimulus.data, identity_state());
+          restart_outputs = 0;
+          restart_away = 0;
+          restart_returns = 0;
+          restart_watch = 1'b1;
+          reset_pulse(RESET_SMP, 0.0, 4.0 * smp_period);
+        end
+      join
+      offset = reset_assert_time - request_time;
+      acknowledged_before = acknowledge_seen && acknowledge_time < reset_release_time + 2.0 * cfg_period;
+      if (!acknowledged_before)
+        after_reset++;
+      if (point % 8 == 7)
+        $display("xpic_tb: [%0t] rst_smp_n: %0d restart points done, %0d errors", $realtime, point + 1, errors);
+    end
+
+    // the last point, then a reset to the identity with freeze set
+    wait_smp(SAMPLE_LATENCY);
+    judge_restart_point(RESTART_POINTS - 1, offset, write_completed, acknowledged_before);
+    restart_watch = 1'b0;
+    reset_pulse(RESET_SMP, smp_period * 0.1 * random_range(3, 6), 4.0 * smp_period);
+    current_set = entry_set(8'd0);
+    stimulus_queue.delete();
+    drain();
+    check_model = scoreboard;
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] rst_smp_n: every restart write performed once, %0d of %0d after the reset", $realtime,
+               after_reset, RESTART_POINTS);
+  endtask
+
   // test mode: the reset pins act directly
-  // Both resets are asserted before test_mode rises, and no sample is valid while a
-  // reset changes, because the bypass lets the first edge after the pin rises load.
+  // Both resets are asserted before test_mode rises. The bypass lets the first edge after
+  // a pin rises load, so no sample is valid while both resets end, and the later
+  // rst_smp_n pulse keeps its edges clear of clk_smp edges.
   task automatic test_mode_resets();
     logic [31:0] value;
     $display("xpic_tb: [%0t] test mode: resets bypass their synchronizers", $realtime);
@@ -1847,15 +2092,8 @@ module xpic_tb;
     stimulus_mode = MODE_IDLE;
     drain();
 
-    // rst_smp_n alone clears the sample domain's registers
-    // Both edges of the pin keep clear of clk_smp edges and of the bench's sampling.
-    #(smp_period * 0.05 * random_range(5, 14));
-    rst_smp_n = 1'b0;
-    clear_shadow_after_smp_reset();
-    current_set = entry_set(8'd0);
-    wait_smp(4);
-    #(smp_period * 0.3);
-    rst_smp_n = 1'b1;
+    // rst_smp_n alone clears the sample domain's registers, and the first samples use entry 0
+    first_samples_after_reset("test mode, first samples after rst_smp_n");
     check_all_registers("test mode after rst_smp_n");
 
     // rst_cfg_n alone leaves them
