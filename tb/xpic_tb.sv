@@ -529,7 +529,7 @@ module xpic_tb;
   // clk_cfg edges since each reset ended
   // An edge in the same time step as the release counts, so the bound errs towards
   // passing whichever way the simulator orders the two.
-  localparam int RELEASE_ACK_EDGES = 8;
+  localparam int RELEASE_ACK_EDGES = 9;
 
   realtime cfg_reset_assert_time = 0;
   realtime last_cfg_edge_time = -1.0;
@@ -567,8 +567,9 @@ module xpic_tb;
       check(!smp_reset_at_cfg_edge, "register port: cfg_ack rose while rst_smp_n was asserted");
       // check the release delay for a request raised after a reset asserted
       // Each reset ends two edges after its pin rises, and the ready flag passes two more
-      // flops, so the request is taken at the fifth clk_cfg edge at the earliest. The
-      // four cycles of a transfer, that one included, then end at the eighth.
+      // flops, and the port opens one edge after the flag, so the request is taken at
+      // the sixth clk_cfg edge at the earliest. The four cycles of a transfer, that one
+      // included, then end at the ninth.
       if (!test_mode && rst_cfg_n && request_time > cfg_reset_assert_time && cfg_reset_assert_time > 0)
         check(edges_after_cfg_release >= RELEASE_ACK_EDGES,
               $sformatf("register port: cfg_ack rose at clk_cfg edge %0d after rst_cfg_n ended, not before edge %0d",
