@@ -179,9 +179,19 @@ eco: route
 # Fill runs the kit's own fill procedures on the merged GDS, then a second pass
 # of its own where the kit's fixed grid left room, and lists the metal fill. The
 # final layout is then extracted once more with the fill, for the timing check
-# and the views.
+# and the views. Two ECO steps then repair setup against that extraction and
+# hold after it, and where they change the layout the stage finishes and fills
+# it again. The fill adds capacitance unevenly, up to half again on a net, more
+# than the ECO stage's allowance for it.
+FILL_ECO_STEPS := fill_slow_4 fill_fast_5
+fill_eco_steps = $(foreach step,$(FILL_ECO_STEPS),XPIC_ECO_STEP=$(step) XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) flow/eco.tcl &&) true
+finish_pass = $(foreach script,$(FINISH_SCRIPTS) flow/fill_parasitics.tcl,$(if $(filter flow/fill_parasitics.tcl,$(script)),$(FILL) && )XPIC_FINISH_SOURCE=$1 XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) $(script) &&) true
+FINISH_INPUTS := $(STAMPS)/eco.digest $(FINISH_SCRIPTS) $(ECO_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+
 finish: eco
-	$(call stage,finish,$(STAMPS)/eco.digest $(FINISH_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS),$(call layout,$(FINISH_SCRIPTS)) && $(FILL) && $(LAYOUT) flow/fill_parasitics.tcl,$(FINAL_GDS))
+	$(call stage,finish,$(FINISH_INPUTS),$(call finish_pass,8_eco) && $(fill_eco_steps) && \
+	  if cmp -s $(LAYOUT_DIR)/9_fill.v $(LAYOUT_DIR)/8_eco.v; then echo "finish: the fill needs no repair"; \
+	  else echo "finish: the fill repair changed the layout and the stage runs again on it"; $(call finish_pass,9_fill); fi,$(FINAL_GDS))
 
 FILL = klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/9_merged.gds -rd output=$(FINAL_GDS) -rd work=$(LAYOUT_DIR)
 

@@ -8,15 +8,23 @@ set_thread_count $threads
 # clock arrival at the registers, and with two corners loaded one register is
 # chosen as the reference for both. The steps repair hold at the fast corner,
 # then setup, slew and capacitance at the slow corner, then hold again, and the
-# last two steps only time the result at each corner.
+# last two steps only time the result at each corner. The finish stage runs two
+# more steps, fill_slow_4 and fill_fast_5, on the stage's layout once the fill
+# has been drawn on it: setup against the extraction with the fill, then hold.
 set step $::env(XPIC_ECO_STEP)
-if {![regexp {^(repair|judge)_(slow|fast)(?:_(\d))?$} $step -> kind corner number]} {
+if {![regexp {^(repair|judge|fill)_(slow|fast)(?:_(\d))?$} $step -> kind corner number]} {
   error "eco: unknown step $step"
 }
 set source 8_eco
 if {$kind eq "repair"} {
   set source 7_route
   if {$number > 1} {
+    set source 8_eco_[expr {$number - 1}]
+  }
+  set target 8_eco_$number
+}
+if {$kind eq "fill"} {
+  if {$number > 4} {
     set source 8_eco_[expr {$number - 1}]
   }
   set target 8_eco_$number
@@ -55,7 +63,11 @@ proc corner_spef {name corner allowance} {
   close $scaled
   return $path
 }
-read_spef -name $corner [corner_spef $source $corner [expr {$kind eq "repair"}]]
+set parasitics $source
+if {$step eq "fill_slow_4"} {
+  set parasitics final_filled
+}
+read_spef -name $corner [corner_spef $parasitics $corner [expr {$kind eq "repair"}]]
 
 # time every mode at the corner
 set ::clock_tree_built 1
@@ -172,6 +184,9 @@ set setup_short [expr {$corner eq "slow" && [dict get $worst setup] < $eco_setup
 set outputs [list $target]
 if {$number == 3} {
   lappend outputs 8_eco
+}
+if {$number == 5} {
+  lappend outputs 9_fill
 }
 proc write_outputs {from} {
   global layout_dir outputs

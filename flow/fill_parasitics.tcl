@@ -59,7 +59,7 @@ foreach {corner scale} $capacitance_scale {
 }
 
 # compare the wire capacitance with and without the fill
-set drawn [total_capacitance $layout_dir/8_eco.spef]
+set drawn [total_capacitance $layout_dir/final.spef]
 set filled [total_capacitance $layout_dir/final_filled.spef]
 puts [format "fill_parasitics: wire capacitance of all nets %.1f pF drawn, %.1f pF with the fill (%+.2f%%)" \
   $drawn $filled [expr {100.0 * ($filled - $drawn) / $drawn}]]

@@ -11,7 +11,13 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $layout_dir/8_eco.odb
+# The first pass reads the ECO stage's layout, and a second pass the layout that
+# the fill's own repair steps left.
+set source 8_eco
+if {[info exists ::env(XPIC_FINISH_SOURCE)]} {
+  set source $::env(XPIC_FINISH_SOURCE)
+}
+read_db $layout_dir/$source.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -29,9 +35,10 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells $fill_cells $layout_dir/final.v
 
 # take the parasitics of the routed wires
-# Fill adds no wire, so the extraction of the ECO stage stands.
+# Fill cells add no wire, so the extraction of the source layout stands.
+file copy -force $layout_dir/$source.spef $layout_dir/final.spef
 foreach corner {slow fast} {
-  file copy -force $layout_dir/8_eco_$corner.spef $layout_dir/final_$corner.spef
+  file copy -force $layout_dir/${source}_$corner.spef $layout_dir/final_$corner.spef
   read_spef -corner $corner $layout_dir/final_$corner.spef
 }
 
