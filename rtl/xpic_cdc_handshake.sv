@@ -25,7 +25,6 @@ module xpic_cdc_handshake (
   logic        sample_ready;
   logic        sample_ready_delayed;
   logic        sample_open;
-  logic        ready_echo;
   logic        ready_echo_sync;
   logic        withdrawal_seen;
   logic        acknowledge_sync;
@@ -70,17 +69,15 @@ module xpic_cdc_handshake (
   );
 
   // Open the port one edge after the ready flag
-  // A reset of the sample domain can end before its flag falls here, so a request
-  // may still be raised after the reset began. Closing the port one edge later keeps
-  // the request and its echo low together for two edges at least, which the sample
-  // side needs to see before it takes a request again.
+  // The request then rises no earlier than two edges after the flag, so the sample
+  // side, which watches the flag, always sees the request low in between. A flag
+  // high for one edge only, left in the synchronizer by a reset that cleared the
+  // chain just after it sampled, never opens the port.
   always_ff @(posedge clk_cfg or negedge rst_cfg_sync_n) begin
     if (!rst_cfg_sync_n) begin
       sample_ready_delayed <= 1'b0;
-      ready_echo <= 1'b0;
     end else begin
       sample_ready_delayed <= sample_ready;
-      ready_echo <= sample_open;
     end
   end
 
@@ -166,21 +163,24 @@ module xpic_cdc_handshake (
     .q     (request_sync)
   );
 
-  // Echo of the open port into the sample domain
+  // Echo of the ready flag into the sample domain
   xpic_sync #(
     .RESET ("none")
   ) u_ready_echo_sync (
     .clk   (clk_smp),
     .rst_n (1'b1),
-    .d     (ready_echo),
+    .d     (sample_ready),
     .q     (ready_echo_sync)
   );
 
   // Perform the access
   // After its reset the sample side takes no request until it has seen the
-  // configuration side close the port and then the request low. A request seen
-  // before that may have been raised after the reset began, and the configuration
-  // side will withdraw it and issue it again, so taking it would perform it twice.
+  // configuration side's ready flag low and then, at a later edge, the request low.
+  // A request seen before that may have been raised after the reset began, and the
+  // configuration side will withdraw it and issue it again, so taking it would
+  // perform it twice. The flag falls after every reset of this domain, since the
+  // reset clears its chain, and a low flag seen after the reset stays low until
+  // the reset is over, so the low request that follows is a withdrawn one.
   assign access = request_sync & ~acknowledge & idle_seen & config_ready;
   assign access_write = held_write;
   assign access_addr = held_addr;
@@ -194,7 +194,7 @@ module xpic_cdc_handshake (
     end else begin
       acknowledge <= access | (acknowledge & request_sync & config_ready);
       withdrawal_seen <= withdrawal_seen | ~ready_echo_sync;
-      idle_seen <= idle_seen | (~request_sync & (withdrawal_seen | ~ready_echo_sync));
+      idle_seen <= idle_seen | (~request_sync & withdrawal_seen);
     end
   end
 

@@ -55,8 +55,8 @@ reason = "asynchronous reset pins, released through two-flop reset synchronizers
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_handshake.request", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.ready_echo"]
-reason = "four-phase request and acknowledge, and the configuration side's open port echoed to the sample side after its reset, each level through a two-flop synchronizer"
+from = ["u_regs.u_handshake.request", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.u_sample_ready_sync.second"]
+reason = "four-phase request and acknowledge, and the configuration side's ready flag echoed to the sample side, each level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +92,7 @@ needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def"]
 name = "scan_flops_swapped"
 build = "make --no-print-directory -f tests/faults/faults.mk GRADE=$grade scan-flops-swapped"
 command = "make --no-print-directory GRADE=$grade scan-shift 'SCAN_NETLIST=$(FINAL_NETLIST)'"
-says = "at position 481 (1099 flops traced, 1099 listed)"
+says = "at position 481 (1100 flops traced, 1100 listed)"
 needs = ["$build/synth/xpic.v", "$build/layout/*.odb", "$build/layout/*.def", "$build/layout/final.v"]
 
 [[fault]]
