@@ -1727,9 +1727,13 @@ module xpic_tb;
       hold_request_through_reset();
       first_samples_after_reset("rst_smp_n, first samples");
       sweep_restart_resets();
+      sweep_restart_reset_pairs(RESET_SMP, -1, 10, 4);
+      sweep_restart_reset_pairs(RESET_CFG, -3, 6, 2);
     end
-    if (which == RESET_BOTH)
+    if (which == RESET_BOTH) begin
+      sweep_restart_reset_pairs(RESET_BOTH, -1, 10, 2);
       test_mode_resets();
+    end
   endtask
 
   // commits cut by rst_smp_n in each clk_smp cycle of the transfer, in every channel
@@ -1947,9 +1951,7 @@ module xpic_tb;
       end
     end
 
-  function automatic void judge_restart_point(int point, real offset, bit completed, bit acknowledged_before);
-    string where;
-    where = $sformatf("rst_smp_n: restart point %0d, reset %.2f ns from cfg_req", point, offset);
+  function automatic void judge_restart_point(string where, bit completed, bit acknowledged_before);
     check(completed, {where, ": write of CONTROL did not complete"});
     check(restart_outputs > 0, {where, ": no output after the reset"});
     if (acknowledged_before)
@@ -2015,7 +2017,8 @@ module xpic_tb;
         begin
           #(cfg_period + first_offset + RESTART_STEP * point);
           if (point > 0)
-            judge_restart_point(point - 1, last_offset, last_completed, last_acknowledged);
+            judge_restart_point($sformatf("rst_smp_n: restart point %0d, reset %.2f ns from cfg_req", point - 1, last_offset),
+                                last_completed, last_acknowledged);
           for (int part = 0; part < 4; part++)
             stimulus.data[8*part +: 8] = ((random32() & 32'h1) != 0) ? 8'h81 : 8'h7F;
           for (int c = 1; c < CHANNELS; c++)
@@ -2042,7 +2045,8 @@ module xpic_tb;
 
     // the last point, then a reset to the identity with freeze set
     wait_smp(SAMPLE_LATENCY);
-    judge_restart_point(RESTART_POINTS - 1, offset, write_completed, acknowledged_before);
+    judge_restart_point($sformatf("rst_smp_n: restart point %0d, reset %.2f ns from cfg_req", RESTART_POINTS - 1, offset),
+                        write_completed, acknowledged_before);
     restart_watch = 1'b0;
     reset_pulse(RESET_SMP, smp_period * 0.1 * random_range(3, 6), 4.0 * smp_period);
     current_set = entry_set(8'd0);
@@ -2052,6 +2056,159 @@ module xpic_tb;
     if (errors == errors_before)
       $display("xpic_tb: [%0t] rst_smp_n: every restart write performed once, %0d of %0d after the reset", $realtime,
                after_reset, RESTART_POINTS);
+  endtask
+
+  // restart writes cut by a reset and then by rst_smp_n while the port reopens
+  // The first reset meets the request at one of three offsets in turn. The second, a
+  // four-cycle rst_smp_n, starts at a set phase of a clk_cfg cycle counted from the end
+  // of the first, cycle 0 being the one that begins at the first edge after that end.
+  // The port reopens about six edges after the end, and counting edges keeps the sweep
+  // on the same phases of the reopening however the clocks drift. A second reset that
+  // would start before the first ends starts just after it instead. Only the outputs
+  // after the second reset are judged, as in the sweep above. A first reset with
+  // rst_cfg_n withdraws the request, so the master issues the write again after it.
+  localparam real PAIR_OFFSET_STEP = 25.0;
+  localparam real PAIR_OFFSET_FIRST = -12.0;
+
+  task automatic sweep_restart_reset_pairs(input int first, input int first_cycle, input int last_cycle, input int phases);
+    string what;
+    stimulus_t stimulus;
+    logic [31:0] rdata;
+    bit completed;
+    bit write_completed;
+    bit acknowledged_before;
+    bit reissued;
+    int points;
+    int cycle;
+    real offset;
+    real phase;
+    real first_length;
+    realtime first_request;
+    realtime first_assert;
+    realtime first_end;
+    realtime edge_time;
+    realtime second_time;
+    realtime second_assert;
+    realtime second_release;
+    string where;
+    bit last_completed;
+    bit last_acknowledged;
+    string last_where;
+    int after_reset;
+    bit scoreboard;
+    longint errors_before;
+    errors_before = errors;
+    case (first)
+      RESET_SMP: what = "rst_smp_n twice";
+      RESET_CFG: what = "rst_cfg_n, then rst_smp_n";
+      default: what = "both resets, then rst_smp_n";
+    endcase
+    points = (last_cycle - first_cycle + 1) * phases;
+    first_length = (first == RESET_SMP) ? 4.0 * smp_period : 4.0 * cfg_period;
+    $display("xpic_tb: [%0t] %s: %0d restart writes, the second reset at %0d phases of clk_cfg cycles %0d to %0d after the first",
+             $realtime, what, points, phases, first_cycle, last_cycle);
+
+    // w_ch = w_xv = 127/128 at entry 0 in every channel
+    stimulus_mode = MODE_IDLE;
+    drain();
+    scoreboard = check_model;
+    check_model = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      load_word(c, 8'd0, 64'h007F_0000_0000_007F);
+    stimulus.valid = 1'b1;
+    stimulus.pilot_valid = 1'b1;
+    stimulus.tag = -1;
+    after_reset = 0;
+    acknowledged_before = 1'b0;
+    write_completed = 1'b0;
+    where = "";
+
+    for (int point = 0; point <= points; point++) begin
+      // read CONTROL, back to back with the write that follows
+      cfg_transfer(1'b0, ADDR_CONTROL, 32'h0, rdata, completed);
+      if (point > 0)
+        check(completed && rdata === {31'h0, acknowledged_before},
+              $sformatf("%s: CONTROL read %h, expected %h", where, rdata, {31'h0, acknowledged_before}));
+      if (point == points)
+        break;
+
+      // write restart with freeze clear, then the two resets
+      offset = PAIR_OFFSET_FIRST + PAIR_OFFSET_STEP * (point % 3) + 0.5 * random_range(0, 9);
+      cycle = first_cycle + point / phases;
+      phase = cfg_period * ((point % phases) + 0.25) / phases + 0.1 * random_range(0, 9);
+      last_completed = write_completed;
+      last_acknowledged = acknowledged_before;
+      last_where = where;
+      reissued = 1'b0;
+      fork
+        begin
+          cfg_transfer(1'b1, ADDR_CONTROL, 32'h2, rdata, write_completed);
+          first_request = request_time;
+          if (!write_completed && first != RESET_SMP) begin
+            reissued = 1'b1;
+            cfg_transfer(1'b1, ADDR_CONTROL, 32'h2, rdata, write_completed);
+          end
+        end
+        begin
+          #(cfg_period + offset);
+          if (point > 0)
+            judge_restart_point(last_where, last_completed, last_acknowledged);
+          restart_watch = 1'b0;
+          for (int part = 0; part < 4; part++)
+            stimulus.data[8*part +: 8] = ((random32() & 32'h1) != 0) ? 8'h81 : 8'h7F;
+          for (int c = 1; c < CHANNELS; c++)
+            stimulus.data[32*c +: 32] = stimulus.data[31:0];
+          stimulus.pilot = 4'(random32());
+          stimulus_queue.delete();
+          repeat (RESTART_SAMPLES)
+            stimulus_queue.push_back(stimulus);
+          restart_identity = expected_output(entry_set(8'd0), stimulus.data, identity_state());
+
+          // place the second reset from the first clk_cfg edge after the first ends
+          first_assert = $realtime;
+          first_end = first_assert + first_length;
+          edge_time = last_cfg_edge_time + cfg_period * $ceil((first_end - last_cfg_edge_time) / cfg_period);
+          second_time = edge_time + cfg_period * cycle + phase;
+          if (second_time < first_end + 0.5)
+            second_time = first_end + 0.5;
+          fork
+            reset_pulse(first, 0.0, 4.0 * smp_period);
+            begin
+              #(second_time - first_assert);
+              restart_outputs = 0;
+              restart_away = 0;
+              restart_returns = 0;
+              restart_watch = 1'b1;
+              second_assert = $realtime;
+              reset_pulse(RESET_SMP, 0.0, 4.0 * smp_period);
+              second_release = $realtime;
+            end
+          join
+        end
+      join
+      acknowledged_before = acknowledge_seen && acknowledge_time < second_release + 2.0 * cfg_period;
+      if (!acknowledged_before)
+        after_reset++;
+      where = $sformatf("%s: point %0d, first reset %.2f ns from cfg_req, rst_smp_n %.2f ns from its end", what, point,
+                        first_assert - first_request, second_assert - first_end);
+      if (reissued)
+        where = {where, ", write issued again"};
+      if (point % 16 == 15)
+        $display("xpic_tb: [%0t] %s: %0d points done, %0d errors", $realtime, what, point + 1, errors);
+    end
+
+    // the last point, then a reset to the identity with freeze set
+    wait_smp(SAMPLE_LATENCY);
+    judge_restart_point(where, write_completed, acknowledged_before);
+    restart_watch = 1'b0;
+    reset_pulse(RESET_SMP, smp_period * 0.1 * random_range(3, 6), 4.0 * smp_period);
+    current_set = entry_set(8'd0);
+    stimulus_queue.delete();
+    drain();
+    check_model = scoreboard;
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] %s: every restart write performed once, %0d of %0d after the second reset", $realtime,
+               what, after_reset, points);
   endtask
 
   // test mode: the reset pins act directly
