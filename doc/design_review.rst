@@ -230,3 +230,35 @@ The memory test of release 1.6 changes the architecture, so before its RTL one r
      - Sign-off ``slack`` of the 176 MHz grade's release run
 
 The reader also worked through and found sound the run length of 17,937 cycles, the two select-only cycles of the entry, the A_BIST_EN rule at entry, at exit and under each reset, the valid mask, the March C- elements and backgrounds and the fault classes claimed for them, the BIST port's Liberty figures, the test modes, the register accesses that meet a run, and the rule that no transfer is taken while the sample domain is in reset.
+
+Review of the reset repairs
+---------------------------
+
+Release 1.7 repairs two faults of the sample-domain reset that release 1.6 showed at its ports: the first two samples after ``rst_smp_n`` were weighted with the entry in use before it, and a transfer cut by a ``rst_smp_n`` of the minimum length was performed twice. The repairs change the weight memory during the reset and the register port's handshake, so one reader who had no part in them got the requirements, the plan and the specification's sections on the register port, the register map, the memory test and the resets, and worked cases through them edge by edge in timing models of its own. The rows below are its findings. The fix of R1 is the one that the reader proposed, and its models found no failure with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A second ``rst_smp_n`` arrives while the port is still opening again after an earlier reset of either domain. The echo carried the port's open state, still closed from the first reset, so after the second reset the sample side took that closure as its cue and performed a request that the configuration side then withdrew and issued again. Two 4-cycle pulses 105 ns apart around a CONTROL write of 0x2 restarted the accumulators twice at 160 and 50 MHz
+     - high
+     - The echo is the ready flag itself, whose chain every reset of the sample domain clears, so a low flag seen after the reset stays low until that reset is over. The sample side takes a low request only at an edge after the one at which it saw the flag low
+     - Bench runs ``reset_smp``, which sweep pairs of resets around a restart write
+   * - R2
+     - A ``rst_smp_n`` of the minimum length stops a memory test run, and the assertion of the SRAM path's reset copy resolves one edge late. The port then has two edges without a read, and the first sample after the reset is weighted with the last word that the memory test read
+     - low
+     - The SRAM contents are undefined after such a reset, and the specification now says that the weights are too, until the master loads the entry in use. No change to the RTL
+     - Bench runs with ``+mbist=reset``, which load and read back entries after the reset
+   * - R3
+     - With ``cfg_ack`` high and ``cfg_req`` still high, ``rst_cfg_n`` clears ``cfg_ack``, and after the reset the block takes the held ``cfg_req`` as a new transfer, so a completed write is performed and acknowledged again
+     - low
+     - The specification says that a ``cfg_req`` still high after ``rst_cfg_n`` is a new transfer, and that the master lowers it during the reset. No change to the RTL
+     - The bench's master lowers ``cfg_req`` when ``rst_cfg_n`` asserts, in every reset run
+
+The reader also worked through and found sound a single ``rst_smp_n`` of 4 cycles at every phase of a transfer, at 50, 32 and 10 MHz on ``clk_cfg``, at equal clock rates, with ``clk_cfg`` paused and with each synchronizer resolving an edge late, a request held high after ``cfg_ack`` through the reset, back-to-back transfers, both resets together, test mode, the clock ratio bound of ``rst_cfg_n`` alone, a commit in flight at the reset, the weights of the first sample after a reset without a memory test run, and the A_BIST_EN rule under every reset.

@@ -253,7 +253,9 @@ The register port works at any phase of the two clocks and at any pair of freque
    * - ``clk_cfg``
      - Up to 50 MHz, and never above the frequency of ``clk_smp``
 
-The upper limits are the frequencies at which timing is closed. The ratio follows from the handshake. In normal operation it holds at any ratio, because each side goes on only after it has seen the other side's level through a two-flop synchronizer, and the held address, data and read-back words are read only under the synchronized request or acknowledge. A reset of the configuration domain alone sets the bound. After ``rst_cfg_n`` asserts, the sample side can still perform the withdrawn request until its copy of configuration-ready has fallen, up to three ``clk_smp`` edges later, and its acknowledge falls one edge after that. The configuration side samples the acknowledge again at the third ``clk_cfg`` edge after its own reset ends at the earliest, which is more than six ``clk_cfg`` periods after the assertion when the reset has its minimum length. The acknowledge has therefore settled before it is sampled when four ``clk_smp`` periods are shorter than six ``clk_cfg`` periods, that is for f_cfg below 1.5 f_smp. Limiting ``clk_cfg`` to the frequency of ``clk_smp`` leaves two ``clk_cfg`` periods for synchronizer resolution and flip-flop delays. At 50 and 160 MHz the ratio f_cfg / f_smp is 0.31.
+There is no lower limit. ``clk_cfg`` may stop between any two of its edges, except while ``rst_cfg_n`` is low, and a transfer then waits for it. A reset needs the clock of its own domain to run.
+
+The upper limits are the frequencies at which timing is closed. The ratio follows from the handshake. In normal operation it holds at any ratio, because each side goes on only after it has seen the other side's level through a two-flop synchronizer, and the held address, data and read-back words are read only under the synchronized request or acknowledge. A reset of the configuration domain alone sets the bound. After ``rst_cfg_n`` asserts, the sample side can still perform the withdrawn request until its copy of configuration-ready has fallen, up to three ``clk_smp`` edges later, and its acknowledge falls one edge after that. The configuration side samples the acknowledge again at the second ``clk_cfg`` edge after its own reset ends at the earliest, and uses it at the fourth, since the port opens one edge after the ready flag. That sampling is more than seven ``clk_cfg`` periods after the assertion when the reset has its minimum length. The acknowledge has therefore settled before it is sampled when four ``clk_smp`` periods are shorter than seven ``clk_cfg`` periods, that is for f_cfg below 1.75 f_smp. Limiting ``clk_cfg`` to the frequency of ``clk_smp`` leaves three ``clk_cfg`` periods for synchronizer resolution and flip-flop delays. At 50 and 160 MHz the ratio f_cfg / f_smp is 0.31.
 
 Register map
 ~~~~~~~~~~~~
@@ -597,9 +599,11 @@ Each reset is asserted asynchronously and released through two flip-flops of its
      - 4 ``clk_cfg`` cycles
      - The configuration side of the handshake and ``cfg_ack``. Not the held address, write flag and write data, nor ``cfg_rdata``'s register. A memory test run continues to its end
 
+The first sample taken after ``rst_smp_n`` rises is the one presented in the cycle that ends at the third ``clk_smp`` edge after the release, or at the first edge in test mode. It is weighted with the word at entry 0, because POINTING resets to 0 and the weight memories read the pointing index during the reset. After a reset that stops a memory test run the SRAM contents are undefined, and so are the weights until the master loads the entry in use.
+
 The registers that drive the SRAM inputs and every register in front of them (the load control, the write strobe, the address select and POINTING) are cleared by a copy of ``rst_smp_n`` that is synchronized on assertion too. A reset therefore never changes an SRAM input between clock edges, and an SRAM write either completes with the committed word at the committed entry or does not happen. The same reset ends a memory test run at a clock edge, and each SRAM leaves its BIST port with no read or write in the cycle before or after the change. The minimum lengths in the table hold for a reset in mid-run too.
 
-No request is taken while the sample domain is in reset, and the only acknowledge that can reach ``cfg_ack`` after ``rst_smp_n`` asserts is that of an access performed before it. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The outcome of a transfer cut by a reset depends on its phase:
+No request is taken while the sample domain is in reset, and the only acknowledge that can reach ``cfg_ack`` after ``rst_smp_n`` asserts is that of an access performed before it. Each domain keeps a ready flag for the other, cleared asynchronously by the far reset, released two edges after it ends and passed through two more flip-flops of the receiving domain before any logic uses it. The configuration side opens the port one edge after its flag rises and closes it with the flag. A reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after ``rst_smp_n`` asserted. The flag is therefore passed back to the sample side through two flip-flops, and after its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low. A request taken before the configuration side saw the reset is then performed once, after it is issued again, also when a second reset follows before the port has opened again. The outcome of a transfer cut by a reset depends on its phase:
 
 .. list-table::
    :header-rows: 1
@@ -609,14 +613,14 @@ No request is taken while the sample domain is in reset, and the only acknowledg
      - ``rst_smp_n`` alone
      - ``rst_cfg_n`` alone
    * - ``cfg_req`` high, access not yet performed
-     - ``cfg_ack`` stays low. When the sample domain is ready again, the request is issued again from the held registers and completes
+     - ``cfg_ack`` stays low. When the sample domain is ready again, the request is issued again from the held registers and is performed once. ``cfg_ack`` rises at the third ``clk_cfg`` edge after that access, as in general
      - The request is withdrawn and ``cfg_ack`` stays low. The access may still take effect once in the sample domain. The master issues the transfer again after the reset
    * - Access performed, acknowledge not yet seen
-     - The access took effect before the reset. Either ``cfg_ack`` rises and the transfer ends, and the reset then clears its effect like that of any completed write, or the request is issued again after the reset and takes effect again. Every access of the map is idempotent, so a second performance gives the same state
+     - The access took effect before the reset, and the reset clears its effect like that of any completed write. Either ``cfg_ack`` rises and the transfer ends, or the request is issued again after the reset and is performed once more, which leaves the state of one access made after the reset. ``cfg_ack`` rises at the third ``clk_cfg`` edge after the access that completes the transfer, as in general
      - ``cfg_ack`` stays low. The master issues the transfer again after the reset
    * - ``cfg_ack`` high
      - The transfer completes normally when ``cfg_req`` falls
-     - ``cfg_ack`` falls with the reset, and the transfer is complete
+     - ``cfg_ack`` falls with the reset, and the transfer is complete. A ``cfg_req`` still high after the reset is taken as a new transfer, so the master lowers it during the reset
    * - Both resets together
      - Both domains clear. No access happens after the resets end until a new request is made
      -
@@ -670,8 +674,11 @@ The testbench checks the register map in its regs run. The run first writes and 
 
 The memory test phases follow each run's own checks, selected by ``+mbist``: a good run in pointing seed 1 (status, results and the run length of 17,937 dropped samples measured at the ports, then loads and adaptation against the model), requests meeting a run in pointing seed 2, the fail path in regs, ``rst_smp_n``, ``rst_cfg_n`` and both in mid-run in the three reset runs, each with a read in the first ``clk_cfg`` cycle after the reset ends, and a start while busy in regs and pointing seed 2. The bench prints ``FIGURE mbist_cycles``. The bench's SRAMs are the kit's model, which has no defect, so a failure on a real defect is shown by ``make mbist-faults`` instead, outside the testbench: the whole block with an SRAM model of the project's own, in which stuck-at, transition, address and coupling faults are planted one at a time in different channels, and each must be reported at its channel, entry and bit.
 
+Both reset_smp runs also check the first samples after ``rst_smp_n`` and a restart cut by it. Entries 0 and 2 hold different words, POINTING is 2, and one constant sample is valid in every cycle. After a ``rst_smp_n`` of four cycles the bench's own monitor checks that the first output comes from the sample at the third ``clk_smp`` edge after the release, that every later cycle is valid, and that every output uses entry 0. The reset_both run repeats this in test mode, with the first sample at the first edge. The reset_smp runs then sweep a four-cycle ``rst_smp_n`` over 34 offsets, from about 20 ns before to 50 ns after the rise of ``cfg_req`` for a CONTROL write of 0x2, with w_ch = w_xv = 127 and the others 0, samples of +-127 and a pilot in every cycle. Each write must complete, and its outputs must leave the identity output and never return to it, since a second restart would bring them back. A write acknowledged before the reset ends was cleared by it, so its outputs must stay at the identity output. The same runs then cut such a write by two resets, a four-cycle ``rst_smp_n`` and then another one placed at each of 48 points from the end of the first to about 216 ns after it, over the port's reopening, and by ``rst_cfg_n`` followed by ``rst_smp_n`` at 20 points. The reset_both run cuts it by both resets and then ``rst_smp_n`` at 24 points. The write must be performed once after the last reset, with the same checks.
+
 No register or field is left unexercised. The following is not checked by any run:
 
-- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at periods of 16 to 60 ns and fail from 80 ns, where ``cfg_ack`` rises too early after ``rst_cfg_n``, beyond the bound above.
+- The restart sweeps cannot see two performances of one write less than about six samples apart, nor a repeat of any other write, whose second performance gives the same state. They watch the outputs for 100 to 190 ns after the write ends, use resets of the minimum length only, never three in a row, and the stated clocks only. The single-reset sweep reaches the phase in which the access was performed before the reset at one point at most in each run. The first-sample check covers one phase of the reset in each run.
+- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, far beyond the ratio limit, the reset runs pass at periods of 16 to 60 ns and fail from 80 ns: reset_cfg on an output check at 80 ns, and at 100 ns reset_smp on an acknowledge later than the bench's limit of 64 ``clk_cfg`` cycles.
 - The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run of the testbench checks it, and the sign-off's mutation check leaves a mutant that keeps the gate open undetected. ``make channel-hold`` checks the hold at the ports of one channel instead, outside the testbench (run record "Channel weight hold test").
 - The clock gates of the LMS error path and the weight memories' re-read hold and write data gate save power only, so they are not visible at the ports either. The sign-off's mutation check leaves two of their mutants undetected: a gradient register's gate held open, and the re-read flag never set. ``make clock-gates`` checks every such gate edge by edge against its flags, and the weight memory's ``weight_hold`` against a reference of its accesses, outside the testbench (run record "Clock gate test").

@@ -91,7 +91,7 @@ Each channel has one RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um). A wor
 
 At the slow corner the SRAM's clock-to-output is 5.15 to 5.45 ns of the 6.25-ns period. A_DOUT therefore drives the weight register with no logic in between, and that register is placed against the SRAM's pin edge. The SRAM clocks are taken early from the tree to give the read path margin. In the routed layout they lead the mean arrival at the registers by 0.80 to 0.86 ns at the slow corner and by 0.34 to 0.40 ns at the fast corner (clock tree stage of the run record "First routed layout").
 
-A_BM is tied high, so a whole 64-bit word is written at once from the staging register. A_DLY is tied to 1. The BIST port serves the memory test (section "Memory test"), with A_BIST_BM tied high and A_BIST_CLK on the net of A_CLK. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, clear from a copy of ``rst_smp_n`` that is synchronized on assertion too. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
+A_BM is tied high, so a whole 64-bit word is written at once from the staging register. A_DLY is tied to 1. The BIST port serves the memory test (section "Memory test"), with A_BIST_BM tied high and A_BIST_CLK on the net of A_CLK. None of the registers that drive the SRAM inputs has an asynchronous reset. Those that drive A_MEN, A_WEN, A_REN and A_ADDR, and every control register in front of them, take their reset values from a copy of ``rst_smp_n`` that is synchronized on assertion too. In that reset the functional port goes on reading the pointing index, which clears to 0, while the write strobe and the weight hold clear, so the weight registers hold entry 0's word when the first sample after the reset arrives. The A_DIN register holds only data and is not cleared, because a write needs A_WEN. A reset therefore never moves an SRAM input between clock edges, and an assertion in the wrapper checks this in simulation.
 
 The SRAM inputs need hold delay at both corners. The kit's hold time on A_ADDR is 0.85 to 0.92 ns at the slow corner and 0.34 to 0.38 ns at the fast corner, against a launch of about 0.35 ns, and the early SRAM clock gives back part of that. The clock tree stage therefore measures the hold slack of every SRAM input and puts an sg13g2_dlygate4sd3_1 in front of each input under 0.2 ns, round by round. In release 1.1 that took 740 cells on 750 inputs, and each strip keeps room for them.
 
@@ -112,7 +112,7 @@ Clocks, resets and crossings
      - 20 ns
      - The configuration side of the register port
 
-The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. Every crossing path is bounded by a maximum delay of one sample period.
+The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. A sample-domain reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after the reset began. The configuration side therefore opens the port one edge after its flag rises and closes it with the flag, and sends the flag back through two flip-flops of the sample domain. After its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low, so such a request is performed once, when it is issued again. Every reset of the sample domain clears the flag's chain, so a low flag seen after the reset stays low until that reset is over, also when a second reset follows the first. Every crossing path is bounded by a maximum delay of one sample period.
 
 Each reset is asserted asynchronously and released through two flip-flops of its own domain. The SRAM input path uses the copy that is synchronized on both edges.
 
@@ -472,7 +472,7 @@ Fill adds capacitance to every wire that it passes. The finish stage draws the f
 
 ``make fill-timing`` times func, shift and capture at both corners, setup and hold, and the port budgets of the functional mode, once on the parasitics without the fill and once on those with it. It fails on any negative slack with the fill, and it is among the own checks of ``make signoff``. The views of the block are written from the parasitics with the fill (Integration notes).
 
-The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% that it added to one net of the read-back path, so ``make fill-timing`` still judges the filled layout itself. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
+The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% to 45% that it adds to single nets of the read-back path. The finish stage therefore extracts the filled layout, repairs setup against that extraction and hold after it in two more ECO steps, and where they change the layout finishes and fills it again, and ``make fill-timing`` judges the result. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
 
 Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself. Fill in the DEF's FILLS section is read but not extracted, and fill drawn as the wires of a special net is extracted but fails sign-off's placement check and its check that every shape of the database is in the GDS, because the GDS holds the fill on the kit's fill datatype. ``make fill-timing`` is therefore the check of the filled block's timing in every mode.
 
