@@ -168,9 +168,9 @@ route: cts
 # The ECO stage repairs what routing left in any mode, and passes the routed
 # layout on unchanged when every mode meets its margins. It runs a session a
 # step, each at one corner: hold repair at the fast corner, setup, slew and
-# capacitance at the slow corner, hold again, then the timing of the result at
-# each corner.
-ECO_STEPS := repair_fast_1 repair_slow_2 repair_fast_3 judge_slow judge_fast
+# capacitance at the slow corner with the fill allowance and then on the wires
+# as drawn, hold again, then the timing of the result at each corner.
+ECO_STEPS := repair_fast_1 repair_slow_2 repair_slow_3 repair_fast_4 judge_slow judge_fast
 eco_steps = $(foreach step,$(ECO_STEPS),XPIC_ECO_STEP=$(step) XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) flow/eco.tcl &&) true
 
 eco: route
@@ -183,7 +183,7 @@ eco: route
 # hold after it, and where they change the layout the stage finishes and fills
 # it again. The fill adds capacitance unevenly, up to half again on a net, more
 # than the ECO stage's allowance for it.
-FILL_ECO_STEPS := fill_slow_4 fill_fast_5
+FILL_ECO_STEPS := fill_slow_5 fill_fast_6
 fill_eco_steps = $(foreach step,$(FILL_ECO_STEPS),XPIC_ECO_STEP=$(step) XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) flow/eco.tcl &&) true
 finish_pass = $(foreach script,$(FINISH_SCRIPTS) flow/fill_parasitics.tcl,$(if $(filter flow/fill_parasitics.tcl,$(script)),$(FILL) && )XPIC_FINISH_SOURCE=$1 XPIC_SAMPLE_PERIOD=$(SAMPLE_PERIOD) $(LAYOUT) $(script) &&) true
 FINISH_INPUTS := $(STAMPS)/eco.digest $(FINISH_SCRIPTS) $(ECO_SCRIPTS) flow/fill.py flow/fill_parasitics.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)

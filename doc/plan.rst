@@ -472,7 +472,7 @@ Fill adds capacitance to every wire that it passes. The finish stage draws the f
 
 ``make fill-timing`` times func, shift and capture at both corners, setup and hold, and the port budgets of the functional mode, once on the parasitics without the fill and once on those with it. It fails on any negative slack with the fill, and it is among the own checks of ``make signoff``. The views of the block are written from the parasitics with the fill (Integration notes).
 
-The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% to 45% that it adds to single nets of the read-back path. The finish stage therefore extracts the filled layout, repairs setup against that extraction and hold after it in two more ECO steps, and where they change the layout finishes and fills it again, and ``make fill-timing`` judges the result. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
+The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% to 45% that it adds to single nets of the read-back path. Where that repair stops short, a second step repairs setup on the wires as drawn, which the route check and the sign-off judge. The finish stage then extracts the filled layout, repairs setup against that extraction and hold after it in two more ECO steps, and where they change the layout finishes and fills it again, and ``make fill-timing`` judges the result. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
 
 Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself. Fill in the DEF's FILLS section is read but not extracted, and fill drawn as the wires of a special net is extracted but fails sign-off's placement check and its check that every shape of the database is in the GDS, because the GDS holds the fill on the kit's fill datatype. ``make fill-timing`` is therefore the check of the filled block's timing in every mode.
 

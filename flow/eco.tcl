@@ -7,10 +7,11 @@ set_thread_count $threads
 # Each session holds one corner, because the port budgets count from the mean
 # clock arrival at the registers, and with two corners loaded one register is
 # chosen as the reference for both. The steps repair hold at the fast corner,
-# then setup, slew and capacitance at the slow corner, then hold again, and the
-# last two steps only time the result at each corner. The finish stage runs two
-# more steps, fill_slow_4 and fill_fast_5, on the stage's layout once the fill
-# has been drawn on it: setup against the extraction with the fill, then hold.
+# then setup, slew and capacitance at the slow corner, first with the fill
+# allowance and then on the wires as drawn, then hold again, and the last two
+# steps only time the result at each corner. The finish stage runs two more
+# steps, fill_slow_5 and fill_fast_6, on the stage's layout once the fill has
+# been drawn on it: setup against the extraction with the fill, then hold.
 set step $::env(XPIC_ECO_STEP)
 if {![regexp {^(repair|judge|fill)_(slow|fast)(?:_(\d))?$} $step -> kind corner number]} {
   error "eco: unknown step $step"
@@ -24,7 +25,7 @@ if {$kind eq "repair"} {
   set target 8_eco_$number
 }
 if {$kind eq "fill"} {
-  if {$number > 4} {
+  if {$number > 5} {
     set source 8_eco_[expr {$number - 1}]
   }
   set target 8_eco_$number
@@ -45,9 +46,11 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # read the corner's parasitics
-# For the repair the slow corner's wires are read heavier by the fill allowance,
-# so that setup repair leaves room for the metal fill, which is drawn after this
-# stage. The figures are of the layout as extracted.
+# For the first setup repair the slow corner's wires are read heavier by the
+# fill allowance, so that it leaves room for the metal fill, which is drawn
+# after this stage. Where that repair stops short, the next step repairs the
+# wires as drawn, which the route check and the sign-off judge. The figures are
+# of the layout as extracted.
 proc corner_spef {name corner allowance} {
   global layout_dir capacitance_scale fill_allowance
   set spef_file [open $layout_dir/$name.spef]
@@ -64,10 +67,10 @@ proc corner_spef {name corner allowance} {
   return $path
 }
 set parasitics $source
-if {$step eq "fill_slow_4"} {
+if {$step eq "fill_slow_5"} {
   set parasitics final_filled
 }
-read_spef -name $corner [corner_spef $parasitics $corner [expr {$kind eq "repair"}]]
+read_spef -name $corner [corner_spef $parasitics $corner [expr {$step eq "repair_slow_2"}]]
 
 # time every mode at the corner
 set ::clock_tree_built 1
@@ -182,10 +185,10 @@ set setup_short [expr {$corner eq "slow" && [dict get $worst setup] < $eco_setup
 # pass the layout through where it meets every margin
 # The last repair step also writes the stage's layout.
 set outputs [list $target]
-if {$number == 3} {
+if {$number == 4} {
   lappend outputs 8_eco
 }
-if {$number == 5} {
+if {$number == 6} {
   lappend outputs 9_fill
 }
 proc write_outputs {from} {
@@ -453,5 +456,23 @@ foreach {name scale} $capacitance_scale {
   close $scaled
 }
 unset nominal
+
+# keep the result only where setup is no worse than before it
+# Rerouting the touched nets and taking back upsized cells that moved can cost
+# more than the repair gained, so a setup step times its routed result on the
+# same parasitics basis and passes its source through where setup got worse and
+# no slew, capacitance or fanout miss was mended.
+if {$kind eq "repair" && $corner eq "slow"} {
+  read_spef -name $corner [corner_spef $target $corner [expr {$step eq "repair_slow_2"}]]
+  set after [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
+  set electrical_after [electrical_misses]
+  puts [format "eco: step %s routed result setup WNS %.3f ns, %.3f ns before it, %d electrical misses, %d before" \
+    $step $after [dict get $worst setup] $electrical_after $electrical]
+  if {$after < [dict get $worst setup] - 0.001 && $electrical_after >= $electrical} {
+    write_outputs $source
+    puts "eco: step $step made setup worse, so its source passes through"
+    exit
+  }
+}
 write_outputs $target
 puts "eco: step $step done, layout changed"
