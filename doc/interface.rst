@@ -679,6 +679,6 @@ Both reset_smp runs also check the first samples after ``rst_smp_n`` and a resta
 No register or field is left unexercised. The following is not checked by any run:
 
 - The restart sweeps cannot see two performances of one write less than about six samples apart, nor a repeat of any other write, whose second performance gives the same state. They watch the outputs for 100 to 190 ns after the write ends, use resets of the minimum length only, never three in a row, and the stated clocks only. The single-reset sweep reaches the phase in which the access was performed before the reset at one point at most in each run. The first-sample check covers one phase of the reset in each run.
-- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, far beyond the ratio limit, the reset runs pass at periods of 16 to 60 ns and fail from 80 ns: reset_cfg on an output check at 80 ns, and at 100 ns reset_smp on an acknowledge later than the bench's limit of 64 ``clk_cfg`` cycles.
+- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at a period of 16 ns. Beyond the ratio limit they fail: from 40 ns the restart sweeps see too few outputs to judge a write, from 60 ns reset_smp and reset_both meet the bench's limit of 64 ``clk_cfg`` cycles for an acknowledge, and from 80 ns reset_cfg fails an output check.
 - The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run of the testbench checks it, and the sign-off's mutation check leaves a mutant that keeps the gate open undetected. ``make channel-hold`` checks the hold at the ports of one channel instead, outside the testbench (run record "Channel weight hold test").
 - The clock gates of the LMS error path and the weight memories' re-read hold and write data gate save power only, so they are not visible at the ports either. The sign-off's mutation check leaves two of their mutants undetected: a gradient register's gate held open, and the re-read flag never set. ``make clock-gates`` checks every such gate edge by edge against its flags, and the weight memory's ``weight_hold`` against a reference of its accesses, outside the testbench (run record "Clock gate test").
