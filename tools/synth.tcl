@@ -61,6 +61,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: [llength $clock_gates] clock gates kept"
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# Keep the reset bypass muxes
+# Logic built across a bypass can read the reset pin in a redundant term that no
+# case analysis of test_mode removes.
+set bypass_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+puts "synth: [llength $bypass_muxes] reset bypass muxes kept"
+if {[llength $bypass_muxes]} { set_dont_touch $bypass_muxes }
+
 # Synthesize, with stages for equivalence
 synthesize -stages $out/stages
 report_results
