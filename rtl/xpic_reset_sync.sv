@@ -33,6 +33,15 @@ module xpic_reset_sync #(
   end
 
   // Bypass in test mode
-  assign rst_sync_n = test_mode ? rst_n : second;
+  // The bypass is a library mux that synthesis keeps whole. Built from gates, it
+  // let synthesis read the reset pin in a redundant term after it, which no case
+  // analysis of test_mode removes, so the crossing check saw the pin reach the
+  // flip-flops of the domain in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
