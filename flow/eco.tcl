@@ -180,7 +180,8 @@ set worst [report_scenes "eco: $step before"]
 set electrical [electrical_misses]
 puts "eco: $electrical slew, capacitance and fanout misses"
 set hold_short [expr {[dict get $worst hold] < $eco_hold_margin}]
-set setup_short [expr {$corner eq "slow" && [dict get $worst setup] < $eco_setup_margin}]
+set setup_margin [expr {$kind eq "fill" ? $fill_setup_margin : $eco_setup_margin}]
+set setup_short [expr {$corner eq "slow" && [dict get $worst setup] < $setup_margin}]
 
 # pass the layout through where it meets every margin
 # The last repair step also writes the stage's layout.
@@ -238,10 +239,10 @@ if {[electrical_misses] > 0} {
 }
 if {$corner eq "slow"} {
   set setup_slacks [lmap scene $scenes {worst_slack -max -scene $scene}]
-  if {[tcl::mathfunc::min {*}$setup_slacks] < $eco_setup_margin} {
+  if {[tcl::mathfunc::min {*}$setup_slacks] < $setup_margin} {
     layout_hook eco_setup
     # keep buffers, so the port buffers stay at the pins
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }
 }
 
@@ -288,13 +289,13 @@ proc setup_figures {} {
 set upsized 0
 set upsized_cells {}
 for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
-  if {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] >= 0} {
+  if {[tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]] >= $setup_margin} {
     break
   }
   set chosen {}
   foreach scene $scenes {
     foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count $eco_upsize_paths \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $setup_margin] {
       set slowest ""
       set longest 0.0
       set previous ""

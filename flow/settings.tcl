@@ -241,6 +241,11 @@ set eco_upsize_move 25.0
 # and the fill check times the filled layout itself.
 set fill_allowance 1.15
 
+# The finish stage's repair against the fill keeps 50 ps of setup, because the
+# layout is filled again after it and the new fill differs around the rerouted
+# nets. With no margin a repair that reached 0 ns read -0.004 ns once filled again.
+set fill_setup_margin 0.05
+
 # fill, parasitics and GDS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set capacitance_scale {slow 1.12 fast 0.88}
