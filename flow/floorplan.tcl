@@ -16,18 +16,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 puts "floorplan: netlist $netlist"
 
-# keep the reset bypass muxes whole
-# A repair that rebuilt logic across one could read the reset pin apart from
-# test_mode, as synthesis did before the muxes were kept.
-set bypass_muxes 0
-foreach inst [$block getInsts] {
-  if {[string match *.u_bypass [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr bypass_muxes
-  }
-}
-puts "floorplan: $bypass_muxes reset bypass muxes kept"
-
 # count cell and SRAM area, each flop at its scan twin's size
 set twin_of [dict create {*}$scan_twins]
 set db [ord::get_db]
