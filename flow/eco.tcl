@@ -357,22 +357,62 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $touched] new or resized cells"
 
-# place only the new and resized cells
-# Every other placed cell is locked for the legalizer and freed after it, so
-# slice registers, SRAMs and routed neighbours keep their places.
+# place the new and resized cells, and let their neighbours make room
+# A stronger cell seldom fits the gap of the one it replaces, and with every
+# other cell locked the legalizer moved such cells 25 to 76 um away. Plain
+# logic cells within eco_neighbour_reach of a new or resized cell may shift
+# too. Every other placed cell is locked for the legalizer and freed after it,
+# so registers, the clock tree, SRAMs and the slices keep their places.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reach [expr {round($eco_neighbour_reach * $dbu)}]
+set near {}
+dict for {name inst} $touched {
+  lassign [$inst getLocation] x y
+  dict set near [expr {$x / $reach}],[expr {$y / $reach}] 1
+}
+proc free_neighbour {inst} {
+  global near reach
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $reach}]
+  set row [expr {$y / $reach}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $near [expr {$column + $dx}],[expr {$row + $dy}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set locked {}
+set neighbours {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $touched [$inst getName]]} {
+    continue
+  }
+  if {[free_neighbour $inst]} {
+    dict set neighbours [$inst getName] [list $inst {*}[$inst getLocation]]
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: [dict size $neighbours] neighbouring logic cells free to move"
 detailed_placement
 
 # take back an upsized cell that found no room near its place
 # The legalizer moves a stronger cell that does not fit as far as the next free
 # sites, and the longer wires then cost more than the drive gains.
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set taken_back 0
 dict for {name entry} $upsized_cells {
   lassign $entry cell master x y
@@ -394,6 +434,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# route the neighbours that moved with the touched cells
+set shifted 0
+dict for {name entry} $neighbours {
+  lassign $entry inst x y
+  if {[$inst getLocation] ne [list $x $y]} {
+    dict set touched $name $inst
+    incr shifted
+  }
+}
+puts "eco: $shifted neighbouring cells moved"
 
 # drop the wires of every net on a touched cell and route them again
 set nets {}
@@ -462,14 +513,17 @@ unset nominal
 # Rerouting the touched nets and taking back upsized cells that moved can cost
 # more than the repair gained, so a setup step times its routed result on the
 # same parasitics basis and passes its source through where setup got worse and
-# no slew, capacitance or fanout miss was mended.
-if {$kind eq "repair" && $corner eq "slow"} {
+# no slew, capacitance or fanout miss was mended. The repair against the fill
+# compares its routed result on the drawn wires, which the fill can only slow,
+# with its source as filled, and its electrical misses do not count, since the
+# two are of different wires.
+if {$corner eq "slow" && $kind in {repair fill}} {
   read_spef -name $corner [corner_spef $target $corner [expr {$step eq "repair_slow_2"}]]
   set after [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
   set electrical_after [electrical_misses]
   puts [format "eco: step %s routed result setup WNS %.3f ns, %.3f ns before it, %d electrical misses, %d before" \
     $step $after [dict get $worst setup] $electrical_after $electrical]
-  if {$after < [dict get $worst setup] - 0.001 && $electrical_after >= $electrical} {
+  if {$after < [dict get $worst setup] - 0.001 && ($kind eq "fill" || $electrical_after >= $electrical)} {
     write_outputs $source
     puts "eco: step $step made setup worse, so its source passes through"
     exit

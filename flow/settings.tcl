@@ -236,6 +236,10 @@ set eco_upsize_rounds 4
 set eco_upsize_paths 20
 set eco_upsize_move 25.0
 
+# Plain logic cells within 10 um (about three rows) of a new or resized cell may
+# shift in the ECO's legalization to make room for it.
+set eco_neighbour_reach 10.0
+
 # The fill adds 10.4% to the wire capacitance of all nets, and 28% to one net of
 # the read-back path. Setup is judged with the slow corner's wires 15% heavier,
 # and the fill check times the filled layout itself.
