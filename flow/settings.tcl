@@ -14,8 +14,15 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+
+# Liberty of the cells and the SRAM, as the sign-off command reads them
+# The platform's copies differ from the kit's. On one routed layout the kit's
+# cells timed the channel products at -0.072 ns and the platform's at +0.122 ns,
+# and sign-off passed them, so the flow and the own checks time with the files
+# that sign-off reads.
+set liberty_dir $platform/lib
+set slow_libs [list $liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $liberty_dir/${sram_cell}_slow_1p08V_125C.lib]
 
 if {[info exists ::env(XPIC_NETLIST)]} {
   set netlist $::env(XPIC_NETLIST)
@@ -172,8 +179,8 @@ set spare_cluster_width 30.0
 # timing corners from the clock tree on
 # Hold is repaired and reported at both corners, so the later stages read the
 # fast corner beside the slow one.
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set fast_libs [list $liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $liberty_dir/${sram_cell}_fast_1p32V_m55C.lib]
 
 # timing modes from the clock tree on
 # The functional constraints come with the netlist, and the test modes are read
