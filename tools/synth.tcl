@@ -11,9 +11,10 @@ set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set_thread_count 4
 
 # Read the slow corner, the SRAM last
-# These are the platform's copies of the kit's Liberty, which sign-off reads.
+# The cells come from the platform's copy, which sign-off reads, and the SRAM
+# from the kit, whose file gives A_DOUT's capacitance limit in the right unit.
 set cell_library $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_library $platform/lib/${sram}_slow_1p08V_125C.lib
+set sram_library $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_liberty $cell_library
 read_liberty $sram_library
 
