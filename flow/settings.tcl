@@ -15,14 +15,17 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 
-# Liberty of the cells and the SRAM, as the sign-off command reads them
-# The platform's copies differ from the kit's. On one routed layout the kit's
-# cells timed the channel products at -0.072 ns and the platform's at +0.122 ns,
-# and sign-off passed them, so the flow and the own checks time with the files
-# that sign-off reads.
+# Liberty of the cells as the sign-off command reads them, and of the SRAM
+# The platform's copies of the cells differ from the kit's. On one routed
+# layout the kit's cells timed the channel products at -0.072 ns and the
+# platform's at +0.122 ns, and sign-off passed them, so the flow and the own
+# checks time the cells with the files that sign-off reads. The platform's copy
+# of the SRAM writes A_DOUT's max_capacitance as "6.4e-14" in a library whose
+# unit is the pF, and the layout's repair put a buffer on every A_DOUT, so the
+# SRAM's Liberty stays the kit's, which gives 0.064 pF and is the same otherwise.
 set liberty_dir $platform/lib
 set slow_libs [list $liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $liberty_dir/${sram_cell}_slow_1p08V_125C.lib]
+  $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
 
 if {[info exists ::env(XPIC_NETLIST)]} {
   set netlist $::env(XPIC_NETLIST)
@@ -180,7 +183,7 @@ set spare_cluster_width 30.0
 # Hold is repaired and reported at both corners, so the later stages read the
 # fast corner beside the slow one.
 set fast_libs [list $liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $liberty_dir/${sram_cell}_fast_1p32V_m55C.lib]
+  $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
 # timing modes from the clock tree on
 # The functional constraints come with the netlist, and the test modes are read
