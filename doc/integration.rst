@@ -10,7 +10,7 @@ Release 1.1 keeps the floorplan, the pins and the supply grid of release 1.0. It
 Views
 -----
 
-The block comes in two speed grades with two layouts in the same outline. Release 1.6 adds the memory test and lays both grades out again. Its 160 MHz grade is signed off (commit 73de19e), and its views passed the abstract trial within 3.2 ps of the layout's own timing, so integrate them (run record "Release 1.6"). Its 176 MHz grade misses 5.68 ns by 0.074 ns in sign-off and is not signed off. A chip that needs 176 MHz integrates release 1.5's 176 MHz views (commit 32b2948), which have no memory test, or release 1.6's at a period of 5.754 ns or more. In release 1.5 the 160 MHz grade was release 1.4's layout, and its views were those of release 1.4, written again by release 1.5 from the same layout. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its abstract has the same outline, pins and supply stripes as the 160 MHz grade's, and its SRAMs stand in the same places. Its cells, wires, timing arcs, SPEF, Metal1 obstructions and the pins' antenna figures are its own, so a chip integrates the views of one grade only and never mixes them.
+The block comes in two speed grades with two layouts in the same outline. Release 1.7 repairs two faults of the sample-domain reset and lays both grades out again. Its 160 MHz grade is signed off (record run of commit cf4b88c), and its views passed the abstract trial within 3.9 ps of the layout's own timing at the slow corner and 2.3 ps at the fast one, so integrate them (run record "Release 1.7"). Its 176 MHz grade misses 5.68 ns by 0.116 ns in sign-off and fails its slew check on nine scan enable pins, so it is not signed off. A chip that needs 176 MHz integrates release 1.5's 176 MHz views (commit 32b2948), which have no memory test and keep the two reset faults, or release 1.7's at a period of 5.796 ns or more with the slew miss. Release 1.6 (commit 73de19e) keeps the two reset faults. In release 1.5 the 160 MHz grade was release 1.4's layout, and its views were those of release 1.4, written again by release 1.5 from the same layout. The 176 MHz grade is synthesized and laid out at 5.68 ns. Its abstract has the same outline, pins and supply stripes as the 160 MHz grade's, and its SRAMs stand in the same places. Its cells, wires, timing arcs, SPEF, Metal1 obstructions and the pins' antenna figures are its own, so a chip integrates the views of one grade only and never mixes them.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ From release 1.1 the block is delivered filled below TopMetal2. Its GDS holds me
 
 Run on the block alone, the density deck meets every rule but three (run record "DRC with the kit's extra rules", section "Release 1.1, filled", on the layout that release 1.2 keeps). TM2.c reads 0% TopMetal2 against a global minimum of 25%, because TopMetal2 holds no shape of the block. AFil.g2 and M2Fil.h fail on the window (0, 0) to (800, 800) um, which holds the notch. The deck's report of that window gives 35.3% Activ and 36.8% Metal2 over the block's part, against a minimum of 25%, but the deck counts the notch as empty. Your TopMetal2 straps and fill over the block and your clock synthesizer in the notch count in these three rules, so your run of the density deck on the merged chip is the one that closes them. Fill TopMetal2 over the block with your own straps and fill. Your fill must leave the outline alone on every layer below TopMetal2, so exclude the block's outline when you fill the merged chip layout. Over the block's part alone, the windows that reach into the notch hold 35.1 to 38.5% Activ and 31.2 to 37.5% Metal2, and at least 25% of every metal layer.
 
-Release 1.6's 160 MHz grade fails three more rules of the density deck, and they are open (run record "Release 1.6"). Metal2 covers 34.85% of the whole layout against the global minimum of 35% (M2.j), because the memory test's placement draws less Metal2 and the fill does not make it up. Metal3 and Metal4 cover 41.7% and 41.4% of the block's part of the window (0, 0) to (800, 800) um, which the deck, counting the notch as empty, reads under 25% (M3Fil.h, M4Fil.h). Your fill outside the outline counts toward M2.j, and your clock synthesizer in the notch toward the two window rules, but do not count on either: run the density deck on the merged chip. The 176 MHz grade of release 1.6 fails M2.j (34.13%) and M5Fil.h (41.7% over the block's part of the same window) in the same way.
+Release 1.6's 160 MHz grade fails three more rules of the density deck, and they are open (run record "Release 1.6"). The density record was not run on release 1.7's layouts, so treat them as failing the same rules until it is. Metal2 covers 34.85% of the whole layout against the global minimum of 35% (M2.j), because the memory test's placement draws less Metal2 and the fill does not make it up. Metal3 and Metal4 cover 41.7% and 41.4% of the block's part of the window (0, 0) to (800, 800) um, which the deck, counting the notch as empty, reads under 25% (M3Fil.h, M4Fil.h). Your fill outside the outline counts toward M2.j, and your clock synthesizer in the notch toward the two window rules, but do not count on either: run the density deck on the merged chip. The 176 MHz grade of release 1.6 fails M2.j (34.13%) and M5Fil.h (41.7% over the block's part of the same window) in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ The block's IR figure assumes that every TopMetal1 stripe is held at the supply 
 Power
 -----
 
-Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the 160 MHz grade of release 1.6 draws 207.6 mW at the typical corner (1.20 V, 25 C) by sign-off's power check, and that is the figure of the power goal. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on the final layout of release 1.6's 160 MHz grade with the workload's converter data, by ``make power-range`` on the flow's own extraction without the fill, which reads 0.7 mW above sign-off on the workload (run record "Release 1.6").
+Budget the block's supply for a pilot on every sample. On the testbench's workload, where a pilot arrives on one sample in four and the pointing index holds, the 160 MHz grade of release 1.7 draws 207.1 mW at the typical corner (1.20 V, 25 C) by sign-off's power check, which is the figure of the power goal. Release 1.6 drew 207.6 mW. The clock gates of the LMS error path open only for a sample that carries a pilot, so the block draws more when pilots come more often. The figures below were measured on the final layout of release 1.6's 160 MHz grade with the workload's converter data, by ``make power-range`` on the flow's own extraction without the fill, which reads 0.7 mW above sign-off on the workload (run record "Release 1.6").
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ Budget the block's supply for a pilot on every sample. On the testbench's worklo
    * - A memory test run, with the workload's samples arriving
      - 222.4 mW
 
-The 176 MHz grade of release 1.6 draws 231.9 mW on the same workload at 176 MHz by sign-off's power check (run record "Release 1.6"). The range with pilots on every sample was measured on the 160 MHz grade only. Dynamic power grows with the clock, so budget the 176 MHz grade's other cases at the 160 MHz grade's figures times 176/160, plus what its larger cells draw (about 7 mW on the workload at 160 MHz in release 1.5, run record "Release 1.5").
+The 176 MHz grade of release 1.7 draws 230.0 mW on the same workload at 176 MHz by sign-off's power check (run record "Release 1.7"). The range with pilots on every sample was measured on the 160 MHz grade only. Dynamic power grows with the clock, so budget the 176 MHz grade's other cases at the 160 MHz grade's figures times 176/160, plus what its larger cells draw (about 7 mW on the workload at 160 MHz in release 1.5, run record "Release 1.5").
 
 Freeze stops the coefficient updates but not the error path, which runs whenever pilots arrive. With freeze set from reset the coefficients stay at the identity matrix, whose products hardly switch, so a loop frozen on adapted coefficients can draw up to about the adapting figure. No run measured that case. The SRAM reads, 79.4 mW, are in every figure. No figure counts glitches, the register port was idle in each run, and only the typical corner was measured. The figures are of the layout without fill, as sign-off measures it. On release 1.4's layout the fill, extracted as grounded wires, added 2.4 to 3.5 mW to each case in the flow's own extraction (run record "Power range"). Release 1.6's cases were not measured with the fill.
 
@@ -451,7 +451,7 @@ During a run the 160 MHz grade draws 222.4 mW at the typical corner with the wor
 Scan
 ----
 
-There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of release 1.6's placed netlist, the same in both grades. The memory test's 836 flip-flops lie on chains 0 to 6 with the rest of the sample domain.
+There are eight chains, each in one clock domain. Shift and capture run at 25 MHz on both clocks. The chain lengths are those of release 1.7's placed netlist, the same in both grades. The memory test's 836 flip-flops lie on chains 0 to 6 with the rest of the sample domain.
 
 .. list-table::
    :header-rows: 1
@@ -459,15 +459,15 @@ There are eight chains, each in one clock domain. Shift and capture run at 25 MH
    * - Chains
      - Clock
      - Flip-flops in each
-   * - 0 to 5
+   * - 0, 2 and 4
      - ``clk_smp``
      - 1,099
-   * - 6
+   * - 1, 3, 5 and 6
      - ``clk_smp``
      - 1,100
    * - 7
      - ``clk_cfg``
-     - 88
+     - 89
 
 A full load therefore takes 1,100 shift cycles, 44.0 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
 

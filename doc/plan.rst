@@ -119,7 +119,7 @@ Each reset is asserted asynchronously and released through two flip-flops of its
 Test
 ----
 
-Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the functional ones after the floorplan, and eight chains are stitched by location after a first global placement. Chains 0 to 6 hold the sample domain and chain 7 the configuration domain. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset pins and every clock gate opens under ``scan_en``.
+Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the functional ones after the floorplan, and eight chains are stitched by location after a first global placement. Chains 0 to 6 hold the sample domain and chain 7 the configuration domain. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset pins and every clock gate opens under ``scan_en``. Each bypass is an instantiated sg13g2_mux2_1 that synthesis keeps whole, so that no logic built across it reads a reset pin in functional mode. The layout may buffer and resize it, and the crossing check of sign-off judges the final netlist.
 
 .. list-table::
    :header-rows: 1

@@ -558,3 +558,75 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.667
+   * - Build of 7f02e42, 160 MHz grade, first layout of the repaired RTL (run record "Release 1.7")
+     - own checks: fill check FAIL at -0.233 ns on the read-back path, then +0.029 ns with the repair against the fill
+     - +0.144 (ECO stage, flow)
+     - 0
+     - +0.080 (ECO stage, flow)
+     - 0
+     - 0
+     - not read
+   * - Build of 4b118bd, 160 MHz grade (run record "Release 1.7")
+     - ECO stage: route check FAIL at -0.012 ns, +0.005 ns with the step on the drawn wires
+     - -0.012 (flow)
+     - -0.012
+     - not read
+     - 0
+     - 0
+     - not read
+   * - Build of 1857b6a, 176 MHz grade (run record "Release 1.7")
+     - record sign-off: SIGNOFF FAIL, crossings failed (rst_smp_n around the bypass), slack open, faults 16 of 16 passed
+     - -0.106
+     - not read
+     - +0.084
+     - 0
+     - 0
+     - 1.683
+   * - Build of b76b635, 160 MHz grade (run record "Release 1.7")
+     - ECO stage: route check FAIL, 26 upsized cells taken back
+     - -0.215 (flow)
+     - -1.008
+     - +0.107 (flow)
+     - 0
+     - 0
+     - not read
+   * - Build of c96c65c, 160 MHz grade (run record "Release 1.7")
+     - sign-off stopped by hand after slack, electrical and crossings passed; route check FAIL -0.080 ns and fill check FAIL -0.092 ns by the kit's Liberty
+     - -0.080 (flow); slack PASS in sign-off
+     - -0.284 (flow)
+     - +0.107 (flow)
+     - 0
+     - 0
+     - not read
+   * - Build of c96c65c, 176 MHz grade (run record "Release 1.7")
+     - record sign-off: slack open at -0.178 ns, electrical FAIL on two SCE pins (2.511 ns against 2.507 ns)
+     - -0.178
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - Build of d97b40a, 160 MHz grade, platform Liberty of the cells and the SRAM (run record "Release 1.7")
+     - ECO stage; stopped, since a buffer stood on every A_DOUT
+     - +0.237 (flow)
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - Record run of the 160 MHz grade, cf4b88c (run record "Release 1.7")
+     - record sign-off: SIGNOFF PASS, 30 passed; every own check PASS; abstract trial PASS
+     - +0.171
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 1.615
+   * - Record run of the 176 MHz grade, cf4b88c (run record "Release 1.7")
+     - record sign-off: SIGNOFF FAIL, 28 passed, electrical failed (slew on nine SCE pins), slack open; fill check FAIL on the listed miss; abstract trial PASS
+     - -0.116
+     - -0.569
+     - +0.093
+     - 0
+     - 0
+     - 1.662

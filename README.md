@@ -4,75 +4,76 @@ The XPIC block of a Ka-band user-terminal baseband ASIC in IHP SG13G2. It weight
 
 ![Routed layout, 160 MHz grade](runs/layout.png)
 
-Release 1.6 adds the memory test to release 1.5. Its 160 MHz grade is signed off: SIGNOFF PASS from a clean checkout in the record run of commit dd62e02 and in the release run of commit 73de19e, at 207.63 mW on the workload against the goal of 210 mW. Its 176 MHz grade misses functional setup on the channel products by 0.074 ns in sign-off, so it reaches 5.754 ns (173.8 MHz), and that miss stands in its pending list. The density record, run apart from the sign-off, fails in both grades on Metal2's global density and on the window over the notch, which is open as well (run record "Release 1.6").
+Release 1.7 repairs two faults of the sample-domain reset in release 1.6: the first two samples after `rst_smp_n` were weighted with the entry in use before it, and a transfer cut by a `rst_smp_n` of the minimum length was performed twice. Both grades were laid out anew. The 160 MHz grade is signed off: SIGNOFF PASS with every own check passing in the record run of commit cf4b88c from a clean checkout, at 207.13 mW on the workload against the goal of 210 mW. The 176 MHz grade misses functional setup on the channel products by 0.116 ns in sign-off, so it reaches 5.796 ns (172.5 MHz), and fails sign-off's slew check on nine scan enable pins, and both misses stand in its pending list (run record "Release 1.7").
 
-| Grade | Sample clock | Build | State of release 1.6 |
+| Grade | Sample clock | Build | State of release 1.7 |
 |---|---|---|---|
-| 160 MHz | 6.25 ns | `make signoff` | signed off: SIGNOFF PASS in the release run of commit 73de19e, every own check passing |
-| 176 MHz | 5.68 ns | `make signoff GRADE=176` | not signed off: setup -0.074 ns in sign-off and -0.218 ns with the fill by the flow's extraction, listed in signoff/pending; every other check passes |
+| 160 MHz | 6.25 ns | `make signoff` | signed off: SIGNOFF PASS in the record run of commit cf4b88c, every own check passing |
+| 176 MHz | 5.68 ns | `make signoff GRADE=176` | not signed off: setup -0.116 ns in sign-off and -0.229 ns with the fill by the flow's extraction, and slew on nine scan enable pins, listed in signoff/pending; every other check passes |
 
 ![Routed layout, 176 MHz grade](runs/layout_176.png)
 
-Integrate release 1.6's 160 MHz grade. A chip that needs the 176 MHz grade takes release 1.5's, commit 32b2948, which is signed off at 5.68 ns but has no memory test, or release 1.6's at 5.754 ns. Release 1.5 is commit 6e29eae for the 160 MHz grade and 32b2948 for the 176 MHz grade, each SIGNOFF PASS from a clean checkout by `make signoff SIGNOFF_FLAGS=--release` (run record "Release 1.5"). Both grades keep the outline, pins, SRAMs, floorplan, supply grid, spares, fill and slice placement, the port budgets in absolute time, the uncertainties and the corners. The 176 MHz grade is synthesized for 5.45 ns and laid out at 5.68 ns in a build of its own (`build/xpic_176`), because the one layout that closes 5.68 ns draws more than the 160 MHz grade's power goal at 160 MHz (Design plan, section "Speed grade"). Its functional constraints bound the clock crossings by its own period, and its test modes keep the 160 MHz grade's constraints. Integrate the views of one grade (Integration notes, section Views).
+Integrate release 1.7's 160 MHz grade. A chip that needs the 176 MHz grade takes release 1.5's, commit 32b2948, which is signed off at 5.68 ns but has no memory test and has the two reset faults, or release 1.7's at 5.796 ns. Both grades keep the outline, pins, SRAMs, floorplan, supply grid, spares, fill and slice placement, the port budgets in absolute time, the uncertainties and the corners. The 176 MHz grade is synthesized for 5.45 ns and laid out at 5.68 ns in a build of its own (`build/xpic_176`), because the one layout that closes 5.68 ns draws more than the 160 MHz grade's power goal at 160 MHz (Design plan, section "Speed grade"). Its functional constraints bound the clock crossings by its own period, and its test modes keep the 160 MHz grade's constraints. Integrate the views of one grade (Integration notes, section Views).
 
-Each grade's timing is also checked with its metal fill by `make fill-timing`, one of the own checks of `make signoff`, in func, shift and capture at both corners and on every port budget. Sign-off's own timing is of the layout without fill, because its extractor skips a DEF's fill section, and fill drawn as a special net fails its placement and GDS checks (run record "Timing with the fill in every mode"). The views carry the fill.
+Each grade's timing is also checked with its metal fill by `make fill-timing`, one of the own checks of `make signoff`, in func, shift and capture at both corners and on every port budget. Sign-off's own timing is of the layout without fill, because its extractor skips a DEF's fill section, and fill drawn as a special net fails its placement and GDS checks (run record "Timing with the fill in every mode"). The finish stage repairs setup against the extraction with the fill before the layout is final, and the views carry the fill. The flow and the own checks time the cells with the platform's copy of their Liberty, which sign-off reads, and the SRAM with the kit's (run record "Release 1.7").
 
-Release 1.6 (commit 73de19e for the 160 MHz grade) added the memory test and a placement that brought the 160 MHz grade back under its power goal (run record "Power closure of release 1.6"). The 176 MHz grade's release run of commit c72549f failed on its listed setup miss alone. Release 1.5 (commits 6e29eae and 32b2948) added the 176 MHz grade. Release 1.4 (commit b932ea4) timed the block with its fill in every mode and wrote the views from the extraction with the fill. Release 1.3 (commit 2c3c11d) recovered power with clock gates on the LMS error path and the SRAM wrappers, from 247.0 to 206.2 mW on the workload (run record "Power recovery"). Release 1.2 (commit c211f16) is the layout of release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands.
+Release 1.7 (record run of commit cf4b88c for both grades) repaired the reset faults, held each slack figure of the route check to its own open item and planned the specification's 105,000 cells in the limits. Release 1.6 (commit 73de19e for the 160 MHz grade) added the memory test and a placement that brought the 160 MHz grade back under its power goal (run record "Power closure of release 1.6"). Release 1.5 (commits 6e29eae and 32b2948) added the 176 MHz grade. Release 1.4 (commit b932ea4) timed the block with its fill in every mode and wrote the views from the extraction with the fill. Release 1.3 (commit 2c3c11d) recovered power with clock gates on the LMS error path and the SRAM wrappers, from 247.0 to 206.2 mW on the workload (run record "Power recovery"). Release 1.2 (commit c211f16) is the layout of release 1.1 with the kit's density deck taken out of the block's verdict and run apart in `make density-record`, because three of its rules can only be met by the chip: TM2.c asks for 25% TopMetal2, which belongs to the chip, and AFil.g2 and M2Fil.h fail on the 800 um window that holds the notch, where the chip's clock synthesizer stands.
 
-To rebuild an earlier release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (with `GRADE=176` for that grade of release 1.5), then `make views` and `make abstract-trial`, and from release 1.2 on `make density-record`: release 1.6 is commit 73de19e (160 MHz), release 1.5 is commit 6e29eae (160 MHz) and 32b2948 (176 MHz), release 1.4 commit b932ea4, release 1.3 commit 2c3c11d, release 1.2 commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0" to "Release 1.6"). The views of releases 1.0 to 1.3 were written from the extraction without fill.
+To rebuild a release, check out its commit, run `make signoff SIGNOFF_FLAGS=--release` from an empty build folder (with `GRADE=176` for that grade of release 1.5), then `make views` and `make abstract-trial`, and from release 1.2 on `make density-record`: release 1.7 is commit cf4b88c (run `SIGNOFF_FLAGS=--record`, since its record rows came later), release 1.6 is commit 73de19e (160 MHz), release 1.5 is commit 6e29eae (160 MHz) and 32b2948 (176 MHz), release 1.4 commit b932ea4, release 1.3 commit 2c3c11d, release 1.2 commit c211f16, release 1.1 commit 353a198 (its run fails on the three density rules, which its configuration still ran) and release 1.0 commit ff4061a (run records "Release 1.0" to "Release 1.7"). The views of releases 1.0 to 1.3 were written from the extraction without fill. Release 1.7 carries no ECO scripts or patches, and every stage of its layout runs in `make`.
 
 ## Targets
 
-Figures are from the record runs of commit dd62e02, each from a clean checkout: sign-off figures from the whole sign-off of each grade, slack with the fill from `make fill-timing` and port slacks from `make port-slack`, among the own checks of the same builds, on the flow's own extraction, setup at the slow corner and hold at the fast one (run record "Release 1.6"). The 160 MHz grade's release run of commit 73de19e built the same layout. Release 1.5's figures are in run record "Release 1.5".
+Figures are from the record runs of commit cf4b88c, each from a clean checkout: sign-off figures from the whole sign-off of each grade, slack with the fill from `make fill-timing` and port slacks from `make port-slack`, among the own checks of the same builds, on the flow's own extraction, setup at the slow corner and hold at the fast one (run record "Release 1.7"). Release 1.6's figures are in run record "Release 1.6".
 
 | Target | Specification | 160 MHz grade | 176 MHz grade |
 |---|---|---|---|
-| Sample clock | 160 MHz (6.25 ns), or 176 MHz (5.68 ns) in the faster grade, at 1.08 V, 125 C | setup slack in sign-off +0.365 ns in func, +0.305 ns in shift and capture; by the flow's extraction +0.241 ns in func, +0.350 ns in shift and capture; with the fill +0.196 ns and +0.108 ns | missed: -0.074 ns in func in sign-off, best period 5.754 ns; by the flow's extraction -0.196 ns in func, -0.218 ns with the fill; shift and capture +0.358 ns, -0.008 ns with the fill (listed in signoff/pending) |
-| Hold | slow and fast corners, every mode | in sign-off +0.094 ns; by the flow's extraction +0.089 ns in func and +0.053 ns in shift and capture at the fast corner, +0.298 ns at the slow; with the fill +0.109 and +0.383 ns | in sign-off +0.094 ns; by the flow's extraction +0.092 ns at the fast corner, +0.388 ns at the slow; with the fill +0.107 and +0.402 ns |
+| Sample clock | 160 MHz (6.25 ns), or 176 MHz (5.68 ns) in the faster grade, at 1.08 V, 125 C | setup slack in sign-off +0.171 ns in func, +0.428 ns in shift and capture; by the flow's extraction +0.233 ns in func, +0.480 ns in shift and capture; with the fill +0.107 ns and +0.088 ns | missed: -0.116 ns in func in sign-off, best period 5.796 ns; by the flow's extraction -0.199 ns in func, -0.229 ns with the fill; shift and capture +0.272 ns, +0.082 ns with the fill (listed in signoff/pending) |
+| Hold | slow and fast corners, every mode | in sign-off +0.104 ns; by the flow's extraction +0.084 ns at the fast corner, +0.231 ns at the slow; with the fill +0.118 and +0.327 ns | in sign-off +0.093 ns; by the flow's extraction +0.096 ns at the fast corner, +0.307 ns at the slow; with the fill +0.117 and +0.365 ns |
 | Setup and hold uncertainty | 190 ps and 50 ps | in the constraints of every mode, checked by sign-off | the same |
-| Converter inputs | input delay 2.2 ns | setup +0.687 ns (adc_data[304]), hold +0.092 ns (adc_data[118]) | setup +0.358 ns (adc_data[303]), hold +0.092 ns (adc_data[133]) |
-| Pilot input | input delay 2.8 ns | setup +1.925 ns (pilot_valid), hold +0.089 ns (pilot_data[2]) | setup +1.265 ns (pilot_valid), hold +0.185 ns (pilot_data[1]) |
-| Demodulator outputs | output delay 3.1 ns | setup +1.116 ns (dem_data[47]), hold +0.130 ns (dem_valid) | setup +1.054 ns (dem_data[45]), hold +0.142 ns (dem_data[3]) |
-| Register port inputs | input delay 8 ns on clk_cfg | setup +8.464 ns (cfg_req), hold +0.146 ns (cfg_wdata[10]) | setup +9.368 ns (cfg_req), hold +0.126 ns (cfg_wdata[26]) |
-| Register port outputs | output delay 8 ns on clk_cfg | setup +10.723 ns (cfg_rdata[30]), hold +0.182 ns (cfg_rdata[3]) | setup +10.799 ns (cfg_rdata[6]), hold +0.176 ns (cfg_rdata[3]) |
-| Port registers | within 500 ps of the mean clock arrival | 76 ps (sign-off's port skew) | 174 ps |
+| Converter inputs | input delay 2.2 ns | setup +0.729 ns (adc_data[306]), hold +0.124 ns (adc_data[23]) | setup +0.603 ns (adc_data[301]), hold +0.109 ns (adc_data[120]) |
+| Pilot input | input delay 2.8 ns | setup +1.981 ns (pilot_valid), hold +0.128 ns (pilot_data[3]) | setup +1.428 ns (pilot_data[2]), hold +0.151 ns (pilot_data[3]) |
+| Demodulator outputs | output delay 3.1 ns | setup +1.310 ns (dem_data[17]), hold +0.188 ns (dem_valid) | setup +0.869 ns (dem_data[47]), hold +0.159 ns (dem_early_valid) |
+| Register port inputs | input delay 8 ns on clk_cfg | setup +8.303 ns (cfg_req), hold +0.143 ns (cfg_wdata[20]) | setup +8.668 ns (cfg_req), hold +0.142 ns (cfg_wdata[27]) |
+| Register port outputs | output delay 8 ns on clk_cfg | setup +10.828 ns (cfg_rdata[15]), hold +0.188 ns (cfg_rdata[3]) | setup +10.776 ns (cfg_rdata[25]), hold +0.183 ns (cfg_rdata[5]) |
+| Port registers | within 500 ps of the mean clock arrival | 80 ps (sign-off's port skew) | 85 ps |
 | Throughput | one output sample a cycle | 100% (`FIGURE throughput_pct`), 160 MS/s | 100%, 176 MS/s |
 | LMS loop | at most 8 cycles | 7 (`FIGURE lms_loop_cycles`) | 7 |
-| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz, 222.4 mW during a run by `make power-range`; ten planted faults of six kinds found (`make mbist-faults`) | 17,937 cycles, 101.9 us at 176 MHz; the same ten faults found |
+| Memory test | run through the register port, every SRAM | 17,937 cycles (`FIGURE mbist_cycles`), 112.1 us at 160 MHz; ten planted faults of six kinds found (`make mbist-faults`) | 17,937 cycles, 101.9 us at 176 MHz; the same ten faults found |
 | Outline | die area at most 3,900,000 um2 | 2117.28 x 1840.86 um with a 423.36 x 612.36 um notch, 3,897,616 um2, as in release 1.5 | the same outline |
-| Starting utilization | 63% | 63.0% at the outline's sizing for release 1.5's cells; 66.5% with the memory test in the same outline; 72.2% on the final layout (`make check-floorplan`) | 66.9% with the memory test, synthesized for 5.45 ns; 73.3% on the final layout |
-| Static IR drop | 3% per rail | 0.54% on the worse rail, fed over the block's TopMetal1 pins | 0.21% |
-| Cells | about 105,000 planned | 103,416 synthesized at ten channels; cell area without SRAMs 1.629 mm2 | 105,018 synthesized at 5.45 ns; cell area without SRAMs 1.667 mm2 |
+| Starting utilization | 63% | 63.0% at the outline's sizing for release 1.5's cells; 66.7% with this netlist in the same outline; 71.8% on the final layout (`make check-floorplan`) | 67.3% with this netlist, synthesized for 5.45 ns; 73.1% on the final layout |
+| Static IR drop | 3% per rail | 0.34% on the worse rail, fed over the block's TopMetal1 pins | 0.24% |
+| Cells | about 105,000 planned | 103,598 synthesized at ten channels; cell area without SRAMs 1.615 mm2 | 105,366 synthesized at 5.45 ns; cell area without SRAMs 1.662 mm2 |
 | SRAMs | 256x64, one a channel | ten RM_IHPSG13_1P_256x64_c2_bm_bist | the same, in the same places |
 | Slice placement | every channel and tree register in its slice after routing | 3,352 registers, all in their slices on the final layout | all in their slices |
 | TopMetal2 | empty, TM2.bR spacing | no TopMetal2 shape | no TopMetal2 shape |
 | DRC and LVS | clean, no waiver | sign-off drc (main deck) and lvs PASS | sign-off drc and lvs PASS |
 | Antennas | the kit's deck | sign-off's antenna check PASS; the kit's deck and the layer-by-layer copy 0 markers | sign-off's antenna check PASS; the kit's deck and the layer-by-layer copy 0 markers |
-| Density | the kit's density deck, a record for the chip | fails M2.j (Metal2 34.85% of the layout against 35%) and M3Fil.h and M4Fil.h on the notch window, besides the three chip rules (listed in signoff/pending) | fails M2.j (34.13%) and M5Fil.h on the notch window, besides the three chip rules |
-| Power | at most 210 mW on the workload at the typical corner for the 160 MHz grade | 207.63 mW by sign-off | 231.92 mW at 176 MHz by sign-off, recorded without a goal |
+| Density | the kit's density deck, a record for the chip | not run on release 1.7's layout; release 1.6's failed M2.j (Metal2 34.85% against 35%) and M3Fil.h and M4Fil.h on the notch window, besides the three chip rules (listed in signoff/pending) | not run on release 1.7's layout; release 1.6's failed M2.j (34.13%) and M5Fil.h |
+| Power | at most 210 mW on the workload at the typical corner for the 160 MHz grade | 207.13 mW by sign-off | 229.99 mW at 176 MHz by sign-off, recorded without a goal |
 
 ## What is closed and what is open
 
-Open, and listed in signoff/pending (run record "Release 1.6"):
+Open, and listed in signoff/pending (run record "Release 1.7"):
 
-- The 176 MHz grade misses functional setup: -0.074 ns in sign-off on channel 4's products (13 endpoints), -0.196 ns by the flow's extraction and -0.218 ns with the fill, and -0.008 ns with the fill in shift and capture on the test-mode reset path into channel 1's re-read flag. Its `make signoff GRADE=176` stops at the fill check. Part of the product logic stands in the south band, away from its registers' slices, and drives long wires to them. Synthesis for 5.45 ns, more upsizing and a higher period price in the ECO stage, the power closure's placement, and a high-effort clock tree repair did not close it, and the RTL is frozen for this release but for the memory test.
-- The density record fails in both grades on rules that release 1.5 passed: Metal2 covers 34.85% of the layout (34.13% in the 176 MHz grade) against the global minimum of 35% (M2.j), because the new placement draws less Metal2 and the fill does not make it up, and Metal3 and Metal4 (Metal5 in the 176 MHz grade) fail the window over the notch, which the deck counts as empty. The density deck is not part of the sign-off verdict. A denser fill needs a new release run and was not made.
+- The 176 MHz grade misses functional setup: -0.116 ns in sign-off on channel 0's products (9 endpoints), -0.199 ns by the flow's extraction and -0.229 ns with the fill. Its `make signoff GRADE=176` stops at the fill check. Each build draws the product cones differently, and synthesis for 5.45 ns, upsizing, a higher period price and a step on the drawn wires in the ECO stage, the power closure's placement and a high-effort clock tree repair did not close it.
+- The 176 MHz grade fails sign-off's slew check in every mode at the slow corner: scan_en's branch to the configuration domain's ready-flag chain reaches 3.279 ns at nine SCE pins against 2.507 ns. The ECO stage's slew repair reported no miss there, and the cause was not found in this release.
+- The density record was not run on release 1.7's layouts. On release 1.6's it failed in both grades on Metal2's global density (M2.j) and on the window over the notch, besides the three chip rules.
 
 These weak points remain and are written down in the run records:
 
-- The 160 MHz grade's power keeps 2.4 mW of margin under its goal, from a placement at a target density of 0.78 and the layout tool's pricing of power, whose power test drives the inputs at random instead of the workload (run record "Power closure of release 1.6").
-- The memory test's power during a run, 222.4 mW, was measured by `make power-range` on the flow's extraction only, not by sign-off, and in the 160 MHz grade only.
-- The starting utilization is 66.5% (66.9% in the 176 MHz grade) in the outline that was sized for 63.0% with release 1.5's cells, because the outline stays fixed. The floorplan check bounds the growth from that start.
+- The 160 MHz grade's power keeps 2.9 mW of margin under its goal, from a placement at a target density of 0.78 and the layout tool's pricing of power, whose power test drives the inputs at random instead of the workload (run record "Power closure of release 1.6").
+- The memory test's power during a run, 222.4 mW, was measured by `make power-range` on the flow's extraction of release 1.6's 160 MHz grade only, not by sign-off, and not on release 1.7's layouts.
+- The starting utilization is 66.7% (67.3% in the 176 MHz grade) in the outline that was sized for 63.0% with release 1.5's cells, because the outline stays fixed. The floorplan check bounds the growth from that start.
 - The memory test's fault detection is shown with an SRAM model of the project's own (`make mbist-faults`); the bench's SRAMs are the kit's model, which has no defect. Retention faults, linked faults and faults of the functional port's own input stage are not detected by the algorithm (Design plan, section "Memory test").
 - The route stage starts detailed routing when global route's overflow stays within the tracks that exist, taking each edge's capacity back by the largest layer adjustment; the edges that the global router reports are aggregated over layers, so this bound is the optimistic one, and the detailed router's own count of violations decides (run record "Memory test layout").
-- The 176 MHz grade's power has no goal. Release 1.5's layout of it drew 213.1 mW at 160 MHz, and release 1.6's was not measured at 160 MHz, so a chip that needs the 160 MHz grade's power must take that grade's views.
-- The power goal is met on the workload only. With a pilot on every sample the error path's gates open every cycle, and release 1.6's 160 MHz grade draws 228.6 to 243.7 mW by the flow's extraction (run record "Release 1.6"). Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
+- The 176 MHz grade's power has no goal. Release 1.5's layout of it drew 213.1 mW at 160 MHz, and the layouts of releases 1.6 and 1.7 were not measured at 160 MHz, so a chip that needs the 160 MHz grade's power must take that grade's views.
+- The power goal is met on the workload only. With a pilot on every sample the error path's gates open every cycle, and release 1.6's 160 MHz grade drew 228.6 to 243.7 mW by the flow's extraction (run record "Release 1.6"); release 1.7's was not measured so. Freeze was measured only from reset, not on adapted coefficients, and the register port was idle in every power run.
 - Survivor 107 of the mutation check (the weight memory's re-read flag) survives there, because the re-read hold saves power only; `make clock-gates` catches it and plants it as a fault (run record "Clock gate test").
 - Mutant 13 (a weight clock gate's enable stuck at 1) still survives the sign-off mutation check. At the block's ports it changes nothing, because the kit's SRAM model keeps A_DOUT during a write and the weight register takes the word it already holds, and the sign-off bench may not reach inside the design. `make channel-hold` tests one channel at its own ports and catches the same change there, which the sign-off configuration plants as that test's fault (run record "Channel weight hold test").
 - Sign-off's timing does not see the fill, because sign-off cannot extract it without failing its placement and GDS checks. `make fill-timing` times the filled block in every mode instead, with the fill as grounded metal only, and the views carry the fill (run record "Timing with the fill in every mode"). The ECO stage allows for the fill by taking the wires 15% heavier, above the fill's mean of 10.4%, and does not see the fill itself.
 - The ECO stage repairs and judges one corner a session, so its port figures count from that corner's own mean clock arrival. Its hold repair at the fast corner does not see setup at the slow corner, which the following step repairs, and the last step repairs hold again.
-- The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS. They found nothing but the three chip rules on release 1.5 (run record "Release 1.2"), and on release 1.6 they find the fill short of the density rules above.
-- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on the GDS of release 1.4, of release 1.5's 176 MHz grade or of either grade of release 1.6, but like the kit's deck it stays out of `make signoff` for its run time of about an hour (run record "Antenna deck").
+- The block's release run leaves out the kit's extra rules, as a release of this size does, and its density deck. Both run in `make density-record` on the same GDS. They found nothing but the three chip rules on release 1.5 (run record "Release 1.2"), and on release 1.6 they found the fill short of the density rules above. They were not run on release 1.7.
+- The kit's antenna deck takes a driver that joins a gate only on a higher metal as a diode on the lower layers too. `make antenna-strict` runs a layer-by-layer copy of it that catches that case on a probe, and it found no marker on the GDS of release 1.4, of release 1.5's 176 MHz grade or of either grade of releases 1.6 and 1.7, but like the kit's deck it stays out of `make signoff` for its run time of about an hour (run record "Antenna deck").
 - The register port supports `clk_cfg` up to the frequency of `clk_smp` (Interface and behaviour, section Clock ratios). The bench runs it at the specified 50 and 160 MHz (176 MHz for the faster grade) and with `clk_smp` slowed to 62.5 MHz.
 
 ## Building and checking
@@ -89,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, in 1,842 s on commit 1c0c122, and in 2,149 s on commit dd62e02, each over the half hour that CI aims at; the memory test doubled the cycles that the bench simulates.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, in 1,842 s on commit 1c0c122, and in 2,149 s on commit dd62e02, each over the half hour that CI aims at, the memory test having doubled the cycles that the bench simulates. On commit cf4b88c it passed in 1,180 s.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, the memory test against planted SRAM faults, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
