@@ -87,7 +87,7 @@ On the build of c96c65c sign-off passed every check that it reached for the 160 
    * - 4b118bd
      - -0.012, then +0.005
      - not run
-     - -0.366
+     - -0.548, and -0.366 with the step passed through
      - not run
    * - 1857b6a
      - +0.005
