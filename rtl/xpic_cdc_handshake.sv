@@ -45,8 +45,12 @@ module xpic_cdc_handshake (
 
   // Sample domain ready, seen from the configuration side
   // The flag falls at once with rst_smp_n, and its fall passes two more flops
-  // before any logic reads it.
-  xpic_reset_sync u_sample_ready_chain (
+  // before any logic reads it. The chain has no test-mode bypass, so in both
+  // modes it stays cleared until two clk_cfg edges after the reset ends, and the
+  // flag falls even when no clk_cfg edge comes during the reset.
+  xpic_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_sample_ready_chain (
     .clk        (clk_cfg),
     .rst_n      (rst_smp_n),
     .test_mode  (test_mode),
@@ -134,8 +138,11 @@ module xpic_cdc_handshake (
 
   // Configuration domain ready, seen from the sample side
   // Its last two flops and the rest of this side clear at a clock edge, because
-  // the access strobe reaches the SRAM load registers.
-  xpic_reset_sync u_config_ready_chain (
+  // the access strobe reaches the SRAM load registers. Like the other side's
+  // chain, it has no test-mode bypass.
+  xpic_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_config_ready_chain (
     .clk        (clk_smp),
     .rst_n      (rst_cfg_n),
     .test_mode  (test_mode),
@@ -178,9 +185,10 @@ module xpic_cdc_handshake (
   // configuration side's ready flag low and then, at a later edge, the request low.
   // A request seen before that may have been raised after the reset began, and the
   // configuration side will withdraw it and issue it again, so taking it would
-  // perform it twice. The flag falls after every reset of this domain, since the
-  // reset clears its chain, and a low flag seen after the reset stays low until
-  // the reset is over, so the low request that follows is a withdrawn one.
+  // perform it twice. The flag falls after every reset of this domain, in test
+  // mode too, since the reset clears its chain, and a low flag seen after the
+  // reset stays low until the reset is over, so the low request that follows is
+  // a withdrawn one.
   assign access = request_sync & ~acknowledge & idle_seen & config_ready;
   assign access_write = held_write;
   assign access_addr = held_addr;

@@ -1,7 +1,8 @@
 // Reset synchronizer
 
 module xpic_reset_sync #(
-  parameter bit ASYNC_ASSERT = 1'b1
+  parameter bit ASYNC_ASSERT = 1'b1,
+  parameter bit TEST_BYPASS = 1'b1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -36,12 +37,17 @@ module xpic_reset_sync #(
   // The bypass is a library mux that synthesis keeps whole. Built from gates, it
   // let synthesis read the reset pin in a redundant term after it, which no case
   // analysis of test_mode removes, so the crossing check saw the pin reach the
-  // flip-flops of the domain in functional mode.
-  sg13g2_mux2_1 u_bypass (
-    .A0 (second),
-    .A1 (rst_n),
-    .S  (test_mode),
-    .X  (rst_sync_n)
-  );
+  // flip-flops of the domain in functional mode. A chain whose output is data,
+  // not a reset, has no bypass and works alike in both modes.
+  if (TEST_BYPASS) begin : gen_bypass
+    sg13g2_mux2_1 u_bypass (
+      .A0 (second),
+      .A1 (rst_n),
+      .S  (test_mode),
+      .X  (rst_sync_n)
+    );
+  end else begin : gen_chain
+    assign rst_sync_n = second;
+  end
 
 endmodule
