@@ -99,10 +99,45 @@ proc report_scenes {label} {
   return $worst
 }
 
-# count slew, capacitance and fanout misses
+# lift the functional mode's case analysis while a script runs
+# The timer gives a net held by case analysis no transition, so a slow scan_en
+# or test_mode branch shows no slew miss in any mode, while sign-off judges slew
+# with both pins switching. The electrical count and repair therefore run with
+# the functional constraints' case analysis lifted, and it is set again after.
+set control_cases {}
+set func_sdc [open [dict get $mode_constraints func]]
+foreach line [split [read $func_sdc] \n] {
+  if {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\s\}\]]+)\}?\]\s*$} [string trim $line] -> value port]} {
+    lappend control_cases $value $port
+  }
+}
+close $func_sdc
+if {[llength $control_cases] == 0} {
+  error "eco: no case analysis of a port found in [dict get $mode_constraints func]"
+}
+proc with_controls_switching {script} {
+  global control_cases
+  set_mode func
+  foreach {value port} $control_cases {
+    unset_case_analysis [get_ports $port]
+  }
+  set status [catch {uplevel 1 $script} result]
+  set_mode func
+  foreach {value port} $control_cases {
+    set_case_analysis $value [get_ports $port]
+  }
+  if {$status} {
+    error $result
+  }
+  return $result
+}
+
+# count slew, capacitance and fanout misses, with the controls switching
 proc electrical_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}
+  with_controls_switching {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+      + [sta::max_fanout_violation_count]}
+  }
 }
 
 # read the router's figures of a layout
@@ -123,7 +158,9 @@ if {$kind eq "judge"} {
   if {$corner eq "slow"} {
     report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_controls_switching {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
   set electrical [electrical_misses]
   puts "eco: $electrical slew, capacitance and fanout misses at the $corner corner"
 
@@ -235,7 +272,9 @@ if {$hold_short} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 if {[electrical_misses] > 0} {
-  repair_design
+  with_controls_switching {
+    repair_design
+  }
 }
 if {$corner eq "slow"} {
   set setup_slacks [lmap scene $scenes {worst_slack -max -scene $scene}]
