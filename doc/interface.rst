@@ -630,7 +630,7 @@ A reset of the sample domain also clears what completed writes set in POINTING, 
 Scan and test
 -------------
 
-``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. It also holds the SRAMs' BIST port inactive, so that no scan pattern reads or writes through it. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
+``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. The register port's two ready-flag chains are not bypassed, so the port behaves in test mode as in the functional mode, also after a reset that no edge of the other clock samples. It also holds the SRAMs' BIST port inactive, so that no scan pattern reads or writes through it. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
 
 Verification notes
 ------------------

@@ -112,14 +112,14 @@ Clocks, resets and crossings
      - 20 ns
      - The configuration side of the register port
 
-The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. A sample-domain reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after the reset began. The configuration side therefore opens the port one edge after its flag rises and closes it with the flag, and sends the flag back through two flip-flops of the sample domain. After its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low, so such a request is performed once, when it is issued again. Every reset of the sample domain clears the flag's chain, so a low flag seen after the reset stays low until that reset is over, also when a second reset follows the first. Every crossing path is bounded by a maximum delay of one sample period.
+The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. A sample-domain reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after the reset began. The configuration side therefore opens the port one edge after its flag rises and closes it with the flag, and sends the flag back through two flip-flops of the sample domain. After its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low, so such a request is performed once, when it is issued again. Every reset of the sample domain clears the flag's chain, in test mode too, so a low flag seen after the reset stays low until that reset is over, also when a second reset follows the first. Every crossing path is bounded by a maximum delay of one sample period.
 
 Each reset is asserted asynchronously and released through two flip-flops of its own domain. The SRAM input path uses the copy that is synchronized on both edges.
 
 Test
 ----
 
-Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the functional ones after the floorplan, and eight chains are stitched by location after a first global placement. Chains 0 to 6 hold the sample domain and chain 7 the configuration domain. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset pins and every clock gate opens under ``scan_en``. Each bypass is an instantiated sg13g2_mux2_1 that synthesis keeps whole, so that no logic built across it reads a reset pin in functional mode. The layout may buffer and resize it, and the crossing check of sign-off judges the final netlist.
+Scan flip-flops (sg13g2_sdfrbpq_1 and the kit's other scan twins) replace the functional ones after the floorplan, and eight chains are stitched by location after a first global placement. Chains 0 to 6 hold the sample domain and chain 7 the configuration domain. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed by the reset pins and every clock gate opens under ``scan_en``. The two chains that carry the register port's ready flags keep their flip-flops, because their outputs are data. Bypassed, the sample domain's flag would fall only if a ``clk_cfg`` edge came during the reset, and the port would stay closed after a reset that a stopped or slow ``clk_cfg`` did not see. Each bypass is an instantiated sg13g2_mux2_1 that synthesis keeps whole, so that no logic built across it reads a reset pin in functional mode. The layout may buffer and resize it, and the crossing check of sign-off judges the final netlist.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ reason = "scan flops replace the functional flops after the floorplan and are st
 scheme = "other"
 from = ["rst_smp_n", "rst_cfg_n"]
 modes = ["shift", "capture"]
-reason = "in test mode the reset pins bypass every reset synchronizer and ready-flag chain and drive the clears from the tester"
+reason = "in test mode the reset pins bypass every reset synchronizer and drive the clears from the tester, and clear the ready-flag chains, which keep their flip-flops, as in the functional mode"
 
 [[crossing]]
 scheme = "reset"
