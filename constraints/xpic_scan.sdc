@@ -69,9 +69,9 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
 
 # Resets
-# The reset pins stay asynchronous in test. Through the bypasses they reach the
-# clear pins of their own domain and the far domain's ready flag, so they get
-# the crossing bound and no hold check.
+# The reset pins stay asynchronous in test. They reach the clear pins of their
+# own domain through the bypasses and those of the far domain's ready-flag chain
+# directly, so they get the crossing bound and no hold check.
 set reset_inputs [get_ports {rst_smp_n rst_cfg_n}]
 set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -536,6 +536,7 @@ write_verilog $layout_dir/$target.v
 # extract again and scale the capacitance for each corner
 # Extraction drops the router's patches from the database, so it follows the
 # write.
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/$target.spef
 set spef_file [open $layout_dir/$target.spef]

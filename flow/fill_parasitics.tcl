@@ -47,6 +47,7 @@ if {$count == 0} {
 puts "fill_parasitics: $count fill shapes drawn as wires of net FILL"
 
 # extract and scale for each corner as the ECO stage does
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/final_filled.spef
 set spef_file [open $layout_dir/final_filled.spef]

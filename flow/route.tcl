@@ -159,6 +159,7 @@ write_verilog $layout_dir/7_route.v
 # Extraction drops the router's patches from the database, so it follows the
 # write. The rules are nominal only. As in the sign-off timing, the slow corner
 # takes the capacitance 12% up and the fast corner 12% down.
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/7_route.spef
 set spef_file [open $layout_dir/7_route.spef]

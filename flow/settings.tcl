@@ -231,6 +231,47 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set rcx_rules $platform/rcx_patterns.rules
 
+# give the cut layers the technology's resistance before each extraction
+# The platform's RC script sets the vias' resistance for the estimates, and in
+# doing so overwrites the technology's values, which extraction reads: Via1 to
+# Via4 came out at 2 mOhm against the technology's 20 Ohm. Extraction then read
+# a long net of a channel product about 0.5 ns fast against sign-off.
+proc set_cut_resistances {} {
+  global tech_lef
+  set tech [ord::get_db_tech]
+  set lef [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  while {[gets $lef line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut && [string is double -strict [lindex $words 1]]} {
+          [$tech findLayer $layer] setResistance [lindex $words 1]
+          incr count
+        }
+      }
+      END {
+        set layer ""
+        set cut 0
+      }
+    }
+  }
+  close $lef
+  if {$count == 0} {
+    error "set_cut_resistances: no cut layer resistance in $tech_lef"
+  }
+  puts "set_cut_resistances: $count cut layers set from $tech_lef"
+}
+
 # ECO on the routed layout
 # The stage changes the layout only where a mode misses these margins at either
 # corner. The hold margin covers the gap between the flow's extraction and
