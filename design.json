@@ -66,7 +66,7 @@
       "+test=pointing +seed=1 +mbist=good",
       "+test=pointing +seed=2 +mbist=requests",
       "+test=reset_smp +seed=1 +mbist=reset",
-      "+test=reset_smp +seed=4",
+      "+test=reset_smp +seed=4 +port=test_mode",
       "+test=reset_cfg +seed=2 +mbist=reset",
       "+test=reset_both +seed=3 +mbist=reset"
     ]

@@ -13,6 +13,7 @@ module xpic_tb;
   // clocks and resets
   real smp_period = 6.25;
   real cfg_period = 20.0;
+  realtime cfg_resume_time = 0;
   logic clk_smp = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_smp_n = 1'b0;
@@ -2264,6 +2265,354 @@ module xpic_tb;
     check_all_registers("test mode after rst_cfg_n");
   endtask
 
+  // register port in test mode after rst_smp_n between clk_cfg edges
+  // With the synchronizers bypassed, a four-cycle rst_smp_n can begin and end between
+  // two clk_cfg edges, or while clk_cfg is stopped. The port must complete transfers
+  // once clk_cfg runs, and a restart write that such a reset cuts must be performed
+  // once, judged by the outputs as in the restart sweeps.
+  localparam real TEST_CLOCK_PERIOD = 40.0;
+  localparam real STOP_RESET_DELAY = 40.0;
+  localparam real STOP_RESUME_DELAY = 480.0;
+  localparam int STOP_IDLE_POINTS = 3;
+  localparam int STOP_CUT_EDGES = 7;
+  localparam int BETWEEN_IDLE_POINTS = 8;
+  localparam int BETWEEN_CUT_EDGES = 8;
+  localparam int BETWEEN_CUT_OFFSETS = 4;
+  localparam int PORT_SAMPLES = 400;
+  localparam int PORT_JUDGE_CYCLES = 48;
+
+  // An acknowledge at or before the fourth clk_cfg edge after rst_smp_n asserts is
+  // taken as that of an access made before the reset. The port closes at the second
+  // edge, and an access after the reset is acknowledged at the eighth edge after the
+  // reset ends at the earliest. Counting edges, not time, keeps this true while
+  // clk_cfg is stopped.
+  localparam int PORT_ACK_EDGES_BEFORE = 4;
+
+  int cfg_edges_after_smp_assert = 1000;
+  realtime ack_rise_time = 0;
+  int ack_rise_edges = 1000;
+
+  always @(negedge rst_smp_n)
+    cfg_edges_after_smp_assert = 0;
+
+  always @(posedge clk_cfg)
+    if (cfg_edges_after_smp_assert < 1000)
+      cfg_edges_after_smp_assert++;
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edges = cfg_edges_after_smp_assert;
+  end
+
+  // both resets, the new clocks and test mode, then the resets released and a few transfers
+  task automatic enter_test_mode(input real sample_period, input real config_period, input string what);
+    stimulus_queue.delete();
+    stimulus_mode = MODE_IDLE;
+    drain();
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    clear_shadow_after_smp_reset();
+    wait_cfg(2);
+    smp_period = sample_period;
+    cfg_period = config_period;
+    wait_cfg(4);
+    wait_smp(4);
+    test_mode = 1'b1;
+    wait_cfg(2);
+    #(cfg_period * 0.3);
+    rst_cfg_n = 1'b1;
+    @(posedge clk_smp);
+    #(smp_period * 0.4);
+    rst_smp_n = 1'b1;
+    $display("xpic_tb: [%0t] %s: test mode, clk_smp %.2f ns, clk_cfg %.2f ns", $realtime, what, smp_period, cfg_period);
+    read_expect(ADDR_ID, ID_VALUE, {what, ", first read in test mode"});
+    reg_write(ADDR_AMPLITUDE, 32'(random_range(1, 4095)));
+    reg_write(ADDR_STEP, 32'(random_range(4, 14)));
+    check_all_registers({what, ", transfers in test mode"});
+  endtask
+
+  // four-cycle rst_smp_n from about a given time, both edges kept clear of clk_smp edges
+  // It gives the number of clk_cfg edges that came while the reset was low.
+  task automatic smp_reset_near(input realtime target, output int cfg_edges);
+    real phase;
+    phase = (target - smp_edge_time[slot(smp_cycle)]) / smp_period;
+    phase -= $floor(phase);
+    if (phase < 0.2)
+      target += (0.2 - phase) * smp_period;
+    else if (phase > 0.8)
+      target += (1.2 - phase) * smp_period;
+    if (target > $realtime)
+      #(target - $realtime);
+    reset_pulse(RESET_SMP, 0.0, 4.0 * smp_period);
+    cfg_edges = cfg_edges_after_smp_assert;
+  endtask
+
+  // constant samples with a pilot in every cycle, watched from the reset on
+  task automatic restart_watch_start();
+    stimulus_t stimulus;
+    for (int part = 0; part < 4; part++)
+      stimulus.data[8*part +: 8] = ((random32() & 32'h1) != 0) ? 8'h81 : 8'h7F;
+    for (int c = 1; c < CHANNELS; c++)
+      stimulus.data[32*c +: 32] = stimulus.data[31:0];
+    stimulus.valid = 1'b1;
+    stimulus.pilot = 4'(random32());
+    stimulus.pilot_valid = 1'b1;
+    stimulus.tag = -1;
+    stimulus_queue.delete();
+    repeat (PORT_SAMPLES)
+      stimulus_queue.push_back(stimulus);
+    restart_identity = expected_output(entry_set(8'd0), stimulus.data, identity_state());
+    restart_outputs = 0;
+    restart_away = 0;
+    restart_returns = 0;
+    restart_watch = 1'b1;
+  endtask
+
+  // judge a cut restart write by its outputs and by CONTROL's freeze bit
+  task automatic restart_watch_judge(input string where, input bit completed, output bit acknowledged_before);
+    logic [31:0] rdata;
+    bit read_completed;
+    acknowledged_before = completed && (ack_rise_time < reset_assert_time || ack_rise_edges <= PORT_ACK_EDGES_BEFORE);
+    wait_smp(PORT_JUDGE_CYCLES);
+    judge_restart_point(where, completed, acknowledged_before);
+    restart_watch = 1'b0;
+    stimulus_queue.delete();
+    cfg_transfer(1'b0, ADDR_CONTROL, 32'h0, rdata, read_completed);
+    check(read_completed, {where, ": read of CONTROL did not complete"});
+    if (read_completed)
+      check(rdata === {31'h0, acknowledged_before},
+            $sformatf("%s: CONTROL read %h, expected %h", where, rdata, {31'h0, acknowledged_before}));
+  endtask
+
+  // the reset must have passed between two clk_cfg edges
+  function automatic void check_no_cfg_edge(string where, int cfg_edges);
+    check(cfg_edges == 0, $sformatf("%s: %0d clk_cfg edges during rst_smp_n, the bench placed the reset wrongly", where,
+                                    cfg_edges));
+  endfunction
+
+  // clear the port after a failed point, so that the next point is judged on its own
+  task automatic clear_after_failure(input longint errors_before, input string where);
+    if (errors == errors_before)
+      return;
+    $display("xpic_tb: [%0t] %s: failed, both resets before the next point", $realtime, where);
+    enter_test_mode(smp_period, cfg_period, "after a failed point");
+  endtask
+
+  // clk_cfg stopped after an edge, rst_smp_n during the stop, both clocks at 25 MHz
+  task automatic port_clock_stop();
+    realtime stop_edge;
+    realtime resume;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit completed;
+    bit acknowledged_before;
+    int after_reset;
+    int cfg_edges;
+    string where;
+    string outcome;
+    longint errors_before;
+    longint errors_point;
+    errors_before = errors;
+    enter_test_mode(TEST_CLOCK_PERIOD, TEST_CLOCK_PERIOD, "clk_cfg stopped");
+
+    // port idle, the first point as the fault report gives it
+    for (int point = 0; point < STOP_IDLE_POINTS; point++) begin
+      errors_point = errors;
+      reg_write(ADDR_AMPLITUDE, 32'(random_range(1, 4095)));
+
+      // stop clk_cfg after an edge, and start it again at a phase that differs from point to point
+      @(posedge clk_cfg);
+      stop_edge = $realtime;
+      resume = stop_edge + STOP_RESUME_DELAY + 57.3 * point;
+      cfg_resume_time = resume;
+      smp_reset_near(stop_edge + STOP_RESET_DELAY + 110.0 * point, cfg_edges);
+      where = $sformatf("clk_cfg stopped, port idle, point %0d, rst_smp_n %.2f to %.2f ns after the stop edge, clk_cfg again at %.2f ns",
+                        point, reset_assert_time - stop_edge, reset_release_time - stop_edge, resume - stop_edge);
+      check_no_cfg_edge(where, cfg_edges);
+      check(last_cfg_edge_time == stop_edge, {where, ": clk_cfg did not stop"});
+      value = 32'(random_range(4, 14));
+      reg_write(ADDR_STEP, value);
+      if (acknowledge_seen)
+        check_all_registers(where);
+      if (errors == errors_point)
+        $display("xpic_tb: [%0t] %s: STEP %0d written and read back", $realtime, where, value);
+      clear_after_failure(errors_point, where);
+    end
+
+    // a restart write in flight, clk_cfg stopped after each edge of it
+    after_reset = 0;
+    for (int edge_index = 1; edge_index <= STOP_CUT_EDGES; edge_index++) begin
+      errors_point = errors;
+      @(posedge clk_cfg);
+      check(cfg_ack === 1'b0, "clk_cfg stopped: port not idle before a restart write");
+      fork
+        cfg_transfer(1'b1, ADDR_CONTROL, 32'h2, rdata, completed);
+        begin
+          @(negedge clk_cfg);
+          repeat (edge_index) @(posedge clk_cfg);
+          stop_edge = $realtime;
+          resume = stop_edge + STOP_RESUME_DELAY + 9.1 * edge_index;
+          cfg_resume_time = resume;
+          restart_watch_start();
+          smp_reset_near(stop_edge + STOP_RESET_DELAY, cfg_edges);
+        end
+      join
+      where = $sformatf("clk_cfg stopped at edge %0d of a restart write, rst_smp_n %.2f ns after the stop edge",
+                        edge_index, reset_assert_time - stop_edge);
+      check_no_cfg_edge(where, cfg_edges);
+      if (completed) begin
+        restart_watch_judge(where, completed, acknowledged_before);
+        if (!acknowledged_before)
+          after_reset++;
+        outcome = acknowledged_before ? "acknowledged before the reset, which cleared it" : "performed once after the reset";
+      end else begin
+        check(1'b0, {where, ": write of CONTROL did not complete"});
+        restart_watch = 1'b0;
+        outcome = "not completed";
+      end
+      if (errors == errors_point)
+        $display("xpic_tb: [%0t] %s: %s", $realtime, where, outcome);
+      clear_after_failure(errors_point, where);
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] clk_cfg stopped: every transfer completed, %0d of %0d cut restart writes performed after the reset",
+               $realtime, after_reset, STOP_CUT_EDGES);
+  endtask
+
+  // clk_cfg at 25 MHz, rst_smp_n of four clk_smp cycles between two of its edges, port idle
+  task automatic port_idle_resets(input real sample_period);
+    real span;
+    real offset;
+    realtime reset_edge;
+    int cfg_edges;
+    logic [31:0] value;
+    string where;
+    longint errors_before;
+    longint errors_point;
+    errors_before = errors;
+    enter_test_mode(sample_period, TEST_CLOCK_PERIOD, "rst_smp_n between clk_cfg edges");
+    span = cfg_period - 4.4 * smp_period - 2.4;
+    $display("xpic_tb: [%0t] rst_smp_n between clk_cfg edges: port idle, %0d offsets from 1.0 to %.2f ns after an edge",
+             $realtime, BETWEEN_IDLE_POINTS, 1.0 + span);
+    for (int point = 0; point < BETWEEN_IDLE_POINTS; point++) begin
+      errors_point = errors;
+      reg_write(ADDR_AMPLITUDE, 32'(random_range(1, 4095)));
+      offset = 1.0 + span * point / (BETWEEN_IDLE_POINTS - 1) + 0.05 * random_range(0, 8);
+      @(posedge clk_cfg);
+      reset_edge = $realtime;
+      smp_reset_near(reset_edge + offset, cfg_edges);
+      where = $sformatf("rst_smp_n between clk_cfg edges, port idle, point %0d, %.2f ns after the edge", point,
+                        reset_assert_time - reset_edge);
+      check_no_cfg_edge(where, cfg_edges);
+
+      // write in the first clk_cfg cycle after the reset
+      value = 32'(random_range(4, 14));
+      reg_write(ADDR_STEP, value);
+      if (acknowledge_seen)
+        check_all_registers(where);
+      clear_after_failure(errors_point, where);
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] rst_smp_n between clk_cfg edges: port idle, every write completed and read back", $realtime);
+  endtask
+
+  // the same resets cutting a restart write, from the edge before cfg_req to the fall of cfg_ack
+  // At 25 MHz the access comes too late in its clk_cfg cycle for a reset to follow it
+  // before the next edge, so the writes are cut at 12.5 MHz as well.
+  task automatic port_cut_resets(input real sample_period, input real config_period);
+    real span;
+    real offset;
+    int edge_index;
+    int points;
+    realtime reset_edge;
+    int cfg_edges;
+    logic [31:0] rdata;
+    bit completed;
+    bit acknowledged_before;
+    int after_reset;
+    string where;
+    longint errors_before;
+    longint errors_point;
+    errors_before = errors;
+    enter_test_mode(sample_period, config_period, "rst_smp_n between clk_cfg edges");
+    span = cfg_period - 4.4 * smp_period - 2.4;
+    points = BETWEEN_CUT_EDGES * BETWEEN_CUT_OFFSETS;
+    $display("xpic_tb: [%0t] rst_smp_n between clk_cfg edges: %0d restart writes, the reset after clk_cfg edges 0 to %0d of each",
+             $realtime, points, BETWEEN_CUT_EDGES - 1);
+    after_reset = 0;
+    for (int point = 0; point < points; point++) begin
+      errors_point = errors;
+      edge_index = point / BETWEEN_CUT_OFFSETS;
+      offset = 1.0 + span * (point % BETWEEN_CUT_OFFSETS) / (BETWEEN_CUT_OFFSETS - 1) + 0.05 * random_range(0, 8);
+
+      // edge 0 is the one before cfg_req rises
+      @(posedge clk_cfg);
+      check(cfg_ack === 1'b0, "rst_smp_n between clk_cfg edges: port not idle before a restart write");
+      fork
+        cfg_transfer(1'b1, ADDR_CONTROL, 32'h2, rdata, completed);
+        begin
+          if (edge_index > 0) begin
+            @(negedge clk_cfg);
+            repeat (edge_index) @(posedge clk_cfg);
+          end
+          restart_watch_start();
+          reset_edge = $realtime;
+          smp_reset_near(reset_edge + offset, cfg_edges);
+        end
+      join
+      where = $sformatf("rst_smp_n between clk_cfg edges, point %0d, %.2f ns after edge %0d of a restart write", point,
+                        reset_assert_time - reset_edge, edge_index);
+      check_no_cfg_edge(where, cfg_edges);
+      if (completed) begin
+        restart_watch_judge(where, completed, acknowledged_before);
+        if (!acknowledged_before)
+          after_reset++;
+      end else begin
+        check(1'b0, {where, ": write of CONTROL did not complete"});
+        restart_watch = 1'b0;
+      end
+      clear_after_failure(errors_point, where);
+      if (point % 8 == 7)
+        $display("xpic_tb: [%0t] rst_smp_n between clk_cfg edges: %0d points done, %0d errors", $realtime, point + 1,
+                 errors - errors_before);
+    end
+    if (errors == errors_before)
+      $display("xpic_tb: [%0t] rst_smp_n between clk_cfg edges: every restart write performed once, %0d of %0d after the reset",
+               $realtime, after_reset, points);
+  endtask
+
+  // register port phases after a run's own checks
+  task automatic run_port_phase();
+    string phase;
+    real period;
+    longint errors_before;
+    if (!$value$plusargs("port=%s", phase))
+      return;
+    period = 6.25;
+    if ($value$plusargs("period_ns=%f", period))
+      ;
+    errors_before = errors;
+    $display("xpic_tb: [%0t] register port phase %s", $realtime, phase);
+    case (phase)
+      "test_mode": begin
+        stimulus_mode = MODE_IDLE;
+        stimulus_queue.delete();
+        drain();
+        check_model = 1'b0;
+
+        // w_ch = w_xv = 127/128 at entry 0 in every channel, for the restart writes
+        for (int c = 0; c < CHANNELS; c++)
+          load_word(c, 8'd0, 64'h007F_0000_0000_007F);
+        port_clock_stop();
+        port_idle_resets(period);
+        port_cut_resets(period, TEST_CLOCK_PERIOD);
+        port_cut_resets(period, 2.0 * TEST_CLOCK_PERIOD);
+      end
+      default: check(1'b0, {"unknown register port phase ", phase});
+    endcase
+    $display("xpic_tb: [%0t] register port phase %s done, %0d errors", $realtime, phase, errors - errors_before);
+  endtask
+
   // memory test
 
   localparam int MBIST_POLL_CYCLES = 400;
@@ -2967,6 +3316,7 @@ module xpic_tb;
       default: check(1'b0, {"unknown test ", test_name});
     endcase
     run_mbist_phase();
+    run_port_phase();
   endtask
 
   initial begin : main
@@ -3014,6 +3364,10 @@ module xpic_tb;
           #(cfg_period / 2.0);
           clk_cfg = 1'b0;
           #(cfg_period / 2.0);
+
+          // hold clk_cfg low until the resume time, when a test sets one
+          if (cfg_resume_time > $realtime)
+            #(cfg_resume_time - $realtime);
         end
       end
     join_none
