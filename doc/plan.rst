@@ -112,7 +112,7 @@ Clocks, resets and crossings
      - 20 ns
      - The configuration side of the register port
 
-The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. A sample-domain reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after the reset began. The configuration side therefore opens the port one edge after its flag rises and closes it with the flag, and sends the flag back through two flip-flops of the sample domain. After its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low, so such a request is performed once, when it is issued again. Every reset of the sample domain clears the flag's chain, in test mode too, so a low flag seen after the reset stays low until that reset is over, also when a second reset follows the first. Every crossing path is bounded by a maximum delay of one sample period.
+The two clocks are asynchronous. The only crossing is the register port, a four-phase handshake whose request and acknowledge pass two-flop synchronizers and whose address, data and read-back words are held stable while they cross. Each domain keeps a ready flag for the other, cleared by the far reset and passed through two flip-flops of its own domain before use. A sample-domain reset of the minimum length can end before the configuration side's flag falls, so a request can still be taken after the reset began. The configuration side therefore opens the port one edge after its flag rises and closes it with the flag, and sends the flag back through two flip-flops of the sample domain. After its reset the sample side takes no request until it has seen the flag low and then, at a later edge, the request low, so such a request is performed once, when it is issued again. Every reset of the sample domain clears the flag's chain at once, in test mode too, and the chain stays cleared until two ``clk_cfg`` edges after the reset ends. The flag that the sample side watches therefore falls after every such reset, also when no ``clk_cfg`` edge comes during it and when a second reset follows the first. Every crossing path is bounded by a maximum delay of one sample period.
 
 Each reset is asserted asynchronously and released through two flip-flops of its own domain. The SRAM input path uses the copy that is synchronized on both edges.
 

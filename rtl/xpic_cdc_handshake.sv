@@ -185,10 +185,11 @@ module xpic_cdc_handshake (
   // configuration side's ready flag low and then, at a later edge, the request low.
   // A request seen before that may have been raised after the reset began, and the
   // configuration side will withdraw it and issue it again, so taking it would
-  // perform it twice. The flag falls after every reset of this domain, in test
-  // mode too, since the reset clears its chain, and a low flag seen after the
-  // reset stays low until the reset is over, so the low request that follows is
-  // a withdrawn one.
+  // perform it twice. Every reset of this domain clears the flag's chain at once,
+  // in test mode too, and the chain stays cleared until two clk_cfg edges after
+  // the reset ends, so the flag falls after every such reset, also when no clk_cfg
+  // edge comes during it. A low flag means that the configuration side has closed
+  // the port, so the low request that follows is a withdrawn one.
   assign access = request_sync & ~acknowledge & idle_seen & config_ready;
   assign access_write = held_write;
   assign access_addr = held_addr;
