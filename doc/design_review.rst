@@ -261,4 +261,28 @@ Release 1.7 repairs two faults of the sample-domain reset that release 1.6 showe
      - The specification says that a ``cfg_req`` still high after ``rst_cfg_n`` is a new transfer, and that the master lowers it during the reset. No change to the RTL
      - The bench's master lowers ``cfg_req`` when ``rst_cfg_n`` asserts, in every reset run
 
-The reader also worked through and found sound a single ``rst_smp_n`` of 4 cycles at every phase of a transfer, at 50, 32 and 10 MHz on ``clk_cfg``, at equal clock rates, with ``clk_cfg`` paused and with each synchronizer resolving an edge late, a request held high after ``cfg_ack`` through the reset, back-to-back transfers, both resets together, test mode, the clock ratio bound of ``rst_cfg_n`` alone, a commit in flight at the reset, the weights of the first sample after a reset without a memory test run, and the A_BIST_EN rule under every reset.
+The reader also worked through and found sound a single ``rst_smp_n`` of 4 cycles at every phase of a transfer, at 50, 32 and 10 MHz on ``clk_cfg``, at equal clock rates, with ``clk_cfg`` paused and with each synchronizer resolving an edge late, a request held high after ``cfg_ack`` through the reset, back-to-back transfers, both resets together, test mode while ``clk_cfg`` runs faster than the reset (the review of the test-mode ready flags gives the case it missed), the clock ratio bound of ``rst_cfg_n`` alone, a commit in flight at the reset, the weights of the first sample after a reset without a memory test run, and the A_BIST_EN rule under every reset.
+
+Review of the test-mode ready flags
+-----------------------------------
+
+Release 1.8 takes the register port's two ready-flag chains out of the test-mode reset bypass, after the fault in row R4. One reader who had no part in the change got the requirements, the plan, the specification and the change, and ran a timing model of the handshake, its two reset synchronizers and a master that keeps to the protocol, with first synchronizer stages that take a random value when their input or clear changes within 0.25 ns of their edge. It swept ``clk_smp`` from 6.25 to 40 ns and f_cfg / f_smp from 1 down to 1/17, ``clk_cfg`` stopping at either level with up to three ``rst_smp_n`` pulses in a stop, and single, paired and mixed resets of both domains. With the change, 3,100 runs with 6.2 million resets passed in both modes, and every test-mode run of the old RTL hung. The checker caught three mutants of the handshake that perform a transfer twice or after it completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4
+     - In test mode the sample domain's ready flag was the ``rst_smp_n`` pin, passed through the chain's bypass, so it fell only if a ``clk_cfg`` edge came while the pin was low. After a 4-cycle ``rst_smp_n`` with ``clk_cfg`` stopped, or slower than the reset (25 MHz against 160 MHz), the sample side never saw the flag low and took no request until the next ``rst_cfg_n``
+     - high
+     - Both ready-flag chains keep their flip-flops in test mode, so a reset clears the chain at once and it stays cleared until two edges of the far clock after the reset ends
+     - Bench run ``reset_smp`` of seed 4, whose test-mode port phase fails at all 82 of its points on the old RTL
+
+The configuration side's chain had no such fault, because every ``rst_cfg_n`` lasts at least 4 ``clk_cfg`` periods and ``clk_smp`` is at least as fast, so a ``clk_smp`` edge always samples it. It lost its bypass too, so that both flags follow one rule in both modes, and the reader's models gave the same latencies with and without that part of the change in all 240 cases measured. The first transfer after ``rst_smp_n`` in test mode now waits two more ``clk_cfg`` edges, as in the functional mode (11 against 9 edges at 25 MHz on both clocks), for which the specification gives no figure.
+
+The reader found no new scan problem. The chains' clears were already the reset pins, held high in shift and capture, and the first stage of ``u_sample_ready_sync`` now captures a flip-flop of its own domain where it captured the reset pin. The reader did not model a synchronizer that resolves more than one edge late, a ``rst_cfg_n`` released near a ``clk_cfg`` edge in test mode, or a change of ``test_mode`` outside both resets, which the integration notes rule out.

@@ -255,7 +255,7 @@ The register port works at any phase of the two clocks and at any pair of freque
 
 There is no lower limit. ``clk_cfg`` may stop between any two of its edges, except while ``rst_cfg_n`` is low, and a transfer then waits for it. A reset needs the clock of its own domain to run.
 
-The upper limits are the frequencies at which timing is closed. The ratio follows from the handshake. In normal operation it holds at any ratio, because each side goes on only after it has seen the other side's level through a two-flop synchronizer, and the held address, data and read-back words are read only under the synchronized request or acknowledge. A reset of the configuration domain alone sets the bound. After ``rst_cfg_n`` asserts, the sample side can still perform the withdrawn request until its copy of configuration-ready has fallen, up to three ``clk_smp`` edges later, and its acknowledge falls one edge after that. The configuration side samples the acknowledge again at the second ``clk_cfg`` edge after its own reset ends at the earliest, and uses it at the fourth, since the port opens one edge after the ready flag. That sampling is more than seven ``clk_cfg`` periods after the assertion when the reset has its minimum length. The acknowledge has therefore settled before it is sampled when four ``clk_smp`` periods are shorter than seven ``clk_cfg`` periods, that is for f_cfg below 1.75 f_smp. Limiting ``clk_cfg`` to the frequency of ``clk_smp`` leaves three ``clk_cfg`` periods for synchronizer resolution and flip-flop delays. At 50 and 160 MHz the ratio f_cfg / f_smp is 0.31.
+The upper limits are the frequencies at which timing is closed. The ratio follows from the handshake. In normal operation it holds at any ratio, because each side goes on only after it has seen the other side's level through a two-flop synchronizer, and the held address, data and read-back words are read only under the synchronized request or acknowledge. A reset of the configuration domain alone sets the bound. After ``rst_cfg_n`` asserts, the sample side can still perform the withdrawn request until its copy of configuration-ready has fallen, up to three ``clk_smp`` edges later, and its acknowledge falls one edge after that. The configuration side samples the acknowledge again at the second ``clk_cfg`` edge after its own reset ends at the earliest, and uses it at the fourth, since the port opens one edge after the ready flag. That sampling is more than seven ``clk_cfg`` periods after the assertion when the reset has its minimum length. The acknowledge has therefore settled before it is sampled when four ``clk_smp`` periods are shorter than seven ``clk_cfg`` periods, that is for f_cfg below 1.75 f_smp. Limiting ``clk_cfg`` to the frequency of ``clk_smp`` leaves three ``clk_cfg`` periods for synchronizer resolution and flip-flop delays. In test mode the configuration side leaves its reset as the pin rises, so the acknowledge is sampled more than five ``clk_cfg`` periods after the assertion, which holds for f_cfg below 1.25 f_smp and leaves one ``clk_cfg`` period at the limit. At 50 and 160 MHz the ratio f_cfg / f_smp is 0.31.
 
 Register map
 ~~~~~~~~~~~~
@@ -630,7 +630,7 @@ A reset of the sample domain also clears what completed writes set in POINTING, 
 Scan and test
 -------------
 
-``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, and opens every clock gate while ``scan_en`` is high. The register port's two ready-flag chains are not bypassed, so the port behaves in test mode as in the functional mode, also after a reset that no edge of the other clock samples. It also holds the SRAMs' BIST port inactive, so that no scan pattern reads or writes through it. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
+``test_mode`` high bypasses every reset synchronizer, so the reset pins drive the flip-flops directly, opens every clock gate while ``scan_en`` is high, and holds the SRAMs' BIST port inactive, so that no scan pattern reads or writes through it. The register port's two ready-flag chains are not bypassed. A reset of either domain clears the far domain's flag at once and releases it two edges of that domain's clock after it ends, so transfers cut by a reset have the outcomes given under Resets in test mode too, also after a reset that no edge of the other clock samples. Only the delays differ, because each domain leaves its own reset as its pin rises. There are eight chains. Chains 0 to 6 hold the sample domain's flip-flops and chain 7 the configuration domain's; no chain ends on a synchronizer's first stage. Shift and capture run at 25 MHz on both clocks.
 
 Verification notes
 ------------------
@@ -676,9 +676,11 @@ The memory test phases follow each run's own checks, selected by ``+mbist``: a g
 
 Both reset_smp runs also check the first samples after ``rst_smp_n`` and a restart cut by it. Entries 0 and 2 hold different words, POINTING is 2, and one constant sample is valid in every cycle. After a ``rst_smp_n`` of four cycles the bench's own monitor checks that the first output comes from the sample at the third ``clk_smp`` edge after the release, that every later cycle is valid, and that every output uses entry 0. The reset_both run repeats this in test mode, with the first sample at the first edge. The reset_smp runs then sweep a four-cycle ``rst_smp_n`` over 34 offsets, from about 20 ns before to 50 ns after the rise of ``cfg_req`` for a CONTROL write of 0x2, with w_ch = w_xv = 127 and the others 0, samples of +-127 and a pilot in every cycle. Each write must complete, and its outputs must leave the identity output and never return to it, since a second restart would bring them back. A write acknowledged before the reset ends was cleared by it, so its outputs must stay at the identity output. The same runs then cut such a write by two resets, a four-cycle ``rst_smp_n`` and then another one placed at each of 48 points from the end of the first to about 216 ns after it, over the port's reopening, and by ``rst_cfg_n`` followed by ``rst_smp_n`` at 20 points. The reset_both run cuts it by both resets and then ``rst_smp_n`` at 24 points. The write must be performed once after the last reset, with the same checks.
 
+The reset_smp run of seed 4 ends with a phase of the register port in test mode, selected by ``+port=test_mode``, in which no ``clk_cfg`` edge samples a four-cycle ``rst_smp_n``. With both clocks at 25 MHz, ``clk_cfg`` stops after an edge and starts again 480 to 595 ns later, with the reset during the stop, at three points with the port idle and at seven with a CONTROL write of 0x2 stopped after each of its edges. With ``clk_smp`` at the run's period and ``clk_cfg`` at 25 MHz, the reset falls between two ``clk_cfg`` edges at eight offsets with the port idle, and cuts such a write after each of its first eight edges at four offsets each, also with ``clk_cfg`` at 12.5 MHz. After an idle point a STEP write must complete and every register read back. A cut write must complete and be performed once, judged by the outputs as in the restart sweeps, and one acknowledged by the fourth ``clk_cfg`` edge after the assertion must have been cleared by the reset.
+
 No register or field is left unexercised. The following is not checked by any run:
 
 - The restart sweeps cannot see two performances of one write less than about six samples apart, nor a repeat of any other write, whose second performance gives the same state. They watch the outputs for 100 to 190 ns after the write ends, use resets of the minimum length only, never three in a row, and the stated clocks only. The single-reset sweep reaches the phase in which the access was performed before the reset at one point at most in each run. The first-sample check covers one phase of the reset in each run.
-- The clock ratio limit is not run at its edge, and the reset runs use only the stated clocks. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at a period of 16 ns. Beyond the ratio limit they fail: from 40 ns the restart sweeps see too few outputs to judge a write, from 60 ns reset_smp and reset_both meet the bench's limit of 64 ``clk_cfg`` cycles for an acknowledge, and from 80 ns reset_cfg fails an output check.
+- The clock ratio limit is not run at its edge, and apart from the test-mode port phase the reset runs use only the stated clocks. With ``clk_cfg`` at 25 MHz and the reset between two edges, that phase never reaches the case of an access performed before the reset whose acknowledge is lost, which only its points at 12.5 MHz and with ``clk_cfg`` stopped can reach. Its resets are of the minimum length, and no run stops ``clk_cfg`` in the functional mode. With the slowed ``clk_smp`` no reset cuts a transfer. Run by hand with ``clk_smp`` slowed, the reset runs pass at a period of 16 ns. Beyond the ratio limit they fail: from 40 ns the restart sweeps see too few outputs to judge a write, from 60 ns reset_smp and reset_both meet the bench's limit of 64 ``clk_cfg`` cycles for an acknowledge, and from 80 ns reset_cfg fails an output check.
 - The weight register's clock gate during a load is not visible at the ports with the kit's SRAM model, because A_DOUT keeps the last word read while the SRAM writes, so a weight register clocked in the load cycle takes the word it already holds. A check of the gated clock needs a reference into the design, and the sign-off builds its mutant and netlist simulations from a flattened design in which no such name exists. No run of the testbench checks it, and the sign-off's mutation check leaves a mutant that keeps the gate open undetected. ``make channel-hold`` checks the hold at the ports of one channel instead, outside the testbench (run record "Channel weight hold test").
 - The clock gates of the LMS error path and the weight memories' re-read hold and write data gate save power only, so they are not visible at the ports either. The sign-off's mutation check leaves two of their mutants undetected: a gradient register's gate held open, and the re-read flag never set. ``make clock-gates`` checks every such gate edge by edge against its flags, and the weight memory's ``weight_hold`` against a reference of its accesses, outside the testbench (run record "Clock gate test").
