@@ -472,7 +472,7 @@ There are eight chains, each in one clock domain. Shift and capture run at 25 MH
 A full load therefore takes 1,100 shift cycles, 44.0 us at 25 MHz. In test mode the reset pins drive the flip-flops directly and ``scan_en`` opens every clock gate. Use this order:
 
 1. Assert both resets, then raise ``test_mode``. Change ``test_mode`` only while both resets are low, because it switches the flip-flops' reset from the synchronizers to the pins.
-2. Release both resets. They act at once in test mode, with no synchronizer delay.
+2. Release both resets. They act at once in test mode, with no synchronizer delay, except on the register port's ready flags, which rise two edges of the far clock after the reset, as in the functional mode.
 3. Raise ``scan_en`` to shift and lower it to capture. Keep the resets high throughout, or they clear the chains.
 4. To leave test mode, assert both resets, lower ``scan_en`` and ``test_mode``, and release the resets as at power-up.
 
