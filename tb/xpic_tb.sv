@@ -14,6 +14,8 @@ module xpic_tb;
   real smp_period = 6.25;
   real cfg_period = 20.0;
   realtime cfg_resume_time = 0;
+  realtime reset_assert_time = 0;
+  realtime reset_release_time = 0;
   logic clk_smp = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_smp_n = 1'b0;
@@ -371,9 +373,11 @@ module xpic_tb;
 
   // cycle engine: drive after the edge, sample just before the next one
   initial begin : sample_engine
+    bit reset_at_start;
     wait (smp_cycle == 0);
     forever begin
       smp_reset_seen = !rst_smp_n;
+      reset_at_start = smp_reset_seen;
       #(smp_period * 0.2);
       if (vector_request) begin
         stream_index = 0;
@@ -382,10 +386,18 @@ module xpic_tb;
       end
       drive_cycle();
       #(smp_period * 0.6);
-      history_reset[slot(smp_cycle)] = smp_reset_seen || !rst_smp_n;
-      if (!rst_smp_n) begin
-        last_output = '0;
-        output_known = 1'b1;
+
+      // Judge the outputs as before a reset asserted in this same time step
+      // Its asynchronous clear reaches them only after this check, so the reset
+      // counts from the next cycle.
+      if (!rst_smp_n && reset_assert_time == $realtime) begin
+        history_reset[slot(smp_cycle)] = reset_at_start;
+      end else begin
+        history_reset[slot(smp_cycle)] = smp_reset_seen || !rst_smp_n;
+        if (!rst_smp_n) begin
+          last_output = '0;
+          output_known = 1'b1;
+        end
       end
       if (!test_mode)
         check(scan_out === 8'h00, $sformatf("cycle %0d: scan_out %h in functional mode", smp_cycle, scan_out));
@@ -1518,9 +1530,6 @@ module xpic_tb;
   localparam int RESET_BOTH = 2;
   localparam int KINDS = 6;
 
-  realtime reset_assert_time;
-  realtime reset_release_time;
-
   task automatic reset_pulse(input int which, input real delay, input real smp_length);
     #(delay);
     reset_assert_time = $realtime;
@@ -1934,14 +1943,18 @@ module xpic_tb;
   localparam int RESTART_SAMPLES = 200;
 
   bit restart_watch = 1'b0;
+  realtime restart_watch_time = 0;
   logic [47:0] restart_identity;
   int restart_outputs;
   int restart_away;
   int restart_returns;
   int restart_first_return;
 
+  // Skip the time step that arms the watch
+  // The reset asserted in that step may not have cleared the outputs yet, so an
+  // output seen then comes from before the reset.
   always @(negedge clk_smp)
-    if (restart_watch && dem_valid === 1'b1) begin
+    if (restart_watch && $realtime > restart_watch_time && dem_valid === 1'b1) begin
       restart_outputs++;
       if (dem_data !== restart_identity) begin
         restart_away++;
@@ -2033,6 +2046,7 @@ module xpic_tb;
           restart_away = 0;
           restart_returns = 0;
           restart_watch = 1'b1;
+          restart_watch_time = $realtime;
           reset_pulse(RESET_SMP, 0.0, 4.0 * smp_period);
         end
       join
@@ -2180,6 +2194,7 @@ module xpic_tb;
               restart_away = 0;
               restart_returns = 0;
               restart_watch = 1'b1;
+              restart_watch_time = $realtime;
               second_assert = $realtime;
               reset_pulse(RESET_SMP, 0.0, 4.0 * smp_period);
               second_release = $realtime;
@@ -2366,6 +2381,7 @@ module xpic_tb;
     restart_away = 0;
     restart_returns = 0;
     restart_watch = 1'b1;
+    restart_watch_time = $realtime;
   endtask
 
   // judge a cut restart write by its outputs and by CONTROL's freeze bit
