@@ -218,7 +218,7 @@ The pipeline advances every cycle and never stalls. Cycle n below is the cycle i
 
 The register stages of a sample are the input register, the product register and the contribution register in each channel, three stages of the beam-sum tree (the last holds s), then L1 to L3 of the canceller (L3 holds y and e) and the output register. The pilot register is loaded in the cycle the sample enters L1. The update then passes L4 and L5 (gradient), L6 (accumulator) and L7 (coefficient register). A sample that enters L1 in cycle t is multiplied by the coefficients held in cycle t, which include the updates from every sample that entered L1 in cycle t - 7 or earlier, valid and pilot permitting.
 
-``dem_data`` and ``dem_valid`` are registered. ``dem_data`` changes only in a cycle with ``dem_valid`` high, and otherwise holds the last sample. ``dem_valid`` is high exactly once for each cycle in which ``adc_valid`` was high, ``SAMPLE_LATENCY`` cycles later, except for the samples that a memory test run drops. The throughput is one sample in every cycle.
+``dem_data`` and ``dem_valid`` are registered. ``dem_data`` changes only in a cycle with ``dem_valid`` high, and otherwise holds the last sample, until ``rst_smp_n`` clears it. ``dem_valid`` is high exactly once for each cycle in which ``adc_valid`` was high, ``SAMPLE_LATENCY`` cycles later, except for the samples that a memory test run drops. The throughput is one sample in every cycle.
 
 The demodulator should place each pilot by ``dem_early_valid``. It is high in cycle n + 4 for a valid sample presented in cycle n, two cycles before the pilot is due, so a gap in the converters' samples is seen before the pilot for the sample after it is launched. A pilot presented with ``pilot_valid`` high in a cycle whose sample is invalid causes no update.
 
