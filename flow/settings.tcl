@@ -231,18 +231,18 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set rcx_rules $platform/rcx_patterns.rules
 
-# give the cut layers the technology's resistance before each extraction
-# The platform's RC script sets the vias' resistance for the estimates, and in
-# doing so overwrites the technology's values, which extraction reads: Via1 to
-# Via4 came out at 2 mOhm against the technology's 20 Ohm. Extraction then read
-# a long net of a channel product about 0.5 ns fast against sign-off.
-proc set_cut_resistances {} {
+# read the cut layers' resistance from the technology LEF
+# The platform's RC script sets the vias at 2 Ohm for the estimates, a tenth of
+# the technology's 20 Ohm, and in doing so overwrites the technology's values in
+# the database, which extraction reads (as 2 mOhm). Extraction then read a long
+# net of a channel product about 0.5 ns fast against sign-off, and the repair at
+# global route left it to the ECO stage.
+proc technology_cut_resistances {} {
   global tech_lef
-  set tech [ord::get_db_tech]
   set lef [open $tech_lef]
   set layer ""
   set cut 0
-  set count 0
+  set resistances {}
   while {[gets $lef line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
@@ -255,8 +255,7 @@ proc set_cut_resistances {} {
       }
       RESISTANCE {
         if {$cut && [string is double -strict [lindex $words 1]]} {
-          [$tech findLayer $layer] setResistance [lindex $words 1]
-          incr count
+          dict set resistances $layer [lindex $words 1]
         }
       }
       END {
@@ -266,18 +265,38 @@ proc set_cut_resistances {} {
     }
   }
   close $lef
-  if {$count == 0} {
-    error "set_cut_resistances: no cut layer resistance in $tech_lef"
+  if {[dict size $resistances] == 0} {
+    error "technology_cut_resistances: no cut layer resistance in $tech_lef"
   }
-  puts "set_cut_resistances: $count cut layers set from $tech_lef"
+  return $resistances
+}
+
+# give the estimates the platform's wire RC and the technology's vias
+# set_layer_rc takes kOhm.
+proc set_estimate_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  dict for {layer ohms} [technology_cut_resistances] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# give the database the technology's cut resistance before each extraction
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [technology_cut_resistances] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 # ECO on the routed layout
 # The stage changes the layout only where a mode misses these margins at either
 # corner. The hold margin covers the gap between the flow's extraction and
-# sign-off's.
+# sign-off's. The setup margin covers the legalization and routing after the
+# repair: a repair that reached 0.000 ns in its session timed at -0.012 ns in
+# the judge step.
 set eco_hold_margin 0.02
-set eco_setup_margin 0.0
+set eco_setup_margin 0.03
 
 # Setup misses that the repair leaves are upsized stage by stage, on the worst
 # 20 paths of each scene, for up to four rounds. An upsized cell that the legalizer
