@@ -16,7 +16,7 @@ read_db $layout_dir/5_place.odb
 # join it later instead of replacing it
 set_mode func
 read_sdc $sdc_file
-set_estimate_rc
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement

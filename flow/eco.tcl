@@ -37,7 +37,7 @@ foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $layout_dir/$source.odb
-set_estimate_rc
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $share

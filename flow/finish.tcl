@@ -21,7 +21,7 @@ read_db $layout_dir/$source.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_estimate_rc
+source $platform/setRC.tcl
 
 # fill the rows with plain fill cells
 # Decap cells break the kit's rule M1.b, so only fill cells are used.

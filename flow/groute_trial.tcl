@@ -10,7 +10,7 @@ foreach lib $slow_libs {
 read_db $layout_dir/5_place.odb
 read_figures $layout_dir/floorplan.figures
 read_sdc $sdc_file
-set_estimate_rc
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share

@@ -15,7 +15,7 @@ read_db $layout_dir/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_estimate_rc
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $share

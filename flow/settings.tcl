@@ -232,11 +232,13 @@ set antenna_margin 10
 set rcx_rules $platform/rcx_patterns.rules
 
 # read the cut layers' resistance from the technology LEF
-# The platform's RC script sets the vias at 2 Ohm for the estimates, a tenth of
-# the technology's 20 Ohm, and in doing so overwrites the technology's values in
-# the database, which extraction reads (as 2 mOhm). Extraction then read a long
-# net of a channel product about 0.5 ns fast against sign-off, and the repair at
-# global route left it to the ECO stage.
+# The platform's RC script, which gives the estimates their wire and via RC,
+# also overwrites the technology's cut resistance in the database, which
+# extraction reads: Via1 to Via4 came out at 2 mOhm against the technology's
+# 20 Ohm, and extraction read a long net of a channel product about 0.5 ns fast
+# against sign-off. The estimates keep the platform's 2 Ohm vias, because with
+# the technology's the repair at global route went further off (run record
+# "Release 1.8").
 proc technology_cut_resistances {} {
   global tech_lef
   set lef [open $tech_lef]
@@ -269,16 +271,6 @@ proc technology_cut_resistances {} {
     error "technology_cut_resistances: no cut layer resistance in $tech_lef"
   }
   return $resistances
-}
-
-# give the estimates the platform's wire RC and the technology's vias
-# set_layer_rc takes kOhm.
-proc set_estimate_rc {} {
-  global platform
-  source $platform/setRC.tcl
-  dict for {layer ohms} [technology_cut_resistances] {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-  }
 }
 
 # give the database the technology's cut resistance before each extraction
