@@ -38,6 +38,14 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $layout_dir/$source.odb
 source $platform/setRC.tcl
+
+# estimate the rerouted nets with the technology's vias
+# The repair judges the nets that it changes on estimates, and with the
+# platform's 2 Ohm vias a repair that reached -0.001 ns timed at -0.034 ns once
+# extracted. set_layer_rc takes kOhm.
+dict for {layer ohms} [technology_cut_resistances] {
+  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
