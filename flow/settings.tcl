@@ -217,10 +217,11 @@ set sram_input_pins {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A
 # cells brought 59 tracks of overflow back at 35%, and 28% with a cap on the cell
 # density at the notch corner left 1.
 set route_layer_adjustment {Metal2 0.28 Metal3 0.28 Metal4 0.0 Metal5 0.0}
-# The repair at global route keeps 0.1 ns in hand, because its estimates take
-# the vias at the platform's 2 Ohm: its +0.007 ns (160 MHz) and +0.095 ns
-# (176 MHz) read -0.197 ns and -0.211 ns once routed and extracted.
-set route_setup_margin 0.1
+# The repair at global route keeps no margin. Its estimates take the vias at
+# the platform's 2 Ohm, so its +0.007 ns (160 MHz) and +0.095 ns (176 MHz) read
+# -0.197 ns and -0.211 ns once routed and extracted, but with 0.1 ns in hand
+# the 176 MHz grade's routed layout read -0.495 ns (run record "Release 1.8").
+set route_setup_margin 0.0
 set route_setup_floor -0.05
 # Detailed routing starts only where no gcell edge needs more tracks than exist.
 # The global router counts overflow against the capacity left after the
