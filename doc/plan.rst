@@ -474,6 +474,8 @@ Fill adds capacitance to every wire that it passes. The finish stage draws the f
 
 The ECO stage leaves the fill its share of setup. It judges setup at the slow corner on the route stage's wires taken 15% heavier than the corner's own scale (``fill_allowance`` in flow/settings.tcl), which covers the 10% that the fill adds on average but not the 28% to 45% that it adds to single nets of the read-back path. Where that repair stops short, a second step repairs setup on the wires as drawn, which the route check and the sign-off judge. The finish stage then extracts the filled layout, repairs setup against that extraction and hold after it in two more ECO steps, and where they change the layout finishes and fills it again, and ``make fill-timing`` judges the result. The allowance was set when the test modes' reset path, from ``rst_smp_n`` through the test-mode bypass into the weight memories' re-read flags under the 6.25 ns bound, lost 0.26 ns to the fill and went to -0.201 ns (run record "Timing with the fill in every mode").
 
+Every extraction of the flow gives the cut layers the technology LEF's resistance first (20 Ohm for Via1 to Via4), because the platform's RC script, which sets the estimates, also writes its 2 Ohm vias into the database that extraction reads. The ECO stage estimates the nets that it changes with the technology's vias too, while placement, the clock tree and global routing keep the platform's estimates. The flow's extraction then reads about 2% more capacitance than sign-off's, and its slack on the worst paths lies about 0.07 ns under sign-off's (run record "Release 1.8"). The ECO stage counts and repairs slew, capacitance and fanout with the functional constraints' case analysis lifted, because the timer gives a net held by case analysis, such as every branch of ``scan_en``, no transition, while sign-off judges those nets switching.
+
 Sign-off's timing is of the layout without fill. Sign-off extracts the final DEF itself. Fill in the DEF's FILLS section is read but not extracted, and fill drawn as the wires of a special net is extracted but fails sign-off's placement check and its check that every shape of the database is in the GDS, because the GDS holds the fill on the kit's fill datatype. ``make fill-timing`` is therefore the check of the filled block's timing in every mode.
 
 Power
