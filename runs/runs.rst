@@ -630,3 +630,91 @@ Each row is one run that reached the stage named. Slacks are in ns at the slow c
      - 0
      - 0
      - 1.662
+   * - Build of ef3b0b1, 160 MHz grade, first layout of the mended RTL (run record "Release 1.8")
+     - sign-off slack and electrical: slack FAIL at -0.117 ns, on a layout repaired against the flow's old extraction
+     - -0.117
+     - not read
+     - +0.058
+     - 0
+     - 0
+     - not read
+   * - Build of ef3b0b1, 176 MHz grade (run record "Release 1.8")
+     - sign-off slack and electrical: functional setup and electrical met, shift and capture at -0.060 ns
+     - -0.060
+     - not read
+     - +0.119
+     - 0
+     - 0
+     - not read
+   * - Build of b5666a2, 160 MHz grade, technology vias in extraction (run record "Release 1.8")
+     - sign-off slack and electrical PASS; route check FAIL at -0.012 ns (flow); power 207.86 mW
+     - +0.063
+     - not read
+     - +0.059
+     - 0
+     - 0
+     - not read
+   * - Build of b5666a2, 176 MHz grade (run record "Release 1.8")
+     - sign-off slack and electrical PASS; route check pass at +0.001 ns (flow)
+     - +0.072
+     - not read
+     - +0.119
+     - 0
+     - 0
+     - not read
+   * - Build of 5575a3a, 160 MHz grade, technology vias in every estimate (run record "Release 1.8")
+     - global route; detailed routing not started at -0.084 ns
+     - -0.084 (flow, global route)
+     - -0.084
+     - not read
+     - 2
+     - not run
+     - not read
+   * - Build of 5575a3a, 176 MHz grade (run record "Release 1.8")
+     - ECO stage; stopped
+     - -0.345 (flow)
+     - -3.088
+     - not read
+     - not read
+     - not read
+     - not read
+   * - Build of baf7dc5, 160 MHz grade, 30 ps of ECO margin (run record "Release 1.8")
+     - sign-off slack and electrical PASS; route check FAIL at -0.034 ns (flow)
+     - +0.035
+     - not read
+     - +0.058
+     - 0
+     - 0
+     - not read
+   * - Build of e9d2098, 160 MHz grade, 0.1 ns in hand at global route (run record "Release 1.8")
+     - ECO stage; stopped
+     - -0.076 (flow)
+     - -0.215
+     - not read
+     - not read
+     - not read
+     - not read
+   * - Build of e9d2098, 176 MHz grade (run record "Release 1.8")
+     - ECO stage; stopped
+     - -0.154 (flow)
+     - -0.791
+     - not read
+     - not read
+     - not read
+     - not read
+   * - Record run of the 160 MHz grade, build of 8f36224 at ad67d73 (run record "Release 1.8")
+     - record sign-off: SIGNOFF PASS, 30 passed; every own check PASS but the listed fill check; abstract trial PASS
+     - +0.085
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.605
+   * - Record run of the 176 MHz grade, build of 8f36224 at ad67d73 (run record "Release 1.8")
+     - record sign-off: SIGNOFF PASS, 30 passed; every own check PASS but the listed fill check; abstract trial PASS
+     - +0.081
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1.637
