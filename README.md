@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, in 1,842 s on commit 1c0c122, and in 2,149 s on commit dd62e02, each over the half hour that CI aims at, the memory test having doubled the cycles that the bench simulates. On commit cf4b88c it passed in 1,180 s, and on commit e8dcad8, which adds release 1.7's records, in 940 s. On commit ad67d73 it passed in 1,493 s, beside the 160 MHz grade's record sign-off.
+It checks that the tools are installed, runs the model's tests, regenerates the bench vectors and compares them, lints the RTL, runs the weight hold test of one channel and the clock gate test of the LMS error path and one weight memory, runs the kit's antenna deck on a probe layout of one inverter and the layer-by-layer copy on a probe driven through Metal2 alone, runs the sign-off command's function checks (lock, design, bench, mutants), synthesizes, proves the netlist equal to the RTL, takes the layout at full size through detailed routing and the ECO stage, fails on router markers, unrouted nets, antennas or negative slack that signoff/pending does not list, proves the ECO stage's netlist equal to the RTL, runs the four-state reset and scan shift simulations on it, holds it to the floorplan, slice and spare cell plans, and runs the early sign-off on the placed DEF, all for the 160 MHz grade. For the 176 MHz grade it then checks the design description against a fresh generation, runs the sign-off command's lock, design and bench checks at 5.68 ns, synthesizes and proves the netlist equal to the RTL, takes its layout through the ECO stage with the same route check, proves the ECO stage's netlist equal to the RTL and runs the early sign-off. The 176 MHz grade's mutants, four-state, scan and floorplan checks run in its `make signoff`. On fresh clones with an empty HOME it passed in 2,172 s for both grades on commit 68f94e1, beside two sign-off runs on the same machine, in 1,842 s on commit 1c0c122, and in 2,149 s on commit dd62e02, each over the half hour that CI aims at, the memory test having doubled the cycles that the bench simulates. On commit cf4b88c it passed in 1,180 s, and on commit e8dcad8, which adds release 1.7's records, in 940 s. On commit ad67d73 it passed in 1,493 s, beside the 160 MHz grade's record sign-off, and on commit ad6d6a5, which adds release 1.8's records, in 1,128 s.
 
 `make signoff` rebuilds from a clean checkout, runs the project's own checks on the final layout (routed figures, TopMetal2 spacing and emptiness, the density windows over the notch, port budget slack, timing with the fill in every mode, four-state reset simulation, the channel weight hold test, the clock gate test, the memory test against planted SRAM faults, routed-netlist equivalence, scan shift through every chain, floorplan, slice and spare cell checks) and then the whole sign-off. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to the sign-off command. A stage runs again only when the contents of its inputs change. The layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `finish`, and `make picture` draws the layout.
 
